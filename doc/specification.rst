@@ -1,0 +1,513 @@
+.. ============================================================================
+.. specification.rst : Hawser-BTB block specification
+.. ============================================================================
+
+=====================================
+Hawser-BTB Branch Target Buffer
+=====================================
+
+1 Design
+========
+
+Hawser-BTB is the first-level branch target buffer of an x86 core's front
+end. It is built in ASAP7 for a core clock of 900 MHz (1.111 ns). After a
+fetch request gives it a start address, it predicts one 32-byte fetch window
+per cycle. Each window either falls through to the next 32 bytes or ends at
+its first taken branch, with that branch's target. The block chooses the
+next window itself, so fetch only has to restart it after a misprediction.
+
+Addresses are 48 bits and lines are 32 bytes. A window that starts at byte
+``s`` of line ``L`` covers bytes ``s`` to 31 of ``L`` and bytes 0 to ``s-1``
+of line ``L+1``. Address bit 5 selects the bank, so ``L`` and ``L+1`` always
+sit in opposite banks and both are read in one access. Address bits 13 to 6
+index 256 sets in each bank.
+
+The block is four identical way partitions (``btb_way``, instances
+``u_way0`` to ``u_way3``) under one top (``btb_top``). Each partition holds
+an even and an odd bank. Each bank has a 256x64 tag array and a 256x128
+target array. The top holds the 512-entry region table of upper target bits
+in two 256x32 arrays, so the block has 18 SRAM macros.
+
+The number of branch slots per line, ``SLOTS``, is 4. With 4 ways, 2 lines
+and 4 slots, the first-taken select looks at 32 slots. Section 11 records
+the trial synthesis from which ``SLOTS`` was chosen.
+
+2 Terms
+=======
+
+The following terms are used throughout.
+
+========================  =====================================================
+Term                      Meaning
+========================  =====================================================
+line                      Address bits 47 to 5 (43 bits)
+start byte ``s``          Address bits 4 to 0 of a window
+set index                 Bits 8 to 1 of a line (address bits 13 to 6)
+bank                      Bit 0 of a line (address bit 5); 0 is even
+tag                       Address bits 45 to 14, XOR address bits 47 and 46
+                          into tag bits 1 and 0
+slot                      One stored branch: end offset, type, split flag,
+                          target bits 22 to 0 and region pointer
+end offset                Byte offset (0 to 31) of the branch's last byte
+split slot                A branch that starts in its line and ends in the
+                          next line, at the stored end offset of that line
+key                       Sort key of a slot: the end offset, plus 32 for a
+                          split slot
+region pointer            9-bit hash of target bits 47 to 23 (section 4.3)
+issue slot                One cycle of the top's next-fetch mux: a lookup, a
+                          refill probe, write or region slot, a snoop slot or
+                          a configuration slot
+========================  =====================================================
+
+3 Function
+==========
+
+3.1 Prediction
+--------------
+
+Every valid slot is predicted taken. For a window with start byte ``s`` at
+line ``L``, a slot takes part when its way is enabled, its line's tag
+matches and it is valid, and
+
+* it is a plain slot of ``L`` with end offset ``e >= s``, at window position
+  ``e - s``;
+* it is a split slot of ``L`` with ``e < s``, at position ``32 - s + e``;
+* it is a plain slot of ``L+1`` with ``e < s``, at position ``32 - s + e``.
+
+The window position is thus ``(e - s) mod 32`` for every candidate. The
+prediction is the candidate at the lowest position. Within one way, ties go
+to line ``L`` before line ``L+1`` and then to the lower slot number. Across
+ways, ties go to the chained slot (section 3.2) and then to the lower way.
+Split slots of ``L+1`` never take part, since they end outside the window.
+
+When no candidate exists, or prediction is disabled in CONTROL, the window
+falls through. The next window then starts at byte ``s`` of ``L+1``, that
+is, 32 bytes on. Addresses wrap at 2^48.
+
+A taken prediction redirects the stream to its target. The target's start
+byte is target bits 4 to 0.
+
+3.2 Chained split slots
+-----------------------
+
+A split slot of ``L`` with ``e >= s`` ends in the sequential successor of
+the window, not in the window itself. When a window ``W`` has no candidate,
+prediction is enabled, and at least one enabled way holds such a slot, the
+one with the lowest end offset (ties to the lower slot, then the lower way)
+is kept in the chain register, with ``W``'s address. It is offered at
+position ``e - s`` to the next lookup that reaches the select stage,
+provided that
+
+* that lookup's address is ``W``'s address plus 32, and
+* no refill write, snoop slot or configuration slot was issued between
+  ``W`` and that lookup.
+
+The chain register is emptied after that lookup's select stage, and by a
+restart, reset or flush. Issue may pause for any number of cycles between
+``W`` and its successor.
+
+3.3 Target
+----------
+
+A slot holds target bits 22 to 0 and a region pointer. The full target of a
+taken prediction is the region table's entry at the pointer (target bits 47
+to 23) joined to the slot's low bits. A refill writes the region entry at
+each of its branches' pointers, so a later refill whose branch has other
+upper bits but the same pointer overwrites the entry, and older slots that
+point there then predict the new upper bits. That aliasing is part of the
+specified behaviour.
+
+3.4 Prediction record
+---------------------
+
+Each window gives one prediction at the prediction port, in the order in
+which windows were looked up.
+
+==================  ==========================================================
+Field               Value
+==================  ==========================================================
+predict_start       Window address (48 bits)
+predict_taken       1 when a slot was predicted taken
+predict_end         End offset of the taken branch; 0 when not taken
+predict_type        Type of the taken branch; 0 when not taken
+predict_target      Full target when taken; the window address plus 32 when
+                    not taken
+==================  ==========================================================
+
+4 Storage
+=========
+
+4.1 Arrays
+----------
+
+All arrays are single-port SRAM macros with whole-word writes. They are
+used through the wrappers ``btb_tag_ram``, ``btb_target_ram`` and
+``btb_region_ram``.
+
+=============  =================  ===========  ==============  =============
+Array          Macro              Size (um)    Count           Words x bits
+=============  =================  ===========  ==============  =============
+Tag            fakeram_256x64     16.72 x 42   one per bank    256 x 64
+Target         fakeram_256x128    16.72 x 84   one per bank    256 x 128
+Region         fakeram7_256x32    8.36 x 42    two in the top  256 x 32
+=============  =================  ===========  ==============  =============
+
+4.2 Word formats
+----------------
+
+The tag word holds the line's tag and the slots' short fields. Slot ``i``
+occupies the bits given below (``i`` from 0 to 3).
+
+==============  ================  ============================================
+Word            Bits              Field
+==============  ================  ============================================
+Tag             31:0              Tag
+Tag             32+8i+4 : 32+8i   End offset of slot ``i``
+Tag             32+8i+6 : 32+8i+5 Type of slot ``i``
+Tag             32+8i+7           Split flag of slot ``i``
+Target          32i+22 : 32i      Target bits 22 to 0 of slot ``i``
+Target          32i+31 : 32i+23   Region pointer of slot ``i``
+Region          24:0              Target bits 47 to 23
+Region          31:25             Written as zero
+==============  ================  ============================================
+
+The region word has no check bits. The arrays of this kit do not corrupt
+data, and the block has no way to report a check failure, so a check would
+change nothing that can be observed.
+
+4.3 Region pointer
+------------------
+
+For upper target bits ``u`` (target bits 47 to 23, 25 bits), the pointer is
+``u[8:0] XOR u[17:9] XOR u[24:18]``, the last zero-extended to 9 bits.
+Pointer bit 0 selects the region array and bits 8 to 1 the row.
+
+4.4 Valid bits
+--------------
+
+Valid bits are flip-flops in the partitions, one per slot, so a partition
+holds 2 x 256 x ``SLOTS`` of them (2048). They reset to 0. The tag and
+target arrays are not reset. A line whose slots are all invalid is empty.
+
+5 Lookup pipeline
+=================
+
+5.1 Stages
+----------
+
+The stages of one lookup are listed below. Edge ``n`` ends cycle ``n``, and
+the fetch handshake of a restart is at edge 0.
+
+=====  =====  ==========  ====================================================
+Cycle  Stage  Where       Work
+=====  =====  ==========  ====================================================
+0      F      top         Fetch request captured by ungated input registers
+1      A      top         Next-fetch mux; even and odd set indexes to all 16
+                          arrays and to the partitions' index registers
+2      R      partition   Arrays read; valid bits read by the registered
+                          index; read-data registers at edge 2
+3      C      partition   Tag compare per bank; slot qualification; first
+                          candidate among the way's 8 slots; both set
+                          indexes of its target; result registers at edge 3
+4      S      top         First candidate across 4 ways and the chained
+                          slot; next-fetch mux; indexes at the array pins by
+                          edge 4; region pointer to the region arrays
+5      T      top         Region read; full target and the next tags formed;
+                          prediction written to the output queue at edge 5
+6             port        Prediction at the port, from the queue's head
+                          register
+=====  =====  ==========  ====================================================
+
+A restart's first prediction is at the port in cycle 6 and transfers at
+edge 6 when ``predict_ready`` is high, against the limit of 7 cycles.
+
+5.2 Redirect loop
+-----------------
+
+Cycle S is the redirect loop, which can't be pipelined. The target's set
+indexes leave the result registers of a partition, cross into the top, pass
+the 4-way select and the next-fetch mux, and cross back to every partition's
+array address pins in the same cycle. The target's lookup therefore issues
+in the taken lookup's S cycle. The two lookups issued between them are
+squashed, which gives the two bubbles of a taken redirect.
+
+The upper bits of the target come from the region read in cycle T, which is
+the target lookup's cycle R. The target lookup's tags are needed in its
+cycle C, so the top forms them in cycle T and sends them in the next cycle.
+Lookups issued behind the target inherit its upper bits in the same way.
+
+5.3 Sequential lookups
+----------------------
+
+A sequential window needs no result, so lookups issue every cycle while the
+output queue has room. The set indexes of ``L+1`` follow from those of
+``L``: when ``L`` is even, both banks use ``L``'s set index; when ``L`` is
+odd, the even bank uses the next set (set 255 wraps to 0). The tag of
+``L+1`` differs from that of ``L`` only when address bits 13 to 5 are all
+ones.
+
+5.4 Output queue and credits
+----------------------------
+
+Predictions enter an output queue of 8 entries. A lookup issues only if the
+queue has room for it and for every lookup in flight. Pops are counted from
+a registered copy of ``predict_ready``, so the count lags by one cycle and
+``predict_ready`` never reaches the redirect loop. The queue's head register,
+its pointers and ``predict_valid`` advance on ``predict_valid`` and
+``predict_ready`` at the pin in the same cycle, so each prediction transfers
+exactly once. The head register and pointers are outside the root clock
+gate. A restart empties the queue.
+
+With ``predict_ready`` held high, one prediction leaves per cycle, less two
+cycles per taken redirect.
+
+6 Refill, snoop and configuration
+=================================
+
+6.1 Arbitration
+---------------
+
+The arbiter fills each issue slot with the first of:
+
+1. a refill write that is due;
+2. the first lookup after a restart;
+3. a snoop slot;
+4. a refill probe, a refill's region slot, or a configuration slot;
+5. a redirect or sequential lookup.
+
+A restart waits at most one cycle. A redirect that loses its S cycle to a
+higher rank issues in the next free slot, and no sequential lookup issues
+before it. No refill probe or snoop slot is granted while a refill is
+between its probe and its write. When a snoop and a refill record wait
+together, the snoop is granted first.
+
+6.2 Refill
+----------
+
+A refill record (``refill_kind`` = 0) carries a line, the first decoded byte
+``refill_start``, and four branches, each with a valid bit, end offset, split
+flag, type and 48-bit target. Valid branches are taken in index order. The
+decoder gives them in increasing key order, all at or after
+``refill_start``.
+
+A record is dropped without any issue slot when WAY_ENABLE is all zero.
+Otherwise it takes these issue slots.
+
+* The probe reads the line's bank in all ways. In cycle C each enabled way
+  reports a hit (tag match and at least one valid slot) and whether the set
+  is empty (no valid slot).
+* The top chooses the way in cycle S, among enabled ways only: the lowest
+  hit way, else the lowest empty way, else the round-robin victim. The
+  victim is the first enabled way at or after the victim pointer, which
+  then moves to the way after it. The pointer resets to way 0.
+* The merge is computed in every way in cycle S. On a hit it keeps the
+  existing valid slots whose key is below ``refill_start``, in slot order.
+  On an empty or victim way it keeps none. It then appends the record's
+  valid branches in order and keeps the first ``SLOTS`` slots.
+* The write slot issues four or more cycles after the probe. It writes the
+  chosen way's tag word (the line's tag and the merged slots) and target
+  word, sets the valid bits of the merged slots and clears the rest.
+
+Each valid branch writes the region entry at its pointer. The writes are
+made in the S cycles of the refill's own issue slots, at most one per region
+array in a slot, in branch order within each array. The probe and the write
+slot give two such cycles. A record that needs more (more than two branches
+with pointers in one array) takes one region slot for each extra cycle,
+between its probe and its write. All region writes of a record therefore
+land before its new slots can be read.
+
+Lookups issued between the probe and the write see the line as it was. A
+lookup issued after the write sees the new line.
+
+6.3 Snoop, base revision
+------------------------
+
+A snoop takes one issue slot. At the end of that slot every valid bit of
+every way and bank is cleared, and the chain register is emptied. The mask
+is not used. Lookups issued after the snoop slot see no valid slot.
+
+6.4 Snoop, final revision
+-------------------------
+
+The final revision changes only snoop handling. The snoop slot probes the
+snooped line ``M`` in its bank and the previous line ``M-1`` in the other
+bank, in all ways. Let ``b`` be the first written byte, the lowest set bit
+of ``snoop_mask``. At the end of the snoop's cycle C it clears, in every way
+whose tag matches:
+
+* the plain slots of ``M`` whose end offset is ``b`` or more;
+* every split slot of ``M``;
+* the split slots of ``M-1`` whose end offset is ``b`` or more.
+
+A snoop with an all-zero mask clears nothing. Lookups whose valid-bit read
+comes after the clear see it, which is every lookup issued after the slot
+that follows the snoop slot. The snoop empties the chain register.
+
+6.5 Refill against snoop
+------------------------
+
+A refill already granted completes before a snoop is granted, so the
+snoop's clear covers the slots that it wrote. When both wait, the snoop
+goes first and the refill then merges into the line as the clear left it.
+The snoop never changes a waiting record, so the branches that the record
+carries are installed after the snoop, even where they lie in the snooped
+bytes.
+
+6.6 Configuration
+-----------------
+
+A refill record with ``refill_kind`` = 1 is a configuration packet. It is
+taken in order with the records around it and uses one issue slot. The
+register is selected by ``refill_line[1:0]`` and written with
+``refill_branch_target[31:0]``. A write applies at the end of its slot, to
+every lookup and refill probe issued after it.
+
+==========  =======  =====  =======  ========================================
+Register    Select   Bits   Reset    Function
+==========  =======  =====  =======  ========================================
+CONTROL     0        0      1        Prediction enable
+CONTROL     0        1      1        Clock gating enable
+WAY_ENABLE  1        3:0    1111     Way enables
+FLUSH       2        0      (none)   Writing 1 clears every valid bit
+==========  =======  =====  =======  ========================================
+
+Select value 3 writes nothing. A disabled way is neither hit by a lookup or
+refill nor chosen for a refill. A flush also empties the chain register.
+
+7 Reset
+=======
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in the top. The top resets each partition with a registered
+synchronous reset. Every other register is reset synchronously, so the
+reset must be held low for at least 8 rising edges of ``clk``. While the
+synchronized reset is asserted, the root clock gate, every partition's
+clock enable and every valid-bit group's clock enable are forced on.
+
+A reset clears the valid bits, the configuration registers to their reset
+values, the victim pointer, the chain register, the output queue, every
+lookup in flight and every staged refill, snoop and fetch request. The
+arrays keep their contents, which are unreachable until a refill makes
+their slots valid.
+
+``fetch_ready``, ``refill_ready`` and ``snoop_ready`` are low while
+``rst_n`` is low, and ``predict_valid`` is low from the first rising edge
+with ``rst_n`` low. The ready outputs rise after the fourth rising edge at
+which ``rst_n`` is sampled high, once every partition has seen its reset
+released for one cycle. A transfer can then be made at the fifth edge.
+
+In ``test_mode`` the synchronized reset is replaced by ``rst_n``.
+
+8 Clocking and test
+===================
+
+There is one clock, ``clk``, and three modes.
+
+=======  ==========  ==========  ============
+Mode     Period      test_mode   scan_enable
+=======  ==========  ==========  ============
+func     1.111 ns    0           0
+capture  10 ns       1           0
+shift    10 ns       1           1
+=======  ==========  ==========  ============
+
+The top's clock enters at the north edge centre and is gated at its root by
+an integrated clock gate. It stops every top register except the input
+registers, the output queue's head register and pointers, the reset
+registers and the wake logic. Each partition gates its whole tree,
+arrays included, with a clock gate at its clock pin, enabled by
+``clock_enable``. The top drives ``clock_enable`` from a register that rises
+one cycle before the partition has work. The valid bits are clocked in
+groups of ``SLOTS`` (one set of one bank) by gates enabled by their write.
+Every clock gate takes ``scan_enable`` on its test input. With clock gating
+disabled in CONTROL, the root gate and every ``clock_enable`` stay on; the
+valid-bit gates still follow their writes.
+
+Every flip-flop is scanned except the reset synchronizer's two stages. Each
+partition has 4 chains and the top 4, each at its own ``scan_in`` and
+``scan_out`` port, so the top has 20. ASAP7 scan flip-flops have only an
+inverted output, so the chains invert.
+
+9 Floorplan
+===========
+
+Utilization is standard-cell area, without fill, decap or taps, over the
+core area less the macro footprints. The outlines are sized for 47% on the
+final revision, which puts the base near 44%. They freeze at base sign-off
+with the pins, macros and power grid.
+
+9.1 Partition
+-------------
+
+The partition is near-square and routed on M1 to M5, with its power pins on
+M5. The target arrays stand on the west and east edges, and the tag arrays
+at the south edge centre. Each bank's merge sits in the channel between its
+tag and target arrays, near the south edge where the update ports enter.
+Compare, select and result registers sit near the north edge, where the
+lookup and result ports are. Array pins face the logic. The clock pin sits
+at the same place on every copy.
+
+9.2 Top
+-------
+
+The top is a 2:1 rectangle routed on M1 to M7. The four partitions sit in
+one row across its middle, with channels of at most 12 um that hold only
+wires and repeaters. ``u_way2`` and ``u_way3`` are mirrored about the y axis,
+so every partition's lookup and result pins sit at the north edge corner
+nearest the die centre. The north strip holds the fetch and prediction
+ports, the next-fetch mux, the 4-way select, the chain register, the region
+arrays and the output queue, centred on the die. The south strip holds the
+refill and snoop ports, the arbiter, region allocation and the
+configuration registers.
+
+10 Power and timing budgets
+===========================
+
+10.1 Power
+----------
+
+Idle standard-cell power, with the clock running and no traffic, must be at
+most 15% of full load in both revisions. With the gates closed only the
+trunk to the partition gates, the input registers and leakage remain. SLVT
+cells are at most 35% of all cells. Static IR drop is shared between the
+levels, 2% in a partition and 1% in the top, so that their sum stays within
+3% per rail. The array power for IR is 4 mW per 256x64, 7 mW per 256x128 and
+3 mW per 256x32 (estimates).
+
+10.2 Timing
+-----------
+
+Setup is timed at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV,
+33 ps setup and 8 ps hold uncertainty. The arrays have a typical view only,
+with 218 ps clock-to-output and 50 ps setup and hold, and carry a 10%
+derate.
+
+The redirect loop launches in one partition and captures at the array pins
+of all four. Of 1111 ps, 33 ps of uncertainty, 30 ps of skew between the
+result registers and any array clock pin, and about 5% of derate leave
+about 1000 ps of nominal delay, which is split as follows.
+
+======================================================  =============
+Segment                                                 Budget (ps)
+======================================================  =============
+Result register to result pin, in the partition         150
+Select, next-fetch mux and about 275 um of top wire     560
+Lookup pin to array address pin, with 55 ps setup       230
+Margin                                                  60
+======================================================  =============
+
+The partition's port budgets in func mode follow from that split. The
+result outputs get 928 ps (1111 less 33 less 150) and the loop's lookup
+inputs 848 ps. The compare-stage lookup inputs and the update inputs come
+from top registers and get 400 ps. ``clock_enable`` and ``rst_n`` come from
+top registers and get 300 ps.
+
+At the top, fetch inputs get 500 ps, refill inputs 610 ps and snoop inputs
+560 ps, and predictions 450 ps at the output. The ready outputs get 450 ps,
+and ``predict_ready`` 500 ps at the input.
+
+11 Sizes
+========
+
+The estimates are 20,000 cells in each partition and 14,000 in the top,
+about 94,000 placed cells.
