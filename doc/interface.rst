@@ -167,50 +167,50 @@ the top's cycle A at cycle ``n`` uses the ``lookup_`` A-stage ports in cycle
 ``n``, the C-stage ports in cycle ``n+2`` and gives its results in cycle
 ``n+3``.
 
-===========================  ===  =====  ======  ==========  =====================================
-Port                         Dir  Width  Stage   Budget (ps) Meaning
-===========================  ===  =====  ======  ==========  =====================================
-clk                          in   1      --      --          Clock, before the partition's gate
-rst_n                        in   1      --      300         Synchronous reset, asserted low
-clock_enable                 in   1      --      300         Enable of the partition's clock gate
-lookup_enable                in   1      A       848         Read both banks
-lookup_even_index            in   8      A       848         Even bank set index
-lookup_odd_index             in   8      A       848         Odd bank set index
-update_write_even            in   1      A       400         Write the even bank at its index
-update_write_odd             in   1      A       400         Write the odd bank at its index
-update_clear_all             in   1      A       400         Clear every valid bit at the edge
-lookup_kind                  in   2      C       400         0 none, 1 lookup, 2 refill probe,
-                                                             3 snoop probe
-lookup_odd_first             in   1      C       400         Line ``L`` is in the odd bank
-lookup_start                 in   5      C       400         Start byte ``s``
-lookup_even_tag              in   32     C       400         Tag of the even bank's line
-lookup_odd_tag               in   32     C       400         Tag of the odd bank's line
-lookup_way_enable            in   1      C       400         This way is enabled
-update_start                 in   5      merge   400         ``refill_start`` of the staged record
-update_branch_valid          in   4      merge   400         As the record
-update_branch_end            in   20     merge   400         As the record
-update_branch_split          in   4      merge   400         As the record
-update_branch_type           in   8      merge   400         As the record
-update_branch_target         in   92     merge   400         Target bits 22:0 of each branch
-update_branch_region         in   36     merge   400         Region pointer of each branch
-update_snoop_byte            in   5      C       400         First written byte of a snoop
-result_valid                 out  1      S       928         A candidate in the window
-result_chain                 out  1      S       928         The reported slot is a split slot
-                                                             beyond the window
-result_position              out  5      S       928         ``(e - s) mod 32``
-result_end                   out  5      S       928         End offset
-result_type                  out  2      S       928         Type
-result_target                out  23     S       928         Target bits 22:0
-result_region                out  9      S       928         Region pointer
-result_even_index            out  8      S       928         Even set index of the target window
-result_odd_index             out  8      S       928         Odd set index of the target window
-result_hit                   out  1      S       928         Refill probe hit this way
-result_empty                 out  1      S       928         Probed set holds no valid slot
-scan_enable                  in   1      --      --          Scan shift
-test_mode                    in   1      --      --          Test mode
-scan_in                      in   4      --      --          Chain inputs
-scan_out                     out  4      --      --          Chain outputs
-===========================  ===  =====  ======  ==========  =====================================
+===========================  ===  =====  ======  ===========  =====================================
+Port                         Dir  Width  Stage   Budget (ps)  Meaning
+===========================  ===  =====  ======  ===========  =====================================
+clk                          in   1      --      --           Clock, before the partition's gate
+rst_n                        in   1      --      300          Synchronous reset, asserted low
+clock_enable                 in   1      --      300          Enable of the partition's clock gate
+lookup_enable                in   1      A       848          Read both banks
+lookup_even_index            in   8      A       848          Even bank set index
+lookup_odd_index             in   8      A       848          Odd bank set index
+update_write_even            in   1      A       400          Write the even bank at its index
+update_write_odd             in   1      A       400          Write the odd bank at its index
+update_clear_all             in   1      A       400          Clear every valid bit at the edge
+lookup_kind                  in   2      C       400          0 none, 1 lookup, 2 refill probe,
+                                                              3 snoop probe
+lookup_odd_first             in   1      C       400          Line ``L`` is in the odd bank
+lookup_start                 in   5      C       400          Start byte ``s``
+lookup_even_tag              in   32     C       400          Tag of the even bank's line
+lookup_odd_tag               in   32     C       400          Tag of the odd bank's line
+lookup_way_enable            in   1      C       400          This way is enabled
+update_start                 in   5      merge   400          ``refill_start`` of the staged record
+update_branch_valid          in   4      merge   400          As the record
+update_branch_end            in   20     merge   400          As the record
+update_branch_split          in   4      merge   400          As the record
+update_branch_type           in   8      merge   400          As the record
+update_branch_target         in   92     merge   400          Target bits 22:0 of each branch
+update_branch_region         in   36     merge   400          Region pointer of each branch
+update_snoop_byte            in   5      C       400          First written byte of a snoop
+result_valid                 out  1      S       928          A candidate in the window
+result_chain                 out  1      S       928          The reported slot is a split slot
+                                                              beyond the window
+result_position              out  5      S       928          ``(e - s) mod 32``
+result_end                   out  5      S       928          End offset
+result_type                  out  2      S       928          Type
+result_target                out  23     S       928          Target bits 22:0
+result_region                out  9      S       928          Region pointer
+result_even_index            out  8      S       928          Even set index of the target window
+result_odd_index             out  8      S       928          Odd set index of the target window
+result_hit                   out  1      S       928          Refill probe hit this way
+result_empty                 out  1      S       928          Probed set holds no valid slot
+scan_enable                  in   1      --      --           Scan shift
+test_mode                    in   1      --      --           Test mode
+scan_in                      in   4      --      --           Chain inputs
+scan_out                     out  4      --      --           Chain outputs
+===========================  ===  =====  ======  ===========  =====================================
 
 The following rules complete the partition's behaviour.
 

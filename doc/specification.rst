@@ -158,18 +158,18 @@ Region         fakeram7_256x32    8.36 x 42    two in the top  256 x 32
 The tag word holds the line's tag and the slots' short fields. Slot ``i``
 occupies the bits given below (``i`` from 0 to 3).
 
-==============  ================  ============================================
-Word            Bits              Field
-==============  ================  ============================================
-Tag             31:0              Tag
-Tag             32+8i+4 : 32+8i   End offset of slot ``i``
-Tag             32+8i+6 : 32+8i+5 Type of slot ``i``
-Tag             32+8i+7           Split flag of slot ``i``
-Target          32i+22 : 32i      Target bits 22 to 0 of slot ``i``
-Target          32i+31 : 32i+23   Region pointer of slot ``i``
-Region          24:0              Target bits 47 to 23
-Region          31:25             Written as zero
-==============  ================  ============================================
+==============  =================  ============================================
+Word            Bits               Field
+==============  =================  ============================================
+Tag             31:0               Tag
+Tag             32+8i+4 : 32+8i    End offset of slot ``i``
+Tag             32+8i+6 : 32+8i+5  Type of slot ``i``
+Tag             32+8i+7            Split flag of slot ``i``
+Target          32i+22 : 32i       Target bits 22 to 0 of slot ``i``
+Target          32i+31 : 32i+23    Region pointer of slot ``i``
+Region          24:0               Target bits 47 to 23
+Region          31:25              Written as zero
+==============  =================  ============================================
 
 The region word has no check bits. The arrays of this kit do not corrupt
 data, and the block has no way to report a check failure, so a check would

@@ -1,0 +1,78 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+==============================
+Hawser-BTB Design Review
+==============================
+
+1 Scope
+=======
+
+The plan was checked against the requirements before design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the partition boundary and the corners,
+the clock and power plans, and the design's own hazards. Each finding below
+is a case that failed, with its severity, the fix now in the specification,
+and the test or run that covers it. Severity is high where the block would
+miss a requirement or give a wrong result at its ports.
+
+2 Findings
+==========
+
+The findings are listed in the following table.
+
+=====  ==============================================  ========  ================================================  ===============================================
+No.    Failing case                                    Severity  Fix                                               Covered by
+=====  ==============================================  ========  ================================================  ===============================================
+R1     The redirect loop was split as 220, 611 and     high      Loop budgeted against 1111 ps less 33 ps          Placed timing at SS of both levels; flat
+       280 ps, 1111 ps in all. Uncertainty, derate,              uncertainty, 30 ps skew and derate: 150, 560      timing of the loop from every partition's
+       array setup derate and skew between partitions            and 230 ps with 60 ps margin. Partition port      result registers to every array
+       left it 90 to 216 ps short                                budgets 928 ps (results) and 848 ps (lookups)
+R2     With the partitions in one row, u_way0 and      high      About 275 um of top wire on M6 and M7 counted in  Top placement with the u_way0 to u_way3 path
+       u_way3 have their loop pins at least 123 um               the top's 560 ps; u_way2 and u_way3 mirrored so   reported; flat timing
+       from the select at the die centre                         loop pins face the centre
+R3     Power-up with no traffic: every clock gate      high      The synchronized reset forces the root gate,      Bench runs with reset while idle, in mid-traffic
+       stays closed, the valid bits never see an                 every clock_enable and every valid-bit gate on;   and in mid-refill, with an access in the first
+       edge, and the first lookup predicts from                  reset is held 8 cycles; ready rises after every   cycle after reset; four-state simulation
+       unknown bits                                              partition has left reset
+R4     Queue holds P0 and P1 with predict_ready high   high      Head and pointers advance on valid and ready at   Bench: queue filled, gate closed, ready high
+       for two edges; with ready registered, P0                  the pin; the registered copy feeds only the       for 10 cycles; ready toggling every cycle
+       transfers twice                                           issue credit; head outside the root gate
+R5     A victim refill with refill_start 10 kept the   high      Existing slots kept only on a hit; slots sorted   Bench: victim refill with refill_start above 0;
+       old line's slots at bytes 3 and 7; a split                by a 6-bit key, 32 added for a split slot         refill repeating an existing split branch
+       slot at offset 3 sorted below refill_start and
+       was repeated
+R6     A restart behind a five-cycle atomic refill     high      A refill takes a probe and a write slot with      Bench: restarts at every cycle offset around a
+       reached the port after 11 cycles                          lookups between; a restart's first lookup         refill's probe and write, latency asserted at
+                                                                 outranks every probe                              7 cycles at most
+R7     A refill granted one cycle behind a snoop read  high      No refill or snoop is granted while another is    Murphi pipeline model; bench case with the
+       valid bits before the clear and wrote them                between its probe and its write or clear          refill one cycle behind the snoop
+       back
+R8     A waiting refill of M-1 carrying a split        medium    None: the refill loses arbitration and is         Bench case; outcome stated in the interface
+       branch into bytes that a snoop of M then                  applied after the snoop as carried                specification
+       cleared installs that branch
+R9     The chained split slot was offered to an empty  medium    The chain entry keeps its window address and is   Bench: queue stall and refill between a window
+       stage when issue paused, and the successor                used by the sequential successor whenever it      and its successor
+       missed the branch                                         issues
+R10    After FLUSH and WAY_ENABLE 1110, every first    medium    Way enables gate the hit, empty and victim        Bench: FLUSH, WAY_ENABLE 1110, 8 refills in
+       refill went to the disabled way 0                         choices; a record with every way disabled is      separate sets, each predicting on the next pass
+                                                                 dropped
+R11    Array hold of 50 ps against an 80 ps path at    medium    Hold repaired ahead of the next-fetch mux; array  Hold at FF after the clock tree and after
+       FF fails once an array clock is 22 ps late;               clocks within 20 ps of their launching            routing, with the buffer count reported
+       about 2,100 hold buffers a partition                      registers; buffers counted in the estimate
+=====  ==============================================  ========  ================================================  ===============================================
+
+3 Changes after review
+======================
+
+The following points were decided while the specification was written, and
+are part of it.
+
+* The region word carries no check bits. The arrays of the kit do not
+  corrupt data and the block has no port that could report a failure.
+* A chained split slot is dropped when a refill write, snoop or
+  configuration slot issues between its window and the successor, so that
+  every prediction is made from one state of the table.
+* A record's region writes are scheduled in its own issue slots before its
+  write slot, so that no new slot can be read before its region entry.
