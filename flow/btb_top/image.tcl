@@ -1,0 +1,24 @@
+# =============================================================================
+# image.tcl : btb_top placement picture
+# =============================================================================
+
+# The view is drawn offscreen: the commands run inside gui::show, which
+# returns once they are done
+set view {
+  gui::clear_highlights -1
+  gui::clear_selections
+  gui::fit
+
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+
+  save_image -resolution 0.2 $build_dir/reports/4_place.png
+}
+gui::show $view false

@@ -1,0 +1,45 @@
+# =============================================================================
+# config.mk : ORFS synthesis settings of btb_way
+# =============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = btb_way
+export PLATFORM        = asap7
+export DESIGN_NICKNAME = btb_way
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(addprefix $(PROJECT_ROOT)/rtl/, \
+                              btb_pkg.sv \
+                              btb_clock_gate.sv \
+                              btb_tag_ram.sv \
+                              btb_target_ram.sv \
+                              btb_valid_bank.sv \
+                              btb_way_compare.sv \
+                              btb_way_merge.sv \
+                              btb_way.sv)
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/btb_way_func.sdc
+
+# -----------------------------------------------------------------------------
+# Arrays
+# -----------------------------------------------------------------------------
+
+ARRAYS                 = fakeram_256x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach array,$(ARRAYS),$(PLATFORM_DIR)/lef/$(array).lef)
+export ADDITIONAL_LIBS = $(foreach array,$(ARRAYS),$(PLATFORM_DIR)/lib/NLDM/$(array).lib)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export CORNER                = WC
+export ASAP7_USE_VT          = RVT LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export ABC_AREA              = 0
+export SYNTH_HIERARCHICAL    = 0

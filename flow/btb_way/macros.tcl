@@ -1,0 +1,72 @@
+# =============================================================================
+# macros.tcl : btb_way array placement, halos and taps
+# =============================================================================
+
+set block     [ord::get_db_block]
+set core      [$block getCoreArea]
+set dbu       [$block getDbUnitsPerMicron]
+set site      [[lindex [$block getRows] 0] getSite]
+set site_step [expr {double([$site getWidth]) / $dbu}]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_east [expr {double([$core xMax]) / $dbu}]
+set core_low  [expr {double([$core yMin]) / $dbu}]
+
+# Site-grid position at or beyond x, counted from the core edge
+proc on_site_grid {x direction} {
+  global core_left site_step
+  set sites [expr {($x - $core_left) / $site_step}]
+  set sites [expr {$direction eq "up" ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
+  return [expr {$core_left + $sites * $site_step}]
+}
+
+# -----------------------------------------------------------------------------
+# Arrays by master and bank
+# -----------------------------------------------------------------------------
+
+set arrays {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set bank [expr {[string match *odd* [$inst getName]] ? "odd" : "even"}]
+  dict set arrays [$master getName] $bank $inst
+}
+
+set array_width [expr {double([[[dict get $arrays fakeram_256x64 even] getMaster] getWidth]) / $dbu}]
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# Every array sits on the south core edge. The kit puts all array pins on the
+# west side of the macro, so the west target and the east tag array are
+# mirrored to turn their pins towards the channel of their own bank.
+set tag_west [on_site_grid [expr {($core_left + $core_east) / 2 - $array_width}] down]
+set tag_east [on_site_grid [expr {$tag_west + $array_width}] up]
+
+set placements [list \
+  fakeram_256x128 even $core_left                                            MY \
+  fakeram_256x64  even $tag_west                                             R0 \
+  fakeram_256x64  odd  $tag_east                                             MY \
+  fakeram_256x128 odd  [on_site_grid [expr {$core_east - $array_width}] down] R0]
+
+foreach {master bank x orientation} $placements {
+  set inst [dict get $arrays $master $bank]
+  place_macro -macro_name [$inst getName] -location [list $x $core_low] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "%-16s %-4s %-24s x %7.3f  y %6.3f  %s" $master $bank [$inst getName] $x $core_low $orientation]
+}
+
+# -----------------------------------------------------------------------------
+# Halos and taps
+# -----------------------------------------------------------------------------
+
+# Rows stop 2 um short of every array, which leaves room on the pin side for
+# the hold buffers of the array inputs without crowding the pin access
+tapcell \
+  -distance       25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master  TAPCELL_ASAP7_75t_R \
+  -halo_width_x   2 \
+  -halo_width_y   2

@@ -1,0 +1,78 @@
+# =============================================================================
+# run_stage.tcl : load btb_way, run one stage, save it
+# =============================================================================
+
+set stage        $::env(STAGE)
+set flow_dir     [file dirname [file normalize [info script]]]
+set project_root [file dirname [file dirname $flow_dir]]
+set build_dir    $project_root/build/btb_way
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads      4
+
+set_thread_count $threads
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+set stages {
+  floorplan {input 1_synth.v      scripts {floorplan.tcl macros.tcl pins.tcl} output 2_floorplan.odb}
+  pdn       {input 2_floorplan.odb scripts {pdn.tcl}                         output 3_pdn.odb}
+  place     {input 3_pdn.odb       scripts {place.tcl}                       output 4_place.odb}
+}
+set input  [dict get $stages $stage input]
+set output [dict get $stages $stage output]
+
+file mkdir $build_dir/reports
+
+# -----------------------------------------------------------------------------
+# Libraries, slow corner, standard cells ahead of the arrays for ps units
+# -----------------------------------------------------------------------------
+
+set vt_flavours {R L SL}
+set arrays      {fakeram_256x64 fakeram_256x128}
+set lib_dir     $platform_dir/lib/NLDM
+
+source $platform_dir/liberty_suppressions.tcl
+
+foreach flavour $vt_flavours {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_2*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach array $arrays {
+  read_liberty $lib_dir/$array.lib
+}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+if {[file extension $input] eq ".v"} {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour $vt_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach array $arrays {
+    read_lef $platform_dir/lef/$array.lef
+  }
+  read_verilog $build_dir/$input
+  link_design btb_way
+} else {
+  read_db $build_dir/$input
+}
+
+# -----------------------------------------------------------------------------
+# Stage
+# -----------------------------------------------------------------------------
+
+set start [clock milliseconds]
+foreach script [dict get $stages $stage scripts] {
+  source $flow_dir/$script
+}
+write_db $build_dir/$output
+
+set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+puts [format "Stage %s: %.1f s on %d threads" $stage $seconds [ord::thread_count]]

@@ -1,0 +1,68 @@
+# =============================================================================
+# stages.mk : btb_way stages from synthesis to global placement
+# =============================================================================
+
+BTB_WAY_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BTB_WAY_ROOT    := $(abspath $(BTB_WAY_FLOW)/../..)
+BTB_WAY_BUILD   := $(BTB_WAY_ROOT)/build/btb_way
+BTB_WAY_ORFS    := $(BTB_WAY_ROOT)/build/flow
+BTB_WAY_THREADS := 4
+
+# The platform sets DONT_USE_CELLS outright, so the list goes on the command
+# line. DFFHQx4 is barred because it has no scan twin.
+BTB_WAY_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+BTB_WAY_ORFS_ARGS = -C $(FLOW_HOME) \
+                    DESIGN_CONFIG=$(BTB_WAY_FLOW)/config.mk \
+                    WORK_HOME=$(BTB_WAY_ORFS) \
+                    NUM_CORES=$(BTB_WAY_THREADS) \
+                    'DONT_USE_CELLS=$(BTB_WAY_DONT_USE)'
+
+BTB_WAY_RTL := $(addprefix $(BTB_WAY_ROOT)/rtl/, \
+                 btb_pkg.sv btb_clock_gate.sv btb_tag_ram.sv btb_target_ram.sv \
+                 btb_valid_bank.sv btb_way_compare.sv btb_way_merge.sv btb_way.sv)
+BTB_WAY_SDC := $(addprefix $(BTB_WAY_ROOT)/constraints/btb_way_, common.sdc func.sdc)
+
+BTB_WAY_STAGE = cd $(BTB_WAY_ROOT) && mkdir -p $(BTB_WAY_BUILD)/logs && \
+                STAGE=$(1) openroad -threads $(BTB_WAY_THREADS) -no_init -exit $(BTB_WAY_FLOW)/run_stage.tcl \
+                  > $(BTB_WAY_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BTB_WAY_BUILD)/logs/$(2).log; exit 1; }; \
+                grep '^Stage' $(BTB_WAY_BUILD)/logs/$(2).log
+
+.PHONY: btb_way-synth btb_way-floorplan btb_way-pdn btb_way-place btb_way-clean
+
+btb_way-synth:     $(BTB_WAY_BUILD)/1_synth.v
+btb_way-floorplan: $(BTB_WAY_BUILD)/2_floorplan.odb
+btb_way-pdn:       $(BTB_WAY_BUILD)/3_pdn.odb
+btb_way-place:     $(BTB_WAY_BUILD)/4_place.odb
+
+# -----------------------------------------------------------------------------
+# Synthesis in ORFS
+# -----------------------------------------------------------------------------
+
+# ORFS tracks only its own inputs, so its results are cleared whenever this
+# rule runs
+$(BTB_WAY_BUILD)/1_synth.v: $(BTB_WAY_RTL) $(BTB_WAY_SDC) $(BTB_WAY_FLOW)/config.mk
+	mkdir -p $(BTB_WAY_BUILD)/logs
+	$(MAKE) $(BTB_WAY_ORFS_ARGS) clean_synth
+	TMPDIR=/tmp /usr/bin/time -f "Stage synth: %e s on $(BTB_WAY_THREADS) threads" \
+	  $(MAKE) $(BTB_WAY_ORFS_ARGS) $(BTB_WAY_ORFS)/results/asap7/btb_way/base/1_2_yosys.v \
+	  > $(BTB_WAY_BUILD)/logs/1_synth.log 2>&1
+	tail -1 $(BTB_WAY_BUILD)/logs/1_synth.log
+	cp $(BTB_WAY_ORFS)/results/asap7/btb_way/base/1_2_yosys.v $@
+	cp $(BTB_WAY_ORFS)/reports/asap7/btb_way/base/synth_stat.txt $(BTB_WAY_BUILD)/1_synth_stat.txt
+
+# -----------------------------------------------------------------------------
+# OpenROAD stages
+# -----------------------------------------------------------------------------
+
+$(BTB_WAY_BUILD)/2_floorplan.odb: $(BTB_WAY_BUILD)/1_synth.v $(addprefix $(BTB_WAY_FLOW)/, run_stage.tcl floorplan.tcl macros.tcl pins.tcl)
+	$(call BTB_WAY_STAGE,floorplan,2_floorplan)
+
+$(BTB_WAY_BUILD)/3_pdn.odb: $(BTB_WAY_BUILD)/2_floorplan.odb $(BTB_WAY_FLOW)/pdn.tcl
+	$(call BTB_WAY_STAGE,pdn,3_pdn)
+
+$(BTB_WAY_BUILD)/4_place.odb: $(BTB_WAY_BUILD)/3_pdn.odb $(BTB_WAY_FLOW)/place.tcl $(BTB_WAY_SDC)
+	$(call BTB_WAY_STAGE,place,4_place)
+
+btb_way-clean:
+	rm -rf $(BTB_WAY_BUILD) $(BTB_WAY_ORFS)/results/asap7/btb_way $(BTB_WAY_ORFS)/logs/asap7/btb_way $(BTB_WAY_ORFS)/objects/asap7/btb_way $(BTB_WAY_ORFS)/reports/asap7/btb_way
