@@ -145,6 +145,10 @@ Restart during a refill                          The refill is not affected. The
                                                  at most one cycle, for a refill write that is
                                                  due
 Two restarts in consecutive cycles               The second discards the first's stream
+Restarts back to back against a staged record    The record or snoop waits while restarts keep
+or snoop                                         arriving; with at most two restarts in any five
+                                                 cycles it is granted within 5 (record) or 7
+                                                 (snoop) cycles
 Configuration packet among records               Applied in arrival order, at its own issue
                                                  slot; lookups and probes issued after it see
                                                  the new value

@@ -281,6 +281,11 @@ before it. No refill probe or snoop slot is granted while a refill is
 between its probe and its write. When a snoop and a refill record wait
 together, the snoop is granted first.
 
+Restarts outrank every slot but a due refill write, so a staged record or
+snoop waits for as long as restarts arrive back to back. With at most two
+restarts in any five cycles, a staged snoop is granted within 7 cycles and
+a staged record within 5 (section 12).
+
 6.2 Refill
 ----------
 
@@ -339,9 +344,12 @@ whose tag matches:
 * every split slot of ``M``;
 * the split slots of ``M-1`` whose end offset is ``b`` or more.
 
-A snoop with an all-zero mask clears nothing. Lookups whose valid-bit read
-comes after the clear see it, which is every lookup issued after the slot
-that follows the snoop slot. The snoop empties the chain register.
+A snoop with an all-zero mask clears nothing. The valid-bit read of a slot
+issued right after the snoop slot falls on the edge of the clear, and
+captures the valid bits with the clear applied. Every lookup and refill
+probe issued after the snoop slot therefore sees the clear, and a refill
+probe can follow a snoop slot without writing cleared slots back. The snoop
+empties the chain register.
 
 6.5 Refill against snoop
 ------------------------

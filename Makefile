@@ -1,0 +1,76 @@
+# =============================================================================
+# Makefile : build, check and hand-off targets of Hawser-BTB
+# =============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SHELL   := /bin/bash
+BUILD   := build
+THREADS := 4
+
+.PHONY: all sim model ci ci-function ci-flow ci-early check-floorplan signoff clean
+
+all: btb_way-place btb_top-place
+
+include murphi/model.mk
+include flow/btb_way/stages.mk
+include flow/btb_top/stages.mk
+
+# -----------------------------------------------------------------------------
+# Simulation of the bench on the RTL
+# -----------------------------------------------------------------------------
+
+SIM_DIR   := $(BUILD)/sim
+SIM_FILES := $(shell python3 -c "import json;d=json.load(open('design.json'));print(' '.join(d['files']+d['bench']['files']))")
+SIM_RUNS  := $(shell python3 -c "import json;d=json.load(open('design.json'));print(' '.join(p.replace(' ','|') for p in d['bench']['plusargs']))")
+
+$(SIM_DIR)/obj/Vbtb_tb: $(SIM_FILES) tb/models/btb_macro_models.sv
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module btb_tb \
+	  --Mdir $(SIM_DIR)/obj -Irtl tb/models/btb_macro_models.sv $(SIM_FILES) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_DIR)/obj/Vbtb_tb
+	@status=0; for run in $(SIM_RUNS); do \
+	  args=$$(echo $$run | tr '|' ' '); name=$$(echo $$run | tr '|+=' '_  ' | tr -d ' '); \
+	  timeout 120 $(SIM_DIR)/obj/Vbtb_tb $$args +period_ns=1.111 > $(SIM_DIR)/$$name.log 2>&1; \
+	  if [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then echo "pass  $$args"; \
+	  else echo "FAIL  $$args"; status=1; fi; \
+	done; exit $$status
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Function checks of both levels: the lock, design.json and the bench
+ci-function:
+	signoff run signoff/btb_way.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_btb_way_function
+	signoff run signoff/btb_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_btb_top_function
+
+# The partition through global placement, with the flow's own checks
+ci-flow: btb_way-place btb_top-synth
+
+# Constraints and taps of both levels before routing
+ci-early: ci-flow
+	signoff run signoff/btb_way.toml -j $(THREADS) --early $(BTB_WAY_BUILD)/4_place.odb --out $(BUILD)/signoff/ci_btb_way_early
+	signoff run signoff/btb_top.toml -j $(THREADS) --early $(BTB_TOP_BUILD)/1_synth.v --out $(BUILD)/signoff/ci_btb_top_early
+
+# Floorplan and scan targets of the placed partition; the second run must fail
+# on a copy with a mirrored array and a pin on the wrong edge
+CHECK_WAY = CHECK_LEVEL=btb_way CHECK_CONFIG=flow/btb_way
+
+check-floorplan: btb_way-place
+	$(CHECK_WAY) CHECK_DB=$(BTB_WAY_BUILD)/4_place.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl < /dev/null 2>&1 | grep -E '^(pass|FAIL|note|floorplan)'; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(CHECK_WAY) CHECK_DB=$(BTB_WAY_BUILD)/4_place.odb FAULT_DB=$(BTB_WAY_BUILD)/fault_flipped.odb \
+	  openroad -no_init -no_splash -exit tests/faults/flip_array.tcl < /dev/null > $(BTB_WAY_BUILD)/logs/fault_flipped.log 2>&1
+	! $(CHECK_WAY) CHECK_DB=$(BTB_WAY_BUILD)/fault_flipped.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl < /dev/null > $(BTB_WAY_BUILD)/logs/check_fault.log 2>&1
+	grep -E '^FAIL' $(BTB_WAY_BUILD)/logs/check_fault.log
+
+ci: ci-function ci-early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,41 @@
+# =============================================================================
+# btb_top.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/btb_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/btb_top/1_synth.v"
+odb   = "build/btb_top/6_final.odb"
+gds   = "build/btb_top/6_final.gds"
+
+# Hardened partition
+[[macro]]
+name = "btb_way"
+lef  = "build/btb_top/views/btb_way.lef"
+gds  = "build/btb_way/6_final.gds"
+lib  = { slow = "build/btb_top/views/btb_way_slow.lib", typical = "build/btb_top/views/btb_way_typical.lib", fast = "build/btb_top/views/btb_way_fast.lib" }
+
+# Arrays
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/btb_top_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/btb_top_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/btb_top_shift.sdc"]
