@@ -17,9 +17,13 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late  -cell_delay -net_delay 1.05
 
-# The arrays have a typical view only, so they carry a wider derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+# The arrays have a typical view only, so their delays and their setup and
+# hold times carry 10%
+set array_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $array_cells
+set_timing_derate -late  -cell_delay 1.10 $array_cells
+set_timing_derate -early -cell_check 1.10 $array_cells
+set_timing_derate -late  -cell_check 1.10 $array_cells
 
 # -----------------------------------------------------------------------------
 # Drivers and loads
@@ -44,7 +48,7 @@ set loop_inputs [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}]
 set_input_delay {*}$outside -max 848 $loop_inputs
 set_input_delay {*}$outside -min 0   $loop_inputs
 
-# C-stage lookup and update, from top registers
+# C-stage lookup and every update input, from top registers
 set staged_inputs [get_ports {lookup_kind* lookup_odd_first lookup_start* lookup_even_tag* lookup_odd_tag* lookup_way_enable update_*}]
 set_input_delay {*}$outside -max 400 $staged_inputs
 set_input_delay {*}$outside -min 0   $staged_inputs

@@ -5,61 +5,61 @@
 module btb_arbiter
   import btb_pkg::*;
 (
-  input  logic                               clk,
-  input  logic                               gated_clk,
-  input  logic                               rst_n,
-  input  logic                               ready,
+  input  logic                                clk,
+  input  logic                                gated_clk,
+  input  logic                                rst_n,
+  input  logic                                ready,
 
   // Refill and snoop ports
-  input  logic                               refill_valid,
-  input  logic                               refill_kind,
-  input  logic [42:0]                        refill_line,
-  input  logic [4:0]                         refill_start,
-  input  logic [RECORD_SLOTS-1:0]            refill_branch_valid,
-  input  logic [5*RECORD_SLOTS-1:0]          refill_branch_end,
-  input  logic [RECORD_SLOTS-1:0]            refill_branch_split,
-  input  logic [2*RECORD_SLOTS-1:0]          refill_branch_type,
-  input  logic [48*RECORD_SLOTS-1:0]         refill_branch_target,
-  output logic                               refill_ready,
-  input  logic                               snoop_valid,
-  output logic                               snoop_ready,
+  input  logic                                refill_valid,
+  input  logic                                refill_kind,
+  input  logic [42:0]                         refill_line,
+  input  logic [4:0]                          refill_start,
+  input  logic [RECORD_SLOTS-1:0]             refill_branch_valid,
+  input  logic [5*RECORD_SLOTS-1:0]           refill_branch_end,
+  input  logic [RECORD_SLOTS-1:0]             refill_branch_split,
+  input  logic [2*RECORD_SLOTS-1:0]           refill_branch_type,
+  input  logic [48*RECORD_SLOTS-1:0]          refill_branch_target,
+  output logic                                refill_ready,
+  input  logic                                snoop_valid,
+  output logic                                snoop_ready,
 
   // Slot requests to the next-fetch mux
-  input  logic                               restart_pending,
-  input  logic [WAYS-1:0]                    way_enable,
-  output logic                               slot_valid,
-  output logic                               slot_write,
-  output logic                               slot_probe,
-  output logic                               slot_snoop,
-  output logic                               slot_barrier,
-  output logic [42:0]                        slot_line,
+  input  logic                                restart_pending,
+  input  logic [WAYS-1:0]                     way_enable,
+  output logic                                slot_valid,
+  output logic                                slot_write,
+  output logic                                slot_probe,
+  output logic                                slot_snoop,
+  output logic                                slot_barrier,
+  output logic [42:0]                         slot_line,
 
   // Configuration writes
-  output logic                               config_write,
-  output logic [1:0]                         config_select,
-  output logic [31:0]                        config_data,
+  output logic                                config_write,
+  output logic [1:0]                          config_select,
+  output logic [31:0]                         config_data,
 
   // Partition writes and record fields
-  output logic [WAYS-1:0]                    update_write_even,
-  output logic [WAYS-1:0]                    update_write_odd,
-  output logic [4:0]                         update_start,
-  output logic [RECORD_SLOTS-1:0]            update_branch_valid,
-  output logic [5*RECORD_SLOTS-1:0]          update_branch_end,
-  output logic [RECORD_SLOTS-1:0]            update_branch_split,
-  output logic [2*RECORD_SLOTS-1:0]          update_branch_type,
-  output logic [LOW_BITS*RECORD_SLOTS-1:0]   update_branch_target,
+  output logic [WAYS-1:0]                     update_write_even,
+  output logic [WAYS-1:0]                     update_write_odd,
+  output logic [4:0]                          update_start,
+  output logic [RECORD_SLOTS-1:0]             update_branch_valid,
+  output logic [5*RECORD_SLOTS-1:0]           update_branch_end,
+  output logic [RECORD_SLOTS-1:0]             update_branch_split,
+  output logic [2*RECORD_SLOTS-1:0]           update_branch_type,
+  output logic [LOW_BITS*RECORD_SLOTS-1:0]    update_branch_target,
   output logic [REGION_BITS*RECORD_SLOTS-1:0] update_branch_region,
 
   // Probe results in the select stage
-  input  logic [WAYS-1:0]                    result_hit,
-  input  logic [WAYS-1:0]                    result_empty,
+  input  logic [WAYS-1:0]                     result_hit,
+  input  logic [WAYS-1:0]                     result_empty,
 
   // Region writes in the select stage
-  output logic [1:0]                         region_write,
-  output logic [1:0][7:0]                    region_write_row,
-  output logic [1:0][UPPER_BITS-1:0]         region_write_upper,
+  output logic [1:0]                          region_write,
+  output logic [1:0][7:0]                     region_write_row,
+  output logic [1:0][UPPER_BITS-1:0]          region_write_upper,
 
-  output logic                               work
+  output logic                                work
 );
 
   // ---------------------------------------------------------------------------
@@ -144,22 +144,22 @@ module btb_arbiter
   // Slot grants
   // ---------------------------------------------------------------------------
 
-  logic                   refill_busy;
-  logic                   way_chosen;
-  logic [1:0]             chosen_way;
-  logic [1:0]             region_slots_left;
+  logic                    refill_busy;
+  logic                    way_chosen;
+  logic [1:0]              chosen_way;
+  logic [1:0]              region_slots_left;
   logic [RECORD_SLOTS-1:0] region_pending;
-  logic                   refill_waiting;
-  logic                   config_waiting;
-  logic                   drop;
-  logic                   slot_region;
-  logic                   slot_config;
+  logic                    refill_waiting;
+  logic                    config_waiting;
+  logic                    drop_record;
+  logic                    slot_region;
+  logic                    slot_config;
 
   assign refill_waiting = refill_staged & ~staged_kind & ~refill_busy;
   assign config_waiting = refill_staged &  staged_kind & ~refill_busy;
 
   // A record with no enabled way takes no slot
-  assign drop = refill_waiting && way_enable == '0;
+  assign drop_record = refill_waiting && way_enable == '0;
 
   assign slot_write  = refill_busy & way_chosen & (region_slots_left == 2'd0);
   assign slot_snoop  = snoop_staged & ~refill_busy & ~restart_pending;
@@ -175,7 +175,7 @@ module btb_arbiter
   assign slot_barrier = slot_write | slot_snoop | slot_config;
   assign slot_line    = staged_line;
 
-  assign refill_release = slot_write | slot_config | drop;
+  assign refill_release = slot_write | slot_config | drop_record;
 
   assign config_write  = slot_config;
   assign config_select = staged_line[1:0];

@@ -5,72 +5,90 @@
 module btb_fetch_pipeline
   import btb_pkg::*;
 (
-  input  logic                          clk,
-  input  logic                          gated_clk,
-  input  logic                          rst_n,
+  input  logic                             clk,
+  input  logic                             gated_clk,
+  input  logic                             rst_n,
 
   // Restart
-  input  logic                          fetch_accept,
-  input  logic [47:0]                   fetch_address,
-  output logic                          restart_pending,
+  input  logic                             fetch_accept,
+  input  logic [47:0]                      fetch_address,
+  output logic                             restart_pending,
 
   // Configuration
-  input  logic                          predict_enable,
-  input  logic [WAYS-1:0]               way_enable,
+  input  logic                             predict_enable,
+  input  logic [WAYS-1:0]                  way_enable,
 
   // Arbiter slots
-  input  logic                          slot_valid,
-  input  logic                          slot_write,
-  input  logic                          slot_probe,
-  input  logic                          slot_barrier,
-  input  logic [42:0]                   slot_line,
+  input  logic                             slot_valid,
+  input  logic                             slot_write,
+  input  logic                             slot_probe,
+  input  logic                             slot_barrier,
+  input  logic [42:0]                      slot_line,
 
   // Region writes
-  input  logic [1:0]                    region_write,
-  input  logic [1:0][7:0]               region_write_row,
-  input  logic [1:0][UPPER_BITS-1:0]    region_write_upper,
+  input  logic [1:0]                       region_write,
+  input  logic [1:0][7:0]                  region_write_row,
+  input  logic [1:0][UPPER_BITS-1:0]       region_write_upper,
 
   // Partition lookup ports, A and C stages
-  output logic                          lookup_enable,
-  output logic [7:0]                    lookup_even_index,
-  output logic [7:0]                    lookup_odd_index,
-  output logic [1:0]                    lookup_kind,
-  output logic                          lookup_odd_first,
-  output logic [4:0]                    lookup_start,
-  output logic [TAG_BITS-1:0]           lookup_even_tag,
-  output logic [TAG_BITS-1:0]           lookup_odd_tag,
-  output logic [WAYS-1:0]               lookup_way_enable,
+  output logic                             lookup_enable,
+  output logic [7:0]                       lookup_even_index,
+  output logic [7:0]                       lookup_odd_index,
+  output logic [1:0]                       lookup_kind,
+  output logic                             lookup_odd_first,
+  output logic [4:0]                       lookup_start,
+  output logic [TAG_BITS-1:0]              lookup_even_tag,
+  output logic [TAG_BITS-1:0]              lookup_odd_tag,
+  output logic [WAYS-1:0]                  lookup_way_enable,
 
   // Partition results, S stage
-  input  logic [WAYS-1:0]               result_valid,
-  input  logic [WAYS-1:0]               result_chain,
-  input  logic [WAYS-1:0][4:0]          result_position,
-  input  logic [WAYS-1:0][4:0]          result_end,
-  input  logic [WAYS-1:0][1:0]          result_type,
-  input  logic [WAYS-1:0][LOW_BITS-1:0] result_target,
+  input  logic [WAYS-1:0]                  result_valid,
+  input  logic [WAYS-1:0]                  result_chain,
+  input  logic [WAYS-1:0][4:0]             result_position,
+  input  logic [WAYS-1:0][4:0]             result_end,
+  input  logic [WAYS-1:0][1:0]             result_type,
+  input  logic [WAYS-1:0][LOW_BITS-1:0]    result_target,
   input  logic [WAYS-1:0][REGION_BITS-1:0] result_region,
-  input  logic [WAYS-1:0][7:0]          result_even_index,
-  input  logic [WAYS-1:0][7:0]          result_odd_index,
+  input  logic [WAYS-1:0][7:0]             result_even_index,
+  input  logic [WAYS-1:0][7:0]             result_odd_index,
 
   // Output queue
-  input  logic [3:0]                    queue_count,
-  output logic                          push,
-  output logic [47:0]                   push_start,
-  output logic                          push_taken,
-  output logic [4:0]                    push_end,
-  output logic [1:0]                    push_type,
-  output logic [47:0]                   push_target,
+  input  logic [3:0]                       queue_count,
+  output logic                             push,
+  output logic [47:0]                      push_start,
+  output logic                             push_taken,
+  output logic [4:0]                       push_end,
+  output logic [1:0]                       push_type,
+  output logic [47:0]                      push_target,
 
-  output logic                          stream_active,
-  output logic                          work
+  output logic                             stream_active,
+  output logic                             work
 );
 
   localparam int CANDIDATES = WAYS + 1;
 
+  // Address of the next window. The upper bits can come straight from the
+  // region read, so each of their carries is written as an AND of the bits
+  // below it, and the carry out of bit 22 uses register bits only.
+  function automatic logic [47:0] next_window(input logic [47:0] address);
+    logic [UPPER_BITS-1:0] upper;
+    logic [UPPER_BITS-1:0] flip;
+    logic [17:0]           line_low;
+    upper    = address[47:LOW_BITS];
+    line_low = address[LOW_BITS-1:5] + 18'd1;
+    for (int i = 0; i < UPPER_BITS; i++) begin
+      flip[i] = &address[LOW_BITS-1:5];
+      for (int j = 0; j < i; j++) begin
+        flip[i] = flip[i] & upper[j];
+      end
+    end
+    next_window = {upper ^ flip, line_low, address[4:0]};
+  endfunction
+
   function automatic logic [15:0] set_indexes(input logic [8:0] line);
     logic [7:0] next_set;
     next_set = line[8:1] + 8'd1;
-    // {even, odd}: the even bank holds L+1 when L is odd
+    // Even index in the upper byte. The even bank holds L+1 when L is odd.
     set_indexes = line[0] ? {next_set, line[8:1]} : {line[8:1], line[8:1]};
   endfunction
 
@@ -114,6 +132,7 @@ module btb_fetch_pipeline
   logic                     r_predict_enable;
   logic [WAYS-1:0]          r_way_enable;
   logic                     r_barrier;
+  logic                     r_sequential;
 
   // Compare stage
   logic                     c_valid;
@@ -123,6 +142,7 @@ module btb_fetch_pipeline
   logic                     c_predict_enable;
   logic [WAYS-1:0]          c_way_enable;
   logic                     c_barrier;
+  logic                     c_sequential;
   logic [TAG_BITS-1:0]      c_even_tag;
   logic [TAG_BITS-1:0]      c_odd_tag;
 
@@ -132,6 +152,7 @@ module btb_fetch_pipeline
   logic [47:0]              s_address;
   logic                     s_predict_enable;
   logic                     s_barrier;
+  logic                     s_chain_match;
 
   // Target stage
   logic                     t_valid;
@@ -233,7 +254,7 @@ module btb_fetch_pipeline
 
   assign kill        = fetch_staged;
   assign s_active    = s_live & s_predict_enable & ~kill;
-  assign chain_offer = chain_valid && s_active && !s_barrier && s_address == chain_address;
+  assign chain_offer = chain_valid & s_chain_match & s_active & ~s_barrier;
 
   assign candidate_position   = {result_position, chain_position};
   assign candidate_end        = {result_end, chain_end};
@@ -251,7 +272,10 @@ module btb_fetch_pipeline
     .winner         (winner)
   );
 
-  assign s_taken = |winner;
+  // Some candidate always wins when any is valid, so the taken flag (and the
+  // index mux select behind it) is formed from the valid bits without waiting
+  // for the position compare
+  assign s_taken = chain_offer | (|result_valid & s_active);
 
   // One-hot AND-OR of the winner's fields
   always_comb begin
@@ -311,7 +335,7 @@ module btb_fetch_pipeline
   logic [4:0]  redirect_credits_used;
   logic        credit_ok;
   logic        redirect_credit_ok;
-  logic        higher;
+  logic        higher_slot;
   logic        redirect_allowed;
   logic        redirect_issue;
   logic        redirect_hold;
@@ -324,26 +348,28 @@ module btb_fetch_pipeline
   logic        base_enable;
   logic [47:0] issue_address;
 
-  // Queue entries plus lookups in flight must leave room for one more
+  // Credits
   assign in_flight             = 3'(r_live) + 3'(c_live) + 3'(s_live) + 3'(t_live);
   assign credits_used          = 5'(queue_count) + 5'(in_flight);
+  // A redirect squashes the two lookups behind the taken one, so only the
+  // taken lookup and the one ahead of it count against its credit
   assign redirect_credits_used = 5'(queue_count) + 5'(s_live) + 5'(t_live);
   assign credit_ok             = credits_used < 5'(QUEUE_DEPTH);
   assign redirect_credit_ok    = redirect_credits_used < 5'(QUEUE_DEPTH);
 
-  // Everything but the select result is known from registers
-  assign higher           = slot_valid | fetch_staged;
+  // Everything but the select result comes from registers
+  assign higher_slot      = slot_valid | fetch_staged;
   assign restart_issue    = fetch_staged & ~slot_write;
-  assign redirect_allowed = ~higher & redirect_credit_ok;
-  assign pending_issue    = pending_valid & ~higher & credit_ok;
-  assign sequential_ready = stream_active & ~pending_valid & ~higher & credit_ok;
+  assign redirect_allowed = ~higher_slot & redirect_credit_ok;
+  assign pending_issue    = pending_valid & ~higher_slot & credit_ok;
+  assign sequential_ready = stream_active & ~pending_valid & ~higher_slot & credit_ok;
 
   assign redirect_issue   = s_taken & redirect_allowed;
   assign redirect_hold    = s_taken & ~redirect_allowed;
   assign sequential_issue = sequential_ready & ~s_taken;
   assign lookup_issue     = restart_issue | redirect_issue | pending_issue | sequential_issue;
 
-  assign sequential_address = stream_resolved + 48'd32;
+  assign sequential_address = next_window(stream_resolved);
 
   always_comb begin
     if (slot_valid) begin
@@ -407,6 +433,7 @@ module btb_fetch_pipeline
     r_predict_enable <= predict_enable;
     r_way_enable     <= way_enable;
     r_barrier        <= barrier_seen;
+    r_sequential     <= sequential_issue;
   end
 
   // ---------------------------------------------------------------------------
@@ -420,7 +447,7 @@ module btb_fetch_pipeline
   logic                r_keep;
 
   assign r_line      = r_resolved[47:5];
-  assign r_next_line = r_line + 43'd1;
+  assign r_next_line = next_window(r_resolved)[47:5];
   assign r_line_tag  = line_tag(r_line);
   assign r_next_tag  = line_tag(r_next_line);
 
@@ -450,6 +477,7 @@ module btb_fetch_pipeline
   always_ff @(posedge gated_clk) begin
     c_predict_enable <= r_predict_enable;
     c_barrier        <= r_barrier;
+    c_sequential     <= r_sequential;
   end
 
   assign lookup_kind       = c_kind;
@@ -473,10 +501,20 @@ module btb_fetch_pipeline
     end
   end
 
+  // The chain address compare is made a cycle early to keep it off the loop.
+  // When the chain loads at this edge, the lookup in C is the one issued right
+  // after the window, and it is the successor if it was issued as sequential.
+  logic [47:0] s_next_address;
+  logic        chain_match;
+
+  assign s_next_address = s_address + 48'd32;
+  assign chain_match    = chain_load ? c_sequential : (c_address == chain_address);
+
   always_ff @(posedge gated_clk) begin
     s_address        <= c_address;
     s_predict_enable <= c_predict_enable;
     s_barrier        <= c_barrier;
+    s_chain_match    <= chain_match;
   end
 
   // ---------------------------------------------------------------------------
@@ -592,7 +630,7 @@ module btb_fetch_pipeline
       chain_region     <= pick_region;
       chain_even_index <= pick_even_index;
       chain_odd_index  <= pick_odd_index;
-      chain_address    <= s_address + 48'd32;
+      chain_address    <= s_next_address;
     end
   end
 

@@ -227,7 +227,7 @@ module btb_way
     .start         (lookup_start),
     .even_tag      (lookup_even_tag),
     .odd_tag       (lookup_odd_tag),
-    .way_enable    (lookup_way_enable),
+    .way_enable    (lookup_way_enable && rst_n),
     .line_hit      (line_hit),
     .found         (found),
     .chained       (chained),
@@ -242,33 +242,21 @@ module btb_way
     .empty         (empty)
   );
 
-  // Result registers drive the ports directly
+  // Result registers drive the ports directly. Reset clears them through
+  // the way enable, which forces every result to 0, so it stays off the data
+  // path into the registers.
   always_ff @(posedge way_clk) begin
-    if (!rst_n) begin
-      result_valid      <= 1'b0;
-      result_chain      <= 1'b0;
-      result_position   <= '0;
-      result_end        <= '0;
-      result_type       <= '0;
-      result_target     <= '0;
-      result_region     <= '0;
-      result_even_index <= '0;
-      result_odd_index  <= '0;
-      result_hit        <= 1'b0;
-      result_empty      <= 1'b0;
-    end else begin
-      result_valid      <= found;
-      result_chain      <= chained;
-      result_position   <= position;
-      result_end        <= end_offset;
-      result_type       <= branch_type;
-      result_target     <= target;
-      result_region     <= region;
-      result_even_index <= even_index;
-      result_odd_index  <= odd_index;
-      result_hit        <= hit;
-      result_empty      <= empty;
-    end
+    result_valid      <= found;
+    result_chain      <= chained;
+    result_position   <= position;
+    result_end        <= end_offset;
+    result_type       <= branch_type;
+    result_target     <= target;
+    result_region     <= region;
+    result_even_index <= even_index;
+    result_odd_index  <= odd_index;
+    result_hit        <= hit;
+    result_empty      <= empty;
   end
 
   // ---------------------------------------------------------------------------

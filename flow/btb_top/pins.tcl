@@ -7,18 +7,22 @@ set dbu        [$block getDbUnitsPerMicron]
 set die_width  [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set centre_x   [expr {$die_width / 2}]
 
-# Bits of the ports that match, in bus order
-proc port_bits {patterns} {
-  global block
+set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
+
+# Port bits for each pattern, each bus in bit order
+proc ports_matching {patterns} {
+  global port_names
   set names {}
   foreach pattern $patterns {
-    set matched {}
-    foreach bterm [$block getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend matched [$bterm getName]
-      }
-    }
-    lappend names {*}[lsort -dictionary $matched]
+    lappend names {*}[lsort -dictionary [lsearch -all -inline -glob $port_names $pattern]]
+  }
+  return $names
+}
+
+proc chain_pins {first count} {
+  set names {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
   }
   return $names
 }
@@ -33,26 +37,18 @@ proc edge_span {edge west east} {
 
 set_io_pin_constraint -pin_names clk -region [edge_span top [expr {$centre_x - 0.5}] [expr {$centre_x + 0.5}]]
 
-set north_pins [port_bits {rst_n fetch_* predict_*}]
+set north_pins [ports_matching {rst_n fetch_* predict_*}]
 set_io_pin_constraint -pin_names $north_pins -region [edge_span top [expr {$centre_x - 50}] [expr {$centre_x + 50}]]
 
 # -----------------------------------------------------------------------------
 # South edge
 # -----------------------------------------------------------------------------
 
-# Refill and snoop ports sit under the arbiter at the centre, the test
+# Refill and snoop ports sit under the arbiter at the centre, with the test
 # controls and the top's own chains beside them. The chains of each
-# partition leave below its outer half.
-proc chain_pins {first count} {
-  set names {}
-  for {set bit $first} {$bit < $first + $count} {incr bit} {
-    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
-  }
-  return $names
-}
-
-set_io_pin_constraint -pin_names [port_bits {refill_*}] -region [edge_span bottom [expr {$centre_x - 70}] [expr {$centre_x + 30}]]
-set_io_pin_constraint -pin_names [port_bits {snoop_*}]  -region [edge_span bottom [expr {$centre_x + 30}] [expr {$centre_x + 60}]]
+# partition leave 10 to 30 um in from its edge away from the centre.
+set_io_pin_constraint -pin_names [ports_matching {refill_*}] -region [edge_span bottom [expr {$centre_x - 70}] [expr {$centre_x + 30}]]
+set_io_pin_constraint -pin_names [ports_matching {snoop_*}]  -region [edge_span bottom [expr {$centre_x + 30}] [expr {$centre_x + 60}]]
 set_io_pin_constraint -pin_names [concat test_mode scan_enable [chain_pins 16 4]] \
   -region [edge_span bottom [expr {$centre_x + 60}] [expr {$centre_x + 70}]]
 

@@ -7,9 +7,13 @@ source $platform_dir/setRC.tcl
 
 set density 0.60
 
+# The strips are nearly empty, and the placer's own grid of 512 x 256 bins
+# took 2.5 times as long as 128 x 128 for the same result
+set bins 128
+
 # A first pass without the pins lets the pin placer order them by their
-# cells, as it does in ORFS
-global_placement -skip_io -density $density
+# cells, as ORFS does
+global_placement -skip_io -density $density -bin_grid_count $bins
 source $flow_dir/pins.tcl
 
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -bin_grid_count $bins

@@ -29,18 +29,33 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 # -----------------------------------------------------------------------------
 
 # Worst setup slack from each partition's result pins to each partition's
-# A-stage lookup pins, through the select and the next-fetch mux
+# A-stage lookup pins, through the select and the next-fetch mux, and the
+# delay of that path between the two partitions' pins
 set ways [lsort -dictionary [lmap cell [get_cells -filter "ref_name == btb_way" *] {get_full_name $cell}]]
-puts [format "\n%-10s %s" "from / to" [join [lmap way $ways {format "%10s" $way}] " "]]
+set slacks {}
+set delays {}
 foreach source $ways {
-  set row {}
   foreach sink $ways {
-    set paths [find_timing_paths -path_delay max \
+    set path [lindex [find_timing_paths -path_delay max \
       -through [get_pins $source/result_*] \
-      -to [get_pins [list $sink/lookup_enable $sink/lookup_even_index* $sink/lookup_odd_index*]]]
-    lappend row [format "%10.1f" [get_property [lindex $paths 0] slack]]
+      -to [get_pins [list $sink/lookup_enable $sink/lookup_even_index* $sink/lookup_odd_index*]]] 0]
+    set points [get_property $path points]
+    foreach point $points {
+      if {[string match $source/result_* [get_full_name [get_property $point pin]]]} {
+        set launch [get_property $point arrival]
+      }
+    }
+    dict set slacks $source $sink [get_property $path slack]
+    dict set delays $source $sink [expr {[get_property [lindex $points end] arrival] - $launch}]
   }
-  puts [format "%-10s %s" $source [join $row " "]]
+}
+
+foreach {title table} [list "Loop slack (ps)" $slacks "Loop delay between partition pins, derated (ps)" $delays] {
+  puts "\n$title"
+  puts [format "%-10s %s" "from / to" [join [lmap way $ways {format "%8s" $way}] " "]]
+  foreach source $ways {
+    puts [format "%-10s %s" $source [join [lmap sink $ways {format "%8.1f" [dict get $table $source $sink]}] " "]]
+  }
 }
 puts ""
 

@@ -9,6 +9,7 @@ set build_dir    $project_root/build/btb_top
 set views_dir    $build_dir/views
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set threads      4
+set start        [clock milliseconds]
 
 set_thread_count $threads
 
@@ -17,12 +18,12 @@ set_thread_count $threads
 # -----------------------------------------------------------------------------
 
 set stages {
-  floorplan {input 1_synth.v       scripts floorplan.tcl output 2_1_floorplan.odb}
-  pins      {input 2_1_floorplan.odb scripts pins.tcl    output 2_2_pins.odb}
-  pdn       {input 2_2_pins.odb    scripts pdn.tcl       output 3_pdn.odb}
-  place     {input 3_pdn.odb       scripts place.tcl     output 4_place.odb}
-  report    {input 4_place.odb     scripts report.tcl    output {}}
-  image     {input 4_place.odb     scripts image.tcl     output {}}
+  floorplan {input 1_synth.v         scripts floorplan.tcl output 2_1_floorplan.odb}
+  pins      {input 2_1_floorplan.odb scripts pins.tcl      output 2_2_pins.odb}
+  pdn       {input 2_2_pins.odb      scripts pdn.tcl       output 3_pdn.odb}
+  place     {input 3_pdn.odb         scripts place.tcl     output 4_place.odb}
+  report    {input 4_place.odb       scripts report.tcl    output {}}
+  image     {input 4_place.odb       scripts image.tcl     output {}}
 }
 set input  [dict get $stages $stage input]
 set output [dict get $stages $stage output]
@@ -79,7 +80,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Stage
 # -----------------------------------------------------------------------------
 
-set start [clock milliseconds]
 source $flow_dir/[dict get $stages $stage scripts]
 if {$output ne ""} {
   write_db $build_dir/$output

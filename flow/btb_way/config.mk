@@ -36,10 +36,12 @@ export ADDITIONAL_LIBS = $(foreach array,$(ARRAYS),$(PLATFORM_DIR)/lib/NLDM/$(ar
 # Synthesis
 # -----------------------------------------------------------------------------
 
-export CORNER                = WC
-export ASAP7_USE_VT          = RVT LVT SLVT
+# DONT_USE_CELLS comes on make's command line from stages.mk, because the
+# platform overwrites it. The first flavour named gives the flops and ties.
+# ORFS takes the ABC period from the SDC text, where it is only a variable.
+export CORNER                 = WC
+export ASAP7_USE_VT           = RVT LVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
-export ADDER_MAP_FILE        =
-export SYNTH_ARGS            = -noabc
-export ABC_AREA              = 0
-export SYNTH_HIERARCHICAL    = 0
+export ABC_AREA               = 0
+export ADDER_MAP_FILE         =
+export SYNTH_HIERARCHICAL     = 0

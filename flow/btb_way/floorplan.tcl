@@ -3,12 +3,14 @@
 # =============================================================================
 
 # Outline, for 47% of the free core on the final revision. The base netlist
-# has 1848 um2 of standard cells, taken as 1996 um2 (plus 8%) for the final.
-# That needs 4247 um2 of free core beside the 4213 um2 of the four arrays
-# (2 x 16.72 x 84 + 2 x 16.72 x 42), so the core is 8461 um2:
-# 1702 sites (91.908 um) by 341 rows (92.07 um).
-set core_width  91.908
-set core_height 92.07
+# has 1799 um2 of standard cells, taken as 1943 um2 (plus 8%) for the final.
+# That needs 4134 um2 of free core beside the 4213 um2 of the four arrays
+# (2 x 16.72 x 84 + 2 x 16.72 x 42), so the core needs 8347 um2. It is
+# 1684 sites (90.936 um) by 340 rows (91.8 um), 8348 um2. A site count of 4
+# modulo 16 puts the die centre on an M5 track, and the clock pin there sits
+# at the same place on a mirrored copy.
+set core_width  90.936
+set core_height 91.8
 
 # The margin keeps the M5 straps clear of the pins on the die edge, and it
 # is a multiple of both the row height and the M4 pitch, so arrays that sit

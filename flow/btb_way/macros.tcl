@@ -33,7 +33,11 @@ foreach inst [$block getInsts] {
   dict set arrays [$master getName] $bank $inst
 }
 
-set array_width [expr {double([[[dict get $arrays fakeram_256x64 even] getMaster] getWidth]) / $dbu}]
+# Width of an array master in um
+proc array_width {master} {
+  global arrays dbu
+  return [expr {double([[[dict get $arrays $master even] getMaster] getWidth]) / $dbu}]
+}
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -42,14 +46,16 @@ set array_width [expr {double([[[dict get $arrays fakeram_256x64 even] getMaster
 # Every array sits on the south core edge. The kit puts all array pins on the
 # west side of the macro, so the west target and the east tag array are
 # mirrored to turn their pins towards the channel of their own bank.
-set tag_west [on_site_grid [expr {($core_left + $core_east) / 2 - $array_width}] down]
-set tag_east [on_site_grid [expr {$tag_west + $array_width}] up]
+set tag_width  [array_width fakeram_256x64]
+set tag_west   [on_site_grid [expr {($core_left + $core_east) / 2 - $tag_width}] down]
+set tag_east   [on_site_grid [expr {$tag_west + $tag_width}] up]
+set odd_target [on_site_grid [expr {$core_east - [array_width fakeram_256x128]}] down]
 
 set placements [list \
-  fakeram_256x128 even $core_left                                            MY \
-  fakeram_256x64  even $tag_west                                             R0 \
-  fakeram_256x64  odd  $tag_east                                             MY \
-  fakeram_256x128 odd  [on_site_grid [expr {$core_east - $array_width}] down] R0]
+  fakeram_256x128 even $core_left  MY \
+  fakeram_256x64  even $tag_west   R0 \
+  fakeram_256x64  odd  $tag_east   MY \
+  fakeram_256x128 odd  $odd_target R0]
 
 foreach {master bank x orientation} $placements {
   set inst [dict get $arrays $master $bank]
@@ -62,8 +68,8 @@ foreach {master bank x orientation} $placements {
 # Halos and taps
 # -----------------------------------------------------------------------------
 
-# Rows stop 2 um short of every array, which leaves room on the pin side for
-# the hold buffers of the array inputs without crowding the pin access
+# Rows stop 2 um short of every array to keep cells off the column of M4
+# pins along the array edge
 tapcell \
   -distance       25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \

@@ -66,24 +66,28 @@ set north_pins [port_bits {
 }]
 set north_east [on_track [expr {$core_east - 1.0}] down]
 set north_west [expr {$north_east - ([llength $north_pins] - 1) * $pin_pitch}]
+if {$north_west < $clock_x + 1.0} {
+  error "the [llength $north_pins] lookup and result pins reach the clock pin"
+}
 place_pin_row $north_pins $north_west north $pin_pitch
 
 # -----------------------------------------------------------------------------
 # South edge
 # -----------------------------------------------------------------------------
 
-# Update and test pins enter through the two channels beside the tag arrays,
-# so the pins can't sit below an array
-set channels {}
-foreach {bank side} {even west odd east} {
-  set tag    [[dict get $arrays fakeram_256x64 $bank] getBBox]
-  set target [[dict get $arrays fakeram_256x128 $bank] getBBox]
-  if {$side eq "west"} {
-    lappend channels [expr {double([$target xMax]) / $dbu}] [expr {double([$tag xMin]) / $dbu}]
-  } else {
-    lappend channels [expr {double([$tag xMax]) / $dbu}] [expr {double([$target xMin]) / $dbu}]
-  }
+# West or east edge of an array in um
+proc array_edge {master bank side} {
+  global arrays dbu
+  set box [[dict get $arrays $master $bank] getBBox]
+  return [expr {double($side eq "west" ? [$box xMin] : [$box xMax]) / $dbu}]
 }
+
+# Below an array a pin could only leave on M5 across the macro, so the
+# update and test pins enter through the channels between each bank's target
+# and tag arrays, half in each. They take every second track to fit.
+set channels [list \
+  [array_edge fakeram_256x128 even east] [array_edge fakeram_256x64 even west] \
+  [array_edge fakeram_256x64  odd  east] [array_edge fakeram_256x128 odd west]]
 
 set south_pins [port_bits {
   update_write_even update_clear_all update_start* update_branch_valid* update_branch_end*
@@ -92,7 +96,11 @@ set south_pins [port_bits {
 }]
 set south_pitch [expr {2 * $track_pitch}]
 set split       [expr {([llength $south_pins] + 1) / 2}]
+set halves      [list [lrange $south_pins 0 [expr {$split - 1}]] [lrange $south_pins $split end]]
 
-lassign $channels even_start even_end odd_start odd_end
-place_pin_row [lrange $south_pins 0 [expr {$split - 1}]] [on_track [expr {$even_start + 0.5}] up] south $south_pitch
-place_pin_row [lrange $south_pins $split end]            [on_track [expr {$odd_start + 0.5}] up]  south $south_pitch
+foreach {channel_start channel_end} $channels names $halves {
+  set last [expr {[place_pin_row $names [on_track [expr {$channel_start + 0.5}] up] south $south_pitch] - $south_pitch}]
+  if {$last > $channel_end - 0.5} {
+    error "[llength $names] south pins overrun the channel from $channel_start to $channel_end um"
+  }
+}

@@ -1,5 +1,5 @@
 # =============================================================================
-# place.tcl : btb_way global placement and its reports
+# place.tcl : btb_way global placement, repair and reports
 # =============================================================================
 
 set func_sdc $project_root/constraints/btb_way_func.sdc
@@ -7,16 +7,15 @@ set func_sdc $project_root/constraints/btb_way_func.sdc
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
-set_routing_layers -signal M2-M5 -clock M2-M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_dont_use $::env(DONT_USE_CELLS)
 
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 
-# The placer's own congestion estimate counts the cells that still overlap
-# the arrays and never converges here, so routability is left to the
-# global route that follows the stage
+# Routability mode is off. Its estimate never converged on this block and
+# tripled the run time, while a global route of the result has no overflow.
 global_placement -timing_driven -density 0.60
 
 estimate_parasitics -placement
@@ -27,8 +26,8 @@ set global_tns [total_negative_slack -max]
 # Port buffers and electrical repair
 # -----------------------------------------------------------------------------
 
-# The func straps would hide the test nets from repair, although scan_enable
-# reaches every clock gate, so they are freed until the SDC is read again
+# Repair skips nets under case analysis, and scan_enable reaches every clock
+# gate, so the test straps are lifted until the SDC is read again
 unset_case_analysis [get_ports {test_mode scan_enable scan_in*}]
 
 buffer_ports -inputs -outputs
@@ -51,6 +50,7 @@ set core_area  [expr {[$core_box dx] * double([$core_box dy]) / $dbu / $dbu}]
 set cell_area  0.0
 set macro_area 0.0
 set cells      0
+set slvt_cells 0
 set taps       0
 
 foreach inst [$block getInsts] {
@@ -63,20 +63,24 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
   }
 }
 
 set report [open $build_dir/reports/4_place.rpt w]
-puts $report [format "%-34s %9.1f um2" "Core"                   $core_area]
-puts $report [format "%-34s %9.1f um2" "Arrays"                 $macro_area]
-puts $report [format "%-34s %9.1f um2" "Standard cells"         $cell_area]
-puts $report [format "%-34s %9.1f %%"  "Utilization"            [expr {100 * $cell_area / ($core_area - $macro_area)}]]
-puts $report [format "%-34s %9d"       "Standard cells placed"  $cells]
-puts $report [format "%-34s %9d"       "Taps"                   $taps]
-puts $report [format "%-34s %9.1f ps"  "WNS after global placement" $global_wns]
-puts $report [format "%-34s %9.1f ps"  "TNS after global placement" $global_tns]
-puts $report [format "%-34s %9.1f ps"  "WNS after repair"       [worst_slack -max]]
-puts $report [format "%-34s %9.1f ps"  "TNS after repair"       [total_negative_slack -max]]
+puts $report [format "%-28s %9.1f um2"   "Core"                        $core_area]
+puts $report [format "%-28s %9.1f um2"   "Arrays"                      $macro_area]
+puts $report [format "%-28s %9.1f um2"   "Standard cells"              $cell_area]
+puts $report [format "%-28s %9.1f %%"    "Utilization"                 [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+puts $report [format "%-28s %9d"         "Standard cells placed"       $cells]
+puts $report [format "%-28s %9.1f %%"    "SLVT share of cells"         [expr {100.0 * $slvt_cells / $cells}]]
+puts $report [format "%-28s %9d"         "Taps"                        $taps]
+puts $report [format "%-28s %9.1f ps"    "WNS after global placement"  $global_wns]
+puts $report [format "%-28s %9.1f ps"    "TNS after global placement"  $global_tns]
+puts $report [format "%-28s %9.1f ps"    "WNS after repair"            [worst_slack -max]]
+puts $report [format "%-28s %9.1f ps"    "TNS after repair"            [total_negative_slack -max]]
 close $report
 
 report_design_area

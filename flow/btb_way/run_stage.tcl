@@ -2,14 +2,14 @@
 # run_stage.tcl : load btb_way, run one stage, save it
 # =============================================================================
 
+set stage_start  [clock milliseconds]
 set stage        $::env(STAGE)
 set flow_dir     [file dirname [file normalize [info script]]]
 set project_root [file dirname [file dirname $flow_dir]]
-set build_dir    $project_root/build/btb_way
+set build_dir    $::env(BUILD_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set threads      4
 
-set_thread_count $threads
+set_thread_count 4
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -29,9 +29,9 @@ file mkdir $build_dir/reports
 # Libraries, slow corner, standard cells ahead of the arrays for ps units
 # -----------------------------------------------------------------------------
 
-set vt_flavours {R L SL}
-set arrays      {fakeram_256x64 fakeram_256x128}
-set lib_dir     $platform_dir/lib/NLDM
+set vt_flavours   {R L SL}
+set array_masters {fakeram_256x64 fakeram_256x128}
+set lib_dir       $platform_dir/lib/NLDM
 
 source $platform_dir/liberty_suppressions.tcl
 
@@ -42,7 +42,7 @@ foreach flavour $vt_flavours {
     }
   }
 }
-foreach array $arrays {
+foreach array $array_masters {
   read_liberty $lib_dir/$array.lib
 }
 
@@ -55,7 +55,7 @@ if {[file extension $input] eq ".v"} {
   foreach flavour $vt_flavours {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
-  foreach array $arrays {
+  foreach array $array_masters {
     read_lef $platform_dir/lef/$array.lef
   }
   read_verilog $build_dir/$input
@@ -68,11 +68,10 @@ if {[file extension $input] eq ".v"} {
 # Stage
 # -----------------------------------------------------------------------------
 
-set start [clock milliseconds]
 foreach script [dict get $stages $stage scripts] {
   source $flow_dir/$script
 }
 write_db $build_dir/$output
 
-set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
 puts [format "Stage %s: %.1f s on %d threads" $stage $seconds [ord::thread_count]]

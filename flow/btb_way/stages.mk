@@ -4,7 +4,7 @@
 
 BTB_WAY_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BTB_WAY_ROOT    := $(abspath $(BTB_WAY_FLOW)/../..)
-BTB_WAY_BUILD   := $(BTB_WAY_ROOT)/build/btb_way
+BTB_WAY_BUILD   ?= $(BTB_WAY_ROOT)/build/btb_way
 BTB_WAY_ORFS    := $(BTB_WAY_ROOT)/build/flow
 BTB_WAY_THREADS := 4
 
@@ -24,7 +24,7 @@ BTB_WAY_RTL := $(addprefix $(BTB_WAY_ROOT)/rtl/, \
 BTB_WAY_SDC := $(addprefix $(BTB_WAY_ROOT)/constraints/btb_way_, common.sdc func.sdc)
 
 BTB_WAY_STAGE = cd $(BTB_WAY_ROOT) && mkdir -p $(BTB_WAY_BUILD)/logs && \
-                STAGE=$(1) openroad -threads $(BTB_WAY_THREADS) -no_init -exit $(BTB_WAY_FLOW)/run_stage.tcl \
+                STAGE=$(1) BUILD_DIR=$(BTB_WAY_BUILD) DONT_USE_CELLS='$(BTB_WAY_DONT_USE)' openroad -threads $(BTB_WAY_THREADS) -no_init -exit $(BTB_WAY_FLOW)/run_stage.tcl \
                   > $(BTB_WAY_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BTB_WAY_BUILD)/logs/$(2).log; exit 1; }; \
                 grep '^Stage' $(BTB_WAY_BUILD)/logs/$(2).log
 
@@ -33,7 +33,7 @@ BTB_WAY_STAGE = cd $(BTB_WAY_ROOT) && mkdir -p $(BTB_WAY_BUILD)/logs && \
 btb_way-synth:     $(BTB_WAY_BUILD)/1_synth.v
 btb_way-floorplan: $(BTB_WAY_BUILD)/2_floorplan.odb
 btb_way-pdn:       $(BTB_WAY_BUILD)/3_pdn.odb
-btb_way-place:     $(BTB_WAY_BUILD)/4_place.odb
+btb_way-place:     $(BTB_WAY_BUILD)/4_place.odb $(BTB_WAY_BUILD)/4_place.png
 
 # -----------------------------------------------------------------------------
 # Synthesis in ORFS
@@ -41,12 +41,12 @@ btb_way-place:     $(BTB_WAY_BUILD)/4_place.odb
 
 # ORFS tracks only its own inputs, so its results are cleared whenever this
 # rule runs
-$(BTB_WAY_BUILD)/1_synth.v: $(BTB_WAY_RTL) $(BTB_WAY_SDC) $(BTB_WAY_FLOW)/config.mk
+$(BTB_WAY_BUILD)/1_synth.v: $(BTB_WAY_RTL) $(BTB_WAY_FLOW)/config.mk
 	mkdir -p $(BTB_WAY_BUILD)/logs
 	$(MAKE) $(BTB_WAY_ORFS_ARGS) clean_synth
 	TMPDIR=/tmp /usr/bin/time -f "Stage synth: %e s on $(BTB_WAY_THREADS) threads" \
 	  $(MAKE) $(BTB_WAY_ORFS_ARGS) $(BTB_WAY_ORFS)/results/asap7/btb_way/base/1_2_yosys.v \
-	  > $(BTB_WAY_BUILD)/logs/1_synth.log 2>&1
+	  > $(BTB_WAY_BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BTB_WAY_BUILD)/logs/1_synth.log; exit 1; }
 	tail -1 $(BTB_WAY_BUILD)/logs/1_synth.log
 	cp $(BTB_WAY_ORFS)/results/asap7/btb_way/base/1_2_yosys.v $@
 	cp $(BTB_WAY_ORFS)/reports/asap7/btb_way/base/synth_stat.txt $(BTB_WAY_BUILD)/1_synth_stat.txt
@@ -63,6 +63,13 @@ $(BTB_WAY_BUILD)/3_pdn.odb: $(BTB_WAY_BUILD)/2_floorplan.odb $(BTB_WAY_FLOW)/pdn
 
 $(BTB_WAY_BUILD)/4_place.odb: $(BTB_WAY_BUILD)/3_pdn.odb $(BTB_WAY_FLOW)/place.tcl $(BTB_WAY_SDC)
 	$(call BTB_WAY_STAGE,place,4_place)
+
+# The picture needs the GUI, which draws off screen without a display
+$(BTB_WAY_BUILD)/4_place.png: $(BTB_WAY_BUILD)/4_place.odb $(BTB_WAY_FLOW)/image.tcl
+	cd $(BTB_WAY_ROOT) && BUILD_DIR=$(BTB_WAY_BUILD) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -threads $(BTB_WAY_THREADS) $(BTB_WAY_FLOW)/image.tcl \
+	  > $(BTB_WAY_BUILD)/logs/4_place_image.log 2>&1
+	test -s $@
 
 btb_way-clean:
 	rm -rf $(BTB_WAY_BUILD) $(BTB_WAY_ORFS)/results/asap7/btb_way $(BTB_WAY_ORFS)/logs/asap7/btb_way $(BTB_WAY_ORFS)/objects/asap7/btb_way $(BTB_WAY_ORFS)/reports/asap7/btb_way

@@ -1,0 +1,1266 @@
+// =============================================================================
+// btb_tb.sv : self-checking testbench of btb_top
+// =============================================================================
+
+module btb_tb;
+
+  import btb_pkg::*;
+  import btb_ref_model_pkg::*;
+  import btb_tb_scoreboard_pkg::*;
+
+  // ===========================================================================
+  // Ports
+  // ===========================================================================
+
+  logic          clk                  = 1'b0;
+  logic          rst_n                = 1'b1;
+  logic          fetch_valid          = 1'b0;
+  logic [47:0]   fetch_address        = '0;
+  logic          fetch_ready;
+  logic          predict_valid;
+  logic [47:0]   predict_start;
+  logic          predict_taken;
+  logic [4:0]    predict_end;
+  logic [1:0]    predict_type;
+  logic [47:0]   predict_target;
+  logic          predict_ready        = 1'b1;
+  logic          refill_valid         = 1'b0;
+  logic          refill_kind          = 1'b0;
+  logic [42:0]   refill_line          = '0;
+  logic [4:0]    refill_start         = '0;
+  logic [3:0]    refill_branch_valid  = '0;
+  logic [19:0]   refill_branch_end    = '0;
+  logic [3:0]    refill_branch_split  = '0;
+  logic [7:0]    refill_branch_type   = '0;
+  logic [191:0]  refill_branch_target = '0;
+  logic          refill_ready;
+  logic          snoop_valid          = 1'b0;
+  logic [42:0]   snoop_line           = '0;
+  logic [31:0]   snoop_mask           = '0;
+  logic          snoop_ready;
+  logic          scan_enable          = 1'b0;
+  logic          test_mode            = 1'b0;
+  logic [19:0]   scan_in              = '0;
+  logic [19:0]   scan_out;
+
+  btb_top dut (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .fetch_valid          (fetch_valid),
+    .fetch_address        (fetch_address),
+    .fetch_ready          (fetch_ready),
+    .predict_valid        (predict_valid),
+    .predict_start        (predict_start),
+    .predict_taken        (predict_taken),
+    .predict_end          (predict_end),
+    .predict_type         (predict_type),
+    .predict_target       (predict_target),
+    .predict_ready        (predict_ready),
+    .refill_valid         (refill_valid),
+    .refill_kind          (refill_kind),
+    .refill_line          (refill_line),
+    .refill_start         (refill_start),
+    .refill_branch_valid  (refill_branch_valid),
+    .refill_branch_end    (refill_branch_end),
+    .refill_branch_split  (refill_branch_split),
+    .refill_branch_type   (refill_branch_type),
+    .refill_branch_target (refill_branch_target),
+    .refill_ready         (refill_ready),
+    .snoop_valid          (snoop_valid),
+    .snoop_line           (snoop_line),
+    .snoop_mask           (snoop_mask),
+    .snoop_ready          (snoop_ready),
+    .scan_enable          (scan_enable),
+    .test_mode            (test_mode),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out)
+  );
+
+  // ===========================================================================
+  // Clock, run options and watchdog
+  // ===========================================================================
+
+  real   period_ns   = 1.111;
+  string test_name   = "random";
+  int    seed        = 1;
+  int    cycle_limit = 200000;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", cycle_limit));
+  end
+
+  always #(period_ns / 2.0) clk = ~clk;
+
+  initial begin
+    repeat (cycle_limit) @(posedge clk);
+    $display("ERROR watchdog: no verdict after %0d cycles", cycle_limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ===========================================================================
+  // Monitor
+  // ===========================================================================
+
+  btb_tb_scoreboard sb = new();
+
+  bit     fetch_fire         = 1'b0;
+  bit     refill_fire        = 1'b0;
+  bit     snoop_fire         = 1'b0;
+  longint edge_count         = 0;
+  longint last_record_edge   = -100;
+
+  always @(posedge clk) begin
+    port_sample_t port;
+    port.rst_n         = rst_n;
+    port.test_mode     = test_mode;
+    port.fetch_valid   = fetch_valid;
+    port.fetch_address = fetch_address;
+    port.fetch_ready   = fetch_ready;
+    port.predict_valid = predict_valid;
+    port.prediction    = {predict_start, predict_taken, predict_end, predict_type, predict_target};
+    port.predict_ready = predict_ready;
+    port.refill_valid  = refill_valid;
+    port.record        = {refill_kind, refill_line, refill_start, refill_branch_valid, refill_branch_end,
+                          refill_branch_split, refill_branch_type, refill_branch_target};
+    port.refill_ready  = refill_ready;
+    port.snoop_valid   = snoop_valid;
+    port.snoop_line    = snoop_line;
+    port.snoop_mask    = snoop_mask;
+    port.snoop_ready   = snoop_ready;
+
+    edge_count++;
+    fetch_fire  = fetch_valid && fetch_ready;
+    refill_fire = refill_valid && refill_ready;
+    snoop_fire  = snoop_valid && snoop_ready;
+    if (refill_fire) begin
+      last_record_edge = edge_count;
+    end
+    sb.sample(port);
+  end
+
+  // ===========================================================================
+  // predict_ready patterns
+  // ===========================================================================
+
+  typedef enum int {READY_HIGH, READY_LOW, READY_TOGGLE, READY_RANDOM, READY_MANUAL} ready_mode_t;
+
+  ready_mode_t ready_mode    = READY_HIGH;
+  int          ready_percent = 50;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      case (ready_mode)
+        READY_HIGH:   predict_ready = 1'b1;
+        READY_LOW:    predict_ready = 1'b0;
+        READY_TOGGLE: predict_ready = !predict_ready;
+        READY_RANDOM: predict_ready = ($urandom_range(99) < ready_percent);
+        default: ;
+      endcase
+    end
+  end
+
+  // ===========================================================================
+  // Records
+  // ===========================================================================
+
+  function automatic logic [42:0] line_of(logic [47:0] address);
+    return address[47:5];
+  endfunction
+
+  function automatic refill_record_t new_record(logic [47:0] address, logic [4:0] start = 5'd0);
+    refill_record_t record = '0;
+    record.line  = line_of(address);
+    record.start = start;
+    return record;
+  endfunction
+
+  // Appends a branch at the first free index
+  function automatic refill_record_t add_branch(refill_record_t record, logic [4:0] end_offset, logic split,
+                                                logic [1:0] branch_type, logic [47:0] target);
+    for (int index = 0; index < RECORD_SLOTS; index++) begin
+      if (!record.branch_valid[index]) begin
+        record.branch_valid[index]             = 1'b1;
+        record.branch_end[5*index +: 5]        = end_offset;
+        record.branch_split[index]             = split;
+        record.branch_type[2*index +: 2]       = branch_type;
+        record.branch_target[48*index +: 48]   = target;
+        return record;
+      end
+    end
+    $display("ERROR bench: record for line %011h is full", record.line);
+    $display("BENCH FAIL");
+    $finish;
+    return record;
+  endfunction
+
+  function automatic refill_record_t config_record(logic [1:0] select, logic [31:0] data);
+    refill_record_t record;
+    record.kind                 = 1'b1;
+    record.line                 = {$urandom(), $urandom()};
+    record.line[1:0]            = select;
+    record.start                = 5'($urandom());
+    record.branch_valid         = 4'($urandom());
+    record.branch_end           = 20'($urandom());
+    record.branch_split         = 4'($urandom());
+    record.branch_type          = 8'($urandom());
+    record.branch_target        = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    record.branch_target[31:0]  = data;
+    return record;
+  endfunction
+
+  // Targets with the same region pointer and other upper bits
+  function automatic logic [47:0] alias_target(logic [47:0] target, logic [8:0] flip, logic [4:0] low);
+    logic [24:0] upper = target[47:23];
+    upper = upper ^ {7'd0, flip, flip};
+    return {upper, target[22:5], low};
+  endfunction
+
+  // ===========================================================================
+  // Drivers
+  // ===========================================================================
+
+  task automatic idle_refill_bus();
+    {refill_kind, refill_line, refill_start, refill_branch_valid, refill_branch_end, refill_branch_split,
+     refill_branch_type, refill_branch_target} = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(),
+                                                  $urandom(), $urandom(), $urandom()};
+  endtask
+
+  task automatic send_record(refill_record_t record);
+    {refill_kind, refill_line, refill_start, refill_branch_valid, refill_branch_end, refill_branch_split,
+     refill_branch_type, refill_branch_target} = record;
+    refill_valid = 1'b1;
+    do @(negedge clk); while (!refill_fire);
+    refill_valid = 1'b0;
+    idle_refill_bus();
+  endtask
+
+  task automatic send_config(logic [1:0] select, logic [31:0] data);
+    send_record(config_record(select, data));
+  endtask
+
+  task automatic send_snoop(logic [47:0] address, logic [31:0] mask);
+    snoop_line  = line_of(address);
+    snoop_mask  = mask;
+    snoop_valid = 1'b1;
+    do @(negedge clk); while (!snoop_fire);
+    snoop_valid = 1'b0;
+    snoop_line  = {$urandom(), $urandom()};
+    snoop_mask  = $urandom();
+  endtask
+
+  task automatic restart(logic [47:0] address);
+    fetch_address = address;
+    fetch_valid   = 1'b1;
+    do @(negedge clk); while (!fetch_fire);
+    fetch_valid   = 1'b0;
+    fetch_address = {$urandom(), $urandom()};
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_settled();
+    do @(negedge clk); while (!sb.settled());
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_out_of_reset();
+    do @(negedge clk); while (!fetch_ready);
+  endtask
+
+  task automatic hold_reset(int cycles);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic install(refill_record_t record);
+    send_record(record);
+  endtask
+
+  // Look at one window and let its stream run on briefly
+  task automatic look(logic [47:0] window, int cycles = 12);
+    restart(window);
+    wait_cycles(cycles);
+  endtask
+
+  task automatic expect_taken(logic [47:0] window, logic [4:0] end_offset, logic [47:0] target);
+    sb.expect_window(window, 1'b1, end_offset, target);
+    look(window);
+  endtask
+
+  task automatic expect_fall_through(logic [47:0] window);
+    sb.expect_window(window, 1'b0, 5'd0, window + 48'd32);
+    look(window);
+  endtask
+
+  // ===========================================================================
+  // Programs
+  // ===========================================================================
+
+  // Random line contents: plain branches in end order, then at most one split branch
+  function automatic refill_record_t random_record(logic [47:0] address, logic [47:0] targets [$],
+                                                   int max_branches, bit allow_split);
+    refill_record_t record = new_record(address, ($urandom_range(3) == 0) ? 5'($urandom()) : 5'd0);
+    int             count  = $urandom_range(max_branches);
+    logic [4:0]     offset = record.start;
+    for (int branch = 0; branch < count; branch++) begin
+      bit split = allow_split && ($urandom_range(5) == 0);
+      logic [47:0] target = targets[$urandom_range(targets.size() - 1)];
+      target[4:0] = 5'($urandom());
+      if (split) begin
+        record = add_branch(record, 5'($urandom()), 1'b1, 2'($urandom()), target);
+        break;
+      end
+      if (offset > 5'd30) begin
+        break;
+      end
+      offset = offset + 5'($urandom_range(1, 31 - int'(offset)));
+      record = add_branch(record, offset, 1'b0, 2'($urandom()), target);
+    end
+    return record;
+  endfunction
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Workload: fill, then a long quiet window, then idle
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [47:0] region_base [4];
+    logic [47:0] targets [$];
+    real         full_start;
+    real         full_end;
+    real         idle_start;
+    real         idle_end;
+
+    // Four regions of 512 lines fill every way of every set
+    region_base[0] = 48'h0000_0040_0000;
+    region_base[1] = 48'h0001_2380_0000;
+    region_base[2] = 48'h3C00_0AC0_0000;
+    region_base[3] = 48'hC000_7F40_0000;
+    for (int index = 0; index < 64; index++) begin
+      targets.push_back(region_base[index % 4] + 48'(32 * $urandom_range(511)));
+    end
+
+    // Configuration and snoops ahead of the fill
+    send_config(REG_CONTROL, 32'h3);
+    send_config(REG_WAY_ENABLE, 32'hf);
+    send_config(2'd3, 32'hffff_ffff);
+    for (int index = 0; index < 40; index++) begin
+      install(random_record(targets[index], targets, 3, 1));
+    end
+    restart(targets[0]);
+    fork
+      send_snoop(targets[1], 32'h0000_0100);
+      send_config(REG_FLUSH, 32'h1);
+    join
+    wait_cycles(60);
+    send_snoop(targets[2], 32'hffff_ffff);
+    send_config(REG_CONTROL, 32'h3);
+    wait_settled();
+
+    // Fill
+    for (int region = 0; region < 4; region++) begin
+      for (int line = 0; line < 512; line++) begin
+        logic [47:0]    address = region_base[region] + 48'(32 * line);
+        refill_record_t record;
+        if (line == 511) begin
+          logic [47:0] exit_target = targets[$urandom_range(targets.size() - 1)];
+          record = new_record(address);
+          record = add_branch(record, 5'd31, 1'b0, 2'd3, exit_target);
+        end else begin
+          record = random_record(address, targets, ($urandom_range(2) == 0) ? 0 : 3, 1);
+        end
+        install(record);
+      end
+    end
+    wait_settled();
+
+    // Busy window: predict_ready high, no other traffic
+    restart(targets[5]);
+    wait_cycles(40);
+    if (!sb.quiet_stream()) begin
+      sb.fail("workload stream is not free of traffic");
+    end
+    full_start = $realtime;
+    sb.open_window();
+    while (sb.window_predictions < 2200) begin
+      wait_cycles(1);
+    end
+    sb.close_window();
+    full_end = $realtime;
+    if (!sb.quiet_stream()) begin
+      sb.fail("workload window was disturbed");
+    end
+    $display("FIGURE workload_cycles %0d", sb.window_last - sb.window_first + 1);
+    $display("FIGURE workload_predictions %0d", sb.window_predictions);
+    $display("FIGURE workload_taken %0d", sb.window_taken);
+    $display("FIGURE full_start_ns %0.3f", full_start);
+    $display("FIGURE full_end_ns %0.3f", full_end);
+
+    // Idle: a reset ends the stream and empties the queue
+    hold_reset(10);
+    wait_out_of_reset();
+    wait_cycles(20);
+    idle_start = $realtime;
+    for (int count = 0; count < 300; count++) begin
+      wait_cycles(1);
+      if (predict_valid) begin
+        sb.fail("prediction in the idle window");
+      end
+    end
+    idle_end = $realtime;
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset while idle, in traffic and in a refill
+  // ---------------------------------------------------------------------------
+
+  // Requests wait at every interface through the reset and transfer at the fifth edge
+  task automatic reset_with_requests(logic [47:0] window, refill_record_t record, logic [47:0] snoop_address,
+                                     int cycles);
+    rst_n = 1'b0;
+    fork
+      restart(window);
+      send_record(record);
+      send_snoop(snoop_address, 32'h1);
+      begin
+        wait_cycles(cycles);
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic test_reset();
+    logic [47:0] base = 48'h0000_5550_0000;
+    logic [47:0] far  = 48'h0000_7770_0040;
+
+    // Idle reset with a request at every interface
+    install(add_branch(new_record(base), 5'd10, 1'b0, 2'd1, far));
+    wait_settled();
+    expect_taken(base, 5'd10, far);
+    reset_with_requests(base, add_branch(new_record(base + 48'd64), 5'd5, 1'b0, 2'd2, far + 48'd7),
+                        base + 48'd64, 10);
+    sb.expect_window(base + 48'd32, 1'b0, 5'd0, base + 48'd64);
+    wait_cycles(30);
+    expect_taken(base + 48'd64, 5'd5, far + 48'd7);
+    expect_fall_through(base);
+
+    // Reset in traffic, with a full queue and a staged snoop
+    for (int line = 0; line < 16; line++) begin
+      install(add_branch(new_record(base + 48'(32 * line)), 5'(line + 8), 1'b0, 2'(line), base + 48'(32 * (line + 3) + 4)));
+    end
+    wait_settled();
+    ready_mode = READY_RANDOM;
+    restart(base);
+    fork
+      for (int line = 16; line < 24; line++) begin
+        install(add_branch(new_record(base + 48'(32 * line)), 5'd20, 1'b0, 2'd1, base));
+      end
+      begin
+        wait_cycles(9);
+        send_snoop(base, 32'h10);
+      end
+      begin
+        wait_cycles(17);
+        ready_mode = READY_LOW;
+        wait_cycles(20);
+        hold_reset(8);
+        ready_mode = READY_HIGH;
+      end
+    join
+    wait_out_of_reset();
+    wait_settled();
+    expect_fall_through(base);
+
+    // Reset at each cycle of a refill, from acceptance to past the write
+    for (int delay = 0; delay < 10; delay++) begin
+      logic [47:0] window = base + 48'(32 * (40 + 2 * delay));
+      restart(base + 48'd32 * 100);
+      fork
+        install(add_branch(new_record(window), 5'd3, 1'b0, 2'd0, far));
+        begin
+          wait_cycles(delay + 1);
+          hold_reset(8 + delay % 3);
+        end
+      join
+      wait_out_of_reset();
+      expect_fall_through(window);
+      install(add_branch(new_record(window), 5'd4, 1'b0, 2'd0, far + 48'd1));
+      wait_settled();
+      expect_taken(window, 5'd4, far + 48'd1);
+    end
+
+    // Test mode takes the reset straight from the pin
+    test_mode = 1'b1;
+    hold_reset(8);
+    wait_out_of_reset();
+    install(add_branch(new_record(base), 5'd12, 1'b0, 2'd3, far + 48'd2));
+    wait_settled();
+    expect_taken(base, 5'd12, far + 48'd2);
+    hold_reset(8);
+    wait_out_of_reset();
+    test_mode = 1'b0;
+    hold_reset(12);
+    wait_out_of_reset();
+    expect_fall_through(base);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Restart latency at every offset around a refill
+  // ---------------------------------------------------------------------------
+
+  task automatic test_latency();
+    logic [47:0] base = 48'h0000_0123_4000;
+    logic [47:0] far  = 48'h0000_0999_0000;
+
+    for (int line = 0; line < 8; line++) begin
+      install(add_branch(new_record(base + 48'(32 * line)), 5'(3 * line + 2), 1'b0, 2'(line), base + 48'(32 * ((line + 2) % 8) + line)));
+    end
+    wait_settled();
+
+    // Restarts from two cycles ahead of a record to well past its write
+    for (int offset = -2; offset < 14; offset++) begin
+      logic [47:0]    window = base + 48'(32 * (64 + offset));
+      refill_record_t record = add_branch(new_record(window), 5'd6, 1'b0, 2'd2, far + 48'(offset + 2));
+      fork
+        begin
+          if (offset < 0) begin
+            wait_cycles(-offset);
+          end
+          install(record);
+        end
+        begin
+          if (offset > 0) begin
+            wait_cycles(offset);
+          end
+          restart(window);
+        end
+      join
+      wait_cycles(20);
+      restart(window);
+      wait_cycles(10);
+    end
+
+    // Record and configuration traffic back to back under restarts
+    ready_mode = READY_TOGGLE;
+    fork
+      for (int count = 0; count < 12; count++) begin
+        install(add_branch(new_record(base + 48'(32 * (80 + count))), 5'(count), 1'b0, 2'd1, base));
+        send_config(REG_CONTROL, 32'h3);
+      end
+      for (int count = 0; count < 30; count++) begin
+        restart(base + 48'(32 * (count % 8)));
+        wait_cycles(count % 9);
+      end
+    join
+    ready_mode = READY_HIGH;
+
+    // Back to back restarts and a snoop waiting under them
+    restart(base);
+    restart(base + 48'd32);
+    wait_cycles(3);
+    fork
+      send_snoop(base, 32'h3);
+      for (int count = 0; count < 10; count++) begin
+        restart(base + 48'(32 * count));
+      end
+    join
+    wait_cycles(20);
+    ready_mode = READY_LOW;
+    restart(base + 48'd64);
+    wait_cycles(15);
+    restart(base);
+    wait_cycles(15);
+    ready_mode = READY_HIGH;
+    wait_cycles(20);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Output queue under backpressure
+  // ---------------------------------------------------------------------------
+
+  task automatic queue_phase();
+    logic [47:0] base = 48'h0000_2468_0000;
+    ready_mode = READY_MANUAL;
+    predict_ready = 1'b0;
+    restart(base);
+    for (int round = 0; round < 3; round++) begin
+      predict_ready = 1'b0;
+      wait_cycles(60);
+      predict_ready = 1'b1;
+      wait_cycles(10);
+    end
+    predict_ready = 1'b0;
+    restart(base + 48'd96);
+    wait_cycles(45);
+    predict_ready = 1'b1;
+    wait_cycles(3);
+    predict_ready = 1'b0;
+    wait_cycles(5);
+    predict_ready = 1'b1;
+    wait_cycles(10);
+
+    ready_mode = READY_TOGGLE;
+    restart(base + 48'd32);
+    wait_cycles(200);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    wait_cycles(300);
+    ready_percent = 85;
+    restart(base + 48'd160);
+    wait_cycles(300);
+    ready_mode = READY_HIGH;
+    wait_cycles(50);
+  endtask
+
+  task automatic test_queue();
+    logic [47:0] base = 48'h0000_2468_0000;
+    for (int line = 0; line < 24; line++) begin
+      refill_record_t record = new_record(base + 48'(32 * line));
+      if (line % 3 != 1) begin
+        record = add_branch(record, 5'((7 * line) % 32), 1'b0, 2'(line), base + 48'(32 * ((line * 5 + 3) % 24) + (line % 32)));
+      end
+      install(record);
+    end
+    wait_settled();
+    queue_phase();
+
+    // The same with clock gating off
+    send_config(REG_CONTROL, 32'h1);
+    wait_settled();
+    queue_phase();
+    send_config(REG_CONTROL, 32'h3);
+    wait_settled();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Refill merge, way choice and drop
+  // ---------------------------------------------------------------------------
+
+  task automatic test_refill();
+    logic [47:0] base   = 48'h0000_0ABC_4000;
+    logic [47:0] far    = 48'h0000_0DEF_0000;
+    logic [47:0] line_a = base;
+    logic [47:0] line_b = base + 48'd256;
+    logic [47:0] set_x  = 48'h0000_0000_1840;
+    logic [47:0] loop_base = 48'h0000_0F00_0000;
+    refill_record_t record;
+
+    // Hit keeps slots below refill_start, compaction keeps the first four
+    record = new_record(line_a);
+    record = add_branch(record, 5'd3, 1'b0, 2'd0, far + 48'h01);
+    record = add_branch(record, 5'd9, 1'b0, 2'd1, far + 48'h02);
+    record = add_branch(record, 5'd15, 1'b0, 2'd2, far + 48'h03);
+    install(record);
+    record = new_record(line_a, 5'd10);
+    record = add_branch(record, 5'd20, 1'b0, 2'd3, far + 48'h04);
+    record = add_branch(record, 5'd25, 1'b0, 2'd0, far + 48'h05);
+    record = add_branch(record, 5'd28, 1'b0, 2'd1, far + 48'h06);
+    install(record);
+    wait_settled();
+    expect_taken(line_a, 5'd3, far + 48'h01);
+    expect_taken(line_a + 48'd4, 5'd9, far + 48'h02);
+    expect_taken(line_a + 48'd10, 5'd20, far + 48'h04);
+    expect_taken(line_a + 48'd21, 5'd25, far + 48'h05);
+    expect_fall_through(line_a + 48'd26);
+
+    // A repeated split branch is not kept ahead of the record
+    record = new_record(line_b);
+    record = add_branch(record, 5'd2, 1'b0, 2'd0, far + 48'h11);
+    record = add_branch(record, 5'd3, 1'b1, 2'd1, far + 48'h12);
+    install(record);
+    record = new_record(line_b, 5'd10);
+    record = add_branch(record, 5'd12, 1'b0, 2'd2, far + 48'h13);
+    record = add_branch(record, 5'd20, 1'b0, 2'd3, far + 48'h14);
+    record = add_branch(record, 5'd25, 1'b0, 2'd0, far + 48'h15);
+    record = add_branch(record, 5'd3, 1'b1, 2'd1, far + 48'h12);
+    install(record);
+    wait_settled();
+    expect_taken(line_b + 48'd21, 5'd25, far + 48'h15);
+    expect_taken(line_b, 5'd2, far + 48'h11);
+    expect_fall_through(line_b + 48'd26);
+
+    // Branches out of key order and a gap in branch_valid are stored as given
+    record = new_record(line_b + 48'd64);
+    record.branch_valid          = 4'b1010;
+    record.branch_end            = {5'd4, 5'd0, 5'd19, 5'd0};
+    record.branch_split          = 4'b0000;
+    record.branch_type           = {2'd2, 2'd0, 2'd1, 2'd0};
+    record.branch_target[191:96] = {far + 48'h21, 48'h0};
+    record.branch_target[95:0]   = {far + 48'h22, 48'h0};
+    install(record);
+    wait_settled();
+    expect_taken(line_b + 48'd64, 5'd4, far + 48'h21);
+    expect_taken(line_b + 48'd69, 5'd19, far + 48'h22);
+
+    // Four lines of one set fill the ways; refills with refill_start above 0 then evict in turn
+    for (int way = 0; way < 4; way++) begin
+      record = new_record(set_x + 48'(way) * 48'h4000);
+      record = add_branch(record, 5'd3, 1'b0, 2'(way), far + 48'(32 * way));
+      record = add_branch(record, 5'd7, 1'b0, 2'(way), far + 48'(32 * way + 1));
+      install(record);
+    end
+    for (int victim = 0; victim < 5; victim++) begin
+      logic [47:0] line = set_x + 48'(4 + victim) * 48'h4000;
+      install(add_branch(new_record(line, 5'd10), 5'd20, 1'b0, 2'd1, far + 48'(256 + victim)));
+      wait_settled();
+      expect_taken(line, 5'd20, far + 48'(256 + victim));
+      if (victim < 4) begin
+        expect_fall_through(set_x + 48'(victim) * 48'h4000);
+      end
+    end
+    expect_taken(set_x + 48'(5) * 48'h4000, 5'd20, far + 48'(257));
+
+    // Victim among enabled ways only
+    send_config(REG_WAY_ENABLE, 32'b1010);
+    for (int victim = 0; victim < 4; victim++) begin
+      install(add_branch(new_record(set_x + 48'(16 + victim) * 48'h4000), 5'd1, 1'b0, 2'd2, far + 48'(512 + victim)));
+    end
+    wait_settled();
+    expect_taken(set_x + 48'(19) * 48'h4000, 5'd1, far + 48'(515));
+    expect_fall_through(set_x + 48'(16) * 48'h4000);
+    send_config(REG_WAY_ENABLE, 32'b1111);
+    wait_settled();
+    expect_taken(set_x + 48'(6) * 48'h4000, 5'd20, far + 48'(258));
+
+    // Every way disabled drops the record, and lookups hit nothing
+    send_config(REG_WAY_ENABLE, 32'b0000);
+    install(add_branch(new_record(line_a + 48'd32), 5'd1, 1'b0, 2'd0, far));
+    install(add_branch(new_record(line_a, 5'd0), 5'd1, 1'b0, 2'd0, far));
+    wait_settled();
+    expect_fall_through(line_a);
+    send_config(REG_WAY_ENABLE, 32'b1111);
+    wait_settled();
+    expect_fall_through(line_a + 48'd32);
+    expect_taken(line_a, 5'd3, far + 48'h01);
+
+    // Flush, way 0 off, then eight lines in separate sets form a loop
+    send_config(REG_FLUSH, 32'h1);
+    send_config(REG_WAY_ENABLE, 32'b1110);
+    for (int line = 0; line < 8; line++) begin
+      logic [47:0] here = loop_base + 48'(line) * 48'h260;
+      logic [47:0] next = loop_base + 48'((line + 1) % 8) * 48'h260 + 48'((5 * line) % 31);
+      install(add_branch(new_record(here), 5'd31, 1'b0, 2'(line), next));
+    end
+    wait_settled();
+    for (int line = 0; line < 8; line++) begin
+      logic [47:0] here = loop_base + 48'(line) * 48'h260 + 48'(line == 0 ? 0 : (5 * (line - 1)) % 31);
+      logic [47:0] next = loop_base + 48'((line + 1) % 8) * 48'h260 + 48'((5 * line) % 31);
+      sb.expect_window(here, 1'b1, 5'd31, next);
+    end
+    look(loop_base, 40);
+    expect_fall_through(line_a);
+
+    // A line disabled in one way is refilled into another; ties then go to the lower way
+    send_config(REG_WAY_ENABLE, 32'b1101);
+    install(add_branch(new_record(loop_base), 5'd31, 1'b0, 2'd3, far + 48'h777));
+    send_config(REG_WAY_ENABLE, 32'b1111);
+    wait_settled();
+    expect_taken(loop_base, 5'd31, far + 48'h777);
+    install(add_branch(new_record(loop_base, 5'd5), 5'd9, 1'b0, 2'd1, far + 48'h778));
+    wait_settled();
+    expect_taken(loop_base, 5'd9, far + 48'h778);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Snoop against refill
+  // ---------------------------------------------------------------------------
+
+  task automatic test_snoop();
+    logic [47:0] base = 48'h0000_3300_0000;
+    logic [47:0] far  = 48'h0000_6600_0000;
+    logic [47:0] line_m = base + 48'd320;
+    refill_record_t record;
+
+    // Snoop and refill of one line arrive together: the snoop goes first
+    install(add_branch(new_record(base), 5'd10, 1'b0, 2'd1, far));
+    wait_settled();
+    record = new_record(base);
+    record = add_branch(record, 5'd4, 1'b0, 2'd2, far + 48'h10);
+    record = add_branch(record, 5'd12, 1'b0, 2'd3, far + 48'h11);
+    fork
+      send_snoop(base, 32'h1);
+      install(record);
+    join
+    wait_settled();
+    expect_taken(base + 48'd5, 5'd12, far + 48'h11);
+    expect_taken(base, 5'd4, far + 48'h10);
+
+    // Refill of the previous line with a split branch while a snoop of the next line waits
+    install(add_branch(new_record(base + 48'd1024), 5'd1, 1'b0, 2'd0, far));
+    fork
+      send_snoop(line_m, 32'h2);
+      install(add_branch(new_record(line_m - 48'd32), 5'd2, 1'b1, 2'd1, far + 48'h20));
+    join
+    wait_settled();
+    expect_taken(line_m - 48'd32 + 48'd8, 5'd2, far + 48'h20);
+    expect_fall_through(base + 48'd1024);
+
+    // The same with both waiting behind a refill between its probe and write
+    fork
+      install(add_branch(new_record(base + 48'd2048), 5'd6, 1'b0, 2'd0, far + 48'h30));
+      begin
+        wait_cycles(2);
+        fork
+          send_snoop(line_m + 48'd64, 32'h8000_0000);
+          install(add_branch(new_record(line_m + 48'd32), 5'd9, 1'b1, 2'd1, far + 48'h31));
+        join
+      end
+    join
+    wait_settled();
+    expect_taken(line_m + 48'd32 + 48'd20, 5'd9, far + 48'h31);
+    expect_fall_through(base + 48'd2048);
+
+    // Refill one cycle behind a snoop
+    install(add_branch(new_record(base + 48'd96), 5'd30, 1'b0, 2'd0, far));
+    wait_settled();
+    fork
+      send_snoop(base + 48'd96, 32'h4000_0000);
+      begin
+        wait_cycles(1);
+        install(add_branch(new_record(base + 48'd128), 5'd17, 1'b0, 2'd2, far + 48'h40));
+      end
+    join
+    wait_settled();
+    expect_taken(base + 48'd128, 5'd17, far + 48'h40);
+    expect_fall_through(base + 48'd96);
+
+    // Snoop behind a refill that has been granted: the snoop clears its slots
+    for (int delay = 1; delay < 6; delay++) begin
+      fork
+        install(add_branch(new_record(base + 48'(32 * (8 + delay))), 5'd11, 1'b0, 2'd1, far + 48'(delay)));
+        begin
+          wait_cycles(delay);
+          send_snoop(base + 48'd4096, 32'h0);
+        end
+      join
+      wait_settled();
+      expect_fall_through(base + 48'(32 * (8 + delay)));
+    end
+
+    // Snoops under a running stream
+    for (int line = 0; line < 8; line++) begin
+      install(add_branch(new_record(base + 48'(32 * line)), 5'(4 * line), 1'b0, 2'(line), base + 48'(32 * ((line + 1) % 8) + line)));
+    end
+    wait_settled();
+    restart(base);
+    wait_cycles(30);
+    send_snoop(base, 32'hffff_ffff);
+    wait_cycles(30);
+    for (int line = 0; line < 8; line++) begin
+      install(add_branch(new_record(base + 48'(32 * line)), 5'(4 * line + 1), 1'b0, 2'(line), base + 48'(32 * ((line + 3) % 8))));
+    end
+    ready_mode = READY_TOGGLE;
+    restart(base);
+    fork
+      send_snoop(base + 48'd32, 32'h1);
+      install(add_branch(new_record(base), 5'd0, 1'b0, 2'd0, base + 48'd64));
+    join
+    wait_cycles(10);
+    send_snoop(base, 32'h1);
+    wait_cycles(40);
+    ready_mode = READY_HIGH;
+    wait_settled();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Chained split slots
+  // ---------------------------------------------------------------------------
+
+  task automatic test_chain();
+    logic [47:0] line_l = 48'h0000_0ABC_1000;
+    logic [47:0] window = line_l + 48'd8;
+    logic [47:0] next   = window + 48'd32;
+    logic [47:0] far    = 48'h0000_0BCD_0000;
+    logic [47:0] spare  = 48'h0000_0CDE_0000;
+    logic [47:0] ahead  = window - 48'd224;
+    refill_record_t record;
+
+    // Split slot ending at byte 12 of the next line, seen from byte 8
+    install(add_branch(new_record(line_l), 5'd12, 1'b1, 2'd1, far + 48'h01));
+    wait_settled();
+    sb.expect_window(window, 1'b0, 5'd0, next);
+    sb.expect_window(next, 1'b1, 5'd12, far + 48'h01);
+    look(window);
+
+    // A restart between the window and its successor empties the chain
+    restart(window);
+    sb.expect_window(next, 1'b0, 5'd0, next + 48'd32);
+    look(next);
+
+    // Issue pauses on a full queue between the window and its successor
+    ready_mode = READY_MANUAL;
+    predict_ready = 1'b0;
+    sb.expect_window(next, 1'b1, 5'd12, far + 48'h01);
+    restart(ahead);
+    wait_cycles(50);
+    predict_ready = 1'b1;
+    wait_cycles(20);
+
+    // A refill write between them drops the chained slot
+    predict_ready = 1'b0;
+    restart(ahead);
+    wait_cycles(14);
+    install(add_branch(new_record(spare), 5'd1, 1'b0, 2'd0, far));
+    wait_cycles(30);
+    sb.expect_window(next, 1'b0, 5'd0, next + 48'd32);
+    predict_ready = 1'b1;
+    wait_cycles(20);
+
+    // So do a configuration slot and a snoop
+    predict_ready = 1'b0;
+    restart(ahead);
+    wait_cycles(14);
+    send_config(REG_CONTROL, 32'h3);
+    wait_cycles(30);
+    sb.expect_window(next, 1'b0, 5'd0, next + 48'd32);
+    predict_ready = 1'b1;
+    wait_cycles(20);
+    predict_ready = 1'b0;
+    restart(ahead);
+    wait_cycles(14);
+    send_snoop(spare, 32'h1);
+    wait_cycles(30);
+    sb.expect_window(next, 1'b0, 5'd0, next + 48'd32);
+    predict_ready = 1'b1;
+    wait_cycles(20);
+    ready_mode = READY_HIGH;
+
+    // Prediction disabled: no chain
+    install(add_branch(new_record(line_l), 5'd12, 1'b1, 2'd1, far + 48'h01));
+    send_config(REG_CONTROL, 32'h2);
+    wait_settled();
+    sb.expect_window(next, 1'b0, 5'd0, next + 48'd32);
+    expect_fall_through(window);
+    send_config(REG_CONTROL, 32'h3);
+    wait_settled();
+
+    // Split slot ending inside the window
+    install(add_branch(new_record(line_l, 5'd0), 5'd3, 1'b1, 2'd2, far + 48'h02));
+    wait_settled();
+    expect_taken(line_l + 48'd10, 5'd3, far + 48'h02);
+    install(add_branch(new_record(line_l, 5'd0), 5'd12, 1'b1, 2'd1, far + 48'h01));
+    wait_settled();
+
+    // The chained slot wins a tie with the successor's own slot
+    install(add_branch(new_record(next), 5'd12, 1'b0, 2'd3, far + 48'h03));
+    wait_settled();
+    sb.expect_window(next, 1'b1, 5'd12, far + 48'h01);
+    look(window);
+    expect_taken(next, 5'd12, far + 48'h03);
+
+    // An earlier own slot beats the chained one
+    record = new_record(next);
+    record = add_branch(record, 5'd10, 1'b0, 2'd2, far + 48'h04);
+    record = add_branch(record, 5'd12, 1'b0, 2'd3, far + 48'h03);
+    install(record);
+    wait_settled();
+    sb.expect_window(next, 1'b1, 5'd10, far + 48'h04);
+    look(window);
+
+    // Two ways hold the line: the lowest end offset, then the lower way, is chained
+    send_config(REG_FLUSH, 32'h1);
+    install(add_branch(new_record(line_l), 5'd20, 1'b1, 2'd1, far + 48'h05));
+    send_config(REG_WAY_ENABLE, 32'b1110);
+    install(add_branch(new_record(line_l), 5'd14, 1'b1, 2'd2, far + 48'h06));
+    send_config(REG_WAY_ENABLE, 32'b1100);
+    install(add_branch(new_record(line_l), 5'd14, 1'b1, 2'd3, far + 48'h07));
+    send_config(REG_WAY_ENABLE, 32'b1111);
+    wait_settled();
+    sb.expect_window(next, 1'b1, 5'd14, far + 48'h06);
+    look(window);
+    expect_taken(line_l + 48'd16, 5'd14, far + 48'h06);
+    install(add_branch(new_record(line_l + 48'h20_0000), 5'd2, 1'b1, 2'd1, far + 48'h08));
+    wait_settled();
+
+    // Chains through a sequential run with stalls
+    ready_mode = READY_TOGGLE;
+    for (int start = 0; start < 32; start += 3) begin
+      look(line_l + 48'(start), 16);
+    end
+    ready_mode = READY_HIGH;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Region aliasing and region slots
+  // ---------------------------------------------------------------------------
+
+  task automatic test_alias();
+    logic [47:0] base      = 48'h0000_0444_0000;
+    logic [47:0] target_a  = 48'h1234_5678_9A00;
+    logic [47:0] target_b  = alias_target(target_a, 9'h0A5, 5'd7);
+    logic [47:0] target_c  = alias_target(target_a, 9'h13C, 5'd9);
+    refill_record_t record;
+
+    // A later refill with the same pointer changes the older slot's target
+    install(add_branch(new_record(base), 5'd10, 1'b0, 2'd1, target_a + 48'd3));
+    wait_settled();
+    expect_taken(base, 5'd10, target_a + 48'd3);
+    install(add_branch(new_record(base + 48'd256), 5'd6, 1'b0, 2'd2, target_b));
+    wait_settled();
+    expect_taken(base, 5'd10, {target_b[47:23], target_a[22:0] + 23'd3});
+    expect_taken(base + 48'd256, 5'd6, target_b);
+
+    // Two branches of one record share a pointer: the later one lands last
+    record = new_record(base + 48'd512);
+    record = add_branch(record, 5'd4, 1'b0, 2'd0, target_a + 48'h40);
+    record = add_branch(record, 5'd9, 1'b0, 2'd3, target_c + 48'h20);
+    install(record);
+    wait_settled();
+    expect_taken(base + 48'd512, 5'd4, {target_c[47:23], target_a[22:0] + 23'h40});
+    expect_taken(base + 48'd517, 5'd9, target_c + 48'h20);
+
+    // Four branches in one region array need two region slots
+    record = new_record(base + 48'd768);
+    for (int branch = 0; branch < 4; branch++) begin
+      logic [47:0] target = {25'h0000100 + 25'(2 * branch), 23'h00_1000 + 23'(branch)};
+      record = add_branch(record, 5'(5 * branch + 2), 1'b0, 2'(branch), target);
+    end
+    install(record);
+    record = new_record(base + 48'd800);
+    for (int branch = 0; branch < 4; branch++) begin
+      logic [47:0] target = {25'h1FF_FF00 + 25'((branch == 2) ? 0 : 2 * branch + 1), 23'h7F_FF00 + 23'(branch)};
+      record = add_branch(record, 5'(6 * branch + 1), 1'b0, 2'(3 - branch), target);
+    end
+    install(record);
+    wait_settled();
+    for (int branch = 0; branch < 4; branch++) begin
+      expect_taken(base + 48'd768 + 48'(branch == 0 ? 0 : 5 * branch - 2), 5'(5 * branch + 2),
+                   {25'h0000100 + 25'(2 * branch), 23'h00_1000 + 23'(branch)});
+      expect_taken(base + 48'd800 + 48'(branch == 0 ? 0 : 6 * branch - 4), 5'(6 * branch + 1),
+                   {25'h1FF_FF00 + 25'((branch == 2) ? 0 : 2 * branch + 1), 23'h7F_FF00 + 23'(branch)});
+    end
+
+    // Pointers at both ends of the arrays
+    install(add_branch(new_record(base + 48'd1024), 5'd8, 1'b0, 2'd1, {25'h0000000, 23'h12_3456}));
+    install(add_branch(new_record(base + 48'd1056), 5'd8, 1'b0, 2'd1, {25'h00001FF, 23'h65_4321}));
+    wait_settled();
+    expect_taken(base + 48'd1024, 5'd8, {25'h0000000, 23'h12_3456});
+    expect_taken(base + 48'd1056, 5'd8, {25'h00001FF, 23'h65_4321});
+
+    // Aliasing seen through a chained split slot
+    install(add_branch(new_record(base + 48'd2048), 5'd20, 1'b1, 2'd1, target_a + 48'd5));
+    wait_settled();
+    sb.expect_window(base + 48'd2048 + 48'd32 + 48'd4, 1'b1, 5'd20, target_a + 48'd5);
+    look(base + 48'd2048 + 48'd4);
+    install(add_branch(new_record(base + 48'd4096), 5'd2, 1'b0, 2'd0, target_c));
+    wait_settled();
+    sb.expect_window(base + 48'd2048 + 48'd32 + 48'd4, 1'b1, 5'd20, {target_c[47:23], target_a[22:0] + 23'd5});
+    look(base + 48'd2048 + 48'd4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Set, tag and address wrap
+  // ---------------------------------------------------------------------------
+
+  task automatic test_wrap();
+    logic [47:0] odd_top  = 48'h0000_1234_7FE0;
+    logic [47:0] even_top = 48'h0000_1234_7FC0;
+    logic [47:0] odd_mid  = 48'h0000_1234_40A0;
+    logic [47:0] last     = 48'hFFFF_FFFF_FFE0;
+    logic [47:0] far      = 48'h0000_0AAA_0000;
+    logic [47:0] folded;
+
+    // Address bits 13:5 all ones: the next line is set 0 with the next tag
+    install(add_branch(new_record(odd_top + 48'd32), 5'd2, 1'b0, 2'd1, far + 48'h01));
+    install(add_branch(new_record(odd_top - 48'h3FE0), 5'd1, 1'b0, 2'd2, far + 48'h02));
+    wait_settled();
+    expect_taken(odd_top + 48'd8, 5'd2, far + 48'h01);
+    expect_taken(odd_top - 48'h3FE0, 5'd1, far + 48'h02);
+
+    // Even line of set 255, and an odd line of a middle set
+    install(add_branch(new_record(even_top + 48'd32), 5'd3, 1'b0, 2'd3, far + 48'h03));
+    install(add_branch(new_record(odd_mid + 48'd32), 5'd0, 1'b0, 2'd0, far + 48'h04));
+    wait_settled();
+    expect_taken(even_top + 48'd10, 5'd3, far + 48'h03);
+    expect_taken(odd_mid + 48'd31, 5'd0, far + 48'h04);
+    expect_taken(odd_mid + 48'd1, 5'd0, far + 48'h04);
+
+    // Wrap at 2^48
+    install(add_branch(new_record(48'h0), 5'd4, 1'b0, 2'd1, far + 48'h05));
+    wait_settled();
+    expect_taken(last + 48'd9, 5'd4, far + 48'h05);
+    sb.expect_window(last, 1'b0, 5'd0, 48'h0);
+    sb.expect_window(48'h0, 1'b1, 5'd4, far + 48'h05);
+    look(last);
+    install(add_branch(new_record(last), 5'd30, 1'b0, 2'd2, 48'hFFFF_FFFF_FFFF));
+    wait_settled();
+    expect_taken(last + 48'd31, 5'd4, far + 48'h05);
+    sb.expect_window(last + 48'd5, 1'b1, 5'd30, 48'hFFFF_FFFF_FFFF);
+    sb.expect_window(48'hFFFF_FFFF_FFFF, 1'b1, 5'd4, far + 48'h05);
+    look(last + 48'd5);
+
+    // Start bytes 0 and 31
+    install(add_branch(add_branch(new_record(far), 5'd0, 1'b0, 2'd1, far + 48'h100), 5'd31, 1'b0, 2'd2, far + 48'h200));
+    install(add_branch(new_record(far + 48'd32), 5'd30, 1'b0, 2'd3, far + 48'h300));
+    install(add_branch(add_branch(new_record(far + 48'd64), 5'd29, 1'b0, 2'd0, far + 48'h500), 5'd31, 1'b1, 2'd1, far + 48'h400));
+    wait_settled();
+    expect_taken(far, 5'd0, far + 48'h100);
+    expect_taken(far + 48'd31, 5'd31, far + 48'h200);
+    expect_taken(far + 48'd63, 5'd29, far + 48'h500);
+    sb.expect_window(far + 48'd94, 1'b0, 5'd0, far + 48'd126);
+    sb.expect_window(far + 48'd126, 1'b1, 5'd31, far + 48'h400);
+    look(far + 48'd94);
+
+    // Address bits 47:46 fold into the tag: two lines can share a tag
+    folded = odd_mid ^ 48'h4000_0000_0000 ^ 48'h0000_0000_4000;
+    expect_taken(folded + 48'd32, 5'd0, far + 48'h04);
+
+    // A loop of sequential windows across set 255 and the tag carry
+    install(add_branch(new_record(48'h0000_5678_8000), 5'd6, 1'b0, 2'd2, 48'h0000_5678_7C07));
+    wait_settled();
+    sb.expect_window(48'h0000_5678_7FE7, 1'b1, 5'd6, 48'h0000_5678_7C07);
+    look(48'h0000_5678_7C07, 300);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_random();
+    logic [47:0] pages [$];
+    logic [47:0] targets [$];
+    bit          running = 1'b1;
+    int          length  = 12000;
+
+    // Pages at the set and address wraps, a folded tag pair and six tags on shared sets
+    pages.push_back(48'h0000_1234_7F80);
+    pages.push_back(48'hFFFF_FFFF_FF80);
+    pages.push_back(48'h0000_0000_0000);
+    pages.push_back(48'h0000_0567_8100);
+    pages.push_back(48'h0000_0567_8100 ^ 48'h4000_0000_4000);
+    for (int tag = 0; tag < 6; tag++) begin
+      pages.push_back(48'h0000_0900_0C00 + 48'(tag) * 48'h0011_C000);
+    end
+    foreach (pages[page]) begin
+      for (int line = 0; line < 8; line++) begin
+        targets.push_back(pages[page] + 48'(32 * line));
+      end
+    end
+    // Targets whose region pointers alias in seeds above 1
+    if (seed > 1) begin
+      targets.push_back(alias_target(pages[3] + 48'd64, 9'h055, 5'd0));
+      targets.push_back(alias_target(pages[6] + 48'd32, 9'h1AA, 5'd0));
+    end
+
+    fork
+      // Restarts
+      while (running) begin
+        wait_cycles($urandom_range(2, (seed == 3) ? 40 : 160));
+        if ($urandom_range(15) == 0) begin
+          restart(targets[$urandom_range(targets.size() - 1)] + 48'($urandom_range(31)));
+        end
+        restart(targets[$urandom_range(targets.size() - 1)] + 48'($urandom_range(31)));
+      end
+
+      // Records and configuration packets
+      while (running) begin
+        int choice = $urandom_range(99);
+        if (choice < 6) begin
+          send_config(REG_CONTROL, {$urandom(), ($urandom_range(9) != 0) ? 1'b1 : 1'b0});
+        end else if (choice < 10) begin
+          send_config(REG_WAY_ENABLE, ($urandom_range(3) == 0) ? $urandom() : 32'hf);
+        end else if (choice < 11) begin
+          send_config(REG_FLUSH, $urandom());
+        end else if (choice < 12) begin
+          send_config(2'd3, $urandom());
+        end else begin
+          install(random_record(targets[$urandom_range(targets.size() - 1)], targets, 4, 1));
+        end
+        if ($urandom_range(3) == 0) begin
+          wait_cycles($urandom_range(40));
+        end
+      end
+
+      // Snoops, never newly raised just behind a record
+      while (running) begin
+        int gap = $urandom_range(100, 600);
+        while (running && gap > 0) begin
+          wait_cycles(1);
+          gap--;
+        end
+        while (edge_count - last_record_edge < 4) begin
+          wait_cycles(1);
+        end
+        if (running) begin
+          send_snoop(targets[$urandom_range(targets.size() - 1)], $urandom());
+        end
+      end
+
+      // predict_ready
+      while (running) begin
+        int choice = $urandom_range(9);
+        int hold;
+        ready_mode    = (choice < 4) ? READY_HIGH : (choice < 6) ? READY_RANDOM : (choice < 8) ? READY_TOGGLE : READY_LOW;
+        ready_percent = $urandom_range(20, 90);
+        hold          = $urandom_range(10, (ready_mode == READY_LOW) ? 60 : 300);
+        while (running && hold > 0) begin
+          wait_cycles(1);
+          hold--;
+        end
+      end
+
+      begin
+        wait_cycles(length);
+        running = 1'b0;
+      end
+    join
+    wait_cycles(600);
+    ready_mode = READY_HIGH;
+    wait_settled();
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  initial begin
+    idle_refill_bus();
+    void'($urandom(seed));
+    #(0.2);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    rst_n = 1'b1;
+    wait_out_of_reset();
+
+    case (test_name)
+      "workload": test_workload();
+      "reset":    test_reset();
+      "latency":  test_latency();
+      "queue":    test_queue();
+      "refill":   test_refill();
+      "snoop":    test_snoop();
+      "chain":    test_chain();
+      "alias":    test_alias();
+      "wrap":     test_wrap();
+      "random":   test_random();
+      default: begin
+        $display("ERROR bench: unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+
+    wait_cycles(30);
+    sb.final_checks();
+    if (!sb.failed) begin
+      sb.summary();
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
