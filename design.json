@@ -61,6 +61,7 @@
   "spec": "doc/specification.rst",
   "model": "model/btb_ref_model.sv",
   "macros": [
+    "btb_way",
     "fakeram_256x64",
     "fakeram_256x128",
     "fakeram7_256x32"

@@ -29,3 +29,21 @@ sdc  = ["constraints/btb_way_capture.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/btb_way_shift.sdc"]
+
+# Port budgets from the redirect-loop split; the partition's limits are not locked
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.928]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name     = ["lookup_enable", "lookup_even_index", "lookup_odd_index"]
+modes    = ["func"]
+input_ns = [0.0, 0.848]
+
+[[timing.port]]
+name     = ["lookup_kind", "lookup_odd_first", "lookup_start", "lookup_even_tag", "lookup_odd_tag", "lookup_way_enable", "update_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.400]
