@@ -23,7 +23,7 @@ include flow/btb_top/stages.mk
 
 SIM_DIR   := $(BUILD)/sim
 SIM_FILES := $(shell python3 -c "import json;d=json.load(open('design.json'));print(' '.join(d['files']+d['bench']['files']))")
-SIM_RUNS  := $(shell python3 -c "import json;d=json.load(open('design.json'));print(' '.join(p.replace(' ','|') for p in d['bench']['plusargs']))")
+SIM_RUNS  := $(shell python3 -c "import json;d=json.load(open('design.json'));print(' '.join(p.replace(' ','~') for p in d['bench']['plusargs']))")
 
 $(SIM_DIR)/obj/Vbtb_tb: $(SIM_FILES) tb/models/btb_macro_models.sv
 	mkdir -p $(SIM_DIR)
@@ -33,7 +33,7 @@ $(SIM_DIR)/obj/Vbtb_tb: $(SIM_FILES) tb/models/btb_macro_models.sv
 
 sim: $(SIM_DIR)/obj/Vbtb_tb
 	@status=0; for run in $(SIM_RUNS); do \
-	  args=$$(echo $$run | tr '|' ' '); name=$$(echo $$run | tr '|+=' '_  ' | tr -d ' '); \
+	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$run | tr '~+=' '_  ' | tr -d ' '); \
 	  timeout 120 $(SIM_DIR)/obj/Vbtb_tb $$args +period_ns=1.111 > $(SIM_DIR)/$$name.log 2>&1; \
 	  if [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then echo "pass  $$args"; \
 	  else echo "FAIL  $$args"; status=1; fi; \

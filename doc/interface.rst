@@ -182,7 +182,7 @@ lookup_even_index            in   8      A       848          Even bank set inde
 lookup_odd_index             in   8      A       848          Odd bank set index
 update_write_even            in   1      A       400          Write the even bank at its index
 update_write_odd             in   1      A       400          Write the odd bank at its index
-update_clear_all             in   1      A       400          Clear every valid bit at the edge
+update_clear_all             in   1      A       400          Clear every valid bit
 lookup_kind                  in   2      C       400          0 none, 1 lookup, 2 refill probe,
                                                               3 snoop probe
 lookup_odd_first             in   1      C       400          Line ``L`` is in the odd bank
@@ -190,7 +190,7 @@ lookup_start                 in   5      C       400          Start byte ``s``
 lookup_even_tag              in   32     C       400          Tag of the even bank's line
 lookup_odd_tag               in   32     C       400          Tag of the odd bank's line
 lookup_way_enable            in   1      C       400          This way is enabled
-update_start                 in   5      merge   400          ``refill_start`` of the staged record
+update_start                 in   5      C       400          ``refill_start`` of the staged record
 update_branch_valid          in   4      merge   400          As the record
 update_branch_end            in   20     merge   400          As the record
 update_branch_split          in   4      merge   400          As the record
@@ -221,8 +221,13 @@ The following rules complete the partition's behaviour.
 * The arrays are addressed by ``lookup_even_index`` and
   ``lookup_odd_index``. A bank's arrays are enabled when ``lookup_enable``
   or that bank's write is high.
-* A write stores the merged tag and target words and the merged valid bits
-  at the bank's index. The merge uses the probe's read data, held from its
+* A write stores the merged tag and target words at the bank's index at
+  the end of its cycle A. The valid bits of the set, and every valid bit on
+  ``update_clear_all``, change at the next edge of the partition clock. The
+  valid-bit read of every later slot comes after that edge, so the order of
+  section 5 holds.
+* The ``update_`` record fields must be stable from the probe's cycle C to
+  the write. The merge uses the probe's read data, held from its
   cycle C, the probe's ``result_hit`` and the ``update_`` record fields.
 * Results are registered at the end of cycle C and hold until the next
   slot's cycle C. For a lookup, ``result_valid`` gives the way's first

@@ -519,3 +519,276 @@ and ``predict_ready`` 500 ps at the input.
 
 The estimates are 20,000 cells in each partition and 14,000 in the top,
 about 94,000 placed cells.
+
+12 Ordering models
+==================
+
+The order of refills, snoops, restarts and lookups is checked by two Murphi
+models, ``murphi/arbiter.m`` and ``murphi/pipeline.m``. Both are explicit
+state models checked with rumur 2025.02.02. Each model is run for the base
+and the final revision from its own start states. The ``model`` target of
+the make fragment ``murphi/model.mk`` generates the verifiers, compiles them
+with ``gcc -O2 -mcx16``, runs them on 4 threads and writes
+``build/model/arbiter.log`` and ``build/model/pipeline.log``. The target
+fails when a verifier reports an error or does not finish within 300 s.
+
+12.1 Arbiter model
+------------------
+
+The arbiter model works at the level of messages. Refill records,
+configuration packets, snoops and restarts arrive on valid/ready channels
+and are held in their staging registers. Every cycle one issue slot is
+granted by the ranks of section 6.1. The slots then travel down the
+pipeline, and the events they cause come back to the arbiter as messages:
+the probe's valid-bit read at the end of cycle R, the probe result at the
+end of cycle S, the snoop clear, the refill write and the configuration
+write. A message that the refill's current phase does not expect is an
+error. A snoop clear that arrives while a refill holds probe data is one
+such message.
+
+A refill record needs 0, 1 or 2 region slots. A configuration packet
+enables every way or disables every way, so a later record is either
+probed or dropped. Lookups other than the first after a restart are left
+out, because they have the lowest rank and never delay another slot.
+
+The model checks the following:
+
+* No message arrives in a phase that does not expect it.
+* A refill write is never issued before its probe result.
+* A refill probe is never granted while a snoop is staged.
+* Every wait stays within its bound in section 12.3.
+
+The cycle rule is always enabled, so a deadlock shows up as a wait that
+exceeds its bound.
+
+12.2 Pipeline model
+-------------------
+
+The pipeline model works cycle by cycle on one set of one bank with 2 ways
+and ``SLOTS`` = 2. Each slot has a valid bit, an end position and a split
+flag. Fields of invalid slots and the tag of an empty way are left
+undefined, which keeps equal states equal. Two lines (tags) share the set,
+so hits, empty ways and victims all occur. A snoop targets either the set's
+own line, which then takes the role of line ``M``, or the line after it, so
+that the set holds line ``M-1``. One set thus covers both clear rules of
+section 6.4.
+
+A refill probe reads the valid bits and words of every way at the end of
+its cycle R. The way choice and merge of section 6.2 are applied from that
+data, and the write slot issues 4 cycles after the probe. A final-revision
+snoop reads the tags at the end of its cycle R and clears at the end of
+its cycle C. A base-revision snoop clears every valid bit at the end of its
+slot.
+
+Lookups issue every cycle while the issue credits allow. A lookup in cycle
+S may be taken, which squashes the two younger lookups and issues the
+redirect in the same cycle or in the next free slot. Predictions enter an
+output queue of 2 entries, and ``predict_ready`` is chosen freely in every
+cycle. The credit count takes its pops from a registered copy of the pop.
+
+The model checks the following:
+
+* No slot that is valid when a snoop is granted and that matches the
+  clear rules for its first written byte is valid after the clear, in
+  line ``M`` and in line ``M-1``.
+* No refill write keeps a slot that a clear removed after the refill's
+  probe read.
+* Predictions leave in issue order, each exactly once, and the output
+  queue never overflows.
+* After every edge the credit count equals the queue entries plus the
+  registered pop, so issue credits can neither leak nor deadlock.
+* A restart waits at most one cycle.
+
+The explored sizes are given in the following table.
+
+==========================  ====================================================
+Item                        Size in the model
+==========================  ====================================================
+Ways, slots                 2 ways, ``SLOTS`` = 2, one set
+End positions               2 (plain keys 0 and 1, split keys 2 and 3)
+Refill start                2 positions
+Refill record               1 or 2 branches in increasing key order
+Snoop first written byte    2 positions, or an all-zero mask
+Output queue                2 entries
+Prediction sequence         modulo 4
+==========================  ====================================================
+
+Two end positions are the smallest size at which a first written byte and a
+refill start can each fall between two slots of a line. With 3 end
+positions the model passed 57 million states in 10 minutes without
+finishing.
+
+The record and snoop contents are explored without a lookup stream, and
+the lookup stream is explored with one fixed record and one fixed snoop.
+Lookups have the lowest rank and the model lets them read nothing from the
+table, so the two halves cannot change each other's issue slots. Restarts
+take their slot in both halves.
+
+12.3 Wait bounds
+----------------
+
+The specification does not limit how often fetch restarts the block. A
+restart outranks snoops and refill probes, so restarts in every other cycle
+and a snoop in every slot between them keep a staged record waiting
+forever (sequence A5 in section 12.6). The models therefore assume that
+fetch sends at most two restarts in any five consecutive cycles. Two
+restarts in consecutive cycles remain allowed.
+
+A wait is counted in cycles in which the request was staged and not
+granted. The bounds are given in the following table. Each is the
+smallest value that passes, and the next lower value fails with the worst
+case described.
+
+==========================  =====  ==============================================
+Wait                        Bound  Worst case
+==========================  =====  ==============================================
+Restart                     1      A refill write is due in the restart's first
+                                   cycle
+Refill write after probe    5      Restarts take probe+1 and probe+2, two region
+                                   slots take probe+3 and probe+4
+Staged record               5      Snoops and restarts alternate for 5 cycles
+Staged snoop                7      The write above at probe+5, then two restarts
+==========================  =====  ==============================================
+
+12.4 Decisions
+--------------
+
+**Refill probe behind a final-revision snoop.** A refill probe may issue in
+the slot after a snoop slot. Its valid-bit read is then at the same edge as
+the snoop's clear, and without care it sees the slots before the clear and
+its write makes them valid again (sequences P1 and A2). Holding the probe
+off for one slot was tried first. It fails the staged-record bound, because
+a snoop can be staged again every second cycle and each new snoop wins over
+the record. The partition therefore applies the clear to a valid-bit read
+that falls on the edge of the clear, as section 6.4 gives.
+
+**Credits after a restart.** A restart empties the queue and sets the
+credit count to zero. The registered pop of the restart edge must be
+dropped as well, or the count goes below the queue by one.
+
+**Record dropped with every way disabled.** The record leaves staging at the
+end of its first staged cycle, without an issue slot.
+
+12.5 Left out
+-------------
+
+The following are not modelled:
+
+* Prediction contents, the chain register, region aliasing and the region
+  writes themselves (the arbiter model counts region slots only).
+* Configuration packets in the pipeline model, and CONTROL and FLUSH in
+  both models.
+* More than one set or bank, more than 2 ways or slots, and records with
+  more than 2 branches.
+* Snoops of the second line tag, which by symmetry equal snoops of the
+  first with the tags exchanged.
+* Reset.
+
+12.6 Counterexamples
+--------------------
+
+The sequences below are the counterexamples found, written at the ports
+for use as testbench cases. Edge ``n`` ends cycle ``n``. Byte values are
+one choice that meets the model's relations between ends, start and first
+written byte. Sequences P1, A2 and A5 were found on the protocol as
+specified, the others on copies of the models with a fault put in.
+
+Sequence P1 (final revision, refill probe one slot behind a snoop) is given
+in the following table. Line ``L`` is any line, and way choice is free.
+
+=====  ====================================================================
+Edge   Ports and internal events
+=====  ====================================================================
+0      Record A accepted: line ``L``, ``refill_start`` 0, plain branches
+       ending at bytes 3 and 20
+1      Snoop accepted: line ``L``, ``snoop_mask`` lowest set bit 2. A is
+       between probe (cycle 1) and write, so the snoop waits
+5      A's write slot. ``L`` holds slots ending at 3 and 20
+6      Snoop slot. Record B accepted at this edge: line ``L``,
+       ``refill_start`` 10, a plain branch ending at 20 and a split branch
+       ending at byte 4 of ``L+1``
+7      B's probe issues
+8      Snoop clear and B's valid-bit read at the same edge
+11     B's write slot
+12+    Restart at ``L``, byte 0. Expected: taken at end 20. Failure: taken
+       at end 3, the slot cleared by the snoop
+=====  ====================================================================
+
+The remaining sequences are given in the following table.
+
+====  ======================  ===============================================
+No.   Check that failed       Sequence at the ports
+====  ======================  ===============================================
+P2    Refill rewrote a slot   Base revision, arbiter fault that grants a snoop
+      removed by a clear      during a refill. Records A and B as in P1 at
+                              edges 0 and 6, snoop accepted at edge 8. The
+                              faulty snoop slot is cycle 9 and B's write at
+                              11 restores the slot ending at 3. Expected: the
+                              snoop slot is cycle 12, and a restart at ``L``
+                              byte 0 at edge 12 or later falls through
+P3    Prediction out of       Stream with a squash fault that drops only one
+      issue order             younger lookup. Restart at edge 0,
+                              ``predict_ready`` low. The first window is taken
+                              in cycle 4. Expected: the second prediction
+                              starts at the first one's target
+P4    Credits out of step     Fault that keeps the registered pop at a
+      with the queue          restart. Restart at edge 0, first prediction at
+                              the port in cycle 6, ``predict_ready`` and
+                              ``fetch_valid`` high in cycle 6, so the
+                              prediction and a second restart transfer at
+                              edge 6. The credit count then falls below
+                              zero. Expected: with ``predict_ready`` held low
+                              afterwards, every prediction of the new stream
+                              arrives once and the queue never holds more
+                              than its entries
+A1    Snoop clear while a     Base revision, same fault as P2. Record
+      refill holds probe      accepted at edge 0, probe in cycle 1, snoop
+      data                    accepted at edge 2 and granted in cycle 3
+A2    Snoop clear while a     Final revision as specified. Snoop accepted at
+      refill holds probe      edge 0, record of the same line at edge 1.
+      data                    Snoop slot in cycle 1, probe in cycle 2, clear
+                              and probe read at edge 3
+A3    Staged snoop waited     Bound set to 6. Record with 2 region slots at
+      more than 7 cycles      edge 0, probe in cycle 1. Snoop and restart at
+                              edge 1, restart at edge 2, region slots in
+                              cycles 4 and 5, write in cycle 6, restarts at
+                              edges 6 and 7, snoop granted in cycle 9
+A4    Staged record waited    Bound set to 4. Record and snoop at edge 0,
+      more than 5 cycles      restarts at edges 1 and 3, snoops at edges 2
+                              and 4. Slots: snoop, restart, snoop, restart,
+                              snoop, then the probe in cycle 6
+A5    Staged record starved   Restarts allowed in every other cycle. Record
+                              and restart at edge 0, then snoop at odd edges
+                              and restart at even edges. ``refill_ready``
+                              stays low for as long as the pattern lasts
+====  ======================  ===============================================
+
+12.7 Results
+------------
+
+The runs on 4 threads gave the following results. No error was found in
+either model.
+
+==========  ==============  ============  ===========
+Model       States          Rules fired   Time (s)
+==========  ==============  ============  ===========
+arbiter     38,172          260,212       1
+pipeline    9,002,288       29,438,514    72
+==========  ==============  ============  ===========
+
+The fault runs gave the following results. Each fault was put into a copy
+of the model that is not kept.
+
+===========================================  ====  ============  ========
+Fault                                        No.   States        Time (s)
+===========================================  ====  ============  ========
+Pipeline, snoop granted during a refill      P2    158,470       1.2
+Pipeline, probe read before the clear        P1    2,291,791     13.6
+Pipeline, one younger lookup squashed        P3    26,213        0.2
+Pipeline, registered pop kept at a restart   P4    2,681         0.0
+Arbiter, snoop granted during a refill       A1    8,532         0.1
+Arbiter, probe read before the clear         A2    10,380        0.1
+Arbiter, snoop bound 6                       A3    29,086        0.3
+Arbiter, record bound 4                      A4    15,030        0.1
+Arbiter, two restarts in any four cycles     A5    7,896         0.0
+===========================================  ====  ============  ========
