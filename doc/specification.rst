@@ -440,9 +440,11 @@ inverted output, so the chains invert.
 ===========
 
 Utilization is standard-cell area, without fill, decap or taps, over the
-core area less the macro footprints. The outlines are sized for 47% on the
-final revision, which puts the base near 44%. They freeze at base sign-off
-with the pins, macros and power grid.
+core area less the macro footprints. The partition's outline is sized for
+47% on the final revision, which puts the base near 44%. The top's outline
+follows from the row of partitions and the 2:1 shape, so its strips hold
+far less logic than their area allows. Both outlines freeze at base
+sign-off with the pins, macros and power grid.
 
 9.1 Partition
 -------------
@@ -517,8 +519,23 @@ and ``predict_ready`` 500 ps at the input.
 11 Sizes
 ========
 
-The estimates are 20,000 cells in each partition and 14,000 in the top,
-about 94,000 placed cells.
+The estimates were 20,000 cells in each partition and 14,000 in the top,
+about 94,000 placed cells. ``SLOTS`` was set from a trial synthesis of each
+level with the flow's settings (ORFS synthesis at the WC corner, run
+``trial-slots`` in the run records), which gave the following counts.
+
+=========  ==============  ========  ===============
+``SLOTS``  Partition       Top       Block (4 + 1)
+=========  ==============  ========  ===============
+3          9,675           10,745    49,445
+4          12,535          10,745    60,885
+=========  ==============  ========  ===============
+
+Both choices fall short of the estimate, and 4 comes nearest, so
+``SLOTS`` is 4. The partition is smaller than estimated because the valid
+bits are clocked in groups, which removes a hold multiplexer from each of
+the 2048 valid flip-flops. Scan flip-flops, clock-tree buffers and hold
+buffers are not in these counts.
 
 12 Ordering models
 ==================

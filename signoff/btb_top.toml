@@ -39,3 +39,23 @@ sdc  = ["constraints/btb_top_capture.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/btb_top_shift.sdc"]
+
+# Scan outputs in func mode take the prediction budget; test modes time every
+# port against half the 10 ns test period
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["capture", "shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Reset release into the two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset assertion from outside the block, released through btb_reset_sync"
