@@ -1,0 +1,28 @@
+.. ============================================================================
+.. index.rst : table of implementation runs
+.. ============================================================================
+
+======================
+Hawser-BTB Run Table
+======================
+
+1 Runs
+======
+
+Every run that decided something is listed in the following table, with
+the record that describes it. Slack is at SS in func mode, in ps. Hold is
+the worst hold slack at the corner named. Area is standard-cell area
+without taps or fill. A dash means that the stage had not been reached.
+
+===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ====================
+Run          Level      Stage        WNS      TNS       Hold         Overflow  DRC    Area (um2)   Record
+===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ====================
+trial-slots  both       synthesis    --       --        --           --        --     5,930 (way)  Trial of SLOTS
+place-1      btb_way    placement    -37.3    -1516.0   +1.7 (SS)    --        --     1,831.8      Placement, first
+place-1      btb_top    placement    +82.7    0.0       +10.0 (SS)   --        --     1,412.6      Placement, first
+===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ====================
+
+Figures come from the runs' own reports, quoted in each record. The
+partition's placement slack is after port buffering and electrical repair,
+with timing repair left to the clock-tree stage. The top's is with ideal
+clocks and the partition's Liberty model written from its placed database.
