@@ -17,6 +17,10 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# Region array of the surrounding top, simulated with the bench
+[[macro]]
+name = "fakeram7_256x32"
+
 # Modes
 [[mode]]
 name = "func"
