@@ -103,8 +103,9 @@ provided that
   ``W`` and that lookup.
 
 The chain register is emptied after that lookup's select stage, and by a
-restart, reset or flush. Issue may pause for any number of cycles between
-``W`` and its successor.
+restart or reset. Issue may pause for any number of cycles between ``W``
+and its successor. A flush is a configuration slot, so it drops a chained
+slot whose successor issues after it, as a snoop or refill write does.
 
 3.3 Target
 ----------
@@ -328,8 +329,9 @@ lookup issued after the write sees the new line.
 ------------------------
 
 A snoop takes one issue slot. At the end of that slot every valid bit of
-every way and bank is cleared, and the chain register is emptied. The mask
-is not used. Lookups issued after the snoop slot see no valid slot.
+every way and bank is cleared. The mask is not used. Lookups issued after
+the snoop slot see no valid slot, and no chained slot is offered across the
+snoop slot (section 3.2).
 
 6.4 Snoop, final revision
 -------------------------
@@ -348,8 +350,8 @@ A snoop with an all-zero mask clears nothing. The valid-bit read of a slot
 issued right after the snoop slot falls on the edge of the clear, and
 captures the valid bits with the clear applied. Every lookup and refill
 probe issued after the snoop slot therefore sees the clear, and a refill
-probe can follow a snoop slot without writing cleared slots back. The snoop
-empties the chain register.
+probe can follow a snoop slot without writing cleared slots back. As in the
+base revision, no chained slot is offered across the snoop slot.
 
 6.5 Refill against snoop
 ------------------------
@@ -380,7 +382,7 @@ FLUSH       2        0      (none)   Writing 1 clears every valid bit
 ==========  =======  =====  =======  ========================================
 
 Select value 3 writes nothing. A disabled way is neither hit by a lookup or
-refill nor chosen for a refill. A flush also empties the chain register.
+refill nor chosen for a refill.
 
 7 Reset
 =======
@@ -404,7 +406,9 @@ with ``rst_n`` low. The ready outputs rise after the fourth rising edge at
 which ``rst_n`` is sampled high, once every partition has seen its reset
 released for one cycle. A transfer can then be made at the fifth edge.
 
-In ``test_mode`` the synchronized reset is replaced by ``rst_n``.
+In ``test_mode`` the synchronized reset is replaced by ``rst_n``, so the
+ready outputs then rise after the second rising edge at which ``rst_n`` is
+sampled high.
 
 8 Clocking and test
 ===================

@@ -39,7 +39,7 @@ module btb_valid_bank
     end
   end
 
-  // One data net for the bank; only the written set's gate opens
+  // One data net for the bank, since only the written set's gate opens
   assign group_data = (set_clear || !rst_n) ? '0 : write_valid;
 
   // Set groups

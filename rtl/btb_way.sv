@@ -27,6 +27,7 @@ module btb_way
   input  logic [7:0]  update_branch_type,
   input  logic [91:0] update_branch_target,
   input  logic [35:0] update_branch_region,
+  // Final revision only
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0]  update_snoop_byte,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -42,6 +43,7 @@ module btb_way
   output logic        result_hit,
   output logic        result_empty,
   input  logic        scan_enable,
+  // Scan chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
   input  logic [3:0]  scan_in,
@@ -59,6 +61,7 @@ module btb_way
   logic                   odd_enable;
   logic [63:0]            write_tag_word;
   logic [127:0]           write_target_word;
+  // Words above the last slot are unused when SLOTS is 3
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]            even_tag_read;
   logic [127:0]           even_target_read;
@@ -196,8 +199,8 @@ module btb_way
   // Read stage
   // ---------------------------------------------------------------------------
 
-  // Captured every cycle; data of a cycle without enable is undefined and
-  // is masked by the lookup kind in the compare stage
+  // Captured every cycle. Data of a cycle without an array enable is
+  // undefined, and the lookup kind masks it in the compare stage.
   always_ff @(posedge way_clk) begin
     even_line_tag <= even_tag_read[TAG_BITS-1:0];
     even_fields   <= even_tag_read[TAG_BITS +: FIELD_BITS];
@@ -334,7 +337,7 @@ module btb_way
   end
 
   // ---------------------------------------------------------------------------
-  // Scan chains are stitched after synthesis
+  // Scan
   // ---------------------------------------------------------------------------
 
   assign scan_out = '0;

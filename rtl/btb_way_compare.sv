@@ -55,7 +55,7 @@ module btb_way_compare
   logic [CANDIDATES-1:0]  slot_live;
   logic [CANDIDATES-1:0]  slot_after;
 
-  // Candidate classes in select order
+  // Candidate classes, in select order
   logic [CANDIDATES-1:0]  ahead;
   logic [CANDIDATES-1:0]  wrapped;
   logic [CANDIDATES-1:0]  chain;
@@ -101,12 +101,14 @@ module btb_way_compare
     assign slot_target[k] = word[LOW_BITS-1:0];
     assign slot_region[k] = word[TARGET_SLOT_BITS-1:LOW_BITS];
 
-    // Position and target window, ahead of the select
+    // Position and target window of every slot, before the select
     assign slot_position[k]   = slot_end[k] - start;
     assign slot_odd_index[k]  = slot_target[k][13:6];
     assign slot_even_index[k] = slot_target[k][13:6] + {7'd0, slot_target[k][5]};
 
-    // Qualification, without the tag match
+    // Qualification, without the tag match. A plain slot of L at or after
+    // the start is ahead, a slot whose position passes byte 31 of L is
+    // wrapped, and a split slot of L ending beyond the window is a chain.
     assign slot_live[k]  = lookup_active && valid;
     assign slot_after[k] = slot_end[k] >= start;
     assign ahead[k]      = slot_live[k] && slot_first[k] && !slot_split[k] && slot_after[k];

@@ -25,8 +25,8 @@ module btb_way_merge
   logic [SLOT_BITS-1:0]    candidate   [CANDIDATES];
   logic [CANDIDATES-1:0]   select      [SLOTS];
 
-  // One-hot counts of the kept slots below slot i, and of the record
-  // branches below branch b; the last entry of each is the total
+  // One-hot counts of the kept slots below slot i and of the record
+  // branches below branch b, with the totals in the last entries
   logic [SLOTS:0]          kept_below   [SLOTS+1];
   logic [RECORD_SLOTS:0]   branch_below [RECORD_SLOTS+1];
 

@@ -1,0 +1,66 @@
+# Hawser-BTB
+
+Hawser-BTB is the first-level branch target buffer of an x86 core's front
+end, built in ASAP7 for a 900 MHz core clock. From a 48-bit fetch address it
+predicts one 32-byte fetch window per cycle, ending at the window's first
+taken branch with that branch's target, and it chooses the next window
+itself. The block is four identical way partitions (`btb_way`, hardened once
+and placed four times) under one top (`btb_top`), with 16 tag and target
+arrays in the partitions and 2 region arrays in the top.
+
+![Placed top level](runs/btb_top_place.png)
+
+The design is specified in `doc/specification.rst` and its ports in
+`doc/interface.rst`. The design is not signed off: the back end beyond
+global placement has not been run, so the timing figures below are from
+placement with ideal clocks.
+
+## Targets and results
+
+The figures come from run `place-1` (runs/index.rst) at commit `aaff0ad`,
+and the bench figures from the sign-off tool's bench check on the same RTL.
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition -37.3 ps, top +82.7 ps (placement) | runs/placement_first.rst |
+| Redirect loop, worst pair | 1.111 ns | +124.2 ps (u_way0 to u_way3, placement) | runs/placement_first.rst |
+| Request to prediction | at most 7 cycles | 6 cycles (bench asserts at most 7) | bench run `test=latency` |
+| Throughput | 1 per cycle, 2 bubbles per taken | cycles - predictions - 2 taken = -2 | bench run `test=workload` |
+| SLVT share | at most 35% of cells | 7.5% (partition, placement) | runs/placement_first.rst |
+| Partition utilization | 47% final, about 44% base | 44.3% (base, placement) | runs/placement_first.rst |
+| Top outline | 2:1, channels at most 12 um | 436.32 x 218.16 um, channels 11.74 to 11.78 um | runs/placement_first.rst |
+| Cells | about 94,000 | 60,885 at synthesis (SLOTS = 4) | runs/trial_slots.rst |
+| Skew across the hierarchy | 100 ps | not measured (no clock tree yet) | |
+| Idle power | at most 15% of full load | not measured | |
+| Static IR drop | 3% per rail | not measured | |
+| Hold at FF | >= 0 | not measured | |
+
+## Building
+
+The tools that the project needs are the installed `signoff` command
+(sign-off checks), OpenROAD with ORFS in `$FLOW_HOME`, Yosys with its
+built-in slang reader, Verilator, and rumur for the ordering models.
+`build/` holds every result and can be a link to a cache folder.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command of CI: sign-off's lock, design and bench checks at both levels, the partition through global placement, the top's synthesis, sign-off's early checks of both levels, and the floorplan check |
+| `make sim` | The bench's runs on the RTL in Verilator |
+| `make model` | The two Murphi ordering models (outside CI) |
+| `make btb_way-place` | Partition: synthesis, floorplan, power grid, placement |
+| `make btb_top-report` | Top: synthesis, partition views, floorplan, pins, grid, placement and report |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/, model/ | Self-checking bench and its reference model |
+| tests/ | Test inputs that the project writes (cases/) and deliberate faults for its own checks (faults/) |
+| constraints/ | SDC for each level and mode (func, capture, shift) |
+| flow/ | ORFS synthesis settings and the Tcl stages of each level |
+| murphi/ | Ordering models of refill, snoop and lookup |
+| scripts/ | The project's own checks |
+| signoff/ | Sign-off configuration and the specification's locked limits |
+| doc/ | Specification, interface, integration notes and design review |
+| runs/ | Run table, run records and layout pictures |
