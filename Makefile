@@ -9,7 +9,7 @@ SHELL   := /bin/bash
 BUILD   := build
 THREADS := 4
 
-.PHONY: all sim model ci ci-function ci-flow ci-early check-floorplan signoff clean
+.PHONY: all sim model ci ci-function ci-flow ci-early check-floorplan check-placed signoff clean
 
 all: btb_way-place btb_top-place
 
@@ -52,7 +52,7 @@ ci-function:
 ci-flow: btb_way-place btb_top-synth
 
 # Constraints and taps of both levels before routing
-ci-early: ci-flow
+ci-early: ci-flow btb_top-views
 	signoff run signoff/btb_way.toml -j $(THREADS) --early $(BTB_WAY_BUILD)/4_place.odb --out $(BUILD)/signoff/ci_btb_way_early
 	signoff run signoff/btb_top.toml -j $(THREADS) --early $(BTB_TOP_BUILD)/1_synth.v --out $(BUILD)/signoff/ci_btb_top_early
 
@@ -70,7 +70,21 @@ check-floorplan: btb_way-place
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl < /dev/null > $(BTB_WAY_BUILD)/logs/check_fault.log 2>&1
 	grep -E '^FAIL' $(BTB_WAY_BUILD)/logs/check_fault.log
 
-ci: ci-function ci-early check-floorplan
+# Constraints, macros and supplies of the placed partition. Shift mode is left
+# to sign-off's early run, because OpenSTA passes no edge through a clock gate
+# whose test enable is held at 1 and leaves those registers untimed.
+CHECK_PLACED = CHECK_DB=$(BTB_WAY_BUILD)/4_place.odb CHECK_ARRAYS="fakeram_256x64 fakeram_256x128" \
+               openroad -no_init -no_splash -exit scripts/check_placed.tcl < /dev/null
+PLACED_FAULTS = 'STA-0366|not found|unconstrained endpoints|^FAIL'
+
+check-placed: btb_way-place
+	CHECK_SDC="constraints/btb_way_func.sdc constraints/btb_way_capture.sdc" $(CHECK_PLACED) > $(BTB_WAY_BUILD)/logs/check_placed.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|mode|placed)|STA-0366|unconstrained' $(BTB_WAY_BUILD)/logs/check_placed.log; \
+	  test $$status -eq 0 && ! grep -qE $(PLACED_FAULTS) $(BTB_WAY_BUILD)/logs/check_placed.log
+	CHECK_SDC="tests/faults/unmatched_port.sdc" $(CHECK_PLACED) > $(BTB_WAY_BUILD)/logs/check_placed_fault.log 2>&1; \
+	  grep -E $(PLACED_FAULTS) $(BTB_WAY_BUILD)/logs/check_placed_fault.log | head -3
+
+ci: ci-function ci-early check-floorplan check-placed
 
 clean:
 	rm -rf $(BUILD)/*

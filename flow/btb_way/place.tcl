@@ -36,6 +36,9 @@ repair_design
 detailed_placement
 check_placement
 
+# Buffers from repair need their supplies
+global_connect
+
 read_sdc $func_sdc
 estimate_parasitics -placement
 
