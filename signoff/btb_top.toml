@@ -15,7 +15,7 @@ gds   = "build/btb_top/6_final.gds"
 name = "btb_way"
 lef  = "build/btb_top/views/btb_way.lef"
 gds  = "build/btb_way/6_final.gds"
-lib  = { slow = "build/btb_top/views/btb_way_slow.lib", typical = "build/btb_top/views/btb_way_typical.lib", fast = "build/btb_top/views/btb_way_fast.lib" }
+lib  = { slow = "build/btb_top/views/btb_way_ss.lib", typical = "build/btb_top/views/btb_way_tt.lib", fast = "build/btb_top/views/btb_way_ff.lib" }
 
 # Arrays
 [[macro]]
