@@ -28,11 +28,17 @@ module btb_clock_control
   );
 
   // One register per partition, so each can be placed at its clock pin.
+  // Synthesis would merge the four equal registers, so they are kept.
   // Work arriving at the ports sets them a cycle ahead of the first slot.
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < WAYS; w++) begin
-      clock_enable[w] <= root_enable | ~way_rst_n | wake;
+  for (genvar way = 0; way < WAYS; way++) begin : g_enable
+    logic enable_register;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      enable_register <= root_enable | ~way_rst_n | wake;
     end
+
+    assign clock_enable[way] = enable_register;
   end
 
 endmodule
