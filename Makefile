@@ -35,7 +35,7 @@ sim: $(SIM_DIR)/obj/Vbtb_tb
 	@status=0; for run in $(SIM_RUNS); do \
 	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$run | tr '~+=' '_  ' | tr -d ' '); \
 	  timeout 120 $(SIM_DIR)/obj/Vbtb_tb $$args +period_ns=1.111 > $(SIM_DIR)/$$name.log 2>&1; \
-	  if [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then echo "pass  $$args"; \
+	  if grep -q '^BENCH PASS' $(SIM_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then echo "pass  $$args"; \
 	  else echo "FAIL  $$args"; status=1; fi; \
 	done; exit $$status
 
