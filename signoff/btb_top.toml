@@ -10,6 +10,14 @@ synth = "build/btb_top/1_synth.v"
 odb   = "build/btb_top/6_final.odb"
 gds   = "build/btb_top/6_final.gds"
 
+# Scan flops and chains are put in by the back end of each level. The test
+# inputs are held off for the functional comparison.
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after placement and stitched into 20 chains; the RTL ties the top's scan_out bits low"
+
 # Hardened partition
 [[macro]]
 name = "btb_way"
