@@ -7,8 +7,8 @@ source $platform_dir/setRC.tcl
 
 set density 0.60
 
-# The strips are nearly empty, and the placer's own grid of 512 x 256 bins
-# took 2.5 times as long as 128 x 128 for the same result
+# The strips are nearly empty, and a grid of 512 bins a side took 2.6 times
+# as long as 128 x 128 for the same worst slack
 set bins 128
 
 # A first pass without the pins lets the pin placer order them by their
