@@ -52,8 +52,8 @@
       "+test=refill",
       "+test=snoop",
       "+test=chain",
-      "+test=alias",
-      "+test=wrap",
+      "+test=select",
+      "+test=address",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

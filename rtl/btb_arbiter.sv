@@ -218,6 +218,8 @@ module btb_arbiter
   // ---------------------------------------------------------------------------
 
   logic [2:0]                              refill_slot_stage;
+  logic [2:0]                              slot_generation;
+  logic                                    record_generation;
   logic [2:0]                              probe_stage;
   logic [WAYS-1:0]                         probe_way_enable;
   logic [1:0]                              victim_pointer;
@@ -232,15 +234,22 @@ module btb_arbiter
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       refill_slot_stage <= '0;
+      slot_generation   <= '0;
+      record_generation <= 1'b0;
       probe_stage       <= '0;
     end else begin
       refill_slot_stage <= {refill_slot_stage[1:0], slot_probe | slot_region | slot_write};
+      slot_generation   <= {slot_generation[1:0], record_generation ^ slot_probe};
+      record_generation <= record_generation ^ slot_probe;
       probe_stage       <= {probe_stage[1:0], slot_probe};
     end
   end
 
+  // The write slot of one record can reach its S cycle after the next
+  // record's probe has loaded the pending flags. Each slot carries its
+  // record's generation so that only the record's own slots write regions.
   assign probe_select  = probe_stage[2];
-  assign region_select = refill_slot_stage[2];
+  assign region_select = refill_slot_stage[2] && slot_generation[2] == record_generation;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin

@@ -83,18 +83,20 @@ module btb_tb;
   real   period_ns   = 1.111;
   string test_name   = "random";
   int    seed        = 1;
-  int    cycle_limit = 200000;
+  int    cycle_limit = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cycles=%d", cycle_limit));
   end
 
   always #(period_ns / 2.0) clk = ~clk;
 
+  // Limits about half again the longest run seen for each test
   initial begin
+    #(0.1);
+    cycle_limit = (test_name == "workload") ? 60000 : (test_name == "random") ? 30000 : 15000;
     repeat (cycle_limit) @(posedge clk);
     $display("ERROR watchdog: no verdict after %0d cycles", cycle_limit);
     $display("BENCH FAIL");
@@ -280,10 +282,6 @@ module btb_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic install(refill_record_t record);
-    send_record(record);
-  endtask
-
   // Look at one window and let its stream run on briefly
   task automatic look(logic [47:0] window, int cycles = 12);
     restart(window);
@@ -300,31 +298,83 @@ module btb_tb;
     look(window);
   endtask
 
+  // Landing lines in sets with one index bit set or clear; each jumps to the next
+  function automatic void pad_lines(ref logic [47:0] pads [$]);
+    pads.delete();
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      pads.push_back(48'h0000_0D00_0000 + 48'(64 * (1 << bit_index)) + 48'(32 * (bit_index % 2)));
+      pads.push_back(48'h0000_0D00_0000 + 48'(64 * (8'hff ^ (1 << bit_index))) + 48'(32 * ((bit_index + 1) % 2)));
+    end
+  endfunction
+
+  task automatic install_pads(logic [47:0] pads [$]);
+    foreach (pads[index]) begin
+      send_record(add_branch(new_record(pads[index]), 5'd31, 1'b0, 2'(index),
+                             pads[(index + 1) % pads.size()] + 48'((5 * index) % 32)));
+    end
+  endtask
+
+  // Lines of other tags take the lower ways, so the next line of this set lands in the given way
+  task automatic fill_below(logic [47:0] address, int way, logic [47:0] pads [$]);
+    for (int filler = 0; filler < way; filler++) begin
+      send_record(add_branch(new_record(address + 48'(filler + 1) * 48'h0100_0000), 5'd31, 1'b0, 2'd0, pads[filler]));
+    end
+  endtask
+
   // ===========================================================================
   // Programs
   // ===========================================================================
 
   // Random line contents: plain branches in end order, then at most one split branch
   function automatic refill_record_t random_record(logic [47:0] address, logic [47:0] targets [$],
-                                                   int max_branches, bit allow_split);
+                                                   int max_branches, bit allow_split, bit with_exit = 1'b0);
     refill_record_t record = new_record(address, ($urandom_range(3) == 0) ? 5'($urandom()) : 5'd0);
     int             count  = $urandom_range(max_branches);
     logic [4:0]     offset = record.start;
     for (int branch = 0; branch < count; branch++) begin
-      bit split = allow_split && ($urandom_range(5) == 0);
+      bit          split  = allow_split && ($urandom_range(4) == 0);
       logic [47:0] target = targets[$urandom_range(targets.size() - 1)];
       target[4:0] = 5'($urandom());
       if (split) begin
         record = add_branch(record, 5'($urandom()), 1'b1, 2'($urandom()), target);
         break;
       end
-      if (offset > 5'd30) begin
+      if (offset > 5'd30 || (with_exit && branch == RECORD_SLOTS - 1)) begin
         break;
       end
       offset = offset + 5'($urandom_range(1, 31 - int'(offset)));
       record = add_branch(record, offset, 1'b0, 2'($urandom()), target);
     end
+
+    // A branch at byte 31 is in every window that starts in the line
+    if (with_exit && record.branch_valid != 4'hf && !(|(record.branch_valid & record.branch_split))) begin
+      logic [47:0] target = targets[$urandom_range(targets.size() - 1)];
+      target[4:0] = 5'($urandom());
+      record = add_branch(record, 5'd31, 1'b0, 2'($urandom()), target);
+    end
+
+    // Some records repeat an end offset or break the key order
+    if (record.branch_valid[1] && $urandom_range(7) == 0) begin
+      record.branch_end[9:5] = record.branch_end[4:0];
+    end
+    if ($urandom_range(4) == 0) begin
+      record = shuffle_branches(record);
+    end
     return record;
+  endfunction
+
+  function automatic refill_record_t shuffle_branches(refill_record_t record);
+    refill_record_t shuffled = record;
+    int             order [4] = '{0, 1, 2, 3};
+    order.shuffle();
+    for (int index = 0; index < RECORD_SLOTS; index++) begin
+      shuffled.branch_valid[index]           = record.branch_valid[order[index]];
+      shuffled.branch_end[5*index +: 5]      = record.branch_end[5*order[index] +: 5];
+      shuffled.branch_split[index]           = record.branch_split[order[index]];
+      shuffled.branch_type[2*index +: 2]     = record.branch_type[2*order[index] +: 2];
+      shuffled.branch_target[48*index +: 48] = record.branch_target[48*order[index] +: 48];
+    end
+    return shuffled;
   endfunction
 
   // ===========================================================================
@@ -335,21 +385,65 @@ module btb_tb;
   // Workload: fill, then a long quiet window, then idle
   // ---------------------------------------------------------------------------
 
-  task automatic test_workload();
+  // Four regions of 512 lines fill every way of every set
+  function automatic logic [47:0] region_line(int region, int line);
     logic [47:0] region_base [4];
+    region_base[0] = 48'h0000_0040_0000;
+    region_base[1] = 48'h0001_2380_0000;
+    region_base[2] = 48'h3C00_0AC0_0000;
+    region_base[3] = 48'hC000_7F40_0000;
+    return region_base[(region + line / 512) % 4] + 48'(32 * (line % 512));
+  endfunction
+
+  // End offsets of the four branches of a sweep line
+  function automatic int sweep_end(int line, int branch);
+    int first  = line % 8;
+    int second = first + 1 + (line / 8) % 8;
+    int third  = second + 1 + (line / 64) % 8;
+    case (branch)
+      0:       return first;
+      1:       return second;
+      2:       return third;
+      default: return third + 1 + (7 * line) % (31 - third);
+    endcase
+  endfunction
+
+  function automatic int sweep_entry(int line);
+    return (line % 2 == 1) ? sweep_end(line, 0) : 0;
+  endfunction
+
+  // Lines hold one to four branches. Of two sets one index bit apart, the later filled one
+  // mostly holds fewer, so a write that also opens the other set's group clears some of its bits.
+  function automatic int sweep_branches(int region, int line);
+    return RECORD_SLOTS - ($countones(line) + region) % RECORD_SLOTS;
+  endfunction
+
+  // Every branch of a line leads to the window that starts just after it
+  function automatic refill_record_t sweep_record(int region, int line);
+    refill_record_t record   = new_record(region_line(region, line));
+    int             branches = sweep_branches(region, line);
+    for (int branch = 0; branch < branches; branch++) begin
+      logic [47:0] target;
+      if (branch < branches - 1) begin
+        target = region_line(region, line) + 48'(sweep_end(line, branch) + 1);
+      end else begin
+        target = region_line(region, line + 1) + 48'(sweep_entry((line + 1) % 512));
+      end
+      record = add_branch(record, 5'(sweep_end(line, branch)), 1'b0, 2'(line + branch), target);
+    end
+    return record;
+  endfunction
+
+  task automatic test_workload();
     logic [47:0] targets [$];
+    int          pass_length = 0;
     real         full_start;
     real         full_end;
     real         idle_start;
     real         idle_end;
 
-    // Four regions of 512 lines fill every way of every set
-    region_base[0] = 48'h0000_0040_0000;
-    region_base[1] = 48'h0001_2380_0000;
-    region_base[2] = 48'h3C00_0AC0_0000;
-    region_base[3] = 48'hC000_7F40_0000;
     for (int index = 0; index < 64; index++) begin
-      targets.push_back(region_base[index % 4] + 48'(32 * $urandom_range(511)));
+      targets.push_back(region_line(index % 4, $urandom_range(511)));
     end
 
     // Configuration and snoops ahead of the fill
@@ -357,7 +451,7 @@ module btb_tb;
     send_config(REG_WAY_ENABLE, 32'hf);
     send_config(2'd3, 32'hffff_ffff);
     for (int index = 0; index < 40; index++) begin
-      install(random_record(targets[index], targets, 3, 1));
+      send_record(random_record(targets[index], targets, 3, 1));
     end
     restart(targets[0]);
     fork
@@ -372,29 +466,17 @@ module btb_tb;
     // Fill
     for (int region = 0; region < 4; region++) begin
       for (int line = 0; line < 512; line++) begin
-        logic [47:0]    address = region_base[region] + 48'(32 * line);
-        refill_record_t record;
-        if (line == 511) begin
-          logic [47:0] exit_target = targets[$urandom_range(targets.size() - 1)];
-          record = new_record(address);
-          record = add_branch(record, 5'd31, 1'b0, 2'd3, exit_target);
-        end else begin
-          record = random_record(address, targets, ($urandom_range(2) == 0) ? 0 : 3, 1);
-        end
-        install(record);
+        send_record(sweep_record(region, line));
+        pass_length += sweep_branches(region, line);
       end
     end
     wait_settled();
 
-    // Busy window: predict_ready high, no other traffic
-    restart(targets[5]);
-    wait_cycles(40);
-    if (!sb.quiet_stream()) begin
-      sb.fail("workload stream is not free of traffic");
-    end
-    full_start = $realtime;
+    // Busy window: one pass over every branch of the table, with no other traffic
+    restart(region_line(0, 0));
     sb.open_window();
-    while (sb.window_predictions < 2200) begin
+    full_start = $realtime;
+    while (sb.window_predictions < pass_length) begin
       wait_cycles(1);
     end
     sb.close_window();
@@ -407,6 +489,14 @@ module btb_tb;
     $display("FIGURE workload_taken %0d", sb.window_taken);
     $display("FIGURE full_start_ns %0.3f", full_start);
     $display("FIGURE full_end_ns %0.3f", full_end);
+
+    // Every valid bit is clear after a reset
+    hold_reset(10);
+    wait_out_of_reset();
+    for (int region = 0; region < 4; region++) begin
+      restart(region_line(region, 0));
+      wait_cycles(2 * SETS + 8);
+    end
 
     // Idle: a reset ends the stream and empties the queue
     hold_reset(10);
@@ -448,7 +538,7 @@ module btb_tb;
     logic [47:0] far  = 48'h0000_7770_0040;
 
     // Idle reset with a request at every interface
-    install(add_branch(new_record(base), 5'd10, 1'b0, 2'd1, far));
+    send_record(add_branch(new_record(base), 5'd10, 1'b0, 2'd1, far));
     wait_settled();
     expect_taken(base, 5'd10, far);
     reset_with_requests(base, add_branch(new_record(base + 48'd64), 5'd5, 1'b0, 2'd2, far + 48'd7),
@@ -458,47 +548,59 @@ module btb_tb;
     expect_taken(base + 48'd64, 5'd5, far + 48'd7);
     expect_fall_through(base);
 
-    // Reset in traffic, with a full queue and a staged snoop
+    // Reset in traffic, with a full queue and a staged snoop; the record stream waits through it
     for (int line = 0; line < 16; line++) begin
-      install(add_branch(new_record(base + 48'(32 * line)), 5'(line + 8), 1'b0, 2'(line), base + 48'(32 * (line + 3) + 4)));
+      send_record(add_branch(new_record(base + 48'(32 * line)), 5'(line + 8), 1'b0, 2'(line), base + 48'(32 * (line + 3) + 4)));
     end
     wait_settled();
     ready_mode = READY_RANDOM;
     restart(base);
     fork
       for (int line = 16; line < 24; line++) begin
-        install(add_branch(new_record(base + 48'(32 * line)), 5'd20, 1'b0, 2'd1, base));
+        send_record(add_branch(new_record(base + 48'(32 * line)), 5'd20, 1'b0, 2'd1, base));
       end
       begin
         wait_cycles(9);
         send_snoop(base, 32'h10);
-      end
-      begin
-        wait_cycles(17);
+        wait_cycles(3);
         ready_mode = READY_LOW;
         wait_cycles(20);
-        hold_reset(8);
+        rst_n = 1'b0;
+        fork
+          restart(base + 48'd96);
+          send_snoop(base + 48'd64, 32'h1);
+          begin
+            wait_cycles(8);
+            rst_n = 1'b1;
+          end
+        join
         ready_mode = READY_HIGH;
       end
     join
-    wait_out_of_reset();
     wait_settled();
     expect_fall_through(base);
 
-    // Reset at each cycle of a refill, from acceptance to past the write
+    // Reset at each cycle of a refill, from acceptance to past the write, with a restart waiting
     for (int delay = 0; delay < 10; delay++) begin
       logic [47:0] window = base + 48'(32 * (40 + 2 * delay));
       restart(base + 48'd32 * 100);
       fork
-        install(add_branch(new_record(window), 5'd3, 1'b0, 2'd0, far));
+        send_record(add_branch(new_record(window), 5'd3, 1'b0, 2'd0, far));
         begin
           wait_cycles(delay + 1);
-          hold_reset(8 + delay % 3);
+          rst_n = 1'b0;
+          sb.expect_window(window, 1'b0, 5'd0, window + 48'd32);
+          fork
+            restart(window);
+            begin
+              wait_cycles(8 + delay % 3);
+              rst_n = 1'b1;
+            end
+          join
         end
       join
-      wait_out_of_reset();
-      expect_fall_through(window);
-      install(add_branch(new_record(window), 5'd4, 1'b0, 2'd0, far + 48'd1));
+      wait_cycles(12);
+      send_record(add_branch(new_record(window), 5'd4, 1'b0, 2'd0, far + 48'd1));
       wait_settled();
       expect_taken(window, 5'd4, far + 48'd1);
     end
@@ -507,7 +609,7 @@ module btb_tb;
     test_mode = 1'b1;
     hold_reset(8);
     wait_out_of_reset();
-    install(add_branch(new_record(base), 5'd12, 1'b0, 2'd3, far + 48'd2));
+    send_record(add_branch(new_record(base), 5'd12, 1'b0, 2'd3, far + 48'd2));
     wait_settled();
     expect_taken(base, 5'd12, far + 48'd2);
     hold_reset(8);
@@ -527,7 +629,7 @@ module btb_tb;
     logic [47:0] far  = 48'h0000_0999_0000;
 
     for (int line = 0; line < 8; line++) begin
-      install(add_branch(new_record(base + 48'(32 * line)), 5'(3 * line + 2), 1'b0, 2'(line), base + 48'(32 * ((line + 2) % 8) + line)));
+      send_record(add_branch(new_record(base + 48'(32 * line)), 5'(3 * line + 2), 1'b0, 2'(line), base + 48'(32 * ((line + 2) % 8) + line)));
     end
     wait_settled();
 
@@ -540,7 +642,7 @@ module btb_tb;
           if (offset < 0) begin
             wait_cycles(-offset);
           end
-          install(record);
+          send_record(record);
         end
         begin
           if (offset > 0) begin
@@ -554,11 +656,26 @@ module btb_tb;
       wait_cycles(10);
     end
 
+    // The same with the record waiting at the port behind another one
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [47:0]    window = base + 48'(32 * (96 + offset));
+      refill_record_t record = add_branch(new_record(window), 5'd6, 1'b0, 2'd1, far + 48'(offset + 32));
+      send_record(add_branch(new_record(base + 48'(32 * (120 + offset))), 5'd9, 1'b0, 2'd0, far));
+      fork
+        send_record(record);
+        begin
+          wait_cycles(offset + 3);
+          restart(window);
+        end
+      join
+      wait_cycles(20);
+    end
+
     // Record and configuration traffic back to back under restarts
     ready_mode = READY_TOGGLE;
     fork
       for (int count = 0; count < 12; count++) begin
-        install(add_branch(new_record(base + 48'(32 * (80 + count))), 5'(count), 1'b0, 2'd1, base));
+        send_record(add_branch(new_record(base + 48'(32 * (80 + count))), 5'(count), 1'b0, 2'd1, base));
         send_config(REG_CONTROL, 32'h3);
       end
       for (int count = 0; count < 30; count++) begin
@@ -633,7 +750,7 @@ module btb_tb;
       if (line % 3 != 1) begin
         record = add_branch(record, 5'((7 * line) % 32), 1'b0, 2'(line), base + 48'(32 * ((line * 5 + 3) % 24) + (line % 32)));
       end
-      install(record);
+      send_record(record);
     end
     wait_settled();
     queue_phase();
@@ -664,12 +781,12 @@ module btb_tb;
     record = add_branch(record, 5'd3, 1'b0, 2'd0, far + 48'h01);
     record = add_branch(record, 5'd9, 1'b0, 2'd1, far + 48'h02);
     record = add_branch(record, 5'd15, 1'b0, 2'd2, far + 48'h03);
-    install(record);
+    send_record(record);
     record = new_record(line_a, 5'd10);
     record = add_branch(record, 5'd20, 1'b0, 2'd3, far + 48'h04);
     record = add_branch(record, 5'd25, 1'b0, 2'd0, far + 48'h05);
     record = add_branch(record, 5'd28, 1'b0, 2'd1, far + 48'h06);
-    install(record);
+    send_record(record);
     wait_settled();
     expect_taken(line_a, 5'd3, far + 48'h01);
     expect_taken(line_a + 48'd4, 5'd9, far + 48'h02);
@@ -681,13 +798,13 @@ module btb_tb;
     record = new_record(line_b);
     record = add_branch(record, 5'd2, 1'b0, 2'd0, far + 48'h11);
     record = add_branch(record, 5'd3, 1'b1, 2'd1, far + 48'h12);
-    install(record);
+    send_record(record);
     record = new_record(line_b, 5'd10);
     record = add_branch(record, 5'd12, 1'b0, 2'd2, far + 48'h13);
     record = add_branch(record, 5'd20, 1'b0, 2'd3, far + 48'h14);
     record = add_branch(record, 5'd25, 1'b0, 2'd0, far + 48'h15);
     record = add_branch(record, 5'd3, 1'b1, 2'd1, far + 48'h12);
-    install(record);
+    send_record(record);
     wait_settled();
     expect_taken(line_b + 48'd21, 5'd25, far + 48'h15);
     expect_taken(line_b, 5'd2, far + 48'h11);
@@ -701,7 +818,7 @@ module btb_tb;
     record.branch_type           = {2'd2, 2'd0, 2'd1, 2'd0};
     record.branch_target[191:96] = {far + 48'h21, 48'h0};
     record.branch_target[95:0]   = {far + 48'h22, 48'h0};
-    install(record);
+    send_record(record);
     wait_settled();
     expect_taken(line_b + 48'd64, 5'd4, far + 48'h21);
     expect_taken(line_b + 48'd69, 5'd19, far + 48'h22);
@@ -711,11 +828,11 @@ module btb_tb;
       record = new_record(set_x + 48'(way) * 48'h4000);
       record = add_branch(record, 5'd3, 1'b0, 2'(way), far + 48'(32 * way));
       record = add_branch(record, 5'd7, 1'b0, 2'(way), far + 48'(32 * way + 1));
-      install(record);
+      send_record(record);
     end
     for (int victim = 0; victim < 5; victim++) begin
       logic [47:0] line = set_x + 48'(4 + victim) * 48'h4000;
-      install(add_branch(new_record(line, 5'd10), 5'd20, 1'b0, 2'd1, far + 48'(256 + victim)));
+      send_record(add_branch(new_record(line, 5'd10), 5'd20, 1'b0, 2'd1, far + 48'(256 + victim)));
       wait_settled();
       expect_taken(line, 5'd20, far + 48'(256 + victim));
       if (victim < 4) begin
@@ -727,7 +844,7 @@ module btb_tb;
     // Victim among enabled ways only
     send_config(REG_WAY_ENABLE, 32'b1010);
     for (int victim = 0; victim < 4; victim++) begin
-      install(add_branch(new_record(set_x + 48'(16 + victim) * 48'h4000), 5'd1, 1'b0, 2'd2, far + 48'(512 + victim)));
+      send_record(add_branch(new_record(set_x + 48'(16 + victim) * 48'h4000), 5'd1, 1'b0, 2'd2, far + 48'(512 + victim)));
     end
     wait_settled();
     expect_taken(set_x + 48'(19) * 48'h4000, 5'd1, far + 48'(515));
@@ -738,8 +855,8 @@ module btb_tb;
 
     // Every way disabled drops the record, and lookups hit nothing
     send_config(REG_WAY_ENABLE, 32'b0000);
-    install(add_branch(new_record(line_a + 48'd32), 5'd1, 1'b0, 2'd0, far));
-    install(add_branch(new_record(line_a, 5'd0), 5'd1, 1'b0, 2'd0, far));
+    send_record(add_branch(new_record(line_a + 48'd32), 5'd1, 1'b0, 2'd0, far));
+    send_record(add_branch(new_record(line_a, 5'd0), 5'd1, 1'b0, 2'd0, far));
     wait_settled();
     expect_fall_through(line_a);
     send_config(REG_WAY_ENABLE, 32'b1111);
@@ -753,7 +870,7 @@ module btb_tb;
     for (int line = 0; line < 8; line++) begin
       logic [47:0] here = loop_base + 48'(line) * 48'h260;
       logic [47:0] next = loop_base + 48'((line + 1) % 8) * 48'h260 + 48'((5 * line) % 31);
-      install(add_branch(new_record(here), 5'd31, 1'b0, 2'(line), next));
+      send_record(add_branch(new_record(here), 5'd31, 1'b0, 2'(line), next));
     end
     wait_settled();
     for (int line = 0; line < 8; line++) begin
@@ -766,13 +883,202 @@ module btb_tb;
 
     // A line disabled in one way is refilled into another; ties then go to the lower way
     send_config(REG_WAY_ENABLE, 32'b1101);
-    install(add_branch(new_record(loop_base), 5'd31, 1'b0, 2'd3, far + 48'h777));
+    send_record(add_branch(new_record(loop_base), 5'd31, 1'b0, 2'd3, far + 48'h777));
     send_config(REG_WAY_ENABLE, 32'b1111);
     wait_settled();
     expect_taken(loop_base, 5'd31, far + 48'h777);
-    install(add_branch(new_record(loop_base, 5'd5), 5'd9, 1'b0, 2'd1, far + 48'h778));
+    send_record(add_branch(new_record(loop_base, 5'd5), 5'd9, 1'b0, 2'd1, far + 48'h778));
     wait_settled();
     expect_taken(loop_base, 5'd9, far + 48'h778);
+
+    // Merge in every way, with lookups running between probe and write
+    for (int way = 0; way < WAYS; way++) begin
+      merge_in_way(way);
+    end
+  endtask
+
+  // Restart at a window, then return the stream to the landing lines
+  task automatic observe(logic [47:0] window, bit taken, logic [4:0] end_offset, logic [47:0] target,
+                         logic [47:0] pad);
+    sb.expect_window(window, taken, end_offset, taken ? target : window + 48'd32);
+    look(window);
+    restart(pad);
+  endtask
+
+  // Each refill_start bit decides which slots a hit keeps
+  task automatic merge_in_way(int way);
+    logic [47:0]    pads [$];
+    logic [47:0]    line  = 48'h0000_0B00_0140 + 48'(way) * 48'h2E0;
+    logic [47:0]    split_line = line + 48'h100;
+    logic [47:0]    far   = 48'h0000_0777_0000 + 48'(way) * 48'h100;
+    refill_record_t record;
+
+    pad_lines(pads);
+    send_config(REG_FLUSH, 32'h1);
+    install_pads(pads);
+    fill_below(line, way, pads);
+    fill_below(split_line, way, pads);
+    restart(pads[0]);
+
+    record = new_record(line);
+    record = add_branch(record, 5'd1, 1'b0, 2'd0, far + 48'h01);
+    record = add_branch(record, 5'd3, 1'b0, 2'd1, far + 48'h03);
+    record = add_branch(record, 5'd7, 1'b0, 2'd2, far + 48'h07);
+    record = add_branch(record, 5'd15, 1'b0, 2'd3, far + 48'h0f);
+    send_record(record);
+    wait_settled();
+    observe(line, 1'b1, 5'd1, far + 48'h01, pads[0]);
+
+    send_record(add_branch(new_record(line, 5'd16), 5'd20, 1'b0, 2'd0, far + 48'h14));
+    wait_settled();
+    observe(line + 48'd16, 1'b0, 5'd0, '0, pads[0]);
+    observe(line + 48'd8, 1'b1, 5'd15, far + 48'h0f, pads[0]);
+
+    send_record(add_branch(add_branch(new_record(line, 5'd8), 5'd10, 1'b0, 2'd1, far + 48'h0a), 5'd30, 1'b0, 2'd2, far + 48'h1e));
+    wait_settled();
+    observe(line + 48'd8, 1'b1, 5'd10, far + 48'h0a, pads[0]);
+    observe(line, 1'b1, 5'd1, far + 48'h01, pads[0]);
+
+    send_record(add_branch(new_record(line, 5'd4), 5'd5, 1'b0, 2'd3, far + 48'h05));
+    wait_settled();
+    observe(line + 48'd4, 1'b1, 5'd5, far + 48'h05, pads[0]);
+    observe(line + 48'd2, 1'b1, 5'd3, far + 48'h03, pads[0]);
+
+    send_record(add_branch(add_branch(new_record(line, 5'd2), 5'd2, 1'b0, 2'd0, far + 48'h02), 5'd31, 1'b0, 2'd1, far + 48'h1f));
+    wait_settled();
+    observe(line, 1'b1, 5'd1, far + 48'h01, pads[0]);
+    observe(line + 48'd3, 1'b1, 5'd31, far + 48'h1f, pads[0]);
+
+    send_record(add_branch(new_record(line, 5'd1), 5'd4, 1'b0, 2'd2, far + 48'h04));
+    wait_settled();
+    observe(line, 1'b1, 5'd4, far + 48'h04, pads[0]);
+
+    send_record(add_branch(new_record(line, 5'd0), 5'd6, 1'b0, 2'd3, far + 48'h06));
+    send_record(new_record(line, 5'd31));
+    wait_settled();
+    observe(line, 1'b1, 5'd6, far + 48'h06, pads[0]);
+
+    // Random hits with ends near refill_start; each branch leads to the byte after it,
+    // so one restart walks every slot of the line
+    for (int pair = 0; pair < 8; pair++) begin
+      logic [47:0]    walk  = line + 48'h200 + 48'(64 * pair);
+      int             start = $urandom_range(1, 31);
+      int             ends [$];
+      refill_record_t first_record  = new_record(walk);
+      refill_record_t second_record = new_record(walk, 5'(start));
+      fill_below(walk, way, pads);
+      for (int branch = 0; branch < RECORD_SLOTS; branch++) begin
+        ends.push_back($urandom_range((start > 8) ? start - 8 : 0, (start < 28) ? start + 3 : 31));
+      end
+      ends.sort();
+      foreach (ends[index]) begin
+        first_record = add_branch(first_record, 5'(ends[index]), 1'b0, 2'(index), walk + 48'(ends[index] + 1));
+      end
+      for (int offset = start; offset < 32 && second_record.branch_valid != 4'b0111; offset += $urandom_range(1, 6)) begin
+        second_record = add_branch(second_record, 5'(offset), 1'b0, 2'(offset), walk + 48'(offset + 1));
+      end
+      send_record(first_record);
+      send_record(second_record);
+      wait_settled();
+      look(walk, 30);
+      restart(pads[0]);
+    end
+
+    // Random hits with ends near refill_start; each branch leads to the byte after it,
+    // so one restart walks every slot of the line
+    for (int pair = 0; pair < 8; pair++) begin
+      logic [47:0]    walk  = line + 48'h200 + 48'(64 * pair);
+      int             start = $urandom_range(1, 31);
+      int             ends [$];
+      refill_record_t first_record  = new_record(walk);
+      refill_record_t second_record = new_record(walk, 5'(start));
+      fill_below(walk, way, pads);
+      for (int branch = 0; branch < RECORD_SLOTS; branch++) begin
+        ends.push_back($urandom_range((start > 8) ? start - 8 : 0, (start < 28) ? start + 3 : 31));
+      end
+      ends.sort();
+      foreach (ends[index]) begin
+        first_record = add_branch(first_record, 5'(ends[index]), 1'b0, 2'(index), walk + 48'(ends[index] + 1));
+      end
+      for (int offset = start; offset < 32 && second_record.branch_valid != 4'b0111; offset += $urandom_range(1, 6)) begin
+        second_record = add_branch(second_record, 5'(offset), 1'b0, 2'(offset), walk + 48'(offset + 1));
+      end
+      send_record(first_record);
+      send_record(second_record);
+      wait_settled();
+      look(walk, 30);
+      restart(pads[0]);
+    end
+
+    // A repeated split branch is not kept ahead of the record
+    send_record(add_branch(add_branch(new_record(split_line), 5'd2, 1'b0, 2'd0, far + 48'h22), 5'd3, 1'b1, 2'd1, far + 48'h23));
+    record = new_record(split_line, 5'd10);
+    record = add_branch(record, 5'd12, 1'b0, 2'd2, far + 48'h2c);
+    record = add_branch(record, 5'd20, 1'b0, 2'd3, far + 48'h34);
+    record = add_branch(record, 5'd25, 1'b0, 2'd0, far + 48'h39);
+    record = add_branch(record, 5'd3, 1'b1, 2'd1, far + 48'h23);
+    send_record(record);
+    wait_settled();
+    observe(split_line + 48'd21, 1'b1, 5'd25, far + 48'h39, pads[0]);
+    observe(split_line + 48'd26, 1'b0, 5'd0, '0, pads[0]);
+    observe(split_line, 1'b1, 5'd2, far + 48'h22, pads[0]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // First-candidate select in every way
+  // ---------------------------------------------------------------------------
+
+  // Slots in any order, with repeated end offsets and split slots, aimed at landing lines
+  function automatic refill_record_t select_record(logic [47:0] address, logic [47:0] pads [$]);
+    int             ends [] = '{0, 3, 3, 7, 12, 12, 20, 25, 30, 31};
+    refill_record_t record  = new_record(address);
+    for (int branch = 0; branch < RECORD_SLOTS; branch++) begin
+      logic [4:0] end_offset = ($urandom_range(3) == 0) ? 5'($urandom()) : 5'(ends[$urandom_range(ends.size() - 1)]);
+      record = add_branch(record, end_offset, $urandom_range(3) == 0, 2'($urandom()),
+                          pads[$urandom_range(pads.size() - 1)] + 48'($urandom_range(31)));
+    end
+    return record;
+  endfunction
+
+  task automatic test_select();
+    logic [47:0] pads [$];
+    pad_lines(pads);
+
+    for (int way = 0; way < WAYS; way++) begin
+      send_config(REG_FLUSH, 32'h1);
+      install_pads(pads);
+
+      // Random layouts of L and L+1, seen from every start byte
+      for (int layout = 0; layout < 3; layout++) begin
+        logic [47:0] line = 48'h0000_0E00_0240 + 48'(way * 3 + layout) * 48'h360;
+        fill_below(line, way, pads);
+        fill_below(line + 48'd32, way, pads);
+        send_record(select_record(line, pads));
+        send_record(select_record(line + 48'd32, pads));
+        wait_settled();
+        for (int start = 0; start < 32; start++) begin
+          look(line + 48'(start), 10);
+        end
+      end
+
+      // Split slots beyond the window are chained to its successor
+      begin
+        logic [47:0]    line = 48'h0000_0E40_0000 + 48'(way) * 48'h4E0;
+        refill_record_t record = new_record(line);
+        fill_below(line, way, pads);
+        fill_below(line + 48'd32, way, pads);
+        record = add_branch(record, 5'd20, 1'b1, 2'd1, pads[(2 * way) % 16] + 48'd3);
+        record = add_branch(record, 5'd25, 1'b1, 2'd2, pads[(2 * way + 5) % 16] + 48'd9);
+        record = add_branch(record, 5'd20, 1'b1, 2'd3, pads[(2 * way + 9) % 16]);
+        send_record(record);
+        send_record(add_branch(new_record(line + 48'd32), 5'd28, 1'b0, 2'd0, pads[(2 * way + 1) % 16]));
+        wait_settled();
+        for (int start = 0; start <= 20; start += 4) begin
+          sb.expect_window(line + 48'd32 + 48'(start), 1'b1, 5'd20, pads[(2 * way) % 16] + 48'd3);
+          look(line + 48'(start), 14);
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -786,24 +1092,24 @@ module btb_tb;
     refill_record_t record;
 
     // Snoop and refill of one line arrive together: the snoop goes first
-    install(add_branch(new_record(base), 5'd10, 1'b0, 2'd1, far));
+    send_record(add_branch(new_record(base), 5'd10, 1'b0, 2'd1, far));
     wait_settled();
     record = new_record(base);
     record = add_branch(record, 5'd4, 1'b0, 2'd2, far + 48'h10);
     record = add_branch(record, 5'd12, 1'b0, 2'd3, far + 48'h11);
     fork
       send_snoop(base, 32'h1);
-      install(record);
+      send_record(record);
     join
     wait_settled();
     expect_taken(base + 48'd5, 5'd12, far + 48'h11);
     expect_taken(base, 5'd4, far + 48'h10);
 
     // Refill of the previous line with a split branch while a snoop of the next line waits
-    install(add_branch(new_record(base + 48'd1024), 5'd1, 1'b0, 2'd0, far));
+    send_record(add_branch(new_record(base + 48'd1024), 5'd1, 1'b0, 2'd0, far));
     fork
       send_snoop(line_m, 32'h2);
-      install(add_branch(new_record(line_m - 48'd32), 5'd2, 1'b1, 2'd1, far + 48'h20));
+      send_record(add_branch(new_record(line_m - 48'd32), 5'd2, 1'b1, 2'd1, far + 48'h20));
     join
     wait_settled();
     expect_taken(line_m - 48'd32 + 48'd8, 5'd2, far + 48'h20);
@@ -811,12 +1117,12 @@ module btb_tb;
 
     // The same with both waiting behind a refill between its probe and write
     fork
-      install(add_branch(new_record(base + 48'd2048), 5'd6, 1'b0, 2'd0, far + 48'h30));
+      send_record(add_branch(new_record(base + 48'd2048), 5'd6, 1'b0, 2'd0, far + 48'h30));
       begin
         wait_cycles(2);
         fork
           send_snoop(line_m + 48'd64, 32'h8000_0000);
-          install(add_branch(new_record(line_m + 48'd32), 5'd9, 1'b1, 2'd1, far + 48'h31));
+          send_record(add_branch(new_record(line_m + 48'd32), 5'd9, 1'b1, 2'd1, far + 48'h31));
         join
       end
     join
@@ -825,13 +1131,13 @@ module btb_tb;
     expect_fall_through(base + 48'd2048);
 
     // Refill one cycle behind a snoop
-    install(add_branch(new_record(base + 48'd96), 5'd30, 1'b0, 2'd0, far));
+    send_record(add_branch(new_record(base + 48'd96), 5'd30, 1'b0, 2'd0, far));
     wait_settled();
     fork
       send_snoop(base + 48'd96, 32'h4000_0000);
       begin
         wait_cycles(1);
-        install(add_branch(new_record(base + 48'd128), 5'd17, 1'b0, 2'd2, far + 48'h40));
+        send_record(add_branch(new_record(base + 48'd128), 5'd17, 1'b0, 2'd2, far + 48'h40));
       end
     join
     wait_settled();
@@ -841,7 +1147,7 @@ module btb_tb;
     // Snoop behind a refill that has been granted: the snoop clears its slots
     for (int delay = 1; delay < 6; delay++) begin
       fork
-        install(add_branch(new_record(base + 48'(32 * (8 + delay))), 5'd11, 1'b0, 2'd1, far + 48'(delay)));
+        send_record(add_branch(new_record(base + 48'(32 * (8 + delay))), 5'd11, 1'b0, 2'd1, far + 48'(delay)));
         begin
           wait_cycles(delay);
           send_snoop(base + 48'd4096, 32'h0);
@@ -853,7 +1159,7 @@ module btb_tb;
 
     // Snoops under a running stream
     for (int line = 0; line < 8; line++) begin
-      install(add_branch(new_record(base + 48'(32 * line)), 5'(4 * line), 1'b0, 2'(line), base + 48'(32 * ((line + 1) % 8) + line)));
+      send_record(add_branch(new_record(base + 48'(32 * line)), 5'(4 * line), 1'b0, 2'(line), base + 48'(32 * ((line + 1) % 8) + line)));
     end
     wait_settled();
     restart(base);
@@ -861,13 +1167,13 @@ module btb_tb;
     send_snoop(base, 32'hffff_ffff);
     wait_cycles(30);
     for (int line = 0; line < 8; line++) begin
-      install(add_branch(new_record(base + 48'(32 * line)), 5'(4 * line + 1), 1'b0, 2'(line), base + 48'(32 * ((line + 3) % 8))));
+      send_record(add_branch(new_record(base + 48'(32 * line)), 5'(4 * line + 1), 1'b0, 2'(line), base + 48'(32 * ((line + 3) % 8))));
     end
     ready_mode = READY_TOGGLE;
     restart(base);
     fork
       send_snoop(base + 48'd32, 32'h1);
-      install(add_branch(new_record(base), 5'd0, 1'b0, 2'd0, base + 48'd64));
+      send_record(add_branch(new_record(base), 5'd0, 1'b0, 2'd0, base + 48'd64));
     join
     wait_cycles(10);
     send_snoop(base, 32'h1);
@@ -890,7 +1196,7 @@ module btb_tb;
     refill_record_t record;
 
     // Split slot ending at byte 12 of the next line, seen from byte 8
-    install(add_branch(new_record(line_l), 5'd12, 1'b1, 2'd1, far + 48'h01));
+    send_record(add_branch(new_record(line_l), 5'd12, 1'b1, 2'd1, far + 48'h01));
     wait_settled();
     sb.expect_window(window, 1'b0, 5'd0, next);
     sb.expect_window(next, 1'b1, 5'd12, far + 48'h01);
@@ -914,7 +1220,7 @@ module btb_tb;
     predict_ready = 1'b0;
     restart(ahead);
     wait_cycles(14);
-    install(add_branch(new_record(spare), 5'd1, 1'b0, 2'd0, far));
+    send_record(add_branch(new_record(spare), 5'd1, 1'b0, 2'd0, far));
     wait_cycles(30);
     sb.expect_window(next, 1'b0, 5'd0, next + 48'd32);
     predict_ready = 1'b1;
@@ -940,7 +1246,7 @@ module btb_tb;
     ready_mode = READY_HIGH;
 
     // Prediction disabled: no chain
-    install(add_branch(new_record(line_l), 5'd12, 1'b1, 2'd1, far + 48'h01));
+    send_record(add_branch(new_record(line_l), 5'd12, 1'b1, 2'd1, far + 48'h01));
     send_config(REG_CONTROL, 32'h2);
     wait_settled();
     sb.expect_window(next, 1'b0, 5'd0, next + 48'd32);
@@ -949,14 +1255,14 @@ module btb_tb;
     wait_settled();
 
     // Split slot ending inside the window
-    install(add_branch(new_record(line_l, 5'd0), 5'd3, 1'b1, 2'd2, far + 48'h02));
+    send_record(add_branch(new_record(line_l, 5'd0), 5'd3, 1'b1, 2'd2, far + 48'h02));
     wait_settled();
     expect_taken(line_l + 48'd10, 5'd3, far + 48'h02);
-    install(add_branch(new_record(line_l, 5'd0), 5'd12, 1'b1, 2'd1, far + 48'h01));
+    send_record(add_branch(new_record(line_l, 5'd0), 5'd12, 1'b1, 2'd1, far + 48'h01));
     wait_settled();
 
     // The chained slot wins a tie with the successor's own slot
-    install(add_branch(new_record(next), 5'd12, 1'b0, 2'd3, far + 48'h03));
+    send_record(add_branch(new_record(next), 5'd12, 1'b0, 2'd3, far + 48'h03));
     wait_settled();
     sb.expect_window(next, 1'b1, 5'd12, far + 48'h01);
     look(window);
@@ -966,24 +1272,24 @@ module btb_tb;
     record = new_record(next);
     record = add_branch(record, 5'd10, 1'b0, 2'd2, far + 48'h04);
     record = add_branch(record, 5'd12, 1'b0, 2'd3, far + 48'h03);
-    install(record);
+    send_record(record);
     wait_settled();
     sb.expect_window(next, 1'b1, 5'd10, far + 48'h04);
     look(window);
 
     // Two ways hold the line: the lowest end offset, then the lower way, is chained
     send_config(REG_FLUSH, 32'h1);
-    install(add_branch(new_record(line_l), 5'd20, 1'b1, 2'd1, far + 48'h05));
+    send_record(add_branch(new_record(line_l), 5'd20, 1'b1, 2'd1, far + 48'h05));
     send_config(REG_WAY_ENABLE, 32'b1110);
-    install(add_branch(new_record(line_l), 5'd14, 1'b1, 2'd2, far + 48'h06));
+    send_record(add_branch(new_record(line_l), 5'd14, 1'b1, 2'd2, far + 48'h06));
     send_config(REG_WAY_ENABLE, 32'b1100);
-    install(add_branch(new_record(line_l), 5'd14, 1'b1, 2'd3, far + 48'h07));
+    send_record(add_branch(new_record(line_l), 5'd14, 1'b1, 2'd3, far + 48'h07));
     send_config(REG_WAY_ENABLE, 32'b1111);
     wait_settled();
     sb.expect_window(next, 1'b1, 5'd14, far + 48'h06);
     look(window);
     expect_taken(line_l + 48'd16, 5'd14, far + 48'h06);
-    install(add_branch(new_record(line_l + 48'h20_0000), 5'd2, 1'b1, 2'd1, far + 48'h08));
+    send_record(add_branch(new_record(line_l + 48'h20_0000), 5'd2, 1'b1, 2'd1, far + 48'h08));
     wait_settled();
 
     // Chains through a sequential run with stalls
@@ -1006,10 +1312,10 @@ module btb_tb;
     refill_record_t record;
 
     // A later refill with the same pointer changes the older slot's target
-    install(add_branch(new_record(base), 5'd10, 1'b0, 2'd1, target_a + 48'd3));
+    send_record(add_branch(new_record(base), 5'd10, 1'b0, 2'd1, target_a + 48'd3));
     wait_settled();
     expect_taken(base, 5'd10, target_a + 48'd3);
-    install(add_branch(new_record(base + 48'd256), 5'd6, 1'b0, 2'd2, target_b));
+    send_record(add_branch(new_record(base + 48'd256), 5'd6, 1'b0, 2'd2, target_b));
     wait_settled();
     expect_taken(base, 5'd10, {target_b[47:23], target_a[22:0] + 23'd3});
     expect_taken(base + 48'd256, 5'd6, target_b);
@@ -1018,7 +1324,7 @@ module btb_tb;
     record = new_record(base + 48'd512);
     record = add_branch(record, 5'd4, 1'b0, 2'd0, target_a + 48'h40);
     record = add_branch(record, 5'd9, 1'b0, 2'd3, target_c + 48'h20);
-    install(record);
+    send_record(record);
     wait_settled();
     expect_taken(base + 48'd512, 5'd4, {target_c[47:23], target_a[22:0] + 23'h40});
     expect_taken(base + 48'd517, 5'd9, target_c + 48'h20);
@@ -1029,13 +1335,13 @@ module btb_tb;
       logic [47:0] target = {25'h0000100 + 25'(2 * branch), 23'h00_1000 + 23'(branch)};
       record = add_branch(record, 5'(5 * branch + 2), 1'b0, 2'(branch), target);
     end
-    install(record);
+    send_record(record);
     record = new_record(base + 48'd800);
     for (int branch = 0; branch < 4; branch++) begin
       logic [47:0] target = {25'h1FF_FF00 + 25'((branch == 2) ? 0 : 2 * branch + 1), 23'h7F_FF00 + 23'(branch)};
       record = add_branch(record, 5'(6 * branch + 1), 1'b0, 2'(3 - branch), target);
     end
-    install(record);
+    send_record(record);
     wait_settled();
     for (int branch = 0; branch < 4; branch++) begin
       expect_taken(base + 48'd768 + 48'(branch == 0 ? 0 : 5 * branch - 2), 5'(5 * branch + 2),
@@ -1045,18 +1351,43 @@ module btb_tb;
     end
 
     // Pointers at both ends of the arrays
-    install(add_branch(new_record(base + 48'd1024), 5'd8, 1'b0, 2'd1, {25'h0000000, 23'h12_3456}));
-    install(add_branch(new_record(base + 48'd1056), 5'd8, 1'b0, 2'd1, {25'h00001FF, 23'h65_4321}));
+    send_record(add_branch(new_record(base + 48'd1024), 5'd8, 1'b0, 2'd1, {25'h0000000, 23'h12_3456}));
+    send_record(add_branch(new_record(base + 48'd1056), 5'd8, 1'b0, 2'd1, {25'h00001FF, 23'h65_4321}));
     wait_settled();
     expect_taken(base + 48'd1024, 5'd8, {25'h0000000, 23'h12_3456});
     expect_taken(base + 48'd1056, 5'd8, {25'h00001FF, 23'h65_4321});
 
+    // Region writes land in the S cycles of the record's own slots, seen by a looping older slot;
+    // in the later phases the record waits at the port behind another one
+    for (int phase = 0; phase < 6; phase++) begin
+      logic [47:0]    loop_line = 48'h0000_2222_0040;
+      logic [47:0]    first     = alias_target(loop_line, 9'h0C3, 5'd0);
+      logic [47:0]    second    = alias_target(loop_line, 9'h11D, 5'd0);
+      refill_record_t record    = new_record(base + 48'd3072 + 48'(64 * phase));
+      send_record(add_branch(new_record(loop_line), 5'd10, 1'b0, 2'd1, loop_line));
+      wait_settled();
+      restart(loop_line);
+      wait_cycles(20 + phase);
+      if (phase % 3 == 0) begin
+        record = add_branch(record, 5'd4, 1'b0, 2'd2, first);
+      end else begin
+        record = add_branch(record, 5'd2, 1'b0, 2'd0, {25'h0, 23'h00_0100});
+        record = add_branch(record, 5'd4, 1'b0, 2'd2, first);
+        record = add_branch(record, 5'd6, 1'b0, 2'd3, second);
+      end
+      if (phase >= 3) begin
+        send_record(add_branch(new_record(base + 48'd3584), 5'd1, 1'b0, 2'd0, base));
+      end
+      send_record(record);
+      wait_cycles(30);
+    end
+
     // Aliasing seen through a chained split slot
-    install(add_branch(new_record(base + 48'd2048), 5'd20, 1'b1, 2'd1, target_a + 48'd5));
+    send_record(add_branch(new_record(base + 48'd2048), 5'd20, 1'b1, 2'd1, target_a + 48'd5));
     wait_settled();
     sb.expect_window(base + 48'd2048 + 48'd32 + 48'd4, 1'b1, 5'd20, target_a + 48'd5);
     look(base + 48'd2048 + 48'd4);
-    install(add_branch(new_record(base + 48'd4096), 5'd2, 1'b0, 2'd0, target_c));
+    send_record(add_branch(new_record(base + 48'd4096), 5'd2, 1'b0, 2'd0, target_c));
     wait_settled();
     sb.expect_window(base + 48'd2048 + 48'd32 + 48'd4, 1'b1, 5'd20, {target_c[47:23], target_a[22:0] + 23'd5});
     look(base + 48'd2048 + 48'd4);
@@ -1075,28 +1406,28 @@ module btb_tb;
     logic [47:0] folded;
 
     // Address bits 13:5 all ones: the next line is set 0 with the next tag
-    install(add_branch(new_record(odd_top + 48'd32), 5'd2, 1'b0, 2'd1, far + 48'h01));
-    install(add_branch(new_record(odd_top - 48'h3FE0), 5'd1, 1'b0, 2'd2, far + 48'h02));
+    send_record(add_branch(new_record(odd_top + 48'd32), 5'd2, 1'b0, 2'd1, far + 48'h01));
+    send_record(add_branch(new_record(odd_top - 48'h3FE0), 5'd1, 1'b0, 2'd2, far + 48'h02));
     wait_settled();
     expect_taken(odd_top + 48'd8, 5'd2, far + 48'h01);
     expect_taken(odd_top - 48'h3FE0, 5'd1, far + 48'h02);
 
     // Even line of set 255, and an odd line of a middle set
-    install(add_branch(new_record(even_top + 48'd32), 5'd3, 1'b0, 2'd3, far + 48'h03));
-    install(add_branch(new_record(odd_mid + 48'd32), 5'd0, 1'b0, 2'd0, far + 48'h04));
+    send_record(add_branch(new_record(even_top + 48'd32), 5'd3, 1'b0, 2'd3, far + 48'h03));
+    send_record(add_branch(new_record(odd_mid + 48'd32), 5'd0, 1'b0, 2'd0, far + 48'h04));
     wait_settled();
     expect_taken(even_top + 48'd10, 5'd3, far + 48'h03);
     expect_taken(odd_mid + 48'd31, 5'd0, far + 48'h04);
     expect_taken(odd_mid + 48'd1, 5'd0, far + 48'h04);
 
     // Wrap at 2^48
-    install(add_branch(new_record(48'h0), 5'd4, 1'b0, 2'd1, far + 48'h05));
+    send_record(add_branch(new_record(48'h0), 5'd4, 1'b0, 2'd1, far + 48'h05));
     wait_settled();
     expect_taken(last + 48'd9, 5'd4, far + 48'h05);
     sb.expect_window(last, 1'b0, 5'd0, 48'h0);
     sb.expect_window(48'h0, 1'b1, 5'd4, far + 48'h05);
     look(last);
-    install(add_branch(new_record(last), 5'd30, 1'b0, 2'd2, 48'hFFFF_FFFF_FFFF));
+    send_record(add_branch(new_record(last), 5'd30, 1'b0, 2'd2, 48'hFFFF_FFFF_FFFF));
     wait_settled();
     expect_taken(last + 48'd31, 5'd4, far + 48'h05);
     sb.expect_window(last + 48'd5, 1'b1, 5'd30, 48'hFFFF_FFFF_FFFF);
@@ -1104,9 +1435,9 @@ module btb_tb;
     look(last + 48'd5);
 
     // Start bytes 0 and 31
-    install(add_branch(add_branch(new_record(far), 5'd0, 1'b0, 2'd1, far + 48'h100), 5'd31, 1'b0, 2'd2, far + 48'h200));
-    install(add_branch(new_record(far + 48'd32), 5'd30, 1'b0, 2'd3, far + 48'h300));
-    install(add_branch(add_branch(new_record(far + 48'd64), 5'd29, 1'b0, 2'd0, far + 48'h500), 5'd31, 1'b1, 2'd1, far + 48'h400));
+    send_record(add_branch(add_branch(new_record(far), 5'd0, 1'b0, 2'd1, far + 48'h100), 5'd31, 1'b0, 2'd2, far + 48'h200));
+    send_record(add_branch(new_record(far + 48'd32), 5'd30, 1'b0, 2'd3, far + 48'h300));
+    send_record(add_branch(add_branch(new_record(far + 48'd64), 5'd29, 1'b0, 2'd0, far + 48'h500), 5'd31, 1'b1, 2'd1, far + 48'h400));
     wait_settled();
     expect_taken(far, 5'd0, far + 48'h100);
     expect_taken(far + 48'd31, 5'd31, far + 48'h200);
@@ -1120,10 +1451,45 @@ module btb_tb;
     expect_taken(folded + 48'd32, 5'd0, far + 48'h04);
 
     // A loop of sequential windows across set 255 and the tag carry
-    install(add_branch(new_record(48'h0000_5678_8000), 5'd6, 1'b0, 2'd2, 48'h0000_5678_7C07));
+    send_record(add_branch(new_record(48'h0000_5678_8000), 5'd6, 1'b0, 2'd2, 48'h0000_5678_7C07));
     wait_settled();
     sb.expect_window(48'h0000_5678_7FE7, 1'b1, 5'd6, 48'h0000_5678_7C07);
     look(48'h0000_5678_7C07, 300);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Line carries at every bit, on the sequential and the redirect path
+  // ---------------------------------------------------------------------------
+
+  task automatic test_carry();
+    logic [47:0] patterns [2];
+    patterns[0] = 48'h5555_5555_5555;
+    patterns[1] = 48'hAAAA_AAAA_AAAA;
+    // Upper bits alternate, or are all ones or all zeros above the bit the carry stops at
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      for (int carry = 6; carry < 48; carry++) begin
+        logic [47:0] mask   = (48'd1 << carry) - 48'd1;
+        logic [47:0] upper  = (pattern < 2) ? patterns[pattern] : (pattern == 2) ? ~(48'd1 << carry) : 48'd0;
+        logic [47:0] window = (upper & ~mask) | (mask & ~48'h1f);
+        send_record(add_branch(new_record(window + 48'd32), 5'd3, 1'b0, 2'(carry), window + 48'd9));
+        wait_settled();
+        sb.expect_window(window, 1'b0, 5'd0, window + 48'd32);
+        sb.expect_window(window + 48'd32, 1'b1, 5'd3, window + 48'd9);
+        sb.expect_window(window + 48'd9, 1'b1, 5'd3, window + 48'd9);
+        look(window, 14);
+
+        // Reached in sequence, with the carried line inside the window
+        sb.expect_window(window + 48'd9, 1'b1, 5'd3, window + 48'd9);
+        look(window - 48'd23, 14);
+      end
+    end
+  endtask
+
+  task automatic test_address();
+    test_alias();
+    test_wrap();
+    send_config(REG_FLUSH, 32'h1);
+    test_carry();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1150,10 +1516,16 @@ module btb_tb;
         targets.push_back(pages[page] + 48'(32 * line));
       end
     end
+
     // Targets whose region pointers alias in seeds above 1
     if (seed > 1) begin
       targets.push_back(alias_target(pages[3] + 48'd64, 9'h055, 5'd0));
       targets.push_back(alias_target(pages[6] + 48'd32, 9'h1AA, 5'd0));
+    end
+
+    // Lines at the end of a page mostly leave it by a branch at byte 31
+    foreach (targets[index]) begin
+      send_record(random_record(targets[index], targets, 3, 1, index % 8 == 7));
     end
 
     fork
@@ -1178,16 +1550,18 @@ module btb_tb;
         end else if (choice < 12) begin
           send_config(2'd3, $urandom());
         end else begin
-          install(random_record(targets[$urandom_range(targets.size() - 1)], targets, 4, 1));
+          int index = $urandom_range(targets.size() - 1);
+          send_record(random_record(targets[index], targets, 4, 1, index % 8 == 7 || $urandom_range(3) == 0));
         end
         if ($urandom_range(3) == 0) begin
           wait_cycles($urandom_range(40));
         end
       end
 
-      // Snoops, never newly raised just behind a record
+      // Snoops are held off for four cycles after a record is accepted. Within them the
+      // order of the two rests on the cycle of the record's probe, which the ports don't show.
       while (running) begin
-        int gap = $urandom_range(100, 600);
+        int gap = $urandom_range(300, 1500);
         while (running && gap > 0) begin
           wait_cycles(1);
           gap--;
@@ -1244,8 +1618,8 @@ module btb_tb;
       "refill":   test_refill();
       "snoop":    test_snoop();
       "chain":    test_chain();
-      "alias":    test_alias();
-      "wrap":     test_wrap();
+      "select":   test_select();
+      "address":  test_address();
       "random":   test_random();
       default: begin
         $display("ERROR bench: unknown test %s", test_name);

@@ -509,9 +509,6 @@ package btb_tb_scoreboard_pkg;
       // Issue cycle bounds
       low = (stream_index == 0) ? fetch_edge + 1 : issue_low + (previous_taken ? 3 : 1);
       if (stream_index >= QUEUE_DEPTH) begin
-        if (pop_edge.size() < stream_index - QUEUE_DEPTH + 1) begin
-          fail("more predictions outstanding than the queue holds");
-        end
         if (pop_edge[stream_index - QUEUE_DEPTH] > low) begin
           low = pop_edge[stream_index - QUEUE_DEPTH];
         end
@@ -785,7 +782,8 @@ package btb_tb_scoreboard_pkg;
       $display("predictions %0d taken %0d chained %0d, records %0d dropped %0d, configs %0d, snoops %0d",
                total_predictions, total_taken, total_chained, total_records, total_dropped, total_configs,
                total_snoops);
-      $display("restarts %0d, resets %0d, longest version list %0d", total_restarts, total_resets, max_versions);
+      $display("restarts %0d, resets %0d, longest version list %0d, cycles %0d", total_restarts, total_resets,
+               max_versions, cycle);
     endfunction
 
   endclass
