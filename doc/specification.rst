@@ -316,7 +316,8 @@ Otherwise it takes these issue slots.
 
 Each valid branch writes the region entry at its pointer. The writes are
 made in the S cycles of the refill's own issue slots, at most one per region
-array in a slot, in branch order within each array. The probe and the write
+array in a slot, in branch order within each array, so the n-th write to an
+array is made in the record's n-th slot. The probe and the write
 slot give two such cycles. A record that needs more (more than two branches
 with pointers in one array) takes one region slot for each extra cycle,
 between its probe and its write. All region writes of a record therefore

@@ -26,3 +26,9 @@ Figures come from the runs' own reports, quoted in each record. The
 partition's placement slack is after port buffering and electrical repair,
 with timing repair left to the clock-tree stage. The top's is with ideal
 clocks and the partition's Liberty model written from its placed database.
+
+2 Function runs
+===============
+
+The record ``Early region writes`` describes the bench failure that led to
+the arbiter's generation bit. Its bench figures are in the README.

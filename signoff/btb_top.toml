@@ -67,3 +67,9 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset assertion from outside the block, released through btb_reset_sync"
+
+# Inputs that the base revision does not read
+[[allow]]
+what   = "unread_input"
+names  = ["snoop_line", "snoop_mask"]
+reason = "the base revision clears every valid bit on any snoop; the final revision's line-precise clear reads both, and its pins exist in the base"

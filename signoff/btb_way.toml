@@ -10,6 +10,19 @@ synth = "build/btb_way/1_synth.v"
 odb   = "build/btb_way/6_final.odb"
 gds   = "build/btb_way/6_final.gds"
 
+# Power from the workload run, in the functional mode
+[power]
+mode = "func"
+
+# Scan flops and chains are put in by the back end. The straps are held off
+# for the functional comparison, and the rewired scan_out ports are not
+# compared.
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "DFFHQN flops are swapped for SDFH after placement and stitched into 4 chains, which replace the RTL ties on scan_out"
+
 # Arrays
 [[macro]]
 name = "fakeram_256x64"
@@ -51,3 +64,9 @@ input_ns = [0.0, 0.848]
 name     = ["lookup_kind", "lookup_odd_first", "lookup_start", "lookup_even_tag", "lookup_odd_tag", "lookup_way_enable", "update_*"]
 modes    = ["func"]
 input_ns = [0.0, 0.400]
+
+# Inputs that the partition does not read
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode", "update_snoop_byte"]
+reason = "the partition has no reset synchronizer for test_mode to bypass, and the base revision clears whole lines on a snoop, so the first written byte is unused"

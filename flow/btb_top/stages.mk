@@ -24,8 +24,9 @@ BTB_TOP_RTL := $(wildcard $(BTB_TOP_ROOT)/rtl/*.sv)
 BTB_TOP_SDC := $(wildcard $(BTB_TOP_ROOT)/constraints/btb_top_*.sdc)
 
 # The views follow the partition's latest database
-BTB_TOP_WAY_DB := $(lastword $(wildcard $(addprefix $(BTB_TOP_ROOT)/build/btb_way/, \
-                    2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_route.odb 6_final.odb)))
+BTB_TOP_WAY_DB := $(or $(lastword $(wildcard $(addprefix $(BTB_TOP_ROOT)/build/btb_way/, \
+                    2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_route.odb 6_final.odb))), \
+                    $(BTB_TOP_ROOT)/build/btb_way/4_place.odb)
 
 BTB_TOP_STAGE = cd $(BTB_TOP_ROOT) && mkdir -p $(BTB_TOP_BUILD)/logs && \
                 STAGE=$(1) openroad -threads $(BTB_TOP_THREADS) -no_init -no_splash -exit $(BTB_TOP_FLOW)/run_stage.tcl \

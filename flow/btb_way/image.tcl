@@ -1,10 +1,12 @@
 # =============================================================================
-# image.tcl : btb_way placement picture
+# image.tcl : btb_way layout picture
 # =============================================================================
 
 set build_dir $::env(BUILD_DIR)
+set image     [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "4_place"}]
+set width     [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1400}]
 
-read_db $build_dir/4_place.odb
+read_db $build_dir/$image.odb
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -14,6 +16,6 @@ set dbu   [$block getDbUnitsPerMicron]
 gui::set_display_controls "Nets/*" visible false
 
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -width 1400 $build_dir/4_place.png
+  -width $width $build_dir/$image.png
 
 exit

@@ -1,5 +1,5 @@
 # =============================================================================
-# stages.mk : btb_way stages from synthesis to global placement
+# stages.mk : btb_way stages from synthesis to GDS
 # =============================================================================
 
 BTB_WAY_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -28,12 +28,18 @@ BTB_WAY_STAGE = cd $(BTB_WAY_ROOT) && mkdir -p $(BTB_WAY_BUILD)/logs && \
                   > $(BTB_WAY_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BTB_WAY_BUILD)/logs/$(2).log; exit 1; }; \
                 grep '^Stage' $(BTB_WAY_BUILD)/logs/$(2).log
 
-.PHONY: btb_way-synth btb_way-floorplan btb_way-pdn btb_way-place btb_way-clean
+.PHONY: btb_way-synth btb_way-floorplan btb_way-pdn btb_way-place btb_way-scan btb_way-cts \
+        btb_way-route btb_way-final btb_way-report btb_way-clean
 
 btb_way-synth:     $(BTB_WAY_BUILD)/1_synth.v
 btb_way-floorplan: $(BTB_WAY_BUILD)/2_floorplan.odb
 btb_way-pdn:       $(BTB_WAY_BUILD)/3_pdn.odb
 btb_way-place:     $(BTB_WAY_BUILD)/4_place.odb $(BTB_WAY_BUILD)/4_place.png
+btb_way-scan:      $(BTB_WAY_BUILD)/4_scan.odb
+btb_way-cts:       $(BTB_WAY_BUILD)/5_cts.odb
+btb_way-route:     $(BTB_WAY_BUILD)/5_route.odb
+btb_way-final:     $(BTB_WAY_BUILD)/6_final.gds $(BTB_WAY_BUILD)/6_final.png
+btb_way-report:    $(BTB_WAY_BUILD)/reports/6_final.rpt
 
 # -----------------------------------------------------------------------------
 # Synthesis in ORFS
@@ -64,11 +70,33 @@ $(BTB_WAY_BUILD)/3_pdn.odb: $(BTB_WAY_BUILD)/2_floorplan.odb $(BTB_WAY_FLOW)/pdn
 $(BTB_WAY_BUILD)/4_place.odb: $(BTB_WAY_BUILD)/3_pdn.odb $(BTB_WAY_FLOW)/place.tcl $(BTB_WAY_SDC)
 	$(call BTB_WAY_STAGE,place,4_place)
 
+$(BTB_WAY_BUILD)/4_scan.odb: $(BTB_WAY_BUILD)/4_place.odb $(BTB_WAY_FLOW)/scan.tcl
+	$(call BTB_WAY_STAGE,scan,4_scan)
+
+$(BTB_WAY_BUILD)/5_cts.odb: $(BTB_WAY_BUILD)/4_scan.odb $(BTB_WAY_FLOW)/cts.tcl
+	$(call BTB_WAY_STAGE,cts,5_cts)
+
+$(BTB_WAY_BUILD)/5_route.odb: $(BTB_WAY_BUILD)/5_cts.odb $(BTB_WAY_FLOW)/route.tcl
+	$(call BTB_WAY_STAGE,route,5_route)
+
+# The final stage writes the database, the DEF and the GDS together
+$(BTB_WAY_BUILD)/6_final.gds: $(BTB_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/final.tcl
+	$(call BTB_WAY_STAGE,final,6_final)
+
+$(BTB_WAY_BUILD)/reports/6_final.rpt: $(BTB_WAY_BUILD)/6_final.gds $(BTB_WAY_FLOW)/report.tcl
+	$(call BTB_WAY_STAGE,report,6_report)
+
 # The picture needs the GUI, which draws off screen without a display
 $(BTB_WAY_BUILD)/4_place.png: $(BTB_WAY_BUILD)/4_place.odb $(BTB_WAY_FLOW)/image.tcl
 	cd $(BTB_WAY_ROOT) && BUILD_DIR=$(BTB_WAY_BUILD) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -threads $(BTB_WAY_THREADS) $(BTB_WAY_FLOW)/image.tcl \
 	  > $(BTB_WAY_BUILD)/logs/4_place_image.log 2>&1
+	test -s $@
+
+$(BTB_WAY_BUILD)/6_final.png: $(BTB_WAY_BUILD)/6_final.gds $(BTB_WAY_FLOW)/image.tcl
+	cd $(BTB_WAY_ROOT) && BUILD_DIR=$(BTB_WAY_BUILD) IMAGE_STAGE=6_final IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -threads $(BTB_WAY_THREADS) $(BTB_WAY_FLOW)/image.tcl \
+	  > $(BTB_WAY_BUILD)/logs/6_final_image.log 2>&1
 	test -s $@
 
 btb_way-clean:

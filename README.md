@@ -11,29 +11,29 @@ arrays in the partitions and 2 region arrays in the top.
 ![Placed top level](runs/btb_top_place.png)
 
 The design is specified in `doc/specification.rst` and its ports in
-`doc/interface.rst`. The design is not signed off: the back end beyond
-global placement has not been run, so the timing figures below are from
-placement with ideal clocks.
+`doc/interface.rst`.
 
 ## Targets and results
 
-The figures come from run `place-1` (runs/index.rst) at commit `aaff0ad`,
-and the bench figures from the sign-off tool's bench check on the same RTL.
+The placement figures come from run `place-1` (runs/index.rst) and the bench
+figures from the sign-off tool's bench check at commit `HEADCOMMIT`. The
+design is not signed off: the back end beyond global placement has not
+been completed, so timing is from placement with ideal clocks.
 
-| Target | Limit | Measured | Where |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition -37.3 ps, top +82.7 ps (placement) | runs/placement_first.rst |
-| Redirect loop, worst pair | 1.111 ns | +124.2 ps (u_way0 to u_way3, placement) | runs/placement_first.rst |
-| Request to prediction | at most 7 cycles | 6 cycles (bench asserts at most 7) | bench run `test=latency` |
-| Throughput | 1 per cycle, 2 bubbles per taken | cycles - predictions - 2 taken = -2 | bench run `test=workload` |
-| SLVT share | at most 35% of cells | 7.5% (partition, placement) | runs/placement_first.rst |
-| Partition utilization | 47% final, about 44% base | 44.3% (base, placement) | runs/placement_first.rst |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition -37.3 ps, top +82.7 ps at placement | runs/placement_first.rst |
+| Redirect loop, worst pair | 1.111 ns | +124.2 ps slack, u_way0 to u_way3, at placement | runs/placement_first.rst |
+| Request to prediction | at most 7 cycles | 6 cycles, 7 behind a due refill write | bench run `test=latency` |
+| Throughput | 1 per cycle, 2 bubbles per taken | 15358 cycles, 5120 predictions, 5120 taken: loss -2 | bench run `test=workload` |
+| SLVT share | at most 35% of cells | 7.5% (partition at placement) | runs/placement_first.rst |
+| Partition utilization | 47% final, about 44% base | 44.3% base at placement, scan not included | runs/placement_first.rst |
 | Top outline | 2:1, channels at most 12 um | 436.32 x 218.16 um, channels 11.74 to 11.78 um | runs/placement_first.rst |
 | Cells | about 94,000 | 60,885 at synthesis (SLOTS = 4) | runs/trial_slots.rst |
-| Skew across the hierarchy | 100 ps | not measured (no clock tree yet) | |
+| Skew across the hierarchy | 100 ps | not measured, no clock tree in the committed flow | |
+| Hold at FF | >= 0 | not measured | |
 | Idle power | at most 15% of full load | not measured | |
 | Static IR drop | 3% per rail | not measured | |
-| Hold at FF | >= 0 | not measured | |
 
 ## Building
 
@@ -44,7 +44,7 @@ built-in slang reader, Verilator, and rumur for the ordering models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: sign-off's lock, design and bench checks at both levels, the partition through global placement, the top's synthesis, sign-off's early checks of both levels, and the floorplan check |
+| `make ci` | The test command of CI: sign-off's lock, design and bench checks at both levels and its mutant check at the top, the partition through global placement, the top's synthesis and the partition's views, sign-off's early checks of both levels, and the project's floorplan and placed-design checks |
 | `make sim` | The bench's runs on the RTL in Verilator |
 | `make model` | The two Murphi ordering models (outside CI) |
 | `make btb_way-place` | Partition: synthesis, floorplan, power grid, placement |
