@@ -84,7 +84,7 @@ check-placed: btb_way-place
 	  status=$$?; grep -E '^(pass|FAIL|mode|placed)|STA-0366|unconstrained' $(BTB_WAY_BUILD)/logs/check_placed.log; \
 	  test $$status -eq 0 && ! grep -qE $(PLACED_FAULTS) $(BTB_WAY_BUILD)/logs/check_placed.log
 	CHECK_SDC="tests/faults/unmatched_port.sdc" $(CHECK_PLACED) > $(BTB_WAY_BUILD)/logs/check_placed_fault.log 2>&1; \
-	  grep -E $(PLACED_FAULTS) $(BTB_WAY_BUILD)/logs/check_placed_fault.log | head -3
+	  grep -m 3 -E $(PLACED_FAULTS) $(BTB_WAY_BUILD)/logs/check_placed_fault.log
 
 ci: ci-function ci-early check-floorplan check-placed
 

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================
-btb_way first back-end pass
+First back-end pass
 =====================================
 
 1 Design

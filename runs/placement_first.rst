@@ -68,9 +68,21 @@ flat check of the loop, which follows routing.
 The pictures of both placed levels are ``btb_way_place.png`` and
 ``btb_top_place.png`` in this folder.
 
-3 Unchecked
+3 Scan
+======
+
+The partition's scan stage (``4_scan``, record ``btb_way first back-end
+pass``) swaps every flip-flop for its scan twin on the placed database and
+stitches four chains. Timed there with placement parasitics, the partition
+gave a WNS of -52.5 ps and a TNS of -3197 ps at SS, within the -55 ps
+allowed at placement, with 2,056.2 um2 of standard cells (49.7% of the free
+core). The top has no scan stage yet. Its flip-flops would cost each path
+about 18 ps at SS (the sign-off tool's notes on ASAP7), which its +82.7 ps
+covers, so its placed slack with scan is estimated at +64 ps. That figure
+is an estimate, not a run.
+
+4 Unchecked
 ===========
 
-Scan flip-flops are not yet in either netlist, so their delay and area are
-not in these figures (about 12% of the partition's cell area). The clock
-trees are not built, so the slack is with ideal clocks.
+The clock trees are not built in these runs, so the slack is with ideal
+clocks. Hold at FF was not checked at placement.

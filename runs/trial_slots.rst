@@ -41,3 +41,8 @@ short of its 20,000-cell estimate mainly because the 2048 valid bits are
 clocked in groups of four by their write enables, so each flip-flop needs
 no hold multiplexer. No logic was added to reach the estimate. Scan,
 clock-tree and hold buffers come on top of these counts in the back end.
+
+The top's count moved to 10,620 cells after later RTL fixes (the arbiter's
+region-write generation bit and one kept clock-enable register for each
+partition), as synthesized by CI at commit ``3ce905b``. The partition's
+count and its placement figures were unchanged there.
