@@ -1,5 +1,5 @@
 .. ============================================================================
-.. design_review.rst : faults found in the plan and their fixes
+.. design_review.rst : faults found in the design and their fixes
 .. ============================================================================
 
 ==============================
@@ -9,7 +9,7 @@ Hawser-BTB Design Review
 1 Scope
 =======
 
-The plan was checked against the requirements before design work, by
+The design was checked against the requirements before RTL work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the partition boundary and the corners,
 the clock and power plans, and the design's own hazards. Each finding below
