@@ -462,6 +462,13 @@ Compare, select and result registers sit near the north edge, where the
 lookup and result ports are. Array pins face the logic. The clock pin sits
 at the same place on every copy.
 
+The present outline, 95.256 x 96.120 um, was sized from the synthesized
+netlist without scan: 1,799 um2 of cells plus 8% for the final revision,
+at 47%, beside 4,213 um2 of arrays. Scan flip-flops add about 12% of cell
+area, which puts the base near 50%, so the outline is derived again with
+scan, clock-tree and hold buffers counted before it freezes at base
+sign-off.
+
 9.2 Top
 -------
 
