@@ -12,7 +12,8 @@ Hawser-BTB Integration Notes
 The block sits between the fetch unit, which restarts it and takes its
 predictions from the north edge, and the decoder and store path, which send
 refill records and snoops from the south edge. It has one clock, ``clk``,
-and one asynchronous reset, ``rst_n``. All interfaces are valid/ready as
+and one reset, ``rst_n``, which may be asserted at any time and is
+synchronized inside the block. All interfaces are valid/ready as
 described in the interface specification, sections 1 to 5.
 
 2 Driving the block

@@ -25,10 +25,10 @@ Budgets are in func mode, from the mean clock arrival at the registers.
 Port                       Dir  Width  Edge   Meaning
 =========================  ===  =====  =====  ======================================
 clk                        in   1      north  Core clock
-rst_n                      in   1      north  Reset, asserted low, asynchronous
+rst_n                      in   1      north  Reset, asserted low, any time
 fetch_valid                in   1      north  Restart request
 fetch_address              in   48     north  Start address of the new stream
-fetch_ready                out  1      north  High whenever out of reset
+fetch_ready                out  1      north  High whenever out of reset (section 7)
 predict_valid              out  1      north  Prediction at the port
 predict_start              out  48     north  Window address
 predict_taken              out  1      north  A slot was predicted taken
@@ -80,8 +80,10 @@ predict_*                                             450
 ------------------------
 
 A fetch transfer restarts the block at ``fetch_address``. Every lookup in
-flight is discarded and the output queue is emptied. A prediction that
-transfers at the same edge as the fetch request is delivered. The first
+flight is discarded and the output queue is emptied, both at the edge of
+the fetch transfer. A prediction that transfers at that edge belongs to the
+old stream and is delivered, and every later one belongs to the new stream.
+``predict_valid`` can fall at that edge without a transfer. The first
 prediction of the new stream is for the window at ``fetch_address`` and is
 at the port at most 7 cycles after the fetch transfer (6 without refill
 traffic, 7 when a refill write is due). The stream then continues window by
@@ -154,9 +156,17 @@ Configuration packet among records               Applied in arrival order, at it
                                                  the new value
 Chained split slot across a refill, snoop or     The chained slot is dropped
 configuration slot
-Reset against every interface                    No ready is high while ``rst_n`` is low or in
-                                                 the four edges after; staged records, snoops
-                                                 and the restart are discarded
+Reset against every interface                    The ready outputs and ``predict_valid`` fall
+                                                 from registers at the third edge that samples
+                                                 ``rst_n`` low, one edge before the logic is
+                                                 reset, and rise after the fourth edge that
+                                                 samples it high; staged records, snoops and
+                                                 the restart are discarded
+Snoops back to back against a waiting record     The record is granted the slot after each
+                                                 snoop slot, unless a restart or due write
+                                                 takes it
+Way disabled in WAY_ENABLE                       Every valid bit of the way is cleared at the
+                                                 end of the configuration slot
 ===============================================  ===============================================
 
 A record whose branches break the order of section 6.2 of the

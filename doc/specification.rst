@@ -107,6 +107,12 @@ restart or reset. Issue may pause for any number of cycles between ``W``
 and its successor. A flush is a configuration slot, so it drops a chained
 slot whose successor issues after it, as a snoop or refill write does.
 
+Every change of valid bits (refill write, snoop, flush and the clear of a
+disabled way) takes an issue slot of its own. A lookup that read its valid
+bits before the clear can still load the chain register, but the clear's
+slot then lies between that lookup and every lookup that reads after the
+clear, so the chained slot is never offered to them.
+
 3.3 Target
 ----------
 
@@ -257,7 +263,14 @@ a registered copy of ``predict_ready``, so the count lags by one cycle and
 its pointers and ``predict_valid`` advance on ``predict_valid`` and
 ``predict_ready`` at the pin in the same cycle, so each prediction transfers
 exactly once. The head register and pointers are outside the root clock
-gate. A restart empties the queue.
+gate.
+
+A restart empties the queue at the edge of its fetch handshake, and every
+lookup issued before that edge is squashed, so none of them reaches the
+queue afterwards. ``predict_valid`` can therefore fall at that edge without
+a transfer. A prediction that transfers at the handshake edge belongs to
+the old stream, and every prediction that transfers after it belongs to
+the new one, even when the new stream starts at the same address.
 
 With ``predict_ready`` held high, one prediction leaves per cycle, less two
 cycles per taken redirect.
@@ -280,7 +293,12 @@ A restart waits at most one cycle. A redirect that loses its S cycle to a
 higher rank issues in the next free slot, and no sequential lookup issues
 before it. No refill probe or snoop slot is granted while a refill is
 between its probe and its write. When a snoop and a refill record wait
-together, the snoop is granted first.
+together, the snoop is granted first. ``snoop_ready`` is low while a snoop
+is staged, so the next snoop is staged two cycles after the previous snoop
+slot at the earliest. A record that waited with a snoop is therefore
+granted the slot after the snoop slot, unless a restart or a due refill
+write takes it, and a steady stream of snoops can't hold refills or
+configuration packets off.
 
 Restarts outrank every slot but a due refill write, so a staged record or
 snoop waits for as long as restarts arrive back to back. With at most two
@@ -320,8 +338,11 @@ array in a slot, in branch order within each array, so the n-th write to an
 array is made in the record's n-th slot. The probe and the write
 slot give two such cycles. A record that needs more (more than two branches
 with pointers in one array) takes one region slot for each extra cycle,
-between its probe and its write. All region writes of a record therefore
-land before its new slots can be read.
+between its probe and its write. Region slots rank with refill probes
+(rank 4), below restarts, and the write slot becomes due only when every
+region slot of its record has issued. All region writes of a record
+therefore land before its new slots can be read, and a restart still waits
+at most one cycle.
 
 Lookups issued between the probe and the write see the line as it was. A
 lookup issued after the write sees the new line.
@@ -383,14 +404,17 @@ FLUSH       2        0      (none)   Writing 1 clears every valid bit
 ==========  =======  =====  =======  ========================================
 
 Select value 3 writes nothing. A disabled way is neither hit by a lookup or
-refill nor chosen for a refill.
+refill nor chosen for a refill. A WAY_ENABLE write that clears a way's bit
+also clears every valid bit of that way at the end of its slot, as FLUSH
+does for all ways. A line that is refilled into another way while the way
+is disabled can then never be valid in two ways once it is enabled again.
 
 7 Reset
 =======
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer in the top. The top resets each partition with a registered
-synchronous reset. Every other register is reset synchronously, so the
+``rst_n`` can be asserted and released at any time against ``clk``. Both
+edges pass a two-stage synchronizer in the top. The top resets each
+partition with a registered synchronous reset. Every other register is reset synchronously, so the
 reset must be held low for at least 8 rising edges of ``clk``. While the
 synchronized reset is asserted, the root clock gate, every partition's
 clock enable and every valid-bit group's clock enable are forced on.
@@ -401,11 +425,18 @@ lookup in flight and every staged refill, snoop and fetch request. The
 arrays keep their contents, which are unreachable until a refill makes
 their slots valid.
 
-``fetch_ready``, ``refill_ready`` and ``snoop_ready`` are low while
-``rst_n`` is low, and ``predict_valid`` is low from the first rising edge
-with ``rst_n`` low. The ready outputs rise after the fourth rising edge at
-which ``rst_n`` is sampled high, once every partition has seen its reset
-released for one cycle. A transfer can then be made at the fifth edge.
+Let edge ``a`` be the first rising edge at which ``rst_n`` is sampled low.
+``fetch_ready``, ``refill_ready``, ``snoop_ready`` and ``predict_valid`` fall
+at edge ``a+2``, from registers, and stay low until the reset ends. The
+top's logic is reset from edge ``a+3`` and the partitions' from edge
+``a+4``. A transfer that completes at edge ``a+2`` or earlier therefore
+meets logic out of reset, and its effect is then discarded by the reset.
+No port accepts a transfer while the logic behind it is in reset, and
+every output changes only at rising edges.
+
+The ready outputs rise after the fourth rising edge at which ``rst_n`` is
+sampled high, once every partition has seen its reset released for one
+cycle. A transfer can then be made at the fifth edge.
 
 In ``test_mode`` the synchronized reset is replaced by ``rst_n``, so the
 ready outputs then rise after the second rising edge at which ``rst_n`` is

@@ -13,6 +13,7 @@ module btb_config
   output logic             predict_enable,
   output logic             gating_enable,
   output logic [WAYS-1:0]  way_enable,
+  output logic [WAYS-1:0]  way_clear,
   output logic             flush
 );
 
@@ -37,6 +38,10 @@ module btb_config
 
   // FLUSH has no storage, it acts in the slot that writes it
   assign flush = write && select == REG_FLUSH && data[0];
+
+  // A way that is disabled loses its lines in the same slot, so that a line
+  // refilled elsewhere meanwhile can't be valid in two ways once it returns
+  assign way_clear = (write && select == REG_WAY_ENABLE) ? way_enable & ~data[WAYS-1:0] : '0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_data;

@@ -8,6 +8,7 @@ module btb_output_queue
   input  logic         clk,
   input  logic         gated_clk,
   input  logic         rst_n,
+  input  logic         sync_rst_n,
   input  logic         clear,
   input  logic         push,
   input  logic [47:0]  push_start,
@@ -65,7 +66,7 @@ module btb_output_queue
     end else begin
       write_pointer <= write_pointer + push;
       read_pointer  <= read_pointer + pop;
-      predict_valid <= (count - pop + push) != 4'd0;
+      predict_valid <= sync_rst_n && (count - pop + push) != 4'd0;
     end
   end
 

@@ -1,5 +1,5 @@
 // =============================================================================
-// btb_reset_sync.sv : two-stage reset release synchronizer
+// btb_reset_sync.sv : two-stage reset synchronizer
 // =============================================================================
 
 module btb_reset_sync (
@@ -12,15 +12,11 @@ module btb_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Asserted at once, released after two edges
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Both edges of rst_n are synchronized, because the ports must close from
+  // registers before the reset reaches the logic behind them
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
   // Scan tests drive the reset from the pin

@@ -41,6 +41,7 @@ module btb_top
   // Reset and clocks
   // ---------------------------------------------------------------------------
 
+  logic            sync_rst_n;
   logic            top_rst_n;
   logic            way_rst_n;
   logic            ready;
@@ -53,12 +54,13 @@ module btb_top
   logic            wake;
 
   btb_reset_control u_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .top_rst_n (top_rst_n),
-    .way_rst_n (way_rst_n),
-    .ready     (ready)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (sync_rst_n),
+    .top_rst_n  (top_rst_n),
+    .way_rst_n  (way_rst_n),
+    .ready      (ready)
   );
 
   // Requests taken at this edge and pops that free a credit wake the partitions
@@ -88,6 +90,7 @@ module btb_top
   logic [31:0]     config_data;
   logic            predict_enable;
   logic [WAYS-1:0] way_enable;
+  logic [WAYS-1:0] way_clear;
   logic            flush;
 
   btb_config u_config (
@@ -99,6 +102,7 @@ module btb_top
     .predict_enable (predict_enable),
     .gating_enable  (gating_enable),
     .way_enable     (way_enable),
+    .way_clear      (way_clear),
     .flush          (flush)
   );
 
@@ -111,7 +115,7 @@ module btb_top
   logic [7:0]                           lookup_odd_index;
   logic [WAYS-1:0]                      update_write_even;
   logic [WAYS-1:0]                      update_write_odd;
-  logic                                 update_clear_all;
+  logic [WAYS-1:0]                      update_clear_all;
   logic [1:0]                           lookup_kind;
   logic                                 lookup_odd_first;
   logic [4:0]                           lookup_start;
@@ -200,7 +204,7 @@ module btb_top
 
   // A snoop clears every valid bit in the base revision, so its line, mask
   // and first written byte are not used
-  assign update_clear_all  = slot_snoop | flush;
+  assign update_clear_all  = {WAYS{slot_snoop | flush}} | way_clear;
   assign update_snoop_byte = 5'd0;
 
   // ---------------------------------------------------------------------------
@@ -265,6 +269,7 @@ module btb_top
     .clk            (clk),
     .gated_clk      (gated_clk),
     .rst_n          (top_rst_n),
+    .sync_rst_n     (sync_rst_n),
     .clear          (fetch_valid & fetch_ready),
     .push           (push),
     .push_start     (push_start),
@@ -295,7 +300,7 @@ module btb_top
     .lookup_odd_index     (lookup_odd_index),
     .update_write_even    (update_write_even[0]),
     .update_write_odd     (update_write_odd[0]),
-    .update_clear_all     (update_clear_all),
+    .update_clear_all     (update_clear_all[0]),
     .lookup_kind          (lookup_kind),
     .lookup_odd_first     (lookup_odd_first),
     .lookup_start         (lookup_start),
@@ -336,7 +341,7 @@ module btb_top
     .lookup_odd_index     (lookup_odd_index),
     .update_write_even    (update_write_even[1]),
     .update_write_odd     (update_write_odd[1]),
-    .update_clear_all     (update_clear_all),
+    .update_clear_all     (update_clear_all[1]),
     .lookup_kind          (lookup_kind),
     .lookup_odd_first     (lookup_odd_first),
     .lookup_start         (lookup_start),
@@ -377,7 +382,7 @@ module btb_top
     .lookup_odd_index     (lookup_odd_index),
     .update_write_even    (update_write_even[2]),
     .update_write_odd     (update_write_odd[2]),
-    .update_clear_all     (update_clear_all),
+    .update_clear_all     (update_clear_all[2]),
     .lookup_kind          (lookup_kind),
     .lookup_odd_first     (lookup_odd_first),
     .lookup_start         (lookup_start),
@@ -418,7 +423,7 @@ module btb_top
     .lookup_odd_index     (lookup_odd_index),
     .update_write_even    (update_write_even[3]),
     .update_write_odd     (update_write_odd[3]),
-    .update_clear_all     (update_clear_all),
+    .update_clear_all     (update_clear_all[3]),
     .lookup_kind          (lookup_kind),
     .lookup_odd_first     (lookup_odd_first),
     .lookup_start         (lookup_start),
