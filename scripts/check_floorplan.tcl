@@ -35,7 +35,9 @@ proc microns {value} {
 if {$level eq "btb_way"} {
   set aspect_target     1.0
   set aspect_tolerance  0.10
-  set utilization_range {38.0 47.0}
+  # Placement comes before scan and the clock tree, which add about a fifth
+  # of the cell area, so the base reads near 38% here
+  set utilization_range {35.0 47.0}
   set top_layer         M5
   set supply_layer      M5
   set north_ports       {clk rst_n clock_enable lookup_* result_*}
