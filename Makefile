@@ -16,6 +16,9 @@ all: btb_way-place btb_top-place
 include murphi/model.mk
 include flow/btb_way/stages.mk
 include flow/btb_top/stages.mk
+-include eco/eco.mk
+-include scripts/checks.mk
+-include scripts/sim_checks.mk
 
 # -----------------------------------------------------------------------------
 # Simulation of the bench on the RTL

@@ -493,12 +493,28 @@ Compare, select and result registers sit near the north edge, where the
 lookup and result ports are. Array pins face the logic. The clock pin sits
 at the same place on every copy.
 
-The present outline, 95.256 x 96.120 um, was sized from the synthesized
-netlist without scan: 1,799 um2 of cells plus 8% for the final revision,
-at 47%, beside 4,213 um2 of arrays. Scan flip-flops add about 12% of cell
-area, which puts the base near 50%, so the outline is derived again with
-scan, clock-tree and hold buffers counted before it freezes at base
-sign-off.
+The outline is sized for 47% on the final revision, from the figures in
+the following table. The final revision's change was synthesized once
+(eco/, run ``eco-synth``) and adds 16.6 um2 (0.9%) to the partition's cell
+area, far less than the 8% first allowed for.
+
+=============================================  ============  ============
+Quantity                                       Area (um2)    Source
+=============================================  ============  ============
+Base, synthesized                              1,799         synthesis
+Base with scan flip-flops                      2,056         run scan-1
+Base after the clock tree                      2,172         run cts-1 less the valid-group buffers
+Base with 3% for repair on the routes          2,237         estimate
+Final revision (base plus 19)                  2,256         run eco-synth, plus scan
+Free core for 47%                              4,800         2,256 / 0.47
+Arrays (2 x 16.72 x 84 + 2 x 16.72 x 42)       4,213         macro footprints
+=============================================  ============  ============
+
+The core is 1764 sites (95.256 um) by 352 rows (95.04 um), 9,053 um2,
+which leaves 4,840 um2 of free core, so the final revision is placed at
+46.6% and the base near 46.2%. The base therefore sits nearer 47% than
+the 44% first expected, because the final revision adds so little. With a
+2.16 um margin on every side, the die is 99.576 x 99.36 um (9,894 um2).
 
 9.2 Top
 -------
@@ -512,6 +528,14 @@ ports, the next-fetch mux, the 4-way select, the chain register, the region
 arrays and the output queue, centred on the die. The south strip holds the
 refill and snoop ports, the arbiter, region allocation and the
 configuration registers.
+
+The row of four partitions, three channels of 12 um and a 10 um margin at
+each side needs 4 x 99.576 + 36 + 20 = 454.30 um. Rounded down to a
+multiple of 2.16 um (whole rows and M4 and M5 tracks), the die is
+453.6 x 226.8 um (102,876 um2), and the channels come out at 11.77 um.
+The top's own cells (1,432 um2 on the final revision at synthesis) fill
+only a few percent of its strips, so the 47% target binds the partitions
+alone.
 
 10 Power and timing budgets
 ===========================
