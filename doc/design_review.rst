@@ -17,6 +17,12 @@ is a case that failed, with its severity, the fix now in the specification,
 and the test or run that covers it. Severity is high where the block would
 miss a requirement or give a wrong result at its ports.
 
+Findings R12 to R17 come from a second reading of the plan, made once the
+RTL existed. Each was given a directed bench phase, run on the RTL as it
+stood and again after any fix. R15 and R17 failed and were fixed in the
+RTL. R12, R13, R14 and R16 passed, because the RTL already behaved as the
+fix requires, and the specification now states the rule.
+
 2 Findings
 ==========
 
@@ -61,6 +67,26 @@ R10    After FLUSH and WAY_ENABLE 1110, every first    medium    Way enables gat
 R11    Array hold of 50 ps against an 80 ps path at    medium    Hold repaired ahead of the next-fetch mux; array  Hold at FF after the clock tree and after
        FF fails once an array clock is 22 ps late;               clocks within 20 ps of their launching            routing, with the buffer count reported
        about 2,100 hold buffers a partition                      registers; buffers counted in the estimate
+R12    A lookup that read its valid bits before a      high      None needed: every valid-bit change takes an      Bench phase ``chain_clears``: snoop, FLUSH,
+       snoop clear reloads the chain register, and               issue slot, and no chained slot is offered        refill write and way disable between a window
+       its successor predicts the removed slot                   across one (specification, section 3.2)           and its successor
+R13    Snoops arriving as fast as the final revision   high      Each snoop takes one slot in both revisions,      Bench phase ``snoop_stream`` (base); the final
+       takes them hold refills and configuration                 and snoop_ready is low while a snoop is staged,   revision's patch keeps the rule but has no
+       packets off for ever                                      so a waiting record gets the slot after each      fairness test yet
+                                                                 snoop slot (section 6.1)
+R14    After a restart, an old prediction left in the  high      The queue empties and older lookups are squashed  Bench phase ``restart_against_queue``, with
+       queue or in the T stage transfers as the first            at the fetch handshake edge, where predict_valid  restarts to the old stream's own address
+       of the new stream                                         may fall (section 5.4)
+R15    A way disabled and enabled again holds a line   medium    Disabling a way clears its valid bits at the end  Bench phase ``way_reenable``, which fails on the
+       that was refilled into another way meanwhile,             of the configuration slot (section 6.6)           RTL without the clear
+       so the line is valid twice
+R16    A refill's extra region slots either delay a    high      Region slots rank with probes, below restarts,    Bench phase ``region_restarts``: four region
+       restart beyond 7 cycles or let a lookup see               and the write is due only after all of them       writes to one array, restarts at every cycle
+       a new slot before its region entry                        (section 6.2)                                     from probe to write
+R17    rst_n falling late in a cycle clears the        high      Both edges of rst_n are synchronized, and the     Bench phase ``reset_in_traffic``, which fails on
+       input registers at the next edge while the                ready outputs and predict_valid fall from         the RTL with the asynchronous assertion
+       core sees a completed transfer                            registers one edge before the reset applies
+                                                                 (section 7)
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review
