@@ -30,7 +30,7 @@ SIM_RUNS  := $(shell python3 -c "import json;d=json.load(open('design.json'));pr
 
 $(SIM_DIR)/obj/Vbtb_tb: $(SIM_FILES) tb/models/btb_macro_models.sv
 	mkdir -p $(SIM_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module btb_tb \
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module btb_tb \
 	  --Mdir $(SIM_DIR)/obj -Irtl tb/models/btb_macro_models.sv $(SIM_FILES) > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -20 $(SIM_DIR)/build.log; exit 1; }
 

@@ -340,7 +340,9 @@ slot give two such cycles. A record that needs more (more than two branches
 with pointers in one array) takes one region slot for each extra cycle,
 between its probe and its write. Region slots rank with refill probes
 (rank 4), below restarts, and the write slot becomes due only when every
-region slot of its record has issued. All region writes of a record
+region slot of its record has issued. The next record's probe waits until
+the region writes of the record before it have landed, up to three cycles
+after that record's write slot, and a snoop staged meanwhile goes first. All region writes of a record
 therefore land before its new slots can be read, and a restart still waits
 at most one cycle.
 
@@ -438,8 +440,9 @@ The ready outputs rise after the fourth rising edge at which ``rst_n`` is
 sampled high, once every partition has seen its reset released for one
 cycle. A transfer can then be made at the fifth edge.
 
-In ``test_mode`` the synchronized reset is replaced by ``rst_n``, so the
-ready outputs then rise after the second rising edge at which ``rst_n`` is
+In ``test_mode`` the synchronized reset is replaced by ``rst_n``. The
+ports then close at edge ``a``, the logic is reset from edge ``a+1``, and
+the ready outputs rise after the second rising edge at which ``rst_n`` is
 sampled high.
 
 8 Clocking and test

@@ -94,6 +94,15 @@ package btb_ref_model_pkg;
       end
     endfunction
 
+    // A way that is disabled loses every line it holds
+    function void clear_way(int way);
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int set = 0; set < SETS; set++) begin
+          table_entry[way][bank][set].valid = '0;
+        end
+      end
+    endfunction
+
     // -------------------------------------------------------------------------
     // Configuration and snoop
     // -------------------------------------------------------------------------
@@ -104,7 +113,14 @@ package btb_ref_model_pkg;
           predict_enable = data[0];
           gating_enable  = data[1];
         end
-        REG_WAY_ENABLE: way_enable = data[WAYS-1:0];
+        REG_WAY_ENABLE: begin
+          for (int way = 0; way < WAYS; way++) begin
+            if (way_enable[way] && !data[way]) begin
+              clear_way(way);
+            end
+          end
+          way_enable = data[WAYS-1:0];
+        end
         REG_FLUSH: begin
           if (data[0]) begin
             clear_valid();

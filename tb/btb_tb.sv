@@ -4,6 +4,10 @@
 
 module btb_tb;
 
+  // The clock and the reset phases need picoseconds, whatever timescale the command line gives
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import btb_pkg::*;
   import btb_ref_model_pkg::*;
   import btb_tb_scoreboard_pkg::*;
@@ -80,14 +84,19 @@ module btb_tb;
   // Clock, run options and watchdog
   // ===========================================================================
 
+  // Edges a to a+2 of a reset still transfer
+  localparam int OPEN_EDGES = 3;
+
   real   period_ns   = 1.111;
   string test_name   = "random";
+  string phase_name  = "";
   int    seed        = 1;
   int    cycle_limit = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("phase=%s", phase_name));
     void'($value$plusargs("seed=%d", seed));
   end
 
@@ -112,6 +121,8 @@ module btb_tb;
   bit     fetch_fire         = 1'b0;
   bit     refill_fire        = 1'b0;
   bit     snoop_fire         = 1'b0;
+  bit     predict_fire       = 1'b0;
+  int     reset_transfers    = 0;
   longint edge_count         = 0;
   longint last_record_edge   = -100;
 
@@ -135,13 +146,31 @@ module btb_tb;
     port.snoop_ready   = snoop_ready;
 
     edge_count++;
-    fetch_fire  = fetch_valid && fetch_ready;
-    refill_fire = refill_valid && refill_ready;
-    snoop_fire  = snoop_valid && snoop_ready;
+    fetch_fire   = fetch_valid && fetch_ready;
+    refill_fire  = refill_valid && refill_ready;
+    snoop_fire   = snoop_valid && snoop_ready;
+    predict_fire = predict_valid && predict_ready;
+    if (!rst_n && sb.reset_acted && (fetch_fire || refill_fire || snoop_fire || predict_fire)) begin
+      reset_transfers++;
+    end
     if (refill_fire) begin
       last_record_edge = edge_count;
     end
     sb.sample(port);
+  end
+
+  // Every output changes only at rising edges of clk, in reset as well
+  realtime last_rise = 0.0;
+
+  always @(posedge clk) begin
+    last_rise = $realtime;
+  end
+
+  always @(fetch_ready, refill_ready, snoop_ready, predict_valid, predict_start, predict_taken, predict_end,
+           predict_type, predict_target) begin
+    if (sb.reset_acted && $realtime != last_rise) begin
+      sb.fail($sformatf("outputs changed at %0.3f ns, between rising edges (rst_n %0b)", $realtime, rst_n));
+    end
   end
 
   // ===========================================================================
@@ -274,6 +303,25 @@ module btb_tb;
 
   task automatic wait_out_of_reset();
     do @(negedge clk); while (!fetch_ready);
+  endtask
+
+  // Cycle under way at a falling edge; cycle n ends at rising edge n
+  function automatic longint this_cycle();
+    return edge_count + 1;
+  endfunction
+
+  // Port cycle of the next prediction for a window, or -1 when none comes
+  task automatic find_window(logic [47:0] window, output longint port_cycle, output prediction_t seen);
+    port_cycle = -1;
+    seen       = '0;
+    for (int count = 0; count < 40 && port_cycle < 0; count++) begin
+      if (predict_valid && predict_start == window) begin
+        port_cycle = this_cycle();
+        seen       = {predict_start, predict_taken, predict_end, predict_type, predict_target};
+      end else begin
+        @(negedge clk);
+      end
+    end
   endtask
 
   task automatic hold_reset(int cycles);
@@ -518,10 +566,11 @@ module btb_tb;
   // Reset while idle, in traffic and in a refill
   // ---------------------------------------------------------------------------
 
-  // Requests wait at every interface through the reset and transfer at the fifth edge
+  // Requests wait at every interface once the ports have closed, and transfer at the fifth edge
   task automatic reset_with_requests(logic [47:0] window, refill_record_t record, logic [47:0] snoop_address,
                                      int cycles);
     rst_n = 1'b0;
+    wait_cycles(OPEN_EDGES);
     fork
       restart(window);
       send_record(record);
@@ -531,6 +580,140 @@ module btb_tb;
         rst_n = 1'b1;
       end
     join
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset between clock edges under traffic
+  // ---------------------------------------------------------------------------
+
+  bit traffic_on = 1'b0;
+
+  // Random requests on every interface, each held until it transfers
+  task automatic random_traffic(logic [47:0] lines [$]);
+    while (traffic_on) begin
+      @(negedge clk);
+      if (!fetch_valid || fetch_fire) begin
+        fetch_valid   = traffic_on && $urandom_range(7) == 0;
+        fetch_address = lines[$urandom_range(lines.size() - 1)] + 48'($urandom_range(31));
+      end
+      if (!refill_valid || refill_fire) begin
+        refill_record_t record;
+        case ($urandom_range(9))
+          0:       record = config_record(REG_CONTROL, {$urandom(), 1'b1});
+          1:       record = config_record(REG_FLUSH, 32'h1);
+          default: record = random_record(lines[$urandom_range(lines.size() - 1)], lines, 3, 1, 1'b1);
+        endcase
+        {refill_kind, refill_line, refill_start, refill_branch_valid, refill_branch_end, refill_branch_split,
+         refill_branch_type, refill_branch_target} = record;
+        refill_valid = traffic_on && $urandom_range(2) == 0;
+      end
+      // A snoop goes only to an open port and not within four cycles after a record, whose
+      // probe can wait for the region writes of the one before
+      if (!snoop_valid || snoop_fire) begin
+        snoop_valid = traffic_on && snoop_ready && edge_count - last_record_edge >= 4 && $urandom_range(9) == 0;
+        snoop_line  = line_of(lines[$urandom_range(lines.size() - 1)]);
+        snoop_mask  = $urandom();
+      end
+      predict_ready = $urandom_range(3) != 0;
+    end
+  endtask
+
+  task automatic reset_in_traffic();
+    logic [47:0] lines [$];
+    logic [47:0] fresh     = 48'h0000_5560_0000;
+    logic [47:0] far       = 48'h0000_7780_0000;
+    real         sixteenth = period_ns / 16.0;
+
+    for (int line = 0; line < 8; line++) begin
+      lines.push_back(48'h0000_5550_1000 + 48'(32 * line));
+    end
+    ready_mode = READY_MANUAL;
+
+    for (int trial = 0; trial < 16; trial++) begin
+      longint      release_edge;
+      bit          stale_line [8];
+      logic [47:0] window = fresh + 48'(64 * trial);
+
+      // Known lines before the reset; prediction is off in every other trial
+      foreach (lines[index]) begin
+        send_record(add_branch(new_record(lines[index]), 5'(index + 3), 1'b0, 2'd1, lines[(index + 1) % 8]));
+      end
+      if (trial % 2 == 1) begin
+        send_config(REG_CONTROL, 32'h2);
+      end
+      wait_settled();
+      restart(lines[trial % 8]);
+
+      // rst_n falls inside a cycle, at one of eight phases, while requests transfer
+      traffic_on = 1'b1;
+      fork
+        random_traffic(lines);
+      join_none
+      wait_cycles(8 + (5 * trial) % 23);
+      #(sixteenth * (2 * (trial % 8) + 1));
+      rst_n = 1'b0;
+      wait_cycles(OPEN_EDGES + 1);
+      traffic_on = 1'b0;
+      wait_cycles(1);
+
+      // Idle ports get requests that must transfer at the fifth edge after the release
+      if (!fetch_valid) begin
+        fetch_address = window;
+        fetch_valid   = 1'b1;
+      end
+      if (!refill_valid) begin
+        {refill_kind, refill_line, refill_start, refill_branch_valid, refill_branch_end, refill_branch_split,
+         refill_branch_type, refill_branch_target} = add_branch(new_record(window), 5'd9, 1'b0, 2'd2, far);
+        refill_valid = 1'b1;
+      end
+      if (!snoop_valid) begin
+        snoop_line  = line_of(far);
+        snoop_mask  = 32'h1;
+        snoop_valid = 1'b1;
+      end
+      foreach (stale_line[index]) begin
+        stale_line[index] = 1'b1;
+      end
+      wait_cycles(4 + trial % 5);
+      #(sixteenth * (2 * ((3 * trial) % 8) + 1));
+      rst_n = 1'b1;
+      release_edge = edge_count + 5;
+      while (edge_count < release_edge) begin
+        @(negedge clk);
+      end
+      if (!(fetch_fire && refill_fire && snoop_fire)) begin
+        sb.fail($sformatf("requests did not all transfer at the fifth edge after the release (%0b%0b%0b)",
+                          fetch_fire, refill_fire, snoop_fire));
+      end
+
+      // A record still waiting from the traffic lands after the reset
+      if (!refill_kind) begin
+        foreach (lines[index]) begin
+          if (line_of(lines[index]) == refill_line) begin
+            stale_line[index] = 1'b0;
+          end
+        end
+      end
+      fetch_valid   = 1'b0;
+      refill_valid  = 1'b0;
+      snoop_valid   = 1'b0;
+      predict_ready = 1'b1;
+
+      // The reset cleared the table and CONTROL, and discarded what was staged
+      send_record(add_branch(new_record(window), 5'd9, 1'b0, 2'd2, far));
+      wait_settled();
+      expect_taken(window, 5'd9, far);
+      foreach (lines[index]) begin
+        if (stale_line[index]) begin
+          expect_fall_through(lines[index]);
+        end
+      end
+    end
+    ready_mode = READY_HIGH;
+    $display("PHASE reset_in_traffic: %0d transfers at edges a to a+2 of the resets", reset_transfers);
+    if (reset_transfers == 0) begin
+      sb.fail("no transfer was made at an open edge of a reset");
+    end
   endtask
 
   task automatic test_reset();
@@ -589,6 +772,7 @@ module btb_tb;
         begin
           wait_cycles(delay + 1);
           rst_n = 1'b0;
+          wait_cycles(OPEN_EDGES);
           sb.expect_window(window, 1'b0, 5'd0, window + 48'd32);
           fork
             restart(window);
@@ -618,6 +802,7 @@ module btb_tb;
     hold_reset(12);
     wait_out_of_reset();
     expect_fall_through(base);
+    reset_in_traffic();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -743,7 +928,8 @@ module btb_tb;
     wait_cycles(50);
   endtask
 
-  task automatic test_queue();
+  // Lines of mixed taken and sequential windows
+  task automatic install_queue_lines();
     logic [47:0] base = 48'h0000_2468_0000;
     for (int line = 0; line < 24; line++) begin
       refill_record_t record = new_record(base + 48'(32 * line));
@@ -753,6 +939,77 @@ module btb_tb;
       send_record(record);
     end
     wait_settled();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Restart against a full queue and lookups in flight
+  // ---------------------------------------------------------------------------
+
+  task automatic restart_against_queue();
+    logic [47:0] base      = 48'h0000_2468_0000;
+    int          old_edges = 0;
+    int          dropped   = 0;
+
+    install_queue_lines();
+    ready_mode = READY_MANUAL;
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int hold = 0; hold < 16; hold++) begin
+        logic [47:0] old_start = base + 48'(32 * ((hold + 5 * variant) % 24) + hold % 7);
+        logic [47:0] new_start;
+        longint      handshake;
+        longint      first_cycle;
+        bit          held_old;
+
+        // Old stream with predict_ready low
+        predict_ready = 1'b0;
+        restart(old_start);
+        wait_cycles(hold);
+
+        // Same address as the old stream, the window held at the port, or another line
+        case (variant)
+          0:       new_start = old_start;
+          1:       new_start = predict_valid ? predict_start : old_start;
+          default: new_start = base + 48'(32 * ((7 * hold + 3) % 24) + 48'(hold % 3));
+        endcase
+        held_old      = predict_valid;
+        predict_ready = hold[0];
+        fetch_address = new_start;
+        fetch_valid   = 1'b1;
+        @(negedge clk);
+        fetch_valid   = 1'b0;
+        handshake     = edge_count;
+        old_edges    += predict_fire;
+        dropped      += held_old && !predict_fire;
+        predict_ready = (hold % 3 != 0);
+
+        // Nothing reaches the port before the new stream's first window
+        first_cycle = -1;
+        for (int count = 0; count < 12 && first_cycle < 0; count++) begin
+          if (predict_valid) begin
+            first_cycle = this_cycle();
+          end else begin
+            @(negedge clk);
+          end
+        end
+        if (first_cycle < handshake + 6 || first_cycle > handshake + 7 || predict_start !== new_start) begin
+          sb.fail($sformatf("restart at edge %0d to %012h: first prediction %012h in cycle %0d", handshake,
+                            new_start, predict_start, first_cycle));
+        end
+        wait_cycles(4 + hold % 5);
+        predict_ready = 1'b1;
+        wait_cycles(6);
+      end
+    end
+    ready_mode = READY_HIGH;
+    $display("PHASE restart_against_queue: %0d old predictions taken at the handshake, %0d dropped there",
+             old_edges, dropped);
+    if (old_edges == 0 || dropped == 0) begin
+      sb.fail("the handshake edge never carried both a transfer and a drop");
+    end
+  endtask
+
+  task automatic test_queue();
+    install_queue_lines();
     queue_phase();
 
     // The same with clock gating off
@@ -761,6 +1018,7 @@ module btb_tb;
     queue_phase();
     send_config(REG_CONTROL, 32'h3);
     wait_settled();
+    restart_against_queue();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -851,9 +1109,9 @@ module btb_tb;
     expect_fall_through(set_x + 48'(16) * 48'h4000);
     send_config(REG_WAY_ENABLE, 32'b1111);
     wait_settled();
-    expect_taken(set_x + 48'(6) * 48'h4000, 5'd20, far + 48'(258));
+    expect_fall_through(set_x + 48'(6) * 48'h4000);
 
-    // Every way disabled drops the record, and lookups hit nothing
+    // Every way disabled drops the record, lookups hit nothing, and the ways lose their lines
     send_config(REG_WAY_ENABLE, 32'b0000);
     send_record(add_branch(new_record(line_a + 48'd32), 5'd1, 1'b0, 2'd0, far));
     send_record(add_branch(new_record(line_a, 5'd0), 5'd1, 1'b0, 2'd0, far));
@@ -862,7 +1120,7 @@ module btb_tb;
     send_config(REG_WAY_ENABLE, 32'b1111);
     wait_settled();
     expect_fall_through(line_a + 48'd32);
-    expect_taken(line_a, 5'd3, far + 48'h01);
+    expect_fall_through(line_a);
 
     // Flush, way 0 off, then eight lines in separate sets form a loop
     send_config(REG_FLUSH, 32'h1);
@@ -881,7 +1139,7 @@ module btb_tb;
     look(loop_base, 40);
     expect_fall_through(line_a);
 
-    // A line disabled in one way is refilled into another; ties then go to the lower way
+    // A way disabled while it holds the line loses it, and the refill lands in another way
     send_config(REG_WAY_ENABLE, 32'b1101);
     send_record(add_branch(new_record(loop_base), 5'd31, 1'b0, 2'd3, far + 48'h777));
     send_config(REG_WAY_ENABLE, 32'b1111);
@@ -895,6 +1153,50 @@ module btb_tb;
     for (int way = 0; way < WAYS; way++) begin
       merge_in_way(way);
     end
+    way_reenable();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Way disabled and enabled again around a refill
+  // ---------------------------------------------------------------------------
+
+  task automatic way_reenable();
+    logic [47:0] line = 48'h0000_0C0C_0080;
+    logic [47:0] far  = 48'h0000_0D0D_0000;
+
+    for (int way = 0; way < WAYS; way++) begin
+      logic [47:0] target = far + 48'(64 * way);
+
+      // Lines of other tags take the ways below, so L lands in this way
+      send_config(REG_WAY_ENABLE, 32'hf);
+      send_config(REG_FLUSH, 32'h1);
+      for (int filler = 0; filler < way; filler++) begin
+        send_record(add_branch(new_record(line + 48'(filler + 1) * 48'h4000), 5'd31, 1'b0, 2'd0, far + 48'h1000));
+      end
+      send_record(add_branch(new_record(line), 5'd5, 1'b0, 2'd1, target + 48'd1));
+      wait_settled();
+      expect_taken(line, 5'd5, target + 48'd1);
+
+      // With the way off, the refill installs L in another way
+      send_config(REG_WAY_ENABLE, 32'hf & ~(32'd1 << way));
+      send_record(add_branch(new_record(line), 5'd12, 1'b0, 2'd2, target + 48'd2));
+      wait_settled();
+      expect_taken(line, 5'd12, target + 48'd2);
+
+      // Enabled again, the way holds nothing of L
+      send_config(REG_WAY_ENABLE, 32'hf);
+      wait_settled();
+      expect_taken(line, 5'd12, target + 48'd2);
+      expect_taken(line + 48'd3, 5'd12, target + 48'd2);
+      expect_fall_through(line + 48'd13);
+
+      // A corrective refill replaces the line in the one way that holds it
+      send_record(add_branch(new_record(line), 5'd7, 1'b0, 2'd3, target + 48'd3));
+      wait_settled();
+      expect_taken(line, 5'd7, target + 48'd3);
+      expect_fall_through(line + 48'd8);
+    end
+    $display("PHASE way_reenable: done in %0d ways", WAYS);
   endtask
 
   // Restart at a window, then return the stream to the landing lines
@@ -1180,6 +1482,125 @@ module btb_tb;
     wait_cycles(40);
     ready_mode = READY_HIGH;
     wait_settled();
+    snoop_stream();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Snoops back to back against waiting records and packets
+  // ---------------------------------------------------------------------------
+
+  // A record or packet that waits with a snoop takes the slot after the snoop slot. A record
+  // then writes four cycles after its probe, since no restart or region slot comes between.
+  localparam int PACKET_WAIT = 2;
+  localparam int RECORD_WAIT = 6;
+
+  bit streaming = 1'b0;
+  int stream_snoops;
+
+  // A snoop is presented on every cycle that snoop_ready allows
+  task automatic snoop_every_cycle(logic [47:0] base);
+    stream_snoops = 0;
+    snoop_line    = line_of(base + 48'(32 * $urandom_range(15)));
+    snoop_mask    = $urandom();
+    snoop_valid   = 1'b1;
+    while (snoop_valid) begin
+      @(negedge clk);
+      if (snoop_fire) begin
+        stream_snoops++;
+        snoop_valid = streaming;
+        snoop_line  = line_of(base + 48'(32 * $urandom_range(15)));
+        snoop_mask  = $urandom();
+      end
+    end
+  endtask
+
+  // Staged cycles from acceptance to the slot that releases the port
+  task automatic timed_request(refill_record_t record, bit last, ref int longest);
+    longint accepted;
+    int     staged;
+    int     bound = record.kind ? PACKET_WAIT : RECORD_WAIT;
+
+    // The last request of a stream is sent once the last snoop has transferred
+    if (last) begin
+      streaming = 1'b0;
+      while (snoop_valid) begin
+        @(negedge clk);
+      end
+    end
+    send_record(record);
+    accepted = edge_count;
+    while (!refill_ready) begin
+      @(negedge clk);
+    end
+    staged = int'(this_cycle() - accepted - 1);
+    if (staged > longest) begin
+      longest = staged;
+    end
+    if (staged > bound) begin
+      sb.fail($sformatf("%s for line %011h staged %0d cycles under a snoop stream, bound %0d",
+                        record.kind ? "packet" : "record", record.line, staged, bound));
+    end
+  endtask
+
+  task automatic snoop_stream();
+    logic [47:0] base    = 48'h0000_3340_0000;
+    logic [47:0] far     = 48'h0000_6640_0000;
+    int          longest = 0;
+
+    send_config(REG_FLUSH, 32'h1);
+    wait_settled();
+
+    // Records, a CONTROL write and a WAY_ENABLE write under the stream, with lookups running
+    ready_mode    = READY_RANDOM;
+    ready_percent = 70;
+    restart(base);
+    streaming = 1'b1;
+    fork
+      snoop_every_cycle(base);
+      begin
+        wait_cycles(3);
+        for (int line = 0; line < 8; line++) begin
+          timed_request(add_branch(new_record(base + 48'(32 * line)), 5'(3 * line + 1), 1'b0, 2'(line),
+                                   far + 48'(16 * line)), line == 7, longest);
+          if (line == 3) begin
+            timed_request(config_record(REG_CONTROL, 32'h2), 1'b0, longest);
+          end
+          if (line == 5) begin
+            timed_request(config_record(REG_WAY_ENABLE, 32'hf), 1'b0, longest);
+          end
+        end
+      end
+    join
+    $display("PHASE snoop_stream: %0d snoops, longest wait %0d cycles", stream_snoops, longest);
+    if (stream_snoops < 10) begin
+      sb.fail("snoop stream too short");
+    end
+
+    // The last record follows the last snoop; CONTROL keeps prediction off until written again
+    ready_mode = READY_HIGH;
+    wait_settled();
+    expect_fall_through(base + 48'd224);
+    send_config(REG_CONTROL, 32'h3);
+    wait_settled();
+    expect_taken(base + 48'd224, 5'd22, far + 48'd112);
+    expect_fall_through(base);
+
+    // A FLUSH right behind the stream clears the record that follows the last snoop
+    streaming = 1'b1;
+    fork
+      snoop_every_cycle(base);
+      begin
+        wait_cycles(4);
+        timed_request(add_branch(new_record(base + 48'd256), 5'd9, 1'b0, 2'd2, far + 48'h200), 1'b0, longest);
+        timed_request(add_branch(new_record(base + 48'd288), 5'd4, 1'b0, 2'd3, far + 48'h240), 1'b1, longest);
+        timed_request(config_record(REG_FLUSH, 32'h1), 1'b0, longest);
+        timed_request(add_branch(new_record(base + 48'd320), 5'd11, 1'b0, 2'd1, far + 48'h280), 1'b0, longest);
+      end
+    join
+    wait_settled();
+    expect_fall_through(base + 48'd288);
+    expect_taken(base + 48'd320, 5'd11, far + 48'h280);
+    $display("PHASE snoop_stream: %0d snoops in the second stream, longest wait %0d cycles", stream_snoops, longest);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1277,7 +1698,7 @@ module btb_tb;
     sb.expect_window(next, 1'b1, 5'd10, far + 48'h04);
     look(window);
 
-    // Two ways hold the line: the lowest end offset, then the lower way, is chained
+    // A disabled way loses the line, so only the way refilled last holds it
     send_config(REG_FLUSH, 32'h1);
     send_record(add_branch(new_record(line_l), 5'd20, 1'b1, 2'd1, far + 48'h05));
     send_config(REG_WAY_ENABLE, 32'b1110);
@@ -1286,9 +1707,9 @@ module btb_tb;
     send_record(add_branch(new_record(line_l), 5'd14, 1'b1, 2'd3, far + 48'h07));
     send_config(REG_WAY_ENABLE, 32'b1111);
     wait_settled();
-    sb.expect_window(next, 1'b1, 5'd14, far + 48'h06);
+    sb.expect_window(next, 1'b1, 5'd14, far + 48'h07);
     look(window);
-    expect_taken(line_l + 48'd16, 5'd14, far + 48'h06);
+    expect_taken(line_l + 48'd16, 5'd14, far + 48'h07);
     send_record(add_branch(new_record(line_l + 48'h20_0000), 5'd2, 1'b1, 2'd1, far + 48'h08));
     wait_settled();
 
@@ -1298,6 +1719,108 @@ module btb_tb;
       look(line_l + 48'(start), 16);
     end
     ready_mode = READY_HIGH;
+    chain_clears();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clears between a window and its successor
+  // ---------------------------------------------------------------------------
+
+  typedef enum int {CLEAR_SNOOP, CLEAR_FLUSH, CLEAR_REFILL, CLEAR_DISABLE} clear_kind_t;
+
+  // The refill writes the split slot again with other low target bits, so only the chain
+  // rule can make the successor fall through
+  task automatic send_clear(clear_kind_t kind, logic [47:0] line, logic [47:0] far, output longint slot);
+    case (kind)
+      CLEAR_SNOOP:   send_snoop(line, 32'h0010_0000);
+      CLEAR_FLUSH:   send_config(REG_FLUSH, 32'h1);
+      CLEAR_DISABLE: send_config(REG_WAY_ENABLE, 32'b1110);
+      default:       send_record(add_branch(new_record(line), 5'd20, 1'b1, 2'd1, far + 48'h41));
+    endcase
+
+    // The slot is the last cycle in which the request was staged
+    while (!((kind == CLEAR_SNOOP) ? snoop_ready : refill_ready)) begin
+      @(negedge clk);
+    end
+    slot = this_cycle() - 1;
+  endtask
+
+  task automatic chain_clears();
+    logic [47:0] line_l = 48'h0000_0ABC_1000;
+    logic [47:0] window = line_l + 48'd8;
+    logic [47:0] next   = window + 48'd32;
+    logic [47:0] ahead  = window - 48'd96;
+    logic [47:0] far    = 48'h0000_0BCD_0000;
+
+    ready_mode = READY_HIGH;
+    for (int kind = CLEAR_SNOOP; kind <= CLEAR_DISABLE; kind++) begin
+      int between = 0;
+      int direct  = 0;
+      int first   = (kind == CLEAR_REFILL) ? -3 : 1;
+      for (int delay = first; delay < first + 7; delay++) begin
+        longint      slot;
+        longint      window_cycle;
+        longint      next_cycle;
+        longint      window_issue;
+        longint      next_issue;
+        prediction_t window_seen;
+        prediction_t next_seen;
+        prediction_t expected;
+
+        // Way 0 holds a split slot of L ending at byte 20 of L+1
+        send_config(REG_WAY_ENABLE, 32'hf);
+        send_config(REG_FLUSH, 32'h1);
+        send_record(add_branch(new_record(line_l), 5'd20, 1'b1, 2'd1, far + 48'h40));
+        wait_settled();
+
+        // The clear is accepted delay cycles after the restart that leads to W0 and W1
+        fork
+          begin
+            if (delay < 0) begin
+              wait_cycles(-delay);
+            end
+            restart(ahead);
+            find_window(window, window_cycle, window_seen);
+            find_window(next, next_cycle, next_seen);
+          end
+          begin
+            if (delay > 0) begin
+              wait_cycles(delay);
+            end
+            send_clear(clear_kind_t'(kind), line_l, far, slot);
+          end
+        join
+        if (window_cycle < 0 || next_cycle < 0) begin
+          sb.fail($sformatf("clear %0d delay %0d in cycle %0d: W0 at the port in cycle %0d, W1 in cycle %0d", kind,
+                            delay, slot, window_cycle, next_cycle));
+        end
+
+        // With predict_ready high each prediction is at the port five cycles after its lookup
+        window_issue = window_cycle - 5;
+        next_issue   = next_cycle - 5;
+        expected     = '{start: next, taken: 1'b0, end_offset: 5'd0, branch_type: 2'd0, target: next + 48'd32};
+        if (slot > next_issue) begin
+          expected = '{start: next, taken: 1'b1, end_offset: 5'd20, branch_type: 2'd1, target: far + 48'h40};
+        end else if (slot < window_issue && kind == CLEAR_REFILL) begin
+          expected = '{start: next, taken: 1'b1, end_offset: 5'd20, branch_type: 2'd1, target: far + 48'h41};
+        end else if (slot > window_issue) begin
+          between++;
+          direct += (slot == window_issue + 1 && next_issue == window_issue + 2);
+        end
+        if (window_seen.taken || next_seen !== expected) begin
+          sb.fail($sformatf("clear %0d in cycle %0d, W0 issued %0d, W1 issued %0d: W1 %s, expected %s", kind, slot,
+                            window_issue, next_issue, btb_tb_scoreboard::show(next_seen),
+                            btb_tb_scoreboard::show(expected)));
+        end
+      end
+      $display("PHASE chain_clears kind %0d: clear between W0 and W1 in %0d runs, in the next slot in %0d",
+               kind, between, direct);
+      if (direct == 0) begin
+        sb.fail($sformatf("clear %0d never issued in the slot right after W0 with W1 behind it", kind));
+      end
+    end
+    send_config(REG_WAY_ENABLE, 32'hf);
+    wait_settled();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1394,6 +1917,62 @@ module btb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Region slots against restarts
+  // ---------------------------------------------------------------------------
+
+  // Four branches whose pointers differ and all select region array 0, so the record takes
+  // two region slots. Each pass gives the entries other upper bits, and a restart lands at
+  // every cycle from ahead of the probe to past the write.
+  task automatic region_restarts();
+    logic [47:0] line    = 48'h0000_0444_0C00;
+    longint      slowest = 0;
+
+    for (int offset = -1; offset < 9; offset++) begin
+      refill_record_t record = new_record(line);
+      logic [47:0]    targets [RECORD_SLOTS];
+      longint         fetch_edge;
+      longint         first_cycle;
+      prediction_t    first_seen;
+
+      for (int branch = 0; branch < RECORD_SLOTS; branch++) begin
+        logic [24:0] upper = {7'(offset + 2), 9'(offset + 2), 9'h040 + 9'(2 * branch)};
+        targets[branch] = {upper, 23'h00_0100 + 23'(32 * branch + offset + 1)};
+        record = add_branch(record, 5'(6 * branch + 3), 1'b0, 2'(branch), targets[branch]);
+      end
+
+      fork
+        begin
+          if (offset < 0) begin
+            wait_cycles(-offset);
+          end
+          send_record(record);
+        end
+        begin
+          if (offset > 0) begin
+            wait_cycles(offset);
+          end
+          restart(line);
+          fetch_edge = edge_count;
+          find_window(line, first_cycle, first_seen);
+        end
+      join
+      if (first_cycle < 0 || first_cycle - fetch_edge > 7) begin
+        sb.fail($sformatf("restart %0d cycles after the record: first prediction in cycle %0d of the restart",
+                          offset, first_cycle - fetch_edge));
+      end
+      if (first_cycle - fetch_edge > slowest) begin
+        slowest = first_cycle - fetch_edge;
+      end
+
+      wait_settled();
+      for (int branch = 0; branch < RECORD_SLOTS; branch++) begin
+        expect_taken(line + 48'((branch == 0) ? 0 : 6 * branch - 2), 5'(6 * branch + 3), targets[branch]);
+      end
+    end
+    $display("PHASE region_restarts: slowest first prediction %0d cycles after its restart", slowest);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Set, tag and address wrap
   // ---------------------------------------------------------------------------
 
@@ -1487,6 +2066,7 @@ module btb_tb;
 
   task automatic test_address();
     test_alias();
+    region_restarts();
     test_wrap();
     send_config(REG_FLUSH, 32'h1);
     test_carry();
@@ -1610,7 +2190,27 @@ module btb_tb;
     rst_n = 1'b1;
     wait_out_of_reset();
 
+    // A single phase of a test can be run on its own while debugging
+    if (phase_name != "") begin
+      test_name = "phase";
+    end
+    case (phase_name)
+      "":                      ;
+      "chain_clears":          chain_clears();
+      "snoop_stream":          snoop_stream();
+      "restart_against_queue": restart_against_queue();
+      "way_reenable":          way_reenable();
+      "region_restarts":       region_restarts();
+      "reset_in_traffic":      reset_in_traffic();
+      default: begin
+        $display("ERROR bench: unknown phase %s", phase_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+
     case (test_name)
+      "phase":    ;
       "workload": test_workload();
       "reset":    test_reset();
       "latency":  test_latency();

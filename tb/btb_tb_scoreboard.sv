@@ -55,6 +55,12 @@ package btb_tb_scoreboard_pkg;
   localparam int LONG_STALL      = 40;
   localparam int PROGRESS_LIMIT  = 48;
 
+  // Reset edges: edges a to a+2 still transfer, and the readies rise after the fourth
+  // edge that samples rst_n high, or the second in test mode
+  localparam int OPEN_EDGES         = 3;
+  localparam int RELEASE_EDGES      = 4;
+  localparam int TEST_RELEASE_EDGES = 2;
+
   class btb_tb_scoreboard;
 
     // -------------------------------------------------------------------------
@@ -670,44 +676,52 @@ package btb_tb_scoreboard_pkg;
         return;
       end
 
-      // Reset
+      // Reset: the ports stay open at edges a to a+2 and close from a+3
       any_ready = port.fetch_ready || port.refill_ready || port.snoop_ready;
       if (!port.rst_n) begin
-        if (reset_acted && any_ready) begin
-          fail("ready high while rst_n is low");
-        end
-        if (reset_acted && low_edges > 0 && port.predict_valid) begin
-          fail("predict_valid high in reset");
-        end
         if (low_edges == 0) begin
           total_resets++;
         end
         low_edges++;
-        high_edges  = 0;
-        released    = 0;
-        reset_acted = 1;
-        clear_all();
-        return;
+        high_edges = 0;
+        if (port.test_mode || !released || low_edges > OPEN_EDGES) begin
+          if (low_edges > (port.test_mode ? 1 : OPEN_EDGES)) begin
+            if (any_ready) begin
+              fail($sformatf("ready high at edge a+%0d of a reset", low_edges - 1));
+            end
+            if (port.predict_valid) begin
+              fail($sformatf("predict_valid high at edge a+%0d of a reset", low_edges - 1));
+            end
+            reset_acted = 1;
+          end
+          released = 0;
+          clear_all();
+          return;
+        end
+      end else begin
+        if (!reset_acted) begin
+          return;
+        end
+        low_edges = 0;
+        high_edges++;
       end
-      if (!reset_acted) begin
-        return;
-      end
-      low_edges = 0;
-      high_edges++;
 
-      // Release; test mode bypasses the synchronizer, so its readies may rise sooner
-      if (high_edges <= 4 && !released) begin
+      // Release: the readies rise after the fourth edge that samples rst_n high, or the
+      // second in test mode, where the synchronizer is bypassed
+      if (!released) begin
+        int opening = port.test_mode ? TEST_RELEASE_EDGES : RELEASE_EDGES;
         if (port.predict_valid) begin
           fail("predict_valid high before any restart");
         end
-        if (!port.test_mode && any_ready) begin
+        if (high_edges <= opening && any_ready) begin
           fail($sformatf("ready high at edge %0d after reset release", high_edges));
         end
-        if (!(port.fetch_ready && port.refill_ready && port.snoop_ready)) begin
+        if (high_edges <= opening) begin
           return;
         end
-      end else if (!released && !(port.fetch_ready && port.refill_ready && port.snoop_ready)) begin
-        fail("ready outputs not all high at the fifth edge after reset release");
+        if (!(port.fetch_ready && port.refill_ready && port.snoop_ready)) begin
+          fail($sformatf("ready outputs not all high at edge %0d after reset release", high_edges));
+        end
       end
       released = 1;
       check_readies(port);
