@@ -46,12 +46,12 @@ sim: $(SIM_DIR)/obj/Vbtb_tb
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Function checks of both levels: the lock, design.json and the bench. The
-# top's mutants are drawn over every module, the partition's included, so
-# they run once, at the top.
+# Function checks of both levels: the lock, design.json, the bench and its
+# coverage. The top's mutants are drawn over every module, the partition's
+# included, so they run once, at the top.
 ci-function:
-	signoff run signoff/btb_way.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_btb_way_function
-	signoff run signoff/btb_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_btb_top_function
+	signoff run signoff/btb_way.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_btb_way_function
+	signoff run signoff/btb_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_btb_top_function
 
 # The partition through global placement, with the flow's own checks
 ci-flow: btb_way-place btb_top-synth
