@@ -57,7 +57,8 @@ ci-function:
 ci-flow: btb_way-place btb_top-synth
 
 # Constraints and taps of both levels before routing
-ci-early: ci-flow btb_top-views
+ci-early: ci-flow
+	$(MAKE) btb_way-views VIEW_SOURCE=4_place
 	signoff run signoff/btb_way.toml -j $(THREADS) --early $(BTB_WAY_BUILD)/4_place.odb --out $(BUILD)/signoff/ci_btb_way_early
 	signoff run signoff/btb_top.toml -j $(THREADS) --early $(BTB_TOP_BUILD)/1_synth.v --out $(BUILD)/signoff/ci_btb_top_early
 

@@ -192,7 +192,7 @@ lookup_even_index            in   8      A       848          Even bank set inde
 lookup_odd_index             in   8      A       848          Odd bank set index
 update_write_even            in   1      A       400          Write the even bank at its index
 update_write_odd             in   1      A       400          Write the odd bank at its index
-update_clear_all             in   1      A       400          Clear every valid bit
+update_clear_all             in   1      A       400          Clear every valid bit of the way
 lookup_kind                  in   2      C       400          0 none, 1 lookup, 2 refill probe,
                                                               3 snoop probe
 lookup_odd_first             in   1      C       400          Line ``L`` is in the odd bank
@@ -245,5 +245,11 @@ The following rules complete the partition's behaviour.
   of ``L`` at or after ``s``, with its position ``e - s``. The indexes are
   those of the target window, whose start is target bits 4:0.
 * Every result is forced to 0 when ``lookup_way_enable`` is low.
+* ``lookup_enable``, ``lookup_even_index`` and ``lookup_odd_index`` run
+  straight to the array pins and carry the redirect loop, so the partition
+  puts no hold buffer on them. The top must hold them for at least 70 ps
+  after the mean clock arrival at the partition's registers, at every
+  corner and in every mode. Their budget is therefore 70 ps minimum and
+  848 ps maximum. Every other input has a minimum of 0.
 * ``update_snoop_byte`` and ``lookup_kind`` 3 are used by the final
   revision only.
