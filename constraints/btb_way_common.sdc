@@ -43,10 +43,12 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 300 [get_ports {rst_n clock_enable}]
 set_input_delay {*}$outside -min 0   [get_ports {rst_n clock_enable}]
 
-# A-stage lookup, on the redirect loop
+# A-stage lookup, on the redirect loop. These inputs run straight to the
+# array address and enable pins, where no hold buffer may go, so their
+# hold rests on a minimum delay that the top keeps to.
 set loop_inputs [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}]
 set_input_delay {*}$outside -max 848 $loop_inputs
-set_input_delay {*}$outside -min 0   $loop_inputs
+set_input_delay {*}$outside -min 70  $loop_inputs
 
 # C-stage lookup and every update input, from top registers
 set staged_inputs [get_ports {lookup_kind* lookup_odd_first lookup_start* lookup_even_tag* lookup_odd_tag* lookup_way_enable update_*}]

@@ -47,18 +47,27 @@ sdc  = ["constraints/btb_way_capture.sdc"]
 name = "shift"
 sdc  = ["constraints/btb_way_shift.sdc"]
 
-# Port budgets from the redirect-loop split; the partition's limits are not locked
+# Port budgets from the redirect-loop split; the partition's limits are not
+# locked. The lookup inputs on the loop run straight to the array pins, and
+# the top holds them to a minimum delay in every mode, so their entries
+# stand ahead of the catch-all, which would otherwise tighten the minimum
+# back to 0.
+[[timing.port]]
+name     = ["lookup_enable", "lookup_even_index", "lookup_odd_index"]
+modes    = ["func"]
+input_ns = [0.070, 0.848]
+
+[[timing.port]]
+name     = ["lookup_enable", "lookup_even_index", "lookup_odd_index"]
+modes    = ["capture", "shift"]
+input_ns = [0.070, 0.300]
+
 [[timing.port]]
 name      = ["*"]
 input_ns  = [0.0, 0.300]
 output_ns = [0.0, 0.928]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
-
-[[timing.port]]
-name     = ["lookup_enable", "lookup_even_index", "lookup_odd_index"]
-modes    = ["func"]
-input_ns = [0.0, 0.848]
 
 [[timing.port]]
 name     = ["lookup_kind", "lookup_odd_first", "lookup_start", "lookup_even_tag", "lookup_odd_tag", "lookup_way_enable", "update_*"]

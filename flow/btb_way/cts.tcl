@@ -37,138 +37,233 @@ foreach inst [$block getInsts] {
 # Clock tree
 # -----------------------------------------------------------------------------
 
+# Only the net of the partition gate gets a tree. Each valid-bit group net
+# runs from its gate to four flops and needs no buffer. The builder puts the
+# group gates on a tree of their own, which reaches them early enough to
+# make up for the gate delay.
+set root_net [[[$block findInst u_clock_gate.u_icg] findITerm GCLK] getNet]
+
 clock_tree_synthesis \
+  -clk_nets               [$root_net getName] \
   -root_buf               BUFx12_ASAP7_75t_R \
   -buf_list               {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable \
-  -balance_levels
-
-# -----------------------------------------------------------------------------
-# Arrays onto the register tree
-# -----------------------------------------------------------------------------
+  -sink_clustering_enable
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean register clock arrival at the slow corner, in s
-proc register_mean {} {
-  set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies {fakeram_256x64 fakeram_256x128}] clk] {
-    lappend times [dict get $corners slow]
+# -----------------------------------------------------------------------------
+# Arrays onto the register tree
+# -----------------------------------------------------------------------------
+
+set array_masters {fakeram_256x64 fakeram_256x128}
+
+# Clock arrival of every register, by corner, in s
+proc register_arrivals {} {
+  global array_masters
+  return [dict get [::clock_arrival::latencies $array_masters] clk]
+}
+
+# Mean clock arrival by corner of the registers whose paths end at the
+# inputs of an array
+proc launch_mean {name arrivals} {
+  set inputs  [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set sums    {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock_pin eq "" || ![dict exists $arrivals $clock_pin]} {
+      continue
+    }
+    dict for {corner time} [dict get $arrivals $clock_pin] {
+      dict lappend sums $corner $time
+    }
   }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [dict map {corner times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+# Clock arrival by corner at a pin, in s
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [dict get [::clock_arrival::at_vertex $vertex rise] clk]
+}
+
+# Difference by corner between two sets of arrivals
+proc corner_difference {arrival target} {
+  return [dict map {corner time} $arrival {expr {$time - [dict get $target $corner]}}]
+}
+
+# The difference of largest magnitude over the corners
+proc worst_difference {differences} {
+  set worst 0.0
+  foreach difference [dict values $differences] {
+    if {abs($difference) > abs($worst)} {
+      set worst $difference
+    }
+  }
+  return $worst
+}
+
+# The register tree's buffers and their output arrivals
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf*_regs* [$inst getName]]} {
+    lappend taps [list $inst [pin_arrival [$inst getName]/Y]]
+  }
+}
+
+# Tree buffers within reach of a point
+proc taps_near {x y} {
+  global taps reach
+  set near {}
+  foreach tap $taps {
+    set box [[lindex $tap 0] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= $reach} {
+      lappend near [list $distance {*}$tap]
+    }
+  }
+  return [lsort -real -index 0 $near]
+}
+
+# Feed an array buffer from a tree buffer, beside it
+proc connect_tap {buffer tap} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [[$tap findITerm Y] getNet]
+  $buffer setLocation {*}[$tap getLocation]
+}
+
+# Array pin errors against the launching registers, after a timing update
+proc array_errors {} {
+  global array_buffers
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+  set errors   {}
+  dict for {name buffer} $array_buffers {
+    dict set errors $name [corner_difference [pin_arrival $name/clk] [launch_mean $name $arrivals]]
+  }
+  return $errors
 }
 
 # Each array gets a buffer of its own, fed from the tree net within reach
-# that brings the array pin nearest to 10 ps before the register mean. A
-# leaf net alone puts the pin 25 to 40 ps after the mean, which costs hold
-# on the lookup inputs into the array and setup on the array outputs. The
-# tap is chosen twice, the second time corrected by the error of the first,
-# and the buffer size then trims the rest.
-set target  [expr {[register_mean] - 10e-12}]
-set reach   [expr {80 * $dbu}]
-set taps    {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf*gated_clk_regs* [$inst getName]]} {
-    set vertex   [lindex [[get_pins [$inst getName]/Y] vertices] 0]
-    set arrivals [::clock_arrival::at_vertex $vertex rise]
-    if {[dict exists $arrivals clk slow]} {
-      lappend taps [list $inst [dict get $arrivals clk slow]]
-    }
-  }
-}
+# that brings the array nearest to the registers that launch into it at
+# both corners. The buffer stands beside its tap and drives the long wire
+# itself, and no tap feeds two arrays, because the extra load on a shared
+# tree net made its registers 50 ps late. A full timing update takes
+# seconds, so all four arrays move together. The first connection gives
+# each buffer its own delay, which ranks the taps, and the buffer size then
+# trims the rest.
+set reach         [expr {80 * $dbu}]
+set array_buffers {}
+set array_pins    {}
+set array_count   0
 
-# Tree buffer within reach of a point whose output arrives nearest to a time
-proc nearest_tap {x y time} {
-  global taps reach
-  set best      ""
-  set best_cost 1e12
-  foreach tap $taps {
-    lassign $tap inst arrival
-    set box      [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    set cost     [expr {abs($arrival - $time)}]
-    if {$distance <= $reach && $cost < $best_cost} {
-      set best      $tap
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
-# Slow-corner clock arrival at an array pin, in s
-proc array_arrival {name} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $name/clk] vertices] 0]
-  return [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
-}
-
-set array_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set array_count         0
 dict for {name old_net} $arrays {
   set clock_pin [[$block findInst $name] findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
 
-  set buffer    [odb::dbInst_create $block $array_buffer_master "array_clock_buffer_$array_count"]
+  set buffer    [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "array_clock_buffer_$array_count"]
   set array_net [odb::dbNet_create $block "array_clock_$array_count"]
   $array_net setSigType CLOCK
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $array_net
   $clock_pin connect $array_net
+  connect_tap $buffer [lindex [taps_near $pin_x $pin_y] $array_count 1]
+  dict set array_buffers $name $buffer
+  dict set array_pins $name [list $pin_x $pin_y]
   incr array_count
-
-  set input    [$buffer findITerm A]
-  set time     [expr {$target - 40e-12}]
-  set best_tap ""
-  foreach pass {1 2} {
-    lassign [nearest_tap $pin_x $pin_y $time] tap tap_arrival
-    $input disconnect
-    $input connect [[$tap findITerm Y] getNet]
-    set error [expr {[array_arrival $name] - $target}]
-    set time  [expr {$tap_arrival - $error}]
-    if {$best_tap eq "" || abs($error) < abs($best_error)} {
-      set best_tap   $tap
-      set best_error $error
-    }
-  }
-  set tap $best_tap
-  $input disconnect
-  $input connect [[$tap findITerm Y] getNet]
-
-  set best_master [$buffer getMaster]
-  foreach size {2 3 4 6f 8 12} {
-    $buffer swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
-    set error [expr {[array_arrival $name] - $target}]
-    if {abs($error) < abs($best_error)} {
-      set best_master [$buffer getMaster]
-      set best_error  $error
-    }
-  }
-  $buffer swapMaster $best_master
-  set error $best_error
-  puts [format "%-24s from %-44s by %-20s %+6.1f ps from target" $name [$tap getName] [$best_master getName] [expr {$error * 1e12}]]
 }
 
-# Array clock arrival against the registers' mean, midway between early
-# and late, at each corner
-proc array_clock_report {} {
-  set registers [dict get [::clock_arrival::latencies {fakeram_256x64 fakeram_256x128}] clk]
-  set sums {}
-  dict for {pin corners} $registers {
-    dict for {corner time} $corners {
-      dict lappend sums $corner $time
+# Tap ranking, twice, each time corrected by the error of the last
+set ranked {}
+foreach pass {1 2} {
+  set errors [array_errors]
+  set used   {}
+  dict for {name buffer} $array_buffers {
+    set current [[[$buffer findITerm A] getNet] getName]
+    set error   [dict get $errors $name]
+    set current_arrival {}
+    foreach tap $taps {
+      if {[[[[lindex $tap 0] findITerm Y] getNet] getName] eq $current} {
+        set current_arrival [lindex $tap 1]
+      }
+    }
+    set order {}
+    foreach tap [taps_near {*}[dict get $array_pins $name]] {
+      lassign $tap distance inst tap_arrival
+      if {[$inst getName] in $used} {
+        continue
+      }
+      set shift     [corner_difference $tap_arrival $current_arrival]
+      set predicted [dict map {corner difference} $error {expr {$difference + [dict get $shift $corner]}}]
+      lappend order [list [expr {abs([worst_difference $predicted])}] $inst]
+    }
+    set order [lmap item [lsort -real -index 0 $order] {lindex $item 1}]
+    dict set ranked $name [lrange $order 0 2]
+    connect_tap $buffer [lindex $order 0]
+    lappend used [[lindex $order 0] getName]
+  }
+}
+
+# The three best taps of each array with every buffer size, all arrays at
+# once for each pair. The wire from tap to array counts for more at FF
+# than at SS, so the ranking alone can miss one corner.
+set choices {}
+set current {}
+foreach rank {0 1 2} {
+  dict for {name buffer} $array_buffers {
+    set tap [lindex [dict get $ranked $name] $rank]
+    if {$tap ne ""} {
+      connect_tap $buffer $tap
+      dict set current $name $tap
     }
   }
-  foreach inst [get_cells -filter "ref_name =~ fakeram*"] {
-    set vertex [lindex [[get_pins [get_full_name $inst]/clk] vertices] 0]
-    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
-      set values [dict get $sums $corner]
-      set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      puts [format "Array clock %-24s %-5s %6.1f ps, register mean %6.1f ps" \
-        [get_full_name $inst] $corner [expr {$time * 1e12}] [expr {$mean * 1e12}]]
+  foreach size {2 3 4 6f 8 12} {
+    dict for {name buffer} $array_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
+    }
+    dict for {name errors} [array_errors] {
+      set error [worst_difference $errors]
+      if {![dict exists $choices $name] || abs($error) < abs([lindex [dict get $choices $name] 1])} {
+        dict set choices $name [list $size $error [dict get $current $name]]
+      }
+    }
+  }
+}
+dict for {name buffer} $array_buffers {
+  lassign [dict get $choices $name] size error tap
+  connect_tap $buffer $tap
+  $buffer swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
+  puts [format "%-24s from %-44s by BUFx%-3s %+6.1f ps from its launching registers" \
+    $name [[[$buffer findITerm A] getNet] getName] $size [expr {$error * 1e12}]]
+}
+estimate_parasitics -placement
+
+# Array and register clock arrivals at each corner
+proc clock_report {} {
+  global arrays
+  set arrivals [register_arrivals]
+  set sums     {}
+  dict for {pin corners} $arrivals {
+    dict for {corner time} $corners {
+      dict lappend sums $corner [expr {$time * 1e12}]
+    }
+  }
+  dict for {corner times} $sums {
+    set times [lsort -real $times]
+    puts [format "Register clock %-5s mean %6.1f ps, %6.1f to %6.1f ps" $corner \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times 0] [lindex $times end]]
+  }
+  foreach name [dict keys $arrays] {
+    set target [launch_mean $name $arrivals]
+    dict for {corner time} [pin_arrival $name/clk] {
+      puts [format "Array clock %-24s %-5s %6.1f ps, %+5.1f ps from its launching registers" \
+        $name $corner [expr {$time * 1e12}] [expr {($time - [dict get $target $corner]) * 1e12}]]
     }
   }
 }
@@ -185,15 +280,33 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports {test_mode scan_enable scan_in*}]
 
 estimate_parasitics -placement
-report_clock_skew
-array_clock_report
+clock_report
+
+# The lookup inputs run straight to the array address pins on the redirect
+# loop. Their hold is met by the minimum input delay that the top
+# guarantees, so hold repair must leave their nets alone. Setup repair
+# stops with ODB-0372 on a dont_touch net, so the mark is set around hold
+# repair only.
+set loop_nets {}
+foreach port [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  lappend loop_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loop_nets [[[[$iterm getInst] findITerm Y] getNet] getName]
+    }
+  }
+}
 
 repair_design
 repair_timing -setup -setup_margin 10
+set_dont_touch [get_nets $loop_nets]
 repair_timing -hold -hold_margin 8
+unset_dont_touch [get_nets $loop_nets]
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 detailed_placement
 check_placement
+global_connect
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -205,8 +318,7 @@ estimate_parasitics -placement
 # reference pin.
 set_case_analysis 0 [get_ports {test_mode scan_enable scan_in*}]
 
-report_clock_skew
-array_clock_report
+clock_report
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 1 -format end
   report_checks -path_delay min -corner $corner -group_path_count 1 -format end
@@ -214,6 +326,7 @@ foreach corner {slow fast} {
 report_tns
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end -corner fast
+report_checks -path_delay min -corner fast -from [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}] -format end -group_path_count 5
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

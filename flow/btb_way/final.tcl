@@ -24,8 +24,9 @@ check_placement
 # The database is written here as well as at the end of the stage, because
 # the DEF and the GDS must come from the same routed state
 set def_file $build_dir/6_final.def
-write_db  $build_dir/6_final.odb
-write_def $def_file
+write_db      $build_dir/6_final.odb
+write_def     $def_file
+write_verilog $build_dir/6_final.v
 
 # KLayout finds the LEF files relative to the DEF folder, so the technology
 # file is written next to the DEF

@@ -14,24 +14,26 @@ read_sdc $func_sdc
 
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
+set block [ord::get_db_block]
+
 # Signals stay on M2 to M5, with M1 for pin access only, and the tree on
 # M4 and M5
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# The platform takes a quarter of every layer. At that, the north mouth of
-# the channel between the odd tag and target arrays overflowed on M3 to M5
-# (29 gcells), while the layers stood at 30 to 60 % overall, so the upper
-# layers keep more of their tracks.
-set_global_routing_layer_adjustment M2    0.25
-set_global_routing_layer_adjustment M3-M5 0.15
+# The platform takes a quarter of every layer. The layers stand at 15 to
+# 40% overall, and at 0.25 on M2 and 0.15 above, the detours around the
+# array channels cost 130 ps before repair, against 55 ps at the values
+# below.
+set_global_routing_layer_adjustment M2    0.20
+set_global_routing_layer_adjustment M3-M5 0.10
 
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 
 global_route \
-  -congestion_iterations      30 \
-  -congestion_report_file     $build_dir/reports/5_route_congestion.rpt \
+  -congestion_iterations       30 \
+  -congestion_report_file      $build_dir/reports/5_route_congestion.rpt \
   -congestion_report_iter_step 5 \
   -verbose
 
@@ -47,33 +49,97 @@ report_tns
 # The scan straps stay free, as in the tree stage, for hold on the chains
 unset_case_analysis [get_ports {test_mode scan_enable scan_in*}]
 
+# Hold repair leaves the lookup nets on the redirect loop alone, as in the
+# tree stage
+set loop_nets {}
+foreach port [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  lappend loop_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loop_nets [[[[$iterm getInst] findITerm Y] getNet] getName]
+    }
+  }
+}
+
+global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
+set_dont_touch [get_nets $loop_nets]
 repair_timing -hold -hold_margin 5
+unset_dont_touch [get_nets $loop_nets]
 detailed_placement
 check_placement
+global_connect
+
+# The incremental route has no extra iterations to clear overflow. Where
+# it leaves some, the repaired netlist is routed afresh.
+set repaired_report $build_dir/reports/5_route_congestion_repaired.rpt
+file delete $repaired_report
+global_route -end_incremental -allow_congestion -congestion_report_file $repaired_report
+if {[file exists $repaired_report] && [file size $repaired_report] > 0} {
+  puts "Overflow left by the incremental route, so the repaired netlist is routed afresh"
+  grt::clear_route_guides
+  global_route \
+    -congestion_iterations       30 \
+    -congestion_report_file      $build_dir/reports/5_route_congestion_rerouted.rpt \
+    -congestion_report_iter_step 5
+}
 
 set_case_analysis 0 [get_ports {test_mode scan_enable scan_in*}]
-
-# The repaired netlist is routed afresh. Incremental routing after repair
-# overflowed at the same channel mouth, where a full pass found room.
-grt::clear_route_guides
-global_route \
-  -congestion_iterations      30 \
-  -congestion_report_file     $build_dir/reports/5_route_congestion_repaired.rpt \
-  -congestion_report_iter_step 5 \
-  -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
 
+# From the sixth iteration on, the router only works at a few stubborn
+# markers (three here, on the clock root net next to an M5 strap and at
+# the odd tag array's pins), and each pass still scans the whole block for
+# six minutes. It stops after six passes, and the nets at the markers that
+# are left lose their wires and are routed once more.
+set drc_report $build_dir/reports/5_route_drc.rpt
 detailed_route \
-  -output_drc           $build_dir/reports/5_route_drc.rpt \
+  -output_drc           $drc_report \
   -drc_report_iter_step 5 \
+  -droute_end_iter      6 \
   -verbose              1
+
+# Nets named at the router's markers, supplies aside
+proc marked_nets {report} {
+  set names {}
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      if {$name ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
+    }
+    close $file
+  }
+  return $names
+}
+
+set marked [marked_nets $drc_report]
+if {[llength $marked] > 0} {
+  puts "Routing again after the markers: [join $marked {, }]"
+  foreach name $marked {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route \
+    -output_drc      $build_dir/reports/5_route_drc_again.rpt \
+    -droute_end_iter 6 \
+    -verbose         1
+}

@@ -120,7 +120,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # -----------------------------------------------------------------------------
 
 # Each scan_in gets a port buffer. Each scan_out already has one, fed from
-# the RTL tie, which is moved onto the last flop of its chain.
+# the RTL tie, which is moved onto the last flop of its chain and next to
+# its pin, since the placer left it wherever the tie was.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set tie_nets      {}
 set report        [open $build_dir/reports/4_scan.rpt w]
@@ -151,6 +152,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend tie_nets [$tie_input getNet]
   $tie_input disconnect
   $tie_input connect $previous
+  set pin_box [$scan_out getBBox]
+  $out_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
 
   puts $report [format "%-6d %6d  %-40s %-40s" $chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
 }

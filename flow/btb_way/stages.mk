@@ -29,7 +29,7 @@ BTB_WAY_STAGE = cd $(BTB_WAY_ROOT) && mkdir -p $(BTB_WAY_BUILD)/logs && \
                 grep '^Stage' $(BTB_WAY_BUILD)/logs/$(2).log
 
 .PHONY: btb_way-synth btb_way-floorplan btb_way-pdn btb_way-place btb_way-scan btb_way-cts \
-        btb_way-route btb_way-final btb_way-report btb_way-clean
+        btb_way-route btb_way-final btb_way-report btb_way-views btb_way-clean
 
 btb_way-synth:     $(BTB_WAY_BUILD)/1_synth.v
 btb_way-floorplan: $(BTB_WAY_BUILD)/2_floorplan.odb
@@ -40,6 +40,7 @@ btb_way-cts:       $(BTB_WAY_BUILD)/5_cts.odb
 btb_way-route:     $(BTB_WAY_BUILD)/5_route.odb
 btb_way-final:     $(BTB_WAY_BUILD)/6_final.gds $(BTB_WAY_BUILD)/6_final.png
 btb_way-report:    $(BTB_WAY_BUILD)/reports/6_final.rpt
+btb_way-views:     $(BTB_WAY_BUILD)/views/btb_way.lef
 
 # -----------------------------------------------------------------------------
 # Synthesis in ORFS
@@ -85,6 +86,25 @@ $(BTB_WAY_BUILD)/6_final.gds: $(BTB_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/final
 
 $(BTB_WAY_BUILD)/reports/6_final.rpt: $(BTB_WAY_BUILD)/6_final.gds $(BTB_WAY_FLOW)/report.tcl
 	$(call BTB_WAY_STAGE,report,6_report)
+
+# -----------------------------------------------------------------------------
+# Views for the top
+# -----------------------------------------------------------------------------
+
+# One session a corner, so that each view keeps its own clock-to-output.
+# Continuous integration never routes and takes VIEW_SOURCE=4_place.
+VIEW_SOURCE ?= 6_final
+
+$(BTB_WAY_BUILD)/views/btb_way.lef: $(BTB_WAY_BUILD)/$(VIEW_SOURCE).odb $(BTB_WAY_FLOW)/views.tcl \
+                                    $(BTB_WAY_ROOT)/constraints/btb_way_views.sdc
+	mkdir -p $(BTB_WAY_BUILD)/views $(BTB_WAY_BUILD)/logs
+	cd $(BTB_WAY_ROOT) && for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) BUILD_DIR=$(BTB_WAY_BUILD) \
+	    openroad -threads $(BTB_WAY_THREADS) -no_init -exit $(BTB_WAY_FLOW)/views.tcl \
+	    > $(BTB_WAY_BUILD)/logs/views_$$corner.log 2>&1 < /dev/null \
+	    || { tail -30 $(BTB_WAY_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  grep '^View' $(BTB_WAY_BUILD)/logs/views_$$corner.log; \
+	done
 
 # The picture needs the GUI, which draws off screen without a display
 $(BTB_WAY_BUILD)/4_place.png: $(BTB_WAY_BUILD)/4_place.odb $(BTB_WAY_FLOW)/image.tcl
