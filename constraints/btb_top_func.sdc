@@ -56,10 +56,10 @@ set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]
 # Reset
 # -----------------------------------------------------------------------------
 
-# rst_n clears the two synchronizer stages asynchronously and, with test_mode
-# low, reaches nothing else. The assertion is bounded to one period.
+# rst_n is asynchronous and, with test_mode low, reaches only the first
+# synchronizer stage. Its path there is bounded to one period.
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0   [get_ports rst_n]
 set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
-# The release is retimed by the synchronizer, so rst_n has no removal check
+# Both edges are retimed by the synchronizer, so rst_n has no hold check
 set_false_path -hold -from [get_ports rst_n]

@@ -5,6 +5,13 @@
 include = "signoff/btb_top.limits.toml"
 design  = "design.json"
 
+# Rows fill the whole core, so the layout holds nearly two million fillers
+patience = 3
+
+# The partition's views, as its flow writes them
+[vars]
+way_views = "build/btb_way/views"
+
 [files]
 synth = "build/btb_top/1_synth.v"
 odb   = "build/btb_top/6_final.odb"
@@ -16,14 +23,14 @@ gds   = "build/btb_top/6_final.gds"
 hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops after placement and stitched into 20 chains; the RTL ties the top's scan_out bits low"
+reason = "each level swaps its flops for scan flops after placement and stitches four chains; the top's chains run from scan_in[19:16] to scan_out[19:16], whose RTL ties they replace, and leave out the two reset synchronizer stages"
 
 # Hardened partition
 [[macro]]
 name = "btb_way"
-lef  = "build/btb_top/views/btb_way.lef"
+lef  = "$way_views/btb_way.lef"
 gds  = "build/btb_way/6_final.gds"
-lib  = { slow = "build/btb_top/views/btb_way_ss.lib", typical = "build/btb_top/views/btb_way_tt.lib", fast = "build/btb_top/views/btb_way_ff.lib" }
+lib  = { slow = "$way_views/btb_way_ss.lib", typical = "$way_views/btb_way_tt.lib", fast = "$way_views/btb_way_ff.lib" }
 
 # Arrays
 [[macro]]
@@ -66,7 +73,7 @@ output_ns = [0.0, 5.0]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset assertion from outside the block, released through btb_reset_sync"
+reason = "asynchronous reset from outside the block; both of its edges pass the two-stage synchronizer btb_reset_sync"
 
 # Inputs that the base revision does not read
 [[allow]]

@@ -100,7 +100,14 @@ set region_master [$db findMaster fakeram7_256x32]
 set region_width  [microns [$region_master getWidth]]
 set region_height [microns [$region_master getHeight]]
 set region_gap    21.6
-set region_low    [snap_down [expr {$core_top - $region_height}] $core_low $row_height]
+set track_pitch   0.048
+
+# The arrays' pins lie on M4 at 12 nm plus whole track pitches from their
+# origin, which the platform's M4 tracks share only when the origin is a
+# whole number of pitches from the die's. Snapped to rows instead, the east
+# array's pins sat between two tracks, and the detailed router found no
+# access to five of them (DRT-0255).
+set region_low    [snap_down [expr {$core_top - $region_height}] 0 $track_pitch]
 
 set region_west [snap_down [expr {$centre_x - $region_gap / 2 - $region_width}] $core_left $site_width]
 set region_east [snap_down [expr {$centre_x + $region_gap / 2}] $core_left $site_width]

@@ -17,7 +17,24 @@ define_pdn_grid -name top -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+# The region arrays' pins sit on M4 along their inner edges, which are four
+# M5 pitches apart. A pair of M5 straps over the pins blocked access to
+# them, so the straps stand 2.7 um from those edges: inside the array on
+# one side and beyond its 2 um halo on the other.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set core_left    [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set m5_pitch     5.4
+set m5_width     0.12
+set array_edge   {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32" && [$inst getOrient] eq "R0"} {
+    set array_edge [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  }
+}
+set m5_offset [expr {fmod($array_edge + 2.7 + $m5_width / 2 - $core_left, $m5_pitch)}]
+
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.16
 

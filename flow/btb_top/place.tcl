@@ -1,5 +1,5 @@
 # =============================================================================
-# place.tcl : btb_top global placement
+# place.tcl : btb_top placement, port buffers and repair
 # =============================================================================
 
 read_sdc $project_root/constraints/btb_top_func.sdc
@@ -17,3 +17,28 @@ global_placement -skip_io -density $density -bin_grid_count $bins
 source $flow_dir/pins.tcl
 
 global_placement -timing_driven -density $density -bin_grid_count $bins
+
+# -----------------------------------------------------------------------------
+# Port buffers and electrical repair
+# -----------------------------------------------------------------------------
+
+# Repair and port buffering skip inputs under case analysis, so the test
+# straps are lifted until the SDC is read again
+unset_case_analysis [get_ports {test_mode scan_enable scan_in*}]
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+detailed_placement
+check_placement
+
+# Buffers from repair need their supplies
+global_connect
+
+read_sdc $project_root/constraints/btb_top_func.sdc
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -6,7 +6,7 @@ set stage        $::env(STAGE)
 set flow_dir     [file dirname [file normalize [info script]]]
 set project_root [file dirname [file dirname $flow_dir]]
 set build_dir    $project_root/build/btb_top
-set views_dir    $build_dir/views
+set views_dir    $::env(WAY_VIEWS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set threads      4
 set start        [clock milliseconds]
@@ -18,41 +18,63 @@ set_thread_count $threads
 # -----------------------------------------------------------------------------
 
 set stages {
-  floorplan {input 1_synth.v         scripts floorplan.tcl output 2_1_floorplan.odb}
-  pins      {input 2_1_floorplan.odb scripts pins.tcl      output 2_2_pins.odb}
-  pdn       {input 2_2_pins.odb      scripts pdn.tcl       output 3_pdn.odb}
-  place     {input 3_pdn.odb         scripts place.tcl     output 4_place.odb}
-  report    {input 4_place.odb       scripts report.tcl    output {}}
-  image     {input 4_place.odb       scripts image.tcl     output {}}
+  floorplan {input 1_synth.v         scripts floorplan.tcl output 2_1_floorplan.odb corners {slow}}
+  pins      {input 2_1_floorplan.odb scripts pins.tcl      output 2_2_pins.odb      corners {slow}}
+  pdn       {input 2_2_pins.odb      scripts pdn.tcl       output 3_pdn.odb         corners {slow}}
+  place     {input 3_pdn.odb         scripts place.tcl     output 4_place.odb       corners {slow}}
+  report    {input 4_place.odb       scripts report.tcl    output {}                corners {slow}}
+  image     {input 4_place.odb       scripts image.tcl     output {}                corners {slow}}
+  scan      {input 4_place.odb       scripts scan.tcl      output 4_scan.odb        corners {slow}}
+  cts       {input 4_scan.odb        scripts cts.tcl       output 5_cts.odb         corners {slow fast}}
+  route     {input 5_cts.odb         scripts route.tcl     output 5_route.odb       corners {slow fast}}
+  extract   {input 5_route.odb       scripts extract.tcl   output {}                corners {slow}}
+  eco       {input 5_route.odb       scripts eco.tcl       output 5_eco.odb         corners {slow fast}}
+  final     {input 5_eco.odb         scripts final.tcl     output 6_final.odb       corners {slow fast}}
+  final_report {input 6_final.odb    scripts final_report.tcl output {}            corners {slow fast}}
+  picture   {input 6_final.odb       scripts image.tcl     output {}                corners {slow}}
 }
-set input  [dict get $stages $stage input]
-set output [dict get $stages $stage output]
+set input   [dict get $stages $stage input]
+set output  [dict get $stages $stage output]
+set corners [dict get $stages $stage corners]
 
 file mkdir $build_dir/reports
 
 # -----------------------------------------------------------------------------
-# Libraries, slow corner, standard cells first for ps and fF
+# Libraries, standard cells first for ps and fF
 # -----------------------------------------------------------------------------
 
-set vt_flavours {R L SL}
-set lib_dir     $platform_dir/lib/NLDM
+# Stages from the tree onwards time hold at the fast corner as well. The
+# region arrays have a typical view only, which serves both corners. Dated
+# globs skip the 2025 FF copy of the SIMPLE library that the platform does
+# not use.
+set vt_flavours  {R L SL}
+set lib_dir      $platform_dir/lib/NLDM
+set corner_views {slow SS fast FF}
 
 source $platform_dir/liberty_suppressions.tcl
 
-foreach flavour $vt_flavours {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_2*.lib*] {
-      read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set view         [dict get $corner_views $corner]
+  set corner_flags [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour $vt_flavours {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${view}_nldm_2\[12\]*.lib*] {
+        read_liberty {*}$corner_flags $lib
+      }
     }
   }
-}
-read_liberty $lib_dir/fakeram7_256x32.lib
+  read_liberty {*}$corner_flags $lib_dir/fakeram7_256x32.lib
 
-# The partition has a timing view only once it is placed
-if {[file exists $views_dir/btb_way_ss.lib]} {
-  read_liberty $views_dir/btb_way_ss.lib
-} else {
-  puts "No timing view of btb_way yet: paths through the partitions are not timed"
+  # The partition has a timing view only once it is placed
+  set way_view $views_dir/btb_way_[string tolower $view].lib
+  if {[file exists $way_view]} {
+    read_liberty {*}$corner_flags $way_view
+  } else {
+    puts "No timing view of btb_way at $view: paths through the partitions are not timed"
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -74,7 +96,8 @@ if {[file extension $input] eq ".v"} {
 
 # Cells that the flow must not add: the platform's list, and DFFHQx4, which
 # has no scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use_cells
 
 # -----------------------------------------------------------------------------
 # Stage

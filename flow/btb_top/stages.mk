@@ -1,11 +1,10 @@
 # =============================================================================
-# stages.mk : btb_top stages from synthesis to global placement
+# stages.mk : btb_top stages from synthesis to GDS
 # =============================================================================
 
 BTB_TOP_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BTB_TOP_ROOT    := $(abspath $(BTB_TOP_FLOW)/../..)
 BTB_TOP_BUILD   := $(BTB_TOP_ROOT)/build/btb_top
-BTB_TOP_VIEWS   := $(BTB_TOP_BUILD)/views
 BTB_TOP_ORFS    := $(BTB_TOP_BUILD)/orfs
 BTB_TOP_THREADS := 4
 
@@ -23,25 +22,31 @@ BTB_TOP_ORFS_OUT  = $(BTB_TOP_ORFS)/results/asap7/btb_top/base
 BTB_TOP_RTL := $(wildcard $(BTB_TOP_ROOT)/rtl/*.sv)
 BTB_TOP_SDC := $(wildcard $(BTB_TOP_ROOT)/constraints/btb_top_*.sdc)
 
-# The views follow the partition's latest database
-BTB_TOP_WAY_DB := $(or $(lastword $(wildcard $(addprefix $(BTB_TOP_ROOT)/build/btb_way/, \
-                    2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_route.odb 6_final.odb))), \
-                    $(BTB_TOP_ROOT)/build/btb_way/4_place.odb)
+# The partition's views and stream, written by its own flow
+BTB_TOP_VIEWS   := $(BTB_TOP_ROOT)/build/btb_way/views
+BTB_TOP_WAY_GDS := $(BTB_TOP_ROOT)/build/btb_way/6_final.gds
 
 BTB_TOP_STAGE = cd $(BTB_TOP_ROOT) && mkdir -p $(BTB_TOP_BUILD)/logs && \
-                STAGE=$(1) openroad -threads $(BTB_TOP_THREADS) -no_init -no_splash -exit $(BTB_TOP_FLOW)/run_stage.tcl \
+                STAGE=$(1) WAY_VIEWS=$(BTB_TOP_VIEWS) WAY_GDS=$(BTB_TOP_WAY_GDS) openroad -threads $(BTB_TOP_THREADS) -no_init -no_splash -exit $(BTB_TOP_FLOW)/run_stage.tcl \
                   > $(BTB_TOP_BUILD)/logs/$(2).log 2>&1 < /dev/null || { tail -30 $(BTB_TOP_BUILD)/logs/$(2).log; exit 1; }; \
                 grep '^Stage' $(BTB_TOP_BUILD)/logs/$(2).log
 
-.PHONY: btb_top-synth btb_top-views btb_top-floorplan btb_top-pins btb_top-pdn btb_top-place btb_top-report btb_top-clean
+.PHONY: FORCE btb_top-synth btb_top-views btb_top-floorplan btb_top-pins btb_top-pdn btb_top-place btb_top-report \
+        btb_top-scan btb_top-cts btb_top-route btb_top-eco btb_top-final btb_top-final-report btb_top-picture btb_top-clean
 
 btb_top-synth:     $(BTB_TOP_BUILD)/1_synth.v
-btb_top-views:     $(BTB_TOP_VIEWS)/btb_way.lef
 btb_top-floorplan: $(BTB_TOP_BUILD)/2_1_floorplan.odb
 btb_top-pins:      $(BTB_TOP_BUILD)/2_2_pins.odb
 btb_top-pdn:       $(BTB_TOP_BUILD)/3_pdn.odb
 btb_top-place:     $(BTB_TOP_BUILD)/4_place.odb
 btb_top-report:    $(BTB_TOP_BUILD)/reports/4_place.rpt
+btb_top-scan:      $(BTB_TOP_BUILD)/4_scan.odb
+btb_top-cts:       $(BTB_TOP_BUILD)/5_cts.odb
+btb_top-route:     $(BTB_TOP_BUILD)/5_route.odb
+btb_top-eco:       $(BTB_TOP_BUILD)/5_eco.odb
+btb_top-final:     $(BTB_TOP_BUILD)/6_final.gds
+btb_top-final-report: $(BTB_TOP_BUILD)/reports/6_final.rpt
+btb_top-picture:   $(BTB_TOP_ROOT)/runs/btb_top_final.png
 
 # -----------------------------------------------------------------------------
 # Synthesis in ORFS
@@ -56,7 +61,7 @@ $(BTB_TOP_BUILD)/1_synth.v: $(BTB_TOP_RTL) $(BTB_TOP_FLOW)/config.mk
 	$(MAKE) $(BTB_TOP_ORFS_ARGS) clean_synth
 	TMPDIR=/tmp /usr/bin/time -f "Stage synth: %e s on $(BTB_TOP_THREADS) threads" \
 	  $(MAKE) $(BTB_TOP_ORFS_ARGS) $(BTB_TOP_ORFS_OUT)/1_2_yosys.v \
-	  > $(BTB_TOP_BUILD)/logs/1_synth.log 2>&1
+	  > $(BTB_TOP_BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BTB_TOP_BUILD)/logs/1_synth.log; exit 1; }
 	tail -1 $(BTB_TOP_BUILD)/logs/1_synth.log
 	perl -0pe 's/\bbtb_way\s+#\((?:[^()]|\([^()]*\))*\)\s*/btb_way /g' $(BTB_TOP_ORFS_OUT)/1_2_yosys.v > $@
 	cp $(BTB_TOP_ORFS)/reports/asap7/btb_top/base/synth_stat.txt $(BTB_TOP_BUILD)/1_synth_stat.txt
@@ -65,22 +70,31 @@ $(BTB_TOP_BUILD)/1_synth.v: $(BTB_TOP_RTL) $(BTB_TOP_FLOW)/config.mk
 # Partition views
 # -----------------------------------------------------------------------------
 
-# One session a corner, so that each view keeps its own clock-to-output
-$(BTB_TOP_VIEWS)/btb_way.lef: $(BTB_TOP_WAY_DB) $(BTB_TOP_FLOW)/views.tcl
-	@test -n "$(BTB_TOP_WAY_DB)" || { echo "build/btb_way holds no database yet"; exit 1; }
-	mkdir -p $(BTB_TOP_VIEWS) $(BTB_TOP_BUILD)/logs
-	for corner in SS TT FF; do \
-	  WAY_DB=$(BTB_TOP_WAY_DB) CORNER=$$corner openroad -threads $(BTB_TOP_THREADS) -no_init -no_splash -exit \
-	    $(BTB_TOP_FLOW)/views.tcl > $(BTB_TOP_BUILD)/logs/views_$$corner.log 2>&1 < /dev/null \
-	    || { tail -30 $(BTB_TOP_BUILD)/logs/views_$$corner.log; exit 1; }; \
-	  grep '^View' $(BTB_TOP_BUILD)/logs/views_$$corner.log; \
-	done
+# The top takes the partition's views as they stand and never builds the
+# partition itself. The stamp changes only with their content, so a new
+# set of views restarts the top at its floorplan. btb_top-views is kept for
+# the callers of the former rule.
+btb_top-views: btb_way-views
+
+$(BTB_TOP_BUILD)/views.stamp: FORCE
+	@mkdir -p $(BTB_TOP_BUILD)
+	@test -f $(BTB_TOP_VIEWS)/btb_way.lef || { echo "No partition views in $(BTB_TOP_VIEWS): make btb_way-views first"; exit 1; }
+	@cat $(BTB_TOP_VIEWS)/btb_way.lef $(BTB_TOP_VIEWS)/btb_way_*.lib | md5sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# The partition's stream is merged when it exists, under the same rule
+$(BTB_TOP_BUILD)/way_gds.stamp: FORCE
+	@mkdir -p $(BTB_TOP_BUILD)
+	@{ test -f $(BTB_TOP_WAY_GDS) && md5sum < $(BTB_TOP_WAY_GDS) || echo none; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
 
 # -----------------------------------------------------------------------------
 # OpenROAD stages
 # -----------------------------------------------------------------------------
 
-$(BTB_TOP_BUILD)/2_1_floorplan.odb: $(BTB_TOP_BUILD)/1_synth.v $(BTB_TOP_VIEWS)/btb_way.lef \
+$(BTB_TOP_BUILD)/2_1_floorplan.odb: $(BTB_TOP_BUILD)/1_synth.v $(BTB_TOP_BUILD)/views.stamp \
                                     $(addprefix $(BTB_TOP_FLOW)/, run_stage.tcl floorplan.tcl)
 	$(call BTB_TOP_STAGE,floorplan,2_1_floorplan)
 
@@ -98,6 +112,37 @@ $(BTB_TOP_BUILD)/reports/4_place.rpt: $(BTB_TOP_BUILD)/4_place.odb $(BTB_TOP_FLO
 	$(call BTB_TOP_STAGE,report,4_place_report)
 	export QT_QPA_PLATFORM=offscreen; $(call BTB_TOP_STAGE,image,4_place_image)
 	cp $(BTB_TOP_BUILD)/logs/4_place_report.log $@
+
+$(BTB_TOP_BUILD)/4_scan.odb: $(BTB_TOP_BUILD)/4_place.odb $(BTB_TOP_FLOW)/scan.tcl
+	$(call BTB_TOP_STAGE,scan,4_scan)
+
+$(BTB_TOP_BUILD)/5_cts.odb: $(BTB_TOP_BUILD)/4_scan.odb $(BTB_TOP_FLOW)/cts.tcl $(BTB_TOP_FLOW)/loop.tcl
+	$(call BTB_TOP_STAGE,cts,5_cts)
+
+$(BTB_TOP_BUILD)/5_route.odb: $(BTB_TOP_BUILD)/5_cts.odb $(BTB_TOP_FLOW)/route.tcl
+	$(call BTB_TOP_STAGE,route,5_route)
+
+$(BTB_TOP_BUILD)/5_route.spef: $(BTB_TOP_BUILD)/5_route.odb $(BTB_TOP_FLOW)/extract.tcl
+	$(call BTB_TOP_STAGE,extract,5_route_extract)
+
+# Threshold swaps on the extracted routing, for the last few ps
+$(BTB_TOP_BUILD)/5_eco.odb: $(BTB_TOP_BUILD)/5_route.odb $(BTB_TOP_BUILD)/5_route.spef $(BTB_TOP_FLOW)/eco.tcl
+	$(call BTB_TOP_STAGE,eco,5_eco)
+
+# The final stage writes the database, the DEF, the netlist and the GDS
+# together
+$(BTB_TOP_BUILD)/6_final.gds: $(BTB_TOP_BUILD)/5_eco.odb $(BTB_TOP_FLOW)/final.tcl $(BTB_TOP_BUILD)/way_gds.stamp
+	$(call BTB_TOP_STAGE,final,6_final)
+
+$(BTB_TOP_BUILD)/reports/6_final.rpt: $(BTB_TOP_BUILD)/6_final.gds $(BTB_TOP_FLOW)/final_report.tcl
+	$(call BTB_TOP_STAGE,final_report,6_final_report)
+	cat $@
+
+# The run record keeps the picture under 300 kB
+$(BTB_TOP_ROOT)/runs/btb_top_final.png: $(BTB_TOP_BUILD)/6_final.gds $(BTB_TOP_FLOW)/image.tcl
+	export QT_QPA_PLATFORM=offscreen; $(call BTB_TOP_STAGE,picture,6_final_image)
+	test $$(stat -c %s $(BTB_TOP_BUILD)/reports/6_final.png) -lt 300000
+	cp $(BTB_TOP_BUILD)/reports/6_final.png $@
 
 btb_top-clean:
 	rm -rf $(BTB_TOP_BUILD)

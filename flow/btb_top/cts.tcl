@@ -1,0 +1,519 @@
+# =============================================================================
+# cts.tcl : btb_top clock trunk, register tree and timing repair
+# =============================================================================
+
+set func_sdc $project_root/constraints/btb_top_func.sdc
+
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+source /opt/signoff/sdc.tcl
+source $flow_dir/loop.tcl
+
+# The platform estimates clock wire at 51 ohm/um, but the tree is routed on
+# M4 and above at 19 or less
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Centre of a box in dbu
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_buffer {name master x y} {
+  global db block
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# -----------------------------------------------------------------------------
+# Clock sinks
+# -----------------------------------------------------------------------------
+
+# The partitions and region arrays leave the clock nets here. The trunk
+# feeds the partitions, and the arrays are hung on the register tree once
+# it stands, since the tree builder would give macros a tree of their own.
+set clock_port  [$block findBTerm clk]
+set port_net    [$clock_port getNet]
+set root_gate   [$block findInst u_clock.u_root_gate.u_icg]
+set gated_net   [[$root_gate findITerm GCLK] getNet]
+set ways        {}
+set arrays      {}
+set ungated     {}
+set gated       {}
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "btb_way"} {
+    lappend ways $inst
+    [$inst findITerm clk] disconnect
+  } elseif {$master eq "fakeram7_256x32"} {
+    lappend arrays $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+set ways   [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ways]
+set arrays [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $arrays]
+
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getInst] ne $root_gate} {
+    lappend ungated $iterm
+  }
+}
+foreach iterm [$gated_net getITerms] {
+  if {[$iterm getInst] ne $root_gate} {
+    lappend gated [[$iterm getInst] getName]
+  }
+}
+set ungated_names [lmap iterm $ungated {[$iterm getInst] getName}]
+puts "Clock sinks: [llength $ways] partitions, [llength $arrays] region arrays, [llength $ungated] ungated and [llength $gated] gated registers"
+
+# -----------------------------------------------------------------------------
+# Trunk to the partitions
+# -----------------------------------------------------------------------------
+
+# The root buffer stands under the clock pin. Two branch buffers sit just
+# above the partition row, each midway between the clock pins of its pair of
+# partitions, so every partition pin is reached over the same length of
+# wire: root to branch, then half the pair's spacing.
+lassign [box_centre [$clock_port getBBox]] clock_x clock_y
+set core      [$block getCoreArea]
+set row_step  [expr {round(0.27 * $dbu)}]
+set way_top   [[[lindex $ways 0] getBBox] yMax]
+set root_y    [expr {[$core yMax] - 4 * $row_step}]
+set branch_y  [expr {$way_top + 6 * $row_step}]
+
+set way_pins {}
+foreach way $ways {
+  lappend way_pins [box_centre [[$way findITerm clk] getBBox]]
+}
+puts [format "Clock pin at %.3f um, partition clock pins at %s um" [microns $clock_x] \
+  [join [lmap pin $way_pins {format "(%.3f, %.3f)" [microns [lindex $pin 0]] [microns [lindex $pin 1]]}] " "]]
+
+set root_buffer [place_buffer clock_trunk_root BUFx12_ASAP7_75t_R $clock_x $root_y]
+set trunk_net   [clock_net clock_trunk]
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $trunk_net
+
+set trunk_insts [list $root_buffer]
+set trunk_nets  [list $trunk_net]
+foreach side {west east} pair {{0 1} {2 3}} {
+  lassign $pair first second
+  set branch_x [expr {([lindex $way_pins $first 0] + [lindex $way_pins $second 0]) / 2}]
+  set branch   [place_buffer clock_trunk_$side BUFx12_ASAP7_75t_R $branch_x $branch_y]
+  set net      [clock_net clock_trunk_net_$side]
+  [$branch findITerm A] connect $trunk_net
+  [$branch findITerm Y] connect $net
+  foreach index $pair {
+    [[lindex $ways $index] findITerm clk] connect $net
+  }
+  lappend trunk_insts $branch
+  lappend trunk_nets $net
+}
+
+# -----------------------------------------------------------------------------
+# Register roots
+# -----------------------------------------------------------------------------
+
+# The top registers must be clocked about when the partitions' registers are,
+# which is the partition pin's arrival plus the latency inside the partition.
+# A chain of buffers from the trunk root sets that delay. Behind it, the root
+# gate feeds the gated tree, and a second chain feeds the ungated registers,
+# which end a little ahead of the gated ones.
+set register_root [place_buffer clock_register_root BUFx12_ASAP7_75t_R $clock_x [expr {$root_y - 8 * $row_step}]]
+set register_net  [clock_net clock_registers]
+[$register_root findITerm Y] connect $register_net
+[$root_gate findITerm CLK] disconnect
+[$root_gate findITerm CLK] connect $register_net
+
+lassign [box_centre [$root_gate getBBox]] gate_x gate_y
+set ungated_root [place_buffer clock_ungated_root BUFx12_ASAP7_75t_R $gate_x $gate_y]
+set ungated_net  [clock_net clock_ungated]
+[$ungated_root findITerm Y] connect $ungated_net
+foreach iterm $ungated {
+  $iterm disconnect
+  $iterm connect $ungated_net
+}
+
+# Buffers named prefix_0 to prefix_(count-1) from source_net to the input of
+# sink, stacked at one place; detailed placement spreads them later
+proc set_chain {prefix count source_net sink x y} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match ${prefix}_net_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set input [$sink findITerm A]
+  $input disconnect
+  set previous $source_net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [place_buffer ${prefix}_$stage BUFx4_ASAP7_75t_R $x $y]
+    set net    [clock_net ${prefix}_net_$stage]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    set previous $net
+  }
+  $input connect $previous
+}
+
+set_chain clock_register_delay 0 $trunk_net $register_root $clock_x [expr {$root_y - 8 * $row_step}]
+set_chain clock_ungated_delay  0 $register_net $ungated_root $gate_x $gate_y
+
+# -----------------------------------------------------------------------------
+# Register trees
+# -----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -clk_nets               [list [$ungated_net getName] [$gated_net getName]] \
+  -root_buf               BUFx12_ASAP7_75t_R \
+  -buf_list               {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable
+
+set_propagated_clock [all_clocks]
+
+# The tree builder leaves its buffers where it put them, and legalizing
+# them later moved the gated registers 34 ps earlier at SS than they were
+# balanced. Every measurement below is therefore made on a legal placement.
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Latency targets
+# -----------------------------------------------------------------------------
+
+# Latency inside the partition at a corner, midway between the earliest and
+# latest register, from the clock tree path of its timing view
+proc partition_latency {corner} {
+  global views_dir
+  set view  [dict get {slow ss fast ff} $corner]
+  set file  [open $views_dir/btb_way_$view.lib]
+  set text  [read $file]
+  close $file
+  set times {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"\\)" $text -> time]} {
+      error "btb_way_$view.lib has no $kind clock tree path"
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2 * 1e-12}]
+}
+
+# Mean arrival of a list of pins at each corner, in s
+proc mean_arrival {pins} {
+  set sums {}
+  foreach pin $pins {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
+      dict lappend sums $corner $time
+    }
+  }
+  return [dict map {corner times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+# Arrivals of the register groups and the partition registers, in s
+proc arrivals {} {
+  global ways gated ungated_names
+  detailed_placement
+  estimate_parasitics -placement
+  set registers [dict get [::clock_arrival::latencies {btb_way fakeram7_256x32}] clk]
+  set groups    {}
+  dict for {pin corners} $registers {
+    set name  [get_full_name [$pin instance]]
+    set group [expr {$name in $ungated_names ? "ungated" : "gated"}]
+    dict for {corner time} $corners {
+      dict lappend groups $group,$corner $time
+    }
+  }
+  set result [dict map {key times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set pins [mean_arrival [lmap way $ways {format "%s/clk" [$way getName]}]]
+  dict for {corner time} $pins {
+    dict set result pins,$corner $time
+    dict set result partition,$corner [expr {$time + [partition_latency $corner]}]
+  }
+  return $result
+}
+
+proc print_arrivals {title result} {
+  puts [format "%-28s %s" $title [join [lmap key [lsort [dict keys $result]] {
+    format "%s %.1f" $key [expr {[dict get $result $key] * 1e12}]
+  }] ", "]]
+}
+
+# -----------------------------------------------------------------------------
+# Latency balancing
+# -----------------------------------------------------------------------------
+
+# Chain settings: prefix, source net, sink, place, the groups whose means it
+# brings together, and the lead in s that the moved group keeps. The
+# ungated registers hold the input and output registers, and arriving a
+# little ahead of the mean spares hold buffers on every input path at FF.
+set chains [dict create \
+  ungated  [list clock_ungated_delay $register_net $ungated_root $gate_x $gate_y ungated gated 12e-12] \
+  register [list clock_register_delay $trunk_net $register_root $clock_x [expr {$root_y - 8 * $row_step}] gated partition 0]]
+set counts [dict create ungated 0 register 0]
+
+# Gap in s between two groups, averaged over the slow and fast corner
+proc group_gap {result moved target lead} {
+  set gaps [lmap corner {slow fast} {
+    expr {[dict get $result $target,$corner] - [dict get $result $moved,$corner]}
+  }]
+  return [expr {([lindex $gaps 0] + [lindex $gaps 1]) / 2 - $lead}]
+}
+
+# Gap in s that a chain must close with count stages
+proc chain_gap {chain count} {
+  global chains counts
+  lassign [dict get $chains $chain] prefix source sink x y moved target lead
+  set_chain $prefix $count $source $sink $x $y
+  dict set counts $chain $count
+  return [group_gap [arrivals] $moved $target $lead]
+}
+
+# Stages are added or taken away until the gap changes sign, and the count
+# nearest to a zero gap is kept
+proc tune_chain {chain} {
+  global counts
+  set count [dict get $counts $chain]
+  set gap   [chain_gap $chain $count]
+  set best  [list $count $gap]
+  set step [expr {$gap > 0 ? 1 : -1}]
+  while {$gap * $step > 0 && $count + $step >= 0 && $count + $step <= 40} {
+    incr count $step
+    set gap [chain_gap $chain $count]
+    if {abs($gap) < abs([lindex $best 1])} {
+      set best [list $count $gap]
+    }
+  }
+  lassign $best count gap
+  chain_gap $chain $count
+  puts [format "Chain %-8s %2d stages, %+.1f ps left" $chain $count [expr {$gap * 1e12}]]
+}
+
+# The last stage, or the root buffer without a chain, is then sized to the
+# rest of the gap. One more stage of a small buffer is tried as well, since
+# a whole stage can be over twice the gap that is left.
+proc trim_chain {chain} {
+  global chains counts block db
+  lassign [dict get $chains $chain] prefix source sink x y moved target lead
+  set start [dict get $counts $chain]
+  set best  {}
+  foreach {count sizes} [list $start {2 4 6f 8 12} [expr {$start + 1}] {2 4}] {
+    if {$count != [dict get $counts $chain]} {
+      set_chain $prefix $count $source $sink $x $y
+      dict set counts $chain $count
+    }
+    set buffer [expr {$count > 0 ? [$block findInst ${prefix}_[expr {$count - 1}]] : $sink}]
+    set master [$buffer getMaster]
+    foreach size $sizes {
+      $buffer swapMaster [$db findMaster BUFx${size}_ASAP7_75t_R]
+      set gap [group_gap [arrivals] $moved $target $lead]
+      if {$best eq "" || abs($gap) < abs([lindex $best 2])} {
+        set best [list $count $size $gap]
+      }
+    }
+    $buffer swapMaster $master
+  }
+  lassign $best count size gap
+  set_chain $prefix $count $source $sink $x $y
+  dict set counts $chain $count
+  set buffer [expr {$count > 0 ? [$block findInst ${prefix}_[expr {$count - 1}]] : $sink}]
+  $buffer swapMaster [$db findMaster BUFx${size}_ASAP7_75t_R]
+  puts [format "Chain %-8s %2d stages, %s as BUFx%s, %+.1f ps left" \
+    $chain $count [$buffer getName] $size [expr {$gap * 1e12}]]
+}
+
+# The ungated registers are matched to the gated ones first, then both move
+# together to the partitions' registers
+set start_time [clock seconds]
+print_arrivals "Arrivals before balancing (ps)" [arrivals]
+tune_chain ungated
+trim_chain ungated
+tune_chain register
+trim_chain register
+print_arrivals "Arrivals after balancing (ps)" [arrivals]
+puts "Balancing took [expr {[clock seconds] - $start_time}] s"
+
+# -----------------------------------------------------------------------------
+# Region arrays onto the gated tree
+# -----------------------------------------------------------------------------
+
+# Each array gets a buffer of its own, fed from the gated tree buffer within
+# reach whose output brings the array pin nearest to the mean of the
+# registers that launch into it. The array clock pin loads its buffer with
+# 25 fF, so the buffer delay is measured on a first tap and the taps are
+# ranked again with it. The buffer size then trims the rest.
+set tree_taps {}
+set pending   [list $gated_net]
+while {[llength $pending]} {
+  set net     [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    # Dummy loads from the tree builder drive nothing
+    set tap_net [[$inst findITerm Y] getNet]
+    if {$tap_net ne "NULL"} {
+      lappend tree_taps $inst
+      lappend pending $tap_net
+    }
+  }
+}
+
+# Slow-corner clock arrival at a pin, in s
+proc pin_arrival {pin} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
+}
+
+# Mean slow-corner arrival of the registers that launch into an array
+proc launch_mean {array} {
+  set registers [dict get [::clock_arrival::latencies] clk]
+  set inputs    [get_pins -of_objects [get_cells $array] -filter "direction == input"]
+  set times     {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock_pin ne "" && [dict exists $registers $clock_pin slow]} {
+      lappend times [dict get $registers $clock_pin slow]
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set tap_arrivals {}
+foreach tap $tree_taps {
+  set vertex [lindex [[get_pins [$tap getName]/Y] vertices] 0]
+  dict set tap_arrivals $tap [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
+}
+
+# Taps within reach, nearest first to a target less the buffer delay
+proc ranked_taps {pin_x pin_y time} {
+  global tree_taps tap_arrivals dbu
+  set ranked {}
+  foreach tap $tree_taps {
+    lassign [box_centre [$tap getBBox]] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= 80 * $dbu} {
+      lappend ranked [list [expr {abs([dict get $tap_arrivals $tap] - $time)}] $tap]
+    }
+  }
+  return [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
+}
+
+proc connect_tap {buffer tap} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
+}
+
+set array_buffers {}
+foreach array $arrays {
+  set name      [$array getName]
+  set clock_pin [$array findITerm clk]
+  lassign [box_centre [$clock_pin getBBox]] pin_x pin_y
+  lassign [launch_mean $name] target launchers
+
+  set buffer [place_buffer array_clock_buffer_[llength $array_buffers] BUFx6f_ASAP7_75t_R $pin_x $pin_y]
+  set net    [clock_net array_clock_[llength $array_buffers]]
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  lappend array_buffers $buffer
+
+  set tap [lindex [ranked_taps $pin_x $pin_y [expr {$target - 60e-12}]] 0]
+  connect_tap $buffer $tap
+  set delay [expr {[pin_arrival $name/clk] - [dict get $tap_arrivals $tap]}]
+
+  set best {}
+  foreach tap [lrange [ranked_taps $pin_x $pin_y [expr {$target - $delay}]] 0 2] {
+    connect_tap $buffer $tap
+    set error [expr {[pin_arrival $name/clk] - $target}]
+    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+      set best [list $error $tap]
+    }
+  }
+  lassign $best error tap
+  connect_tap $buffer $tap
+
+  set size 6f
+  foreach trial {4 8 12} {
+    $buffer swapMaster [$db findMaster BUFx${trial}_ASAP7_75t_R]
+    set trial_error [expr {[pin_arrival $name/clk] - $target}]
+    if {abs($trial_error) < abs($error)} {
+      set size  $trial
+      set error $trial_error
+    }
+  }
+  $buffer swapMaster [$db findMaster BUFx${size}_ASAP7_75t_R]
+  puts [format "%-40s from %-36s by BUFx%-3s %+6.1f ps from %d launching registers" \
+    $name [$tap getName] $size [expr {$error * 1e12}] $launchers]
+}
+
+# -----------------------------------------------------------------------------
+# Timing repair on the built tree
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, so the SDC
+# is read again once the tree stands
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin 10
+
+repair_hold_off_loop 10
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_hold_off_loop 5
+
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+report_loop_buffers
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+print_arrivals "Arrivals after repair (ps)" [arrivals]
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+}
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end -corner fast
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,69 @@
+# =============================================================================
+# route.tcl : btb_top global and detailed routing
+# =============================================================================
+
+set func_sdc $project_root/constraints/btb_top_func.sdc
+
+source $flow_dir/loop.tcl
+
+# The port budgets take their reference register from the timing with
+# wires, so the parasitics are estimated ahead of the SDC
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+
+# Signals on M2 to M7, with M1 for pin access only. The partitions block
+# M1 to M5 over their whole outline, so wires between them cross on M6
+# and M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2    0.25
+set_global_routing_layer_adjustment M3-M7 0.15
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+global_route \
+  -congestion_iterations       30 \
+  -congestion_report_file      $build_dir/reports/5_route_congestion.rpt \
+  -congestion_report_iter_step 5 \
+  -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Repair on global routes
+# -----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_hold_off_loop 8
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_hold_off_loop 4
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_loop_buffers
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc           $build_dir/reports/5_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose              1
