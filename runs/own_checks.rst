@@ -1,0 +1,369 @@
+.. ============================================================================
+.. own_checks.rst : project checks of flat timing, skew, Vt, area and power
+.. ============================================================================
+
+======================
+Project Checks
+======================
+
+1 Checks
+========
+
+The sign-off tool judges each level on its own. It does not time the block
+flat across the hierarchy, measure skew between the levels, count the SLVT
+share, or judge the partition's utilization or the idle power. The project
+checks these with its own scripts, each run by a make target of
+``scripts/checks.mk``. Every check prints one ``PASS`` or ``FAIL`` line for
+each judged item with its figure, and a check that cannot run (a missing
+file, a netlist it cannot read, a tool error) prints ``FAIL``. The checks
+are listed in the following table.
+
+=====================  ============================  ==============================================
+Target                 Script                        Judged items
+=====================  ============================  ==============================================
+``check-flat-timing``  ``flat_timing.tcl``           Setup at SS and hold at SS and FF in each
+                                                     mode, every register clocked (func, capture),
+                                                     the 16 redirect-loop pairs (func, SS)
+``check-skew``         ``hierarchy_skew.tcl``        Every register and array clocked, worst
+                                                     launch-to-capture skew, the 16 loop pairs
+``check-vt``           ``vt_share.py``               SLVT share of the partition, the top's own
+                                                     cells and the block
+``check-utilization``  ``utilization.tcl``           Partition standard-cell utilization
+``check-idle-power``   ``idle_power.tcl``            Idle against full-load standard-cell power
+=====================  ============================  ==============================================
+
+``make check-own`` runs all five, each to the end even when an earlier one
+has a miss, and ``make check-own-faults`` runs each on a broken input
+(section 4). The limits are given in the following table.
+
+=============================  =====================  ================================
+Item                           Limit                  Source
+=============================  =====================  ================================
+Setup slack, SS                >= 0                   Specification, section 10.2
+Hold slack, SS and FF          >= 0                   Specification, section 10.2
+Redirect loop, each pair       slack >= 0             Specification, sections 5.2, 10.2
+Launch-to-capture skew         100 ps                 Project targets
+Loop skew, each pair           30 ps                  Specification, section 10.2
+SLVT share                     35% of cells           Specification, section 10.1
+Partition utilization          47% with final cells   Specification, section 9.1
+Idle power                     15% of full load       Specification, section 10.1
+=============================  =====================  ================================
+
+2 Method
+========
+
+2.1 Inputs
+----------
+
+By default the checks read the sign-off runs of both levels: each level's
+``layout/final.v``, its ``parasitics/CORNER.spef`` and the partition's
+``layout/final.odb``. ``CHECKS_DATA=flow`` exports the netlists and
+extracted parasitics from the flows' ``6_final.odb`` instead, and
+``CHECKS_DATA=placed`` from the latest of each level's ``4_place.odb``,
+``4_scan.odb`` and ``5_cts.odb`` with the placement estimate of the
+parasitics (``scripts/flat_export.tcl``). Results go to
+``build/checks/DATA/``.
+
+2.2 Flat timing
+---------------
+
+Each session of ``sta`` loads one corner only: the ASAP7 NLDM libraries
+of that corner in all three flavours and the arrays' typical views. The
+top's netlist and the partition's are linked as ``btb_top``, the top's SPEF
+is read once and the partition's once for each copy with ``-path``, and the
+top's SDC of the mode is read with the clock tree taken as built. A session
+fails when a copy does not link to the partition netlist or when a cell
+other than a tap, fill or decap has no timing model.
+
+Two settings are added to the top's SDC. The partition's arrays get the
+10% derate of the partition's own constraints, which the top's do not
+repeat. The top's SPEF is read again after the SDC, because the SDC sets
+the port drivers and loads after the parasitics are in and OpenSTA keeps
+the port nets' parasitics reduced for the old ones.
+
+The top's SDC places the port budgets at the mean clock arrival over the
+registers that it sees. Flat, those are the registers of both levels,
+whose mean lies later than that of the top's registers alone, which the
+top's own sign-off run takes. Port paths are therefore reported apart from
+internal ones, by path group (``inputs``, ``outputs`` and ``clk`` for
+register to register), beside the judged figure over all paths.
+
+The redirect loop is timed in func mode at SS from the ``result_``
+registers of each copy to the 32 address pins of the tag and target
+arrays of each copy, which gives 16 pairs. A register that no clock
+reaches fails the check in func and capture mode.
+
+In shift mode OpenSTA passes no clock edge through a clock gate whose test
+input is held at 1, so the gated registers are untimed there. The count is
+printed as a note, and only the remaining paths are judged.
+
+2.3 Skew
+--------
+
+Skew is judged on nominal latencies. After the func SDC has placed the
+port delays, the derates and the clock uncertainty are removed, and each
+clock pin's arrival is the mean of its early and late rising arrival. The
+launch-to-capture figure is OpenSTA's worst clock skew over every pair of
+a launching register or array and a register or array that its data
+reaches, across both levels, for setup and for hold pairs. The clock
+gates' enable pins are disconnected in the session, because a gate sits
+at the root of its tree by design and would otherwise be the worst
+capture point.
+
+For the loop, a result register of one copy is paired with each array of
+another whose address pins its data reaches. The figure is the capture
+arrival less the launch arrival, so a negative figure is an array clocked
+early.
+
+2.4 SLVT share and utilization
+------------------------------
+
+Cells are counted from the netlists. Taps, fill and decap are left out,
+and the arrays and the partitions are not cells of the top. The block's
+figure counts the partition four times.
+
+Utilization is the partition's standard-cell area without taps, decap and
+fill over the core area less the arrays' footprints, as the floorplan
+gives it. The outline is sized for 47% with the final revision's cells,
+whose synthesized change adds 0.92% to the base's cell area
+(specification, section 9.1), so the base passes at 46.57% or less. Figures with taps and with all physical
+cells are printed as well.
+
+2.5 Idle power
+--------------
+
+The bench's workload run prints the times of its busy window (one pass
+over every branch of the table) and of its idle window (300 cycles after a
+reset, clock running, no traffic). The RTL bench is built in Verilator
+with a wrapper of its own (``scripts/idle_power_window.sv``), which writes
+a SAIF file of the design for one window and ends the run. Both windows
+are moved a quarter period off the clock edges. Verilator counts a
+transition at the opening of the dump for every net that is high, so each
+window is run again for 1 ps and those transitions are taken off.
+
+``scripts/idle_power_activity.py`` turns the window into activity on the
+flat netlist:
+
+* every input port but the clock;
+* the output of every flip-flop, found by its RTL register name. The
+  kit's flops hold the inverse of D at QN, and the netlists feed D with
+  the register's RTL input, so the duty is inverted;
+* every pin of every clock gate, which the RTL instantiates by name.
+
+OpenSTA then propagates the activity through the combinational logic and
+the clock buffers, and the clock port takes its activity from the SDC.
+Power is reported at TT, the sign-off tool's power corner, with the func
+SDC and the TT parasitics. Standard-cell power is internal, switching and
+leakage power of every cell but the arrays.
+
+The activity of combinational nets and clock buffers is propagated, not
+simulated, so glitches and correlation between signals are not seen. The
+switching of the net from the clock port to the first clock buffer is
+outside the cells and not counted. The simulation is the RTL, so it
+leaves out the scan flops' test inputs, which are held at 0 in func mode.
+
+3 Results
+=========
+
+3.1 Sign-off data
+-----------------
+
+The checks were run at 08:40 UTC on the sign-off runs of both levels:
+``btb_way_full`` (partition ``final.v``, ``final.odb`` and SPEF of
+08:12 UTC, 13,864 cells) and ``btb_top_full`` (top ``final.v`` of
+08:20 UTC). The top's sign-off run had not yet written its SPEF again
+after being restarted, so the top's parasitics were extracted from the
+same ``6_final.odb`` (08:18 UTC) with the kit's RCX rules by
+``scripts/flat_export.tcl``. ASAP7 has one set of RC rules, so one SPEF
+serves every corner. The results are given in the following table.
+
+===================================  ==========================================  =======
+Item                                 Figure                                      Verdict
+===================================  ==========================================  =======
+Setup, func, SS                      WNS -93.8 ps, TNS -10,796.7 ps              FAIL
+Hold, func, SS / FF                  WNS +0.7 / -59.8 ps                         FAIL
+Setup, capture, SS                   WNS +4,053.1 ps                             PASS
+Hold, capture, SS / FF               WNS -56.6 / -59.8 ps                        FAIL
+Setup, shift, SS                     WNS +4,167.4 ps, 13,028 of 13,478 untimed   PASS
+Hold, shift, SS / FF                 WNS -24.4 / -16.3 ps                        FAIL
+Redirect loop, worst of 16 pairs     +50.9 ps, u_way3 to u_way0                  PASS
+Launch-to-capture skew, SS / FF      194.6 / 124.7 ps                            FAIL
+Loop skew, worst pair, SS / FF       -19.9 / +10.6 ps                            PASS
+SLVT share, partition                10.134% (1,405 of 13,864)                   PASS
+SLVT share, top                      9.692% (1,182 of 12,195)                    PASS
+SLVT share, block                    10.055% (6,802 of 67,651)                   PASS
+Utilization                          45.11%, 45.53% with final cells             PASS
+Idle power, TT                       1.207 of 25.171 mW, 4.8%                    PASS
+===================================  ==========================================  =======
+
+The utilization row was run again on the same partition database once the
+final revision's share was taken from its synthesis (0.92%) in place of
+the 8% first allowed for, which had given 48.72% and a miss.
+
+The func-mode figures split by path group as follows, in ps.
+
+==========  ===========  ===========  ===========  ===========
+Group       Setup, SS    Hold, SS     Setup, FF    Hold, FF
+==========  ===========  ===========  ===========  ===========
+inputs      -93.8        +115.6       +109.2       +65.1
+outputs     +308.0       +36.7        +449.6       +6.5
+clk         +3.4         +0.7         +425.4       -59.8
+==========  ===========  ===========  ===========  ===========
+
+Register-to-register setup passes at SS with +3.4 ps, from
+``u_way3/result_position[3]`` to the top's ``u_fetch.chain_region[5]``.
+The setup misses are input paths from ``refill_valid`` into the arbiter's
+staging registers, which the flat port reference (section 2.2) places
+about 120 ps later than the top's own run does. The hold misses at FF run
+from the top's ``u_fetch.chain_even_index`` registers to the even target
+arrays of every copy (-59.8 ps), the lookup index inputs of the loop. The
+capture and shift hold misses start at ``scan_in`` and ``rst_n``, whose
+minimum input delay is 0.
+
+The clock arrivals at SS are given in the following table, in ps.
+
+==================  =======  =======  =======  =======
+Group               Pins     Min      Mean     Max
+==================  =======  =======  =======  =======
+Top registers       1,956    351.6    397.5    424.7
+Top arrays          2        415.1    418.7    422.3
+u_way0 registers    2,876    506.9    517.9    558.3
+u_way0 arrays       4        503.7    514.7    521.7
+==================  =======  =======  =======  =======
+
+The top's registers are clocked about 120 ps ahead of the partitions'
+registers. The worst launch-to-capture pairs cross the hierarchy: the
+top's ``u_fetch.lookup_kind[0]`` (374.2 ps) launches into
+``u_way0/hold_targets[127]`` (566.7 ps), 194.6 ps apart, and the top's
+``u_arbiter.update_branch_valid[1]`` (388.9 ps) into
+``u_way0/merge_targets[27]`` (549.7 ps). At FF the worst pair is 124.7 ps
+apart. The loop pairs stay within 20 ps, because both ends sit in
+partition trees of the same depth.
+
+Idle power is 1.089 mW in the top and 0.030 mW in each partition. The
+top's part is the clock trunk, its ungated registers and leakage, and
+each partition's is leakage alone, its gate being closed. At full load
+the top takes 5.781 mW and each partition 4.83 to 4.87 mW. The activity
+came from the RTL bench as of 08:55 UTC, with all 13,460 flip-flops, 2,053
+clock gates and 427 input ports matched to the netlists.
+
+3.2 Placed databases
+--------------------
+
+The checks were run on the placed databases (``CHECKS_DATA=placed``) with
+estimated parasitics: the top's ``5_cts.odb`` of 06:59 UTC, with its clock
+tree, and the partition's ``5_cts.odb`` of 05:32 UTC (13,749 cells). The
+results are given in the following table.
+
+===================================  ==========================================  =======
+Item                                 Figure                                      Verdict
+===================================  ==========================================  =======
+Setup, func, SS                      WNS -124.5 ps, TNS -27,536.1 ps             FAIL
+Hold, func, SS / FF                  WNS -44.7 / -88.3 ps                        FAIL
+Setup, capture, SS                   WNS +3,957.2 ps                             PASS
+Hold, capture, SS / FF               WNS -65.3 / -88.3 ps                        FAIL
+Setup, shift, SS                     WNS +4,087.6 ps, 13,028 of 13,478 untimed   PASS
+Hold, shift, SS / FF                 WNS -5.8 / -21.3 ps                         FAIL
+Redirect loop, worst of 16 pairs     +87.6 ps, u_way3 to u_way0                  PASS
+Launch-to-capture skew, SS / FF      248.5 / 167.2 ps                            FAIL
+Loop skew, worst pair, SS / FF       -22.8 / -19.1 ps                            PASS
+SLVT share, partition                9.019% (1,240 of 13,749)                    PASS
+SLVT share, top                      8.789% (1,071 of 12,186)                    PASS
+SLVT share, block                    8.977% (6,031 of 67,182)                    PASS
+Utilization                          44.76%, 48.34% with final cells (8% rule)   FAIL
+Idle power, TT                       1.185 of 24.726 mW, 4.8%                    PASS
+===================================  ==========================================  =======
+
+The func-mode figures split by path group as follows, in ps.
+
+==========  ===========  ===========  ===========  ===========
+Group       Setup, SS    Hold, SS     Setup, FF    Hold, FF
+==========  ===========  ===========  ===========  ===========
+inputs      -124.5       +125.2       +130.5       +47.5
+outputs     +329.8       +32.8        +471.4       -2.7
+clk         -8.5         -44.7        +384.7       -88.3
+==========  ===========  ===========  ===========  ===========
+
+The worst input paths run from ``refill_valid`` into the arbiter's
+staging registers, which the flat port reference (section 2.2) places
+about 120 ps later than the top's own run does. Internally, the worst
+setup path runs between two top registers (``u_fetch.restart_pending`` to
+``u_arbiter.region_slots_left[0]``, -8.5 ps), and the worst hold path from
+the top's ``u_fetch.chain_even_index`` register to the even target array
+of ``u_way2`` (-44.7 ps at SS, -88.3 ps at FF). The capture and shift hold
+misses start at ``scan_in`` and ``predict_ready``, whose minimum delay is 0.
+
+The clock arrivals at SS are given in the following table, in ps. The
+top's tree reaches its registers about 140 ps ahead of the partitions'
+registers, which sit behind each partition's own gate and tree.
+
+==================  =======  =======  =======  =======
+Group               Pins     Min      Mean     Max
+==================  =======  =======  =======  =======
+Top registers       1,956    389.5    447.7    516.3
+Top arrays          2        454.4    465.5    476.6
+u_way0 registers    2,876    567.6    585.1    633.8
+u_way0 arrays       4        568.9    574.4    585.0
+==================  =======  =======  =======  =======
+
+The worst launch-to-capture pairs cross the hierarchy. For hold, the top's
+``u_fetch.lookup_kind[0]`` register (399.9 ps) launches into
+``u_way0/hold_targets[14]`` (646.2 ps), 248.5 ps apart. For setup,
+``u_way0/result_odd_index[6]`` (602.2 ps) launches into the top's
+``u_fetch.chain_target[12]`` (395.1 ps), 204.9 ps apart. The same gap sets
+the hold misses into the partitions' arrays. The loop pairs stay within
+25 ps, because both ends sit in partition trees of the same depth.
+
+Idle power is 1.081 mW in the top and 0.026 mW in each partition. The
+top's part is the clock trunk, its ungated registers and leakage, and
+each partition's is leakage alone, its gate being closed. At full load
+the top takes 5.756 mW and each partition about 4.74 mW.
+
+An earlier run on the top's ``5_cts.odb`` of 05:17 UTC also failed setup
+in capture and shift mode by 552.3 ps, on a path from ``rst_n`` straight
+to ``snoop_ready`` with half the test period at each port. The database of
+06:59 UTC no longer has that path.
+
+4 Fault runs
+============
+
+Each check was run on a broken input (``make check-own-faults``, on the
+placed data with the top's ``5_cts.odb`` of 05:17 UTC) and printed the
+FAIL line given in the following table. The fault runs were not repeated
+on the sign-off data. The inputs and their generators are in ``tests/faults/``.
+
+================================  ==================================  ==============================================
+Fault                             Input                               FAIL line
+================================  ==================================  ==============================================
+Clock at 800 ps                   ``flat_timing_fast_clock.sdc``      ``flat/setup/func/SS`` at -317.5 ps, and
+                                                                      ``flat/loop/u_way1/u_way1`` at -90.7 ps
+                                                                      (+220.3 ps without the fault)
+Missing SPEF                      a path that does not exist          ``flat/func/SS could not run``
+Cell without a library            ``flat_timing_unknown_cell.py``     ``flat/func/SS could not run``, 4 cells
+                                                                      without a timing model
+Array clock net detoured          ``hierarchy_skew_detour.sdc``       ``skew/loop/u_way0/u_way2/SS`` at +79.9 ps
+                                                                      (-22.8 ps without the fault)
+SLVT one cell past the limit      ``vt_share_swap.py``                ``vt/partition`` at 35.006% (4,813 of
+                                                                      13,749); 4,812 (34.999%) pass
+Cells past the utilization limit  ``utilization_crowd.tcl``           ``utilization`` at 47.002%, buffers added to
+                                                                      the placed base (rerun with the 0.92%
+                                                                      share)
+Traffic in the idle window        ``idle_power_traffic.py``           ``power/idle_share`` at 103.2%
+================================  ==================================  ==============================================
+
+5 Open points
+=============
+
+* Shift mode is timed only on the registers that no test-held clock gate
+  drives (section 2.2).
+* Flat port paths count from the mean arrival over both levels, about
+  120 ps later than in the top's own sign-off run (section 2.2). Which of
+  the two the port budgets of the interface specification, section 2,
+  refer to is not stated there.
+* The 100 ps launch-to-capture limit, and whether it applies to nominal
+  latencies, is not stated in the specification.
+* Idle power rests on propagated activity for combinational nets and
+  clock buffers (section 2.5), not on a gate-level run.
+* The flow export's extraction path (``CHECKS_DATA=flow``) has been run on
+  the top's routed ``6_final.odb`` only (47 s on 2 threads), and no check
+  has read its output.
