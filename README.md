@@ -8,33 +8,55 @@ itself. The block is four identical way partitions (`btb_way`, hardened once
 and placed four times) under one top (`btb_top`), with 16 tag and target
 arrays in the partitions and 2 region arrays in the top.
 
-![Placed top level](runs/btb_top_place.png)
+![Routed top level](runs/btb_top_final.png)
 
 The design is specified in `doc/specification.rst` and its ports in
 `doc/interface.rst`.
 
+## Status and RTL freeze
+
+Both levels have been taken through scan, clock tree, routing and GDS, and
+the partition through a full sign-off run in every mode, which ends SIGNOFF
+FAIL. Every miss stands in `signoff/pending` with its figure. The design is
+not signed off.
+
+The RTL of the base revision is frozen at commit `a80966d`. From here on an
+RTL change needs a reason from a report, a review or a failing test. The
+outlines are given in the following table (specification, section 9).
+
+| Level | Die | Core | Area |
+|---|---|---|---|
+| `btb_way` | 99.576 x 99.36 um | 95.256 x 95.04 um | 9,894 um2 die, 4,840 um2 free core |
+| `btb_top` | 453.6 x 226.8 um | inset 2.16 um | 102,876 um2 die |
+
+The final revision's change is the patch `eco/final_snoop.patch`. Its
+synthesis (`make eco-area`) adds 16.6 um2 (0.9%) to the partition and
+46.5 um2 to the top, and the partition outline is sized for 47% with it.
+
 ## Targets and results
 
-The placement figures come from run `place-1` (runs/index.rst), whose
-partition figures CI reproduced at commit `3ce905b`, and the bench figures
-from the sign-off tool's bench check at commit `0e8ecb8`. The
-design is not signed off: the back end beyond global placement has not
-been completed, so timing is from placement with ideal clocks.
+The partition's figures come from its full sign-off run on the routed
+database (run `route-1`, runs/btb_way_route.rst). The top's come from its
+own flow's extracted timing (run `route-1`, runs/btb_top_route.rst), whose
+clock tree was balanced to views of the partition's clock-tree database,
+not the routed one. Figures across both levels come from the project's
+own checks on the sign-off data (runs/own_checks.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition -37.3 ps at placement and -52.5 ps with scan flops; top +82.7 ps at placement (about +64 ps with scan, estimated) | runs/placement_first.rst |
-| Redirect loop, worst pair | 1.111 ns | +124.2 ps slack, u_way0 to u_way3, at placement | runs/placement_first.rst |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition -38.3 ps; top -20.2 ps against the routed partition views (+3.5 ps against the views it was balanced to); flat -93.8 ps, on input ports (register to register +3.4 ps) | sign-off run of btb_way; runs/btb_top_route.rst; runs/own_checks.rst |
+| Hold at SS and FF | >= 0 | partition func +0.3 ps at FF, capture and shift -78.5 ps on scan_in; top -50.6 ps at FF against the routed views; flat -59.8 ps at FF | as above |
+| Redirect loop, worst pair | 1.111 ns | +50.9 ps, u_way3 to u_way0, flat at SS | runs/own_checks.rst |
+| Skew across the hierarchy | 100 ps | 194.6 ps at SS, 124.7 ps at FF (loop pairs within 30 ps: -19.9 ps worst) | runs/own_checks.rst |
 | Request to prediction | at most 7 cycles | 6 cycles, 7 behind a due refill write | bench run `test=latency` |
 | Throughput | 1 per cycle, 2 bubbles per taken | 15358 cycles, 5120 predictions, 5120 taken: loss -2 | bench run `test=workload` |
-| SLVT share | at most 35% of cells | 7.5% (partition at placement) | runs/placement_first.rst |
-| Partition utilization | 47% final, about 44% base | 44.3% base at placement, scan not included | runs/placement_first.rst |
-| Top outline | 2:1, channels at most 12 um | 436.32 x 218.16 um, channels 11.74 to 11.78 um | runs/placement_first.rst |
-| Cells | about 94,000 | 60,885 at synthesis (SLOTS = 4) | runs/trial_slots.rst |
-| Skew across the hierarchy | 100 ps | not measured, no clock tree in the committed flow | |
-| Hold at FF | >= 0 | partition -50.5 ps after its clock tree, on the lookup index inputs | runs/btb_way_first_pass.rst |
-| Idle power | at most 15% of full load | not measured | |
-| Static IR drop | 3% per rail | not measured | |
+| SLVT share | at most 35% of cells | 10.1% of the block (partition 10.1%, top 9.7%) | runs/own_checks.rst |
+| Partition utilization | 47% final | 45.1% base, 45.5% with the final revision's cells | runs/own_checks.rst |
+| Top outline | 2:1, channels at most 12 um | 453.6 x 226.8 um, channels 11.77 um | runs/btb_top_route.rst |
+| Cells | about 94,000 | 67,651 placed (4 x 13,864 + 12,195) | runs/own_checks.rst |
+| Idle power | at most 15% of full load | 4.8% (1.207 of 25.171 mW at TT), base revision | runs/own_checks.rst |
+| Static IR drop | 2% partition, 1% top | partition 0.41% | sign-off run of btb_way |
+| DRC | no class beyond a stock block's | partition 0 markers; top routed with 0 router violations | sign-off run of btb_way; runs/btb_top_route.rst |
 
 ## Verification
 
@@ -42,18 +64,27 @@ The self-checking bench (tb/, with the reference model in model/) runs
 twelve cases at the top, which test the partitions where they stand. It
 scores every prediction against the model at each table version that the
 prediction may see, checks the ready outputs in every cycle, and asserts
-the latency, reset and queue rules of the interface specification. The
+the latency, reset and queue rules of the interface specification. Six
+named phases cover the cases R12 to R17 of the design review. Two of them
+failed on the RTL before commit `a80966d` and pass since. The sign-off
+tool's coverage check gives 100% of lines and branches at both levels. The
 ordering models in murphi/ (`make model`) passed with 38,172 and 9,002,288
 states, and their counterexample sequences are listed in the
 specification, section 12.
 
 The sign-off tool's mutant check at the top caught 27 of 30 mutants over
 all modules and 20 of 20 in control logic. The three survivors change only
-clock gating: the test input of two clock gates inverted, and the reset
-term of the root gate's enable stuck on. Each leaves a gate open where it
-would close, which changes power but nothing at the ports, so no bench can
-catch it. Gate-level simulation, coverage and the scan shift simulation
-have not been run.
+clock gating, which changes power but nothing at the ports. At the
+partition it caught 20 of 30 and 13 of 20, under the limits of 85% and
+70%: the survivors sit in the valid-bit group enables of single sets, the
+even bank's set index, the compare's tie rules and the merge's branch
+selection, which the bench does not reach. These are listed in
+`signoff/pending`.
+
+The project's own simulations (runs/own_sims.rst) flush every scan chain
+of both final netlists (16 partition chains of 719 flops, 4 top chains of
+487 to 489) and run the RTL in Icarus from unknown state through reset
+with no control output unknown afterwards. Each fails on a broken input.
 
 ## Building
 
@@ -64,11 +95,15 @@ built-in slang reader, Verilator, and rumur for the ordering models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: sign-off's lock, design and bench checks at both levels and its mutant check at the top, the partition through global placement, the top's synthesis and the partition's views, sign-off's early checks of both levels, and the project's floorplan and placed-design checks |
+| `make ci` | The test command of CI: sign-off's lock, design, bench and coverage checks at both levels and its mutant check at the top, the partition through global placement, the top's synthesis and the partition's views from placement, sign-off's early checks of both levels, and the project's floorplan and placed-design checks |
 | `make sim` | The bench's runs on the RTL in Verilator |
 | `make model` | The two Murphi ordering models (outside CI) |
-| `make btb_way-place` | Partition: synthesis, floorplan, power grid, placement |
-| `make btb_top-report` | Top: synthesis, partition views, floorplan, pins, grid, placement and report |
+| `make btb_way-final btb_way-views` | Partition: synthesis to GDS, then its LEF and its Liberty at SS, TT and FF, one corner a session |
+| `make btb_top-final` | Top: synthesis to GDS on the partition's views |
+| `signoff run signoff/btb_way.toml` | Full sign-off of the partition (then the same for `btb_top.toml`) |
+| `make check-own` | The project's flat timing, hierarchy skew, SLVT, utilization and idle-power checks on the sign-off data (`check-own-faults` runs each on a broken input) |
+| `make scan-shift reset-four-state` | Scan shift through every chain of both final netlists, and the four-state reset simulation |
+| `make eco-area` | The final revision's patch applied to a copy of the RTL, synthesized at both levels and compared with the base |
 
 The project's own checks are `scripts/check_floorplan.tcl` (outline,
 utilization, array placement and orientation, keep-outs, pin sides and
@@ -90,7 +125,8 @@ test input is held at 1.
 | constraints/ | SDC for each level and mode (func, capture, shift) |
 | flow/ | ORFS synthesis settings and the Tcl stages of each level |
 | murphi/ | Ordering models of refill, snoop and lookup |
-| scripts/ | The project's own checks |
+| scripts/ | The project's own checks and simulations |
+| eco/ | The final revision's RTL change as a patch, with its test and synthesis |
 | signoff/ | Sign-off configuration and the specification's locked limits |
 | doc/ | Specification, interface, integration notes and design review |
 | runs/ | Run table, run records and layout pictures |
