@@ -22,9 +22,16 @@ place-1      btb_way    placement    -37.3    -1516.0   +1.7 (SS)    --        -
 place-1      btb_top    placement    +82.7    0.0       +10.0 (SS)   --        --     1,412.6      Placement, first
 scan-1       btb_way    scan         -52.5    -3197.4   --           --        --     2,056.2      First back-end pass
 cts-1        btb_way    clock tree   -4.9     -8.9      -54.5 (SS)   --        --     2,529.8      First back-end pass
+route-1      btb_way    GDS          -38.3    -169.0    -78.5 (SS)   0         0      2,183.2      Routing pass
+route-1      btb_top    GDS          -20.2    -478.4    -50.6 (FF)   0         0      1,721.6      Top Level, Synthesis to GDS
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
+partition's ``route-1`` figures are from its full sign-off run, where the
+hold figure is the scan-input miss in capture and shift mode (+0.3 ps at FF
+in func mode). The top's ``route-1`` figures are its flow's extracted
+timing against the partition's routed views; against the clock-tree views
+that its tree was balanced to, it read +3.5 ps setup and +2.2 ps hold. The
 partition's placement slack is after port buffering and electrical repair,
 with timing repair left to the clock-tree stage. The top's is with ideal
 clocks and the partition's Liberty model written from its placed database.
@@ -42,3 +49,13 @@ the top caught 27 of 30 over all modules and 20 of 20 in control logic,
 both early runs passed every item they judge, and the floorplan and
 placed-design checks passed and failed on their broken inputs as
 intended.
+
+3 Project checks
+================
+
+The records ``Project Checks`` and ``Scan shift and four-state reset
+runs`` give the results of the project's own scripts on the routed data of
+``route-1``: flat timing, skew across the hierarchy, SLVT share,
+utilization and idle power, and the scan shift and reset simulations.
+The final revision's patch and its synthesized area are described in
+``eco/README.rst``.
