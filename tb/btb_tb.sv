@@ -105,7 +105,7 @@ module btb_tb;
   // Limits about half again the longest run seen for each test
   initial begin
     #(0.1);
-    cycle_limit = (test_name == "workload") ? 60000 : (test_name == "random") ? 30000 : 15000;
+    cycle_limit = (test_name == "workload") ? 60000 : (test_name == "refill") ? 40000 : (test_name == "random") ? 30000 : 15000;
     repeat (cycle_limit) @(posedge clk);
     $display("ERROR watchdog: no verdict after %0d cycles", cycle_limit);
     $display("BENCH FAIL");
@@ -1154,6 +1154,7 @@ module btb_tb;
       merge_in_way(way);
     end
     way_reenable();
+    valid_sweep();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1327,6 +1328,196 @@ module btb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Valid bits of every set in way 0
+  // ---------------------------------------------------------------------------
+
+  localparam int BANK_LINES = 2 * SETS;
+
+  function automatic logic [47:0] bank_line(int index);
+    return 48'h0000_0A00_0000 + 48'(32 * index);
+  endfunction
+
+  // Walk w enters each line at this byte and leaves it by slot w
+  function automatic logic [4:0] bank_entry(int walk);
+    int ends [RECORD_SLOTS] = '{3, 9, 17, 26};
+    return (walk == 0) ? 5'd0 : 5'(ends[walk - 1] + 1);
+  endfunction
+
+  function automatic logic [4:0] bank_exit(int walk);
+    int ends [RECORD_SLOTS] = '{3, 9, 17, 26};
+    return 5'(ends[walk]);
+  endfunction
+
+  // Lines whose set index has bit 0 equal to half, both banks
+  function automatic void bank_group(int half, ref int lines [$]);
+    lines.delete();
+    for (int index = 0; index < BANK_LINES; index++) begin
+      if (((index >> 1) & 1) == half) begin
+        lines.push_back(index);
+      end
+    end
+  endfunction
+
+  // Full lines hold four slots, short lines only slot 0; every slot leads to its walk's
+  // entry byte in the next line of the group
+  task automatic bank_write(int lines [$], bit full);
+    foreach (lines[position]) begin
+      logic [47:0]    next   = bank_line(lines[(position + 1) % lines.size()]);
+      refill_record_t record = new_record(bank_line(lines[position]));
+      for (int walk = 0; walk < (full ? RECORD_SLOTS : 1); walk++) begin
+        record = add_branch(record, bank_exit(walk), 1'b0, 2'(walk + position), next + 48'(bank_entry(walk)));
+      end
+      send_record(record);
+    end
+    wait_settled();
+  endtask
+
+  task automatic bank_walk(int lines [$], int walk);
+    logic [47:0] last = bank_line(lines[lines.size() - 1]);
+    sb.expect_window(last + 48'(bank_entry(walk)), 1'b1, bank_exit(walk), bank_line(lines[0]) + 48'(bank_entry(walk)));
+    restart(bank_line(lines[0]) + 48'(bank_entry(walk)));
+    wait_cycles(3 * lines.size() + 20);
+    restart(48'h0000_0AF0_0000);
+    wait_settled();
+  endtask
+
+  // Each half of the sets is written while the other half is walked slot by slot, so a
+  // set that takes another set's write loses its slots
+  task automatic valid_sweep();
+    int first [$];
+    int second [$];
+    bank_group(0, first);
+    bank_group(1, second);
+
+    send_config(REG_WAY_ENABLE, 32'hf);
+    send_config(REG_FLUSH, 32'h1);
+    send_config(REG_WAY_ENABLE, 32'h1);
+    bank_write(first, 1'b1);
+    bank_write(second, 1'b1);
+
+    bank_write(first, 1'b0);
+    for (int walk = 0; walk < RECORD_SLOTS; walk++) begin
+      bank_walk(second, walk);
+    end
+    bank_walk(first, 0);
+
+    bank_write(first, 1'b1);
+    bank_write(second, 1'b0);
+    for (int walk = 0; walk < RECORD_SLOTS; walk++) begin
+      bank_walk(first, walk);
+    end
+    bank_walk(second, 0);
+
+    // Flushed, every window of the sweep falls through
+    send_config(REG_FLUSH, 32'h1);
+    wait_settled();
+    sb.expect_window(bank_line(BANK_LINES - 1), 1'b0, 5'd0, bank_line(BANK_LINES));
+    restart(bank_line(0));
+    wait_cycles(BANK_LINES + 20);
+    restart(48'h0000_0AF0_0000);
+    send_config(REG_WAY_ENABLE, 32'hf);
+    wait_settled();
+    $display("PHASE valid_sweep: %0d lines in way 0", BANK_LINES);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ties between every pair of slot positions
+  // ---------------------------------------------------------------------------
+
+  typedef enum int {TIE_ACROSS, TIE_WITHIN, CHAIN_ACROSS, CHAIN_WITHIN} tie_kind_t;
+
+  // Slots not named by a layout get this end offset and a target that is never taken
+  function automatic refill_record_t tie_record(logic [47:0] line, logic [4:0] filler_end, int slot_a, int slot_b,
+                                                logic [4:0] end_a, logic split_a, logic [4:0] end_b, logic split_b,
+                                                logic [47:0] target);
+    refill_record_t record = new_record(line);
+    for (int slot = 0; slot < RECORD_SLOTS; slot++) begin
+      logic [4:0] end_offset = (slot == slot_a) ? end_a : (slot == slot_b) ? end_b : filler_end;
+      logic       split      = (slot == slot_a) ? split_a : (slot == slot_b) ? split_b : 1'b0;
+      record = add_branch(record, end_offset, split, 2'(slot), target + 48'(64 * slot + slot_a + 4 * slot_b));
+    end
+    return record;
+  endfunction
+
+  // Records with branch 1 invalid but filled in
+  task automatic branch_gaps(logic [47:0] line, logic [47:0] far);
+    refill_record_t record = new_record(line);
+    record.branch_valid           = 4'b1101;
+    record.branch_end             = {5'd15, 5'd10, 5'd2, 5'd5};
+    record.branch_split           = 4'b0000;
+    record.branch_type            = {2'd3, 2'd2, 2'd1, 2'd0};
+    record.branch_target[47:0]    = far + 48'h05;
+    record.branch_target[95:48]   = far + 48'h02;
+    record.branch_target[143:96]  = far + 48'h0a;
+    record.branch_target[191:144] = far + 48'h0f;
+    send_record(record);
+    wait_settled();
+    expect_taken(line, 5'd5, far + 48'h05);
+    expect_taken(line + 48'd6, 5'd10, far + 48'h0a);
+    expect_taken(line + 48'd11, 5'd15, far + 48'h0f);
+  endtask
+
+  task automatic tie_pairs();
+    logic [47:0] base  = 48'h0000_0C40_0000;
+    logic [47:0] far   = 48'h0000_0C40_8000;
+    logic [47:0] spare = 48'h0000_0C60_0000;
+    int          layout = 0;
+
+    send_config(REG_WAY_ENABLE, 32'hf);
+    send_config(REG_FLUSH, 32'h1);
+    for (int kind = TIE_ACROSS; kind <= CHAIN_WITHIN; kind++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int slot_a = 0; slot_a < RECORD_SLOTS; slot_a++) begin
+          for (int slot_b = 0; slot_b < RECORD_SLOTS; slot_b++) begin
+            logic [47:0] line   = base + 48'(128 * layout + 32 * parity);
+            logic [47:0] target = far + 48'(256 * layout);
+            if ((kind == TIE_WITHIN && slot_a >= slot_b) || (kind == CHAIN_WITHIN && slot_a == slot_b)) begin
+              continue;
+            end
+            layout++;
+            case (kind)
+              // Split slot of L and plain slot of L+1 at one end offset; L wins from byte 10
+              TIE_ACROSS: begin
+                send_record(tie_record(line, 5'd2, slot_a, -1, 5'd5, 1'b1, 5'd0, 1'b0, target));
+                send_record(tie_record(line + 48'd32, 5'd20, slot_b, -1, 5'd5, 1'b0, 5'd0, 1'b0, target + 48'd32));
+                wait_settled();
+                look(line + 48'd10);
+              end
+              // Equal ends in each line: L's slots from byte 4, those of L+1 from byte 13
+              TIE_WITHIN: begin
+                send_record(tie_record(line, 5'd1, slot_a, slot_b, 5'd12, 1'b0, 5'd12, 1'b0, target));
+                send_record(tie_record(line + 48'd32, 5'd25, slot_a, slot_b, 5'd3, 1'b0, 5'd3, 1'b0, target + 48'd32));
+                wait_settled();
+                look(line + 48'd4);
+                look(line + 48'd13);
+              end
+              // A chained split slot of L against a plain slot of L+1 before the start
+              CHAIN_ACROSS: begin
+                send_record(tie_record(line, 5'd1, slot_a, -1, 5'd20, 1'b1, 5'd0, 1'b0, target));
+                send_record(tie_record(line + 48'd32, 5'd28, slot_b, -1, 5'd2, 1'b0, 5'd0, 1'b0, target + 48'd32));
+                wait_settled();
+                look(line + 48'd8);
+              end
+              // Two split slots of L, one chained and one before the start
+              default: begin
+                send_record(tie_record(line, 5'd1, slot_a, slot_b, 5'd20, 1'b1, 5'd3, 1'b1, target));
+                wait_settled();
+                look(line + 48'd8);
+              end
+            endcase
+            restart(spare);
+          end
+        end
+      end
+    end
+
+    branch_gaps(base + 48'h3F00, far + 48'h7F00);
+    branch_gaps(base + 48'h3F20, far + 48'h7F80);
+    wait_settled();
+    $display("PHASE tie_pairs: %0d layouts", layout);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // First-candidate select in every way
   // ---------------------------------------------------------------------------
 
@@ -1381,6 +1572,7 @@ module btb_tb;
         end
       end
     end
+    tie_pairs();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2201,6 +2393,8 @@ module btb_tb;
       "restart_against_queue": restart_against_queue();
       "way_reenable":          way_reenable();
       "region_restarts":       region_restarts();
+      "valid_sweep":           valid_sweep();
+      "tie_pairs":             tie_pairs();
       "reset_in_traffic":      reset_in_traffic();
       default: begin
         $display("ERROR bench: unknown phase %s", phase_name);
