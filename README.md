@@ -78,7 +78,9 @@ clock gating, which changes power but nothing at the ports. At the
 partition it caught 20 of 30 and 13 of 20, under the limits of 85% and
 70%: the survivors sit in the valid-bit group enables of single sets, the
 even bank's set index, the compare's tie rules and the merge's branch
-selection, which the bench does not reach. These are listed in
+selection, which the bench did not reach. Two phases added since (`valid_sweep` and
+`tie_pairs`) kill most of them on hand-made copies of the RTL, but the
+tool's check has not been run again, so the misses stay in
 `signoff/pending`.
 
 The project's own simulations (runs/own_sims.rst) flush every scan chain
