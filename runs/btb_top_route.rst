@@ -278,8 +278,10 @@ top registers into partition inputs.
 
 The full run (``signoff run signoff/btb_top.toml -j 4 --out
 build/signoff/btb_top_full``) was started at 08:19 on the final database,
-with the partition's routed views, and had not finished when this record
-was written. The checks that had ended are given in the following table.
+with the partition's routed views. It was stopped after the LVS check,
+before its timing, DRC, grid, IR and power checks, which have not been
+judged for the top. The checks that had ended are given in the following
+table.
 
 ==========  =======  =====================================================
 Check       Status   Note

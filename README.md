@@ -15,10 +15,12 @@ The design is specified in `doc/specification.rst` and its ports in
 
 ## Status and RTL freeze
 
-Both levels have been taken through scan, clock tree, routing and GDS, and
-the partition through a full sign-off run in every mode, which ends SIGNOFF
-FAIL. Every miss stands in `signoff/pending` with its figure. The design is
-not signed off.
+Both levels have been taken through scan, clock tree, routing and GDS. The
+partition's full sign-off run in every mode ended SIGNOFF FAIL, and every
+miss stands in `signoff/pending` with its figure. The top's full run was
+stopped after its function, equivalence, placement, mutant and LVS checks
+had passed, so its timing, DRC, grid and IR checks have not been judged by
+the sign-off tool yet. The design is not signed off.
 
 The RTL of the base revision is frozen at commit `a80966d`. From here on an
 RTL change needs a reason from a report, a review or a failing test. The
