@@ -19,7 +19,13 @@ are fixed.
 ===========
 
 The ports of ``btb_top`` are listed by interface in the following table.
-Budgets are in func mode, from the mean clock arrival at the registers.
+Budgets are in func mode, from the mean clock arrival at the top's own
+registers, the partitions' registers left out, as the top's timing with
+the partitions' timing views takes them. The top's trunk is balanced so
+that the partitions' registers arrive close to that mean, within the
+block's 100 ps skew target. A flat run that takes the mean over both
+levels' registers places these budgets later by the difference of the
+two means.
 
 =========================  ===  =====  =====  ======================================
 Port                       Dir  Width  Edge   Meaning

@@ -8,7 +8,7 @@ set project_root [file dirname [file dirname $flow_dir]]
 set build_dir    $project_root/build/btb_top
 set views_dir    $::env(WAY_VIEWS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set threads      4
+set threads      $::env(THREADS)
 set start        [clock milliseconds]
 
 set_thread_count $threads

@@ -282,6 +282,15 @@ unset_case_analysis [get_ports {test_mode scan_enable scan_in*}]
 estimate_parasitics -placement
 clock_report
 
+# The chains' first flops get hold repair from their scan inputs as well:
+# the functional SDC gives scan_in no input delay, so the shift and capture
+# modes' minimum of 0 from the mean arrival is set here, with no maximum
+# for the functional setup to judge
+if {[info commands at_mean_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+
 # The lookup inputs run straight to the array address pins on the redirect
 # loop. Their hold is met by the minimum input delay that the top
 # guarantees, so hold repair must leave their nets alone. Setup repair

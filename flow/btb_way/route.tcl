@@ -49,6 +49,15 @@ report_tns
 # The scan straps stay free, as in the tree stage, for hold on the chains
 unset_case_analysis [get_ports {test_mode scan_enable scan_in*}]
 
+# The chains' first flops get hold repair from their scan inputs as well:
+# the functional SDC gives scan_in no input delay, so the shift and capture
+# modes' minimum of 0 from the mean arrival is set here, with no maximum
+# for the functional setup to judge
+if {[info commands at_mean_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+
 # Hold repair leaves the lookup nets on the redirect loop alone, as in the
 # tree stage
 set loop_nets {}
@@ -63,7 +72,10 @@ foreach port [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}] {
 }
 
 global_route -start_incremental
-repair_design
+# The global routes came out short on some nets: 102 pins broke the 320 ps
+# slew limit once extracted in run route-1 (412 ps at worst), so the
+# repair aims 25% below the limits
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 15
 set_dont_touch [get_nets $loop_nets]
 repair_timing -hold -hold_margin 5

@@ -9,7 +9,7 @@ set project_root [file dirname [file dirname $flow_dir]]
 set build_dir    $::env(BUILD_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
-set_thread_count 4
+set_thread_count $::env(THREADS)
 
 # -----------------------------------------------------------------------------
 # Stages

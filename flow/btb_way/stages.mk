@@ -6,7 +6,9 @@ BTB_WAY_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BTB_WAY_ROOT    := $(abspath $(BTB_WAY_FLOW)/../..)
 BTB_WAY_BUILD   ?= $(BTB_WAY_ROOT)/build/btb_way
 BTB_WAY_ORFS    := $(BTB_WAY_ROOT)/build/flow
-BTB_WAY_THREADS := 4
+# Every stage runs on 8 threads; the router's results repeat only at a
+# fixed count
+BTB_WAY_THREADS := 8
 
 # The platform sets DONT_USE_CELLS outright, so the list goes on the command
 # line. DFFHQx4 is barred because it has no scan twin.
@@ -24,7 +26,7 @@ BTB_WAY_RTL := $(addprefix $(BTB_WAY_ROOT)/rtl/, \
 BTB_WAY_SDC := $(addprefix $(BTB_WAY_ROOT)/constraints/btb_way_, common.sdc func.sdc)
 
 BTB_WAY_STAGE = cd $(BTB_WAY_ROOT) && mkdir -p $(BTB_WAY_BUILD)/logs && \
-                STAGE=$(1) BUILD_DIR=$(BTB_WAY_BUILD) DONT_USE_CELLS='$(BTB_WAY_DONT_USE)' openroad -threads $(BTB_WAY_THREADS) -no_init -exit $(BTB_WAY_FLOW)/run_stage.tcl \
+                STAGE=$(1) THREADS=$(BTB_WAY_THREADS) BUILD_DIR=$(BTB_WAY_BUILD) DONT_USE_CELLS='$(BTB_WAY_DONT_USE)' openroad -threads $(BTB_WAY_THREADS) -no_init -exit $(BTB_WAY_FLOW)/run_stage.tcl \
                   > $(BTB_WAY_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BTB_WAY_BUILD)/logs/$(2).log; exit 1; }; \
                 grep '^Stage' $(BTB_WAY_BUILD)/logs/$(2).log
 
