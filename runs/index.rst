@@ -24,6 +24,8 @@ scan-1       btb_way    scan         -52.5    -3197.4   --           --        -
 cts-1        btb_way    clock tree   -4.9     -8.9      -54.5 (SS)   --        --     2,529.8      First back-end pass
 route-1      btb_way    GDS          -38.3    -169.0    -78.5 (SS)   0         0      2,183.2      Routing pass
 route-1      btb_top    GDS          -20.2    -478.4    -50.6 (FF)   0         0      1,721.6      Top Level, Synthesis to GDS
+route-2      btb_way    GDS          -49.3    -103.7    -2.8 (FF)    0         6      2,190.7      Second routing pass
+route-2      btb_top    GDS          +5.9     0.0       -11.5 (FF)   0         0      1,719.8      Top Level on the Routed Partition
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -35,6 +37,10 @@ that its tree was balanced to, it read +3.5 ps setup and +2.2 ps hold. The
 partition's placement slack is after port buffering and electrical repair,
 with timing repair left to the clock-tree stage. The top's is with ideal
 clocks and the partition's Liberty model written from its placed database.
+The ``route-2`` rows of the partition come from its full sign-off run (DRC
+counts the sign-off routing check's markers, one of them a short); those
+of the top from its flow's extracted timing, with its tree balanced to
+the partition's routed views.
 
 2 Function runs
 ===============

@@ -165,8 +165,75 @@ leaves out the scan flops' test inputs, which are held at 0 in func mode.
 3 Results
 =========
 
-3.1 Sign-off data
------------------
+3.1 Sign-off data of run route-2
+--------------------------------
+
+The checks were run at 12:53 UTC (``make check-own``) on the sign-off runs
+of run ``route-2`` at both levels: ``btb_way_full`` (partition
+``final.v``, ``final.odb`` and SPEF, 13,883 cells) and ``btb_top_full``
+(top ``final.v`` and SPEF, 12,210 cells), whose top tree was balanced to
+the partition's routed views. The results are given in the following
+table.
+
+===================================  ==========================================  =======
+Item                                 Figure                                      Verdict
+===================================  ==========================================  =======
+Setup, func, SS                      WNS +13.7 ps, TNS 0                         PASS
+Hold, func, SS / FF                  WNS -22.2 / -12.2 ps                        FAIL
+Setup, capture, SS                   WNS +4,202.6 ps                             PASS
+Hold, capture, SS / FF               WNS -95.0 / -45.9 ps                        FAIL
+Setup, shift, SS                     WNS +4,192.0 ps, 13,028 of 13,478 untimed   PASS
+Hold, shift, SS / FF                 WNS -60.0 / -32.7 ps                        FAIL
+Redirect loop, worst of 16 pairs     +39.4 ps, u_way3 to u_way0 and u_way1       PASS
+Launch-to-capture skew, SS / FF      117.8 / 72.3 ps                             FAIL
+Loop skew, worst pair, SS / FF       +18.4 / +18.4 ps                            PASS
+SLVT share, partition                10.192% (1,415 of 13,883)                   PASS
+SLVT share, top                      8.788% (1,073 of 12,210)                    PASS
+SLVT share, block                    9.939% (6,733 of 67,742)                    PASS
+Utilization                          45.27%, 45.68% with final cells             PASS
+Idle power, TT                       1.271 of 25.223 mW, 5.0%                    PASS
+===================================  ==========================================  =======
+
+The func-mode figures split by path group as follows, in ps.
+
+==========  ===========  ===========  ===========  ===========
+Group       Setup, SS    Hold, SS     Setup, FF    Hold, FF
+==========  ===========  ===========  ===========  ===========
+inputs      +48.9        -22.2        +193.9       -12.2
+outputs     +187.6       +141.0       +377.7       +73.8
+clk         +13.7        +9.6         +431.0       -11.5
+==========  ===========  ===========  ===========  ===========
+
+Register to register, setup passes at SS with +13.7 ps and hold misses
+at FF by 11.5 ps, the top's own hold miss into
+``u_arbiter.region_upper`` (the top's run record, section 6). The other
+hold misses are input paths, which the flat port reference (section 2.2)
+places differently from each level's own run; in capture and shift mode
+they start at ``scan_in``, ``rst_n`` and the other inputs with a minimum
+delay of 0.
+
+The clock arrivals at SS are given in the following table, in ps. The
+top's tree now reaches its registers 36 ps after the partitions'
+registers on average, against 120 ps before them in run route-1.
+
+==================  =======  =======  =======  =======
+Group               Pins     Min      Mean     Max
+==================  =======  =======  =======  =======
+Top registers       1,956    487.0    506.5    561.7
+Top arrays          2        527.2    530.4    533.6
+u_way0 registers    2,876    458.4    470.4    522.9
+u_way0 arrays       4        457.6    470.6    489.8
+==================  =======  =======  =======  =======
+
+The worst setup pair runs from the top's ``u_arbiter.region_pending[2]``
+(570.6 ps) to ``u_way0/u_even_target`` (450.8 ps), 117.8 ps apart, and
+the worst hold pair from the top's ``u_arbiter.refill_busy`` (485.3 ps)
+to ``u_arbiter.region_upper[58]`` (572.7 ps), 101.1 ps apart: the top's
+own register spread of 75 ps adds to the partitions' spread.
+
+3.2 Sign-off data of run route-1
+--------------------------------
+
 
 The checks were run at 08:40 UTC on the sign-off runs of both levels:
 ``btb_way_full`` (partition ``final.v``, ``final.odb`` and SPEF of
@@ -247,7 +314,7 @@ the top takes 5.781 mW and each partition 4.83 to 4.87 mW. The activity
 came from the RTL bench as of 08:55 UTC, with all 13,460 flip-flops, 2,053
 clock gates and 427 input ports matched to the netlists.
 
-3.2 Placed databases
+3.3 Placed databases
 --------------------
 
 The checks were run on the placed databases (``CHECKS_DATA=placed``) with
@@ -356,10 +423,12 @@ Traffic in the idle window        ``idle_power_traffic.py``           ``power/id
 
 * Shift mode is timed only on the registers that no test-held clock gate
   drives (section 2.2).
-* Flat port paths count from the mean arrival over both levels, about
-  120 ps later than in the top's own sign-off run (section 2.2). Which of
-  the two the port budgets of the interface specification, section 2,
-  refer to is not stated there.
+* Flat port paths count from the mean arrival over both levels (section
+  2.2). The interface specification, section 2, now says that the top's
+  port budgets count from the top's own registers, so the flat input and
+  output figures are not judged against the budgets as written; the
+  check still reports them in the judged figure. In run route-2 the two
+  means differ by about 30 ps at SS.
 * The 100 ps launch-to-capture limit, and whether it applies to nominal
   latencies, is not stated in the specification.
 * Idle power rests on propagated activity for combinational nets and

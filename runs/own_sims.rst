@@ -62,13 +62,15 @@ random values (``--x-initial unique``).
 ---------------------------------
 
 The final runs used the netlists that the full sign-off runs wrote from the
-routed databases, ``build/signoff/btb_way_full/layout/final.v`` (from
-``btb_way`` ``6_final.odb`` of 08:12) and
-``build/signoff/btb_top_full/layout/final.v`` (from ``btb_top``
-``6_final.odb`` of 07:47). The top was simulated with the partition's final
-netlist in all four copies. ``make -f scripts/sim_checks.mk scan-shift``
-took 7 minutes for both levels and the fault run. The results are given in
-the following table.
+routed databases, ``build/signoff/btb_way_full/layout/final.v`` and
+``build/signoff/btb_top_full/layout/final.v``. They were first run on
+those of run ``route-1`` and again, at 12:40 UTC by ``make sim-checks``, on
+those of run ``route-2`` (partition ``6_final.odb`` of 11:37, top
+``6_final.odb`` of 12:32), with the same results, fault run and reset run
+included. The top was simulated with the partition's final netlist in all
+four copies. ``make -f scripts/sim_checks.mk scan-shift`` took 7 minutes
+for both levels and the fault run. The results are given in the
+following table.
 
 ==============  ==================  =======  ==========  ======
 Chains          Path                Flops    Output      Result

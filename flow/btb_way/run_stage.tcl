@@ -22,6 +22,7 @@ set stages {
   scan      {input 4_place.odb     scripts {scan.tcl}                        output 4_scan.odb      corners {slow}}
   cts       {input 4_scan.odb      scripts {cts.tcl}                         output 5_cts.odb       corners {slow fast}}
   route     {input 5_cts.odb       scripts {route.tcl}                       output 5_route.odb     corners {slow fast}}
+  repair    {input 5_route.odb     scripts {repair.tcl}                      output 5_repair.odb    corners {slow}}
   final     {input 5_route.odb     scripts {final.tcl}                       output 6_final.odb     corners {slow fast}}
   report    {input 6_final.odb     scripts {report.tcl}                      output {}              corners {slow fast}}
 }

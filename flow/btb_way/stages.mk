@@ -31,7 +31,7 @@ BTB_WAY_STAGE = cd $(BTB_WAY_ROOT) && mkdir -p $(BTB_WAY_BUILD)/logs && \
                 grep '^Stage' $(BTB_WAY_BUILD)/logs/$(2).log
 
 .PHONY: btb_way-synth btb_way-floorplan btb_way-pdn btb_way-place btb_way-scan btb_way-cts \
-        btb_way-route btb_way-final btb_way-report btb_way-views btb_way-clean
+        btb_way-route btb_way-repair btb_way-final btb_way-report btb_way-views btb_way-clean
 
 btb_way-synth:     $(BTB_WAY_BUILD)/1_synth.v
 btb_way-floorplan: $(BTB_WAY_BUILD)/2_floorplan.odb
@@ -40,6 +40,7 @@ btb_way-place:     $(BTB_WAY_BUILD)/4_place.odb $(BTB_WAY_BUILD)/4_place.png
 btb_way-scan:      $(BTB_WAY_BUILD)/4_scan.odb
 btb_way-cts:       $(BTB_WAY_BUILD)/5_cts.odb
 btb_way-route:     $(BTB_WAY_BUILD)/5_route.odb
+btb_way-repair:    $(BTB_WAY_BUILD)/5_repair.odb
 btb_way-final:     $(BTB_WAY_BUILD)/6_final.gds $(BTB_WAY_BUILD)/6_final.png
 btb_way-report:    $(BTB_WAY_BUILD)/reports/6_final.rpt
 btb_way-views:     $(BTB_WAY_BUILD)/views/btb_way.lef
@@ -81,6 +82,11 @@ $(BTB_WAY_BUILD)/5_cts.odb: $(BTB_WAY_BUILD)/4_scan.odb $(BTB_WAY_FLOW)/cts.tcl
 
 $(BTB_WAY_BUILD)/5_route.odb: $(BTB_WAY_BUILD)/5_cts.odb $(BTB_WAY_FLOW)/route.tcl
 	$(call BTB_WAY_STAGE,route,5_route)
+
+# Trial stage, outside the chain: cells at the router's last markers are
+# spread and their nets routed again (runs/btb_way_route.rst, section 4)
+$(BTB_WAY_BUILD)/5_repair.odb: $(BTB_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/repair.tcl
+	$(call BTB_WAY_STAGE,repair,5_repair)
 
 # The final stage writes the database, the DEF and the GDS together
 $(BTB_WAY_BUILD)/6_final.gds: $(BTB_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/final.tcl
