@@ -206,7 +206,7 @@ clk         +13.7        +9.6         +431.0       -11.5
 
 Register to register, setup passes at SS with +13.7 ps and hold misses
 at FF by 11.5 ps, the top's own hold miss into
-``u_arbiter.region_upper`` (the top's run record, section 6). The other
+``u_arbiter.region_upper`` (run record ``Top Level on the Routed Partition``, section 4). The other
 hold misses are input paths, which the flat port reference (section 2.2)
 places differently from each level's own run; in capture and shift mode
 they start at ``scan_in``, ``rst_n`` and the other inputs with a minimum

@@ -15,12 +15,15 @@ The design is specified in `doc/specification.rst` and its ports in
 
 ## Status and RTL freeze
 
-Both levels have been taken through scan, clock tree, routing and GDS. The
-partition's full sign-off run in every mode ended SIGNOFF FAIL, and every
-miss stands in `signoff/pending` with its figure. The top's full run was
-stopped after its function, equivalence, placement, mutant and LVS checks
-had passed, so its timing, DRC, grid and IR checks have not been judged by
-the sign-off tool yet. The design is not signed off.
+Both levels have been taken through scan, clock tree, routing and GDS,
+and each has had a full sign-off run in every mode (func, capture, shift)
+on its routed database (run `route-2`). Both ended SIGNOFF FAIL, and every
+miss stands in `signoff/pending` with its figure. The partition misses
+setup by 49.3 ps at SS and hold by 2.8 ps at FF, and keeps six router
+markers with one short at its odd channel's mouth. The top misses hold by
+11.5 ps at FF, hold on `rst_n` in its test modes, the slew limit on its
+scan-enable tree and the 1% IR-drop limit (5.4%). The design is not
+signed off.
 
 The RTL of the base revision is frozen at commit `a80966d`. From here on an
 RTL change needs a reason from a report, a review or a failing test. The
@@ -37,28 +40,27 @@ synthesis (`make eco-area`) adds 16.6 um2 (0.9%) to the partition and
 
 ## Targets and results
 
-The partition's figures come from its full sign-off run on the routed
-database (run `route-1`, runs/btb_way_route.rst). The top's come from its
-own flow's extracted timing (run `route-1`, runs/btb_top_route.rst), whose
-clock tree was balanced to views of the partition's clock-tree database,
-not the routed one. Figures across both levels come from the project's
-own checks on the sign-off data (runs/own_checks.rst).
+The partition's and the top's figures come from their full sign-off runs
+of run `route-2` (runs/btb_way_route2.rst, runs/btb_top_route2.rst), where
+the top's tree was balanced to the partition's routed views. Figures
+across both levels come from the project's own checks on those sign-off
+runs (runs/own_checks.rst, section 3.1).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition -38.3 ps; top -20.2 ps against the routed partition views (+3.5 ps against the views it was balanced to); flat -93.8 ps, on input ports (register to register +3.4 ps) | sign-off run of btb_way; runs/btb_top_route.rst; runs/own_checks.rst |
-| Hold at SS and FF | >= 0 | partition func +0.3 ps at FF, capture and shift -78.5 ps on scan_in; top -50.6 ps at FF against the routed views; flat -59.8 ps at FF | as above |
-| Redirect loop, worst pair | 1.111 ns | +50.9 ps, u_way3 to u_way0, flat at SS | runs/own_checks.rst |
-| Skew across the hierarchy | 100 ps | 194.6 ps at SS, 124.7 ps at FF (loop pairs within 30 ps: -19.9 ps worst) | runs/own_checks.rst |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition -49.3 ps; top +5.9 ps; flat +13.7 ps | sign-off runs of both levels; runs/own_checks.rst |
+| Hold at SS and FF | >= 0 | partition -2.8 ps at FF (every mode); top -11.5 ps at FF in func, -56.0 ps at SS on `rst_n` in capture and shift; flat register to register -11.5 ps at FF | as above |
+| Redirect loop, worst pair | 1.111 ns | +39.4 ps, u_way3 to u_way0, flat at SS | runs/own_checks.rst |
+| Skew across the hierarchy | 100 ps | 117.8 ps at SS, 72.3 ps at FF (loop pairs within 30 ps: +18.4 ps worst) | runs/own_checks.rst |
 | Request to prediction | at most 7 cycles | 6 cycles, 7 behind a due refill write | bench run `test=latency` |
 | Throughput | 1 per cycle, 2 bubbles per taken | 15358 cycles, 5120 predictions, 5120 taken: loss -2 | bench run `test=workload` |
-| SLVT share | at most 35% of cells | 10.1% of the block (partition 10.1%, top 9.7%) | runs/own_checks.rst |
-| Partition utilization | 47% final | 45.1% base, 45.5% with the final revision's cells | runs/own_checks.rst |
+| SLVT share | at most 35% of cells | 9.9% of the block (partition 10.2%, top 8.8%) | runs/own_checks.rst |
+| Partition utilization | 47% final | 45.3% base, 45.7% with the final revision's cells | runs/own_checks.rst |
 | Top outline | 2:1, channels at most 12 um | 453.6 x 226.8 um, channels 11.77 um | runs/btb_top_route.rst |
-| Cells | about 94,000 | 67,651 placed (4 x 13,864 + 12,195) | runs/own_checks.rst |
-| Idle power | at most 15% of full load | 4.8% (1.207 of 25.171 mW at TT), base revision | runs/own_checks.rst |
-| Static IR drop | 2% partition, 1% top | partition 0.41% | sign-off run of btb_way |
-| DRC | no class beyond a stock block's | partition 0 markers; top routed with 0 router violations | sign-off run of btb_way; runs/btb_top_route.rst |
+| Cells | about 94,000 | 67,742 placed (4 x 13,883 + 12,210) | runs/own_checks.rst |
+| Idle power | at most 15% of full load | 5.0% (1.271 of 25.223 mW at TT), base revision | runs/own_checks.rst |
+| Static IR drop | 2% partition, 1% top | partition 0.41%; top 5.37% (miss) | sign-off runs of both levels |
+| DRC | no class beyond a stock block's | partition 1 marker (V4 spacing) and 6 router markers with 1 short; top 0 beyond the stock classes, 0 router markers | sign-off runs of both levels |
 
 ## Verification
 
@@ -77,13 +79,11 @@ specification, section 12.
 The sign-off tool's mutant check at the top caught 27 of 30 mutants over
 all modules and 20 of 20 in control logic. The three survivors change only
 clock gating, which changes power but nothing at the ports. At the
-partition it caught 20 of 30 and 13 of 20, under the limits of 85% and
-70%: the survivors sit in the valid-bit group enables of single sets, the
-even bank's set index, the compare's tie rules and the merge's branch
-selection, which the bench did not reach. Two phases added since (`valid_sweep` and
-`tie_pairs`) kill most of them on hand-made copies of the RTL, but the
-tool's check has not been run again, so the misses stay in
-`signoff/pending`.
+partition it caught 27 of 30 and 20 of 20 in run `route-2` (20 of 30 and
+13 of 20 before the bench phases `valid_sweep` and `tie_pairs`). Its
+survivors are a tie comparison of the compare stage, the even bank's set
+index inverted (which only renames sets, so it looks equivalent; the tool
+did not prove it) and a branch-valid bit of the merge stuck at 1.
 
 The project's own simulations (runs/own_sims.rst) flush every scan chain
 of both final netlists (16 partition chains of 719 flops, 4 top chains of
