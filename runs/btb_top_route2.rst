@@ -164,6 +164,13 @@ at TT), sdc, constrained, exceptions and goals (throughput loss -2
 cycles, 5,120 predictions). Setup passes in every mode and corner, with
 +5.9 ps at SS in func mode.
 
+The worst setup path at SS in func mode is the redirect loop, from
+``u_way3/result_position[1]`` through the select and next-fetch logic to
+``u_way0/lookup_odd_index[3]``, +5.9 ps, timed through the partition's
+Liberty view; flat, the same loop pair reaches the array pins with
++39.4 ps (runs/own_checks.rst). The worst hold path at SS runs from
+``refill_branch_target[51]`` to ``u_arbiter.staged_target[51]``, +16.8 ps.
+
 The IR drop is set by the way the partitions are fed: each draws about
 53 mA at 0.7 V through the top's M6 straps (0.288 um at a 10.8 um pitch),
 which the M7 straps (0.544 um at 21.6 um) feed from the 21 pin shapes;
