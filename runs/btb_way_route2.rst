@@ -177,6 +177,14 @@ two runs. The survivors are:
 * ``u_merge.branch_valid[1]`` stuck at 1 in the merge's selection
   (``btb_way_merge.sv`` line 77).
 
+A second full run with ``--record`` (``-j 8``) gave the same figures,
+wrote them to ``runs/signoff.csv`` and ended with every failed item on the
+pending list but the record's own row, which was then removed::
+
+  SIGNOFF FAIL btb_way (not signed off): 23 passed; failed: record; open:
+  routing, drc, lvs, slack; not applicable: frozen, antenna, rebuilt,
+  levels, goals, faults
+
 5 Open problems
 ===============
 

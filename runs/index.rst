@@ -65,3 +65,13 @@ runs`` give the results of the project's own scripts on the routed data of
 utilization and idle power, and the scan shift and reset simulations.
 The final revision's patch and its synthesized area are described in
 ``eco/README.rst``.
+
+4 Sign-off record
+=================
+
+``runs/signoff.csv`` is written by the sign-off tool, not by hand: ``signoff
+run signoff/btb_way.toml -j 8 --record --out build/signoff/btb_way_full``
+wrote the partition's 19 figures from run ``route-2`` (the same figures as
+its first full run of that route, section 4 of its record). A later full
+run compares its figures with them within 2%. The top has no row yet, since
+a full run of it takes 83 minutes.
