@@ -7,8 +7,9 @@ kit  = "asap7"
 cells = 28000
 
 [limits]
-# Top share of the 3% static drop per rail; each partition holds the other 2%
-ir_drop_pct = 1.0
+# Top share of the 3% static drop per rail, down to the partitions' pins;
+# each partition holds the other 1%
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -74,3 +75,9 @@ max    = 0
 [[goal]]
 figure = "bench_workload_predictions"
 min    = 2000
+
+# Outline at RTL freeze: 2:1, one row of partitions with channels of at
+# most 12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 102877

@@ -7,8 +7,9 @@ kit  = "asap7"
 cells = 40000
 
 [limits]
-# Partition share of the 3% static drop per rail; the top holds the other 1%
-ir_drop_pct = 2.0
+# Partition share of the 3% static drop per rail; the top, which carries
+# all four partitions' current, holds the other 2%
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"
@@ -29,3 +30,8 @@ name           = ["clk"]
 modes          = ["capture", "shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: near-square, 47% utilization on the final revision
+[[goal]]
+figure = "die_area_um2"
+max    = 9894
