@@ -6,7 +6,13 @@
 -- Sizes and bounds
 -- =============================================================================
 
+type
+  Revision  : enum { BASE, FINAL };
+
+-- The make fragment sets the revision in its copy of this file
 const
+  REVISION       : FINAL;
+
   WAYS           : 2;
   SLOTS          : 2;
   ENDS           : 2;
@@ -16,24 +22,25 @@ const
   RESTART_BOUND  : 1;
 
 type
-  Revision  : enum { BASE, FINAL };
-
   -- Table runs explore every record and snoop with no lookup stream. Stream
-  -- runs fix one record and one snoop and explore the lookups. Lookups have
-  -- the lowest rank and read nothing from the table here, so the two halves
-  -- do not change each other's issue slots.
-  Focus     : enum { TABLE, STREAM };
-  Kind      : enum { NONE, LOOKUP, PROBE, WRITE, SNOOP };
-  Phase     : enum { EMPTY, WAITING, BUSY };
+  -- runs fix one record and one snoop and explore the lookups, which read
+  -- nothing from the table. Window runs start from every table of two
+  -- lines, send snoops but no records, and let the lookups read the table
+  -- and use the chain register. Lookups have the lowest rank, so the three
+  -- kinds of run do not change each other's issue slots.
+  Focus      : enum { TABLE, STREAM, WINDOW };
+  Kind       : enum { NONE, LOOKUP, PROBE, WRITE, SNOOP };
+  Phase      : enum { EMPTY, WAITING, BUSY };
 
-  Way       : 0..WAYS - 1;
-  SlotIndex : 0..SLOTS - 1;
-  Offset    : 0..ENDS - 1;
-  Key       : 0..2 * ENDS;
-  Line      : 0..1;
-  Sequence  : 0..SEQUENCES - 1;
-  Count     : 0..DEPTH;
-  Wait      : 0..15;
+  Way        : 0..WAYS - 1;
+  SlotIndex  : 0..SLOTS - 1;
+  Offset     : 0..ENDS - 1;
+  Key        : 0..2 * ENDS;
+  Line       : 0..1;
+  WindowLine : 0..2;
+  Sequence   : 0..SEQUENCES - 1;
+  Count      : 0..DEPTH;
+  Wait       : 0..15;
 
   Slot : record
     valid      : boolean;
@@ -58,17 +65,28 @@ type
     branch : array [SlotIndex] of Branch;
   end;
 
-  -- A snoop of the set's own line, or with previous set of the line after
-  -- it. The first written byte is left undefined for an all-zero mask.
+  -- A snoop of line M. The first written byte is left undefined for an
+  -- all-zero mask.
   Snoop : record
-    line     : Line;
-    previous : boolean;
-    first    : Offset;
+    line  : WindowLine;
+    first : Offset;
   end;
 
+  -- Fields from line on are used by window runs only. The start byte is
+  -- fixed for the run. Present tells whether the first candidate is still
+  -- valid after a clear that lands at the read, previous which split slots
+  -- of the line before are, and chain holds the end of the lowest split
+  -- slot beyond the window.
   Stage : record
     kind     : Kind;
     sequence : Sequence;
+    line     : WindowLine;
+    barrier  : boolean;
+    found    : boolean;
+    position : Offset;
+    present  : boolean;
+    chain    : Offset;
+    previous : array [Offset] of boolean;
   end;
 
   SlotMask : array [Way] of array [SlotIndex] of boolean;
@@ -78,7 +96,6 @@ type
 -- =============================================================================
 
 var
-  revision         : Revision;
   focus            : Focus;
 
   table            : array [Way] of Entry;
@@ -113,6 +130,13 @@ var
   expected         : Sequence;
 
   restart_wait     : Wait;
+
+  window_start     : Offset;
+  next_line        : WindowLine;
+  barrier_seen     : boolean;
+  chain_valid      : boolean;
+  chain_line       : WindowLine;
+  chain_end        : Offset;
 
 -- =============================================================================
 -- Table helpers
@@ -151,17 +175,29 @@ begin
   endif;
 end;
 
+-- Line of a tag. Window runs fold lines L and L+1, which sit in opposite
+-- banks, into tags 0 and 1 of the one set. The other runs give tag 1 a line
+-- of the same set, far from every snooped line.
+function line_of(tag : Line) : 0..3;
+begin
+  if focus = WINDOW | tag = 0 then
+    return tag;
+  else
+    return 3;
+  endif;
+end;
+
 -- Slots removed by a snoop of the final revision
 function snoop_hits(request : Snoop; entry : Entry; i : SlotIndex) : boolean;
 begin
   if isundefined(request.first) | !entry.slot[i].valid then
     return false;
-  elsif entry.tag != request.line then
-    return false;
-  elsif request.previous then
+  elsif line_of(entry.tag) = request.line then
+    return entry.slot[i].split | entry.slot[i].end_offset >= request.first;
+  elsif line_of(entry.tag) + 1 = request.line then
     return entry.slot[i].split & entry.slot[i].end_offset >= request.first;
   else
-    return entry.slot[i].split | entry.slot[i].end_offset >= request.first;
+    return false;
   endif;
 end;
 
@@ -240,7 +276,7 @@ begin
       if snapshot[chosen].slot[i].valid then
         if key(snapshot[chosen].slot[i].end_offset, snapshot[chosen].slot[i].split) < staged.start then
           if snapshot_cleared[chosen][i] then
-            error "refill rewrote a slot removed by a later snoop clear";
+            error "refill rewrote a slot removed by a snoop clear";
           endif;
           merged.slot[count] := snapshot[chosen].slot[i];
           count := count + 1;
@@ -264,6 +300,89 @@ begin
   merged.tag := staged.line;
   tidy(merged);
   table[chosen] := merged;
+end;
+
+-- =============================================================================
+-- Window helpers
+-- =============================================================================
+
+-- Compare and first candidate of a window lookup from its valid-bit read.
+-- Ties go to the lower way, then the lower slot.
+procedure window_read(var lookup : Stage; read : SlotMask; after : SlotMask);
+var
+  start      : Offset;
+  here       : 0..3;
+  end_offset : Offset;
+  split      : boolean;
+  candidate  : boolean;
+  position   : Offset;
+begin
+  start        := window_start;
+  lookup.found := false;
+  undefine lookup.position;
+  undefine lookup.present;
+  undefine lookup.chain;
+  for e : Offset do
+    lookup.previous[e] := false;
+  endfor;
+
+  for w : Way do
+    for i : SlotIndex do
+      if read[w][i] | after[w][i] then
+        here       := line_of(table[w].tag);
+        end_offset := table[w].slot[i].end_offset;
+        split      := table[w].slot[i].split;
+      endif;
+
+      if read[w][i] then
+        candidate := false;
+        if here = lookup.line & !split & end_offset >= start then
+          candidate := true;
+          position  := end_offset - start;
+        elsif here = lookup.line & split & end_offset < start then
+          candidate := true;
+          position  := ENDS - start + end_offset;
+        elsif here = lookup.line + 1 & !split & end_offset < start then
+          candidate := true;
+          position  := ENDS - start + end_offset;
+        elsif here = lookup.line & split then
+          if isundefined(lookup.chain) then
+            lookup.chain := end_offset;
+          elsif end_offset < lookup.chain then
+            lookup.chain := end_offset;
+          endif;
+        endif;
+        if candidate then
+          if !lookup.found | position < lookup.position then
+            lookup.found    := true;
+            lookup.position := position;
+            lookup.present  := after[w][i];
+          endif;
+        endif;
+      endif;
+
+      if after[w][i] & split & here + 1 = lookup.line then
+        lookup.previous[end_offset] := true;
+      endif;
+    endfor;
+  endfor;
+
+  if lookup.line = 0 then
+    undefine lookup.previous;
+  endif;
+end;
+
+-- A chained slot is offered to the lookup at the chain's address when no
+-- refill write or snoop slot issued between the window and that lookup
+function chain_offered() : boolean;
+begin
+  return focus = WINDOW & stage[3].kind = LOOKUP & chain_valid &
+         chain_line = stage[3].line & !stage[3].barrier;
+end;
+
+function window_taken() : boolean;
+begin
+  return stage[3].kind = LOOKUP & (stage[3].found | chain_offered());
 end;
 
 -- =============================================================================
@@ -295,17 +414,40 @@ end;
 -- Reset
 -- =============================================================================
 
-ruleset r : Revision; f : Focus do
+-- Window runs start from every table of lines L (tag 0) and L+1 (tag 1)
+-- with keys in increasing order, each line in at most one way. A key of
+-- 2 * ENDS leaves the slot empty. The other runs start empty.
+procedure fill(var entry : Entry; tag : Line; low : Key; high : Key);
+begin
+  for i : SlotIndex do
+    entry.slot[i].valid := false;
+  endfor;
+  if focus = WINDOW & low < 2 * ENDS then
+    entry.tag                := tag;
+    entry.slot[0].valid      := true;
+    entry.slot[0].end_offset := low % ENDS;
+    entry.slot[0].split      := low >= ENDS;
+    if high < 2 * ENDS & high > low then
+      entry.slot[1].valid      := true;
+      entry.slot[1].end_offset := high % ENDS;
+      entry.slot[1].split      := high >= ENDS;
+    endif;
+  endif;
+  tidy(entry);
+end;
+
+ruleset f : Focus; start : Offset;
+        tag0 : Line; low0 : Key; high0 : Key;
+        tag1 : Line; low1 : Key; high1 : Key do
   startstate "reset"
   begin
-    revision := r;
-    focus    := f;
-    for w : Way do
-      for i : SlotIndex do
-        table[w].slot[i].valid := false;
-      endfor;
-      tidy(table[w]);
-    endfor;
+    focus := f;
+    fill(table[0], tag0, low0, high0);
+    if line_valid(table[0]) & tag1 = tag0 then
+      fill(table[1], tag1, 2 * ENDS, 2 * ENDS);
+    else
+      fill(table[1], tag1, low1, high1);
+    endif;
     victim := 0;
 
     refill_free := true;
@@ -323,8 +465,8 @@ ruleset r : Revision; f : Focus do
     undefine must_clear;
 
     for a : 1..4 do
+      undefine stage[a];
       stage[a].kind := NONE;
-      undefine stage[a].sequence;
     endfor;
 
     stream           := false;
@@ -340,6 +482,17 @@ ruleset r : Revision; f : Focus do
     undefine expected;
 
     undefine restart_wait;
+
+    if focus = WINDOW then
+      window_start := start;
+    else
+      undefine window_start;
+    endif;
+    undefine next_line;
+    barrier_seen := false;
+    chain_valid  := false;
+    undefine chain_line;
+    undefine chain_end;
   end;
 end;
 
@@ -352,7 +505,7 @@ end;
 ruleset line : Line; start : Offset; first : 0..2 * ENDS - 1; second : 0..2 * ENDS do
   rule "refill record"
     phase = EMPTY & refill_free &
-    (focus = TABLE | (line = 0 & start = 0 & first = 0 & second = 2 * ENDS)) &
+    (focus = TABLE | (focus = STREAM & line = 0 & start = 0 & first = 0 & second = 2 * ENDS)) &
     (first >= ENDS | first >= start) &
     (second = 2 * ENDS | second > first)
   ==>
@@ -374,16 +527,17 @@ ruleset line : Line; start : Offset; first : 0..2 * ENDS - 1; second : 0..2 * EN
   end;
 end;
 
--- The snooped line is line 0 or the line after it. Line 1 is the same case
--- with the tags exchanged. A first byte of ENDS stands for an all-zero mask.
-ruleset previous : boolean; first : 0..ENDS do
+-- Table runs snoop line 0, so that tag 0 is M, or line 1, so that tag 0 is
+-- M-1. Tag 1 is then the same cases with the tags exchanged. Window runs
+-- snoop lines 0 to 2, which puts L and L+1 in every role. A first byte of
+-- ENDS stands for an all-zero mask.
+ruleset line : WindowLine; first : 0..ENDS do
   rule "snoop"
     !snoop_staged & snoop_free &
-    (focus = TABLE | (!previous & first = 0))
+    (focus = WINDOW | (focus = TABLE & line <= 1) | (line = 0 & first = 0))
   ==>
   begin
-    snoop_request.line     := 0;
-    snoop_request.previous := previous;
+    snoop_request.line := line;
     if first = ENDS then
       undefine snoop_request.first;
     else
@@ -398,30 +552,77 @@ end;
 -- One clock cycle
 -- =============================================================================
 
+-- In window runs ready stands for an issue credit, since the queue is left
+-- out, and a lookup is taken exactly when it predicts.
 ruleset fetch : boolean; ready : boolean; taken : boolean do
   rule "cycle"
     (!taken | stage[3].kind = LOOKUP) &
-    (focus = STREAM | !ready)
+    (focus != TABLE | !ready) &
+    (focus != WINDOW | taken = window_taken())
   ==>
   var
     slot          : Kind;
     sequence      : Sequence;
+    line          : WindowLine;
+    barrier       : boolean;
     refill_ready  : boolean;
     snoop_ready   : boolean;
     pop           : boolean;
     push          : boolean;
     redirect      : boolean;
+    chained       : boolean;
+    clearing      : boolean;
+    bypass        : boolean;
+    stored        : SlotMask;
+    kept          : SlotMask;
+    read          : SlotMask;
   begin
 
     refill_ready := phase = EMPTY;
     snoop_ready  := !snoop_staged;
-    redirect     := taken | redirect_pending;
-    if taken then
+    redirect     := (taken & focus = STREAM) | redirect_pending;
+    if taken & focus = STREAM then
       redirect_target := (stage[3].sequence + 1) % SEQUENCES;
+    endif;
+
+    -- Select stage of a window lookup
+    if focus = WINDOW & stage[3].kind = LOOKUP then
+      chained := chain_offered() &
+                 (!stage[3].found | chain_end - window_start <= stage[3].position);
+      cover chained "chained slot predicted";
+      if chained then
+        if !stage[3].previous[chain_end] then
+          error "chained slot offered after a snoop cleared it";
+        endif;
+      elsif stage[3].found then
+        if !stage[3].present then
+          error "lookup returned a slot that a snoop ahead of it cleared";
+        endif;
+      endif;
+      if chain_valid & chain_line = stage[3].line & stage[3].barrier then
+        cover !stage[3].previous[chain_end] "chain withheld after a snoop cleared it";
+      endif;
+
+      if !taken & !isundefined(stage[3].chain) then
+        chain_valid := true;
+        chain_line  := stage[3].line + 1;
+        chain_end   := stage[3].chain;
+      else
+        chain_valid := false;
+        undefine chain_line;
+        undefine chain_end;
+      endif;
+
+      -- The target lies outside the modelled lines
+      if taken then
+        stream := false;
+        undefine next_line;
+      endif;
     endif;
 
     -- Arbitration
     undefine sequence;
+    undefine line;
     if phase = BUSY & since_probe >= WRITE_DELAY then
       slot := WRITE;
     elsif restart_pending & focus = TABLE then
@@ -429,17 +630,23 @@ ruleset fetch : boolean; ready : boolean; taken : boolean do
       slot := NONE;
       restart_pending := false;
       undefine restart_wait;
-    elsif restart_pending then
+    elsif restart_pending & focus = STREAM then
       slot     := LOOKUP;
       sequence := 0;
+    elsif restart_pending then
+      slot := LOOKUP;
+      line := 0;
     elsif snoop_staged & phase != BUSY then
       slot := SNOOP;
     elsif phase = WAITING then
       slot := PROBE;
-    elsif stream & credit() & redirect then
+    elsif focus = WINDOW & stream & ready then
+      slot := LOOKUP;
+      line := next_line;
+    elsif focus = STREAM & stream & credit() & redirect then
       slot     := LOOKUP;
       sequence := redirect_target;
-    elsif stream & credit() & !redirect then
+    elsif focus = STREAM & stream & credit() & !redirect then
       slot     := LOOKUP;
       sequence := next_sequence;
     else
@@ -456,7 +663,14 @@ ruleset fetch : boolean; ready : boolean; taken : boolean do
       elsif redirect then
         redirect := false;
       endif;
-      next_sequence := (sequence + 1) % SEQUENCES;
+      if focus = STREAM then
+        next_sequence := (sequence + 1) % SEQUENCES;
+      elsif line < 2 then
+        next_line := line + 1;
+      else
+        stream := false;
+        undefine next_line;
+      endif;
     case PROBE:
       phase       := BUSY;
       since_probe := 0;
@@ -467,38 +681,83 @@ ruleset fetch : boolean; ready : boolean; taken : boolean do
       undefine redirect_target;
     endif;
 
-    -- Snoop clear at the end of cycle A (base) or cycle C (final). A probe
-    -- whose valid-bit read falls on the edge of the clear sees the cleared
-    -- bits, so the clear is taken before the read.
-    if revision = FINAL & stage[2].kind = SNOOP then
+    -- Chain barrier
+    undefine barrier;
+    if focus = WINDOW then
+      if slot = LOOKUP then
+        barrier      := barrier_seen;
+        barrier_seen := false;
+      elsif slot = WRITE | slot = SNOOP then
+        barrier_seen := true;
+      endif;
+    endif;
+
+    -- Valid bits at this edge. The final revision's snoop clears at the end
+    -- of cycle C, and the clear bypass gives a read of the set at that edge
+    -- the bits that the clear keeps.
+    clearing := REVISION = FINAL & stage[2].kind = SNOOP;
+    bypass   := clearing;
+    for w : Way do
+      for i : SlotIndex do
+        stored[w][i] := table[w].slot[i].valid;
+        kept[w][i]   := stored[w][i] & !(clearing & snoop_mask[w][i]);
+        if bypass then
+          read[w][i] := kept[w][i];
+        else
+          read[w][i] := stored[w][i];
+        endif;
+      endfor;
+    endfor;
+
+    -- Reads at the end of cycle R
+    switch stage[1].kind
+    case PROBE:
+      cover stage[2].kind = SNOOP "refill probe right behind a snoop slot";
+      snapshot := table;
+      for w : Way do
+        for i : SlotIndex do
+          snapshot[w].slot[i].valid := read[w][i];
+          snapshot_cleared[w][i]    := false;
+        endfor;
+        tidy(snapshot[w]);
+      endfor;
+    case SNOOP:
+      if REVISION = FINAL then
+        for w : Way do
+          for i : SlotIndex do
+            snoop_mask[w][i] := read[w][i] & snoop_hits(snoop_flight, table[w], i);
+          endfor;
+        endfor;
+      endif;
+    case LOOKUP:
+      if focus = WINDOW then
+        cover stage[2].kind = SNOOP "window lookup right behind a snoop slot";
+        window_read(stage[1], read, kept);
+      endif;
+    else
+    endswitch;
+
+    -- Final revision's clear, at the end of cycle C
+    if clearing then
       snoop_clear();
     endif;
+
+    -- Snoop grant. The base revision clears every valid bit at the end of
+    -- the slot. Reads at that edge still see the bits before the clear,
+    -- because the partition writes the clear one edge later.
     if slot = SNOOP then
       snoop_flight := snoop_request;
       snoop_select(snoop_flight, must_clear);
       snoop_staged := false;
       undefine snoop_request;
     endif;
-    if revision = BASE & slot = SNOOP then
+    if REVISION = BASE & slot = SNOOP then
       for w : Way do
         for i : SlotIndex do
           snoop_mask[w][i] := true;
         endfor;
       endfor;
       snoop_clear();
-    endif;
-
-    -- Reads at the end of cycle R
-    if stage[1].kind = PROBE then
-      snapshot := table;
-      for w : Way do
-        for i : SlotIndex do
-          snapshot_cleared[w][i] := false;
-        endfor;
-      endfor;
-    endif;
-    if revision = FINAL & stage[1].kind = SNOOP then
-      snoop_select(snoop_flight, snoop_mask);
     endif;
 
     -- Refill write
@@ -552,21 +811,30 @@ ruleset fetch : boolean; ready : boolean; taken : boolean do
     if taken then
       for a : 1..2 do
         if stage[a].kind = LOOKUP then
+          undefine stage[a];
           stage[a].kind := NONE;
-          undefine stage[a].sequence;
         endif;
       endfor;
     endif;
 
-    -- Pipeline advance
+    -- Pipeline advance. Window runs keep no queue, so a lookup leaves the
+    -- model after its select stage.
     for a := 4 to 2 by -1 do
       stage[a] := stage[a - 1];
     endfor;
+    if focus = WINDOW then
+      undefine stage[4];
+      stage[4].kind := NONE;
+    endif;
+    undefine stage[1];
     stage[1].kind := slot;
-    if isundefined(sequence) then
-      undefine stage[1].sequence;
-    else
-      stage[1].sequence := sequence;
+    if slot = LOOKUP then
+      if focus = STREAM then
+        stage[1].sequence := sequence;
+      else
+        stage[1].line    := line;
+        stage[1].barrier := barrier;
+      endif;
     endif;
 
     -- Waits
@@ -580,12 +848,12 @@ ruleset fetch : boolean; ready : boolean; taken : boolean do
       endif;
     endif;
 
-    -- Restart at the edge
+    -- Restart at the edge, which also empties the chain register
     if fetch then
       for a : 1..4 do
         if stage[a].kind = LOOKUP then
+          undefine stage[a];
           stage[a].kind := NONE;
-          undefine stage[a].sequence;
         endif;
       endfor;
       undefine queue;
@@ -595,12 +863,16 @@ ruleset fetch : boolean; ready : boolean; taken : boolean do
       redirect_pending := false;
       undefine redirect_target;
       undefine next_sequence;
-      stream          := focus = STREAM;
+      undefine next_line;
+      stream          := focus != TABLE;
       restart_pending := true;
       restart_wait    := 0;
-      if stream then
+      if focus = STREAM then
         expected := 0;
       endif;
+      chain_valid := false;
+      undefine chain_line;
+      undefine chain_end;
     endif;
 
     -- Handshakes of the next edge
