@@ -50,10 +50,33 @@ set loop_inputs [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}]
 set_input_delay {*}$outside -max 848 $loop_inputs
 set_input_delay {*}$outside -min 70  $loop_inputs
 
-# C-stage lookup and every update input, from top registers
-set staged_inputs [get_ports {lookup_kind* lookup_odd_first lookup_start* lookup_even_tag* lookup_odd_tag* lookup_way_enable update_*}]
-set_input_delay {*}$outside -max 400 $staged_inputs
-set_input_delay {*}$outside -min 0   $staged_inputs
+# C-stage lookup and every update input, from top registers. Each budget
+# is the latest arrival that the top delivers over its four copies at SS,
+# plus 20 ps. The snoop byte is unread in the base revision and keeps the
+# former 400 ps.
+set staged_budgets {
+  lookup_kind*           265
+  lookup_odd_first       335
+  lookup_start*          365
+  lookup_even_tag*       310
+  lookup_odd_tag*        310
+  lookup_way_enable      290
+  update_write_even      625
+  update_write_odd       570
+  update_clear_all       675
+  update_start*          285
+  update_branch_valid*   355
+  update_branch_end*     280
+  update_branch_split*   280
+  update_branch_type*    335
+  update_snoop_byte*     400
+  update_branch_region*  495
+  update_branch_target*  355
+}
+foreach {ports budget} $staged_budgets {
+  set_input_delay {*}$outside -max $budget [get_ports $ports]
+  set_input_delay {*}$outside -min 0       [get_ports $ports]
+}
 
 # Results, on the redirect loop
 set_output_delay {*}$outside -max 928 [get_ports result_*]

@@ -87,6 +87,23 @@ R17    rst_n falling late in a cycle clears the        high      Both edges of r
        input registers at the next edge while the                ready outputs and predict_valid fall from         the RTL with the asynchronous assertion
        core sees a completed transfer                            registers one edge before the reset applies
                                                                  (section 7)
+R18    The partition's M5 straps are fed only where    high      The top's M6 pairs stand every 5.4 um, and the    Partition sign-off IR, fed at the crossings
+       the top's M6 straps land, 10.8 um apart, so a             partition's own drop analysis is fed at those     (signoff/btb_way.power.toml)
+       strap over a tag array sags about 0.36%                   crossings on every strap, so the sag between
+       between landings, which neither level counts.             landings counts against its 1% (section 10.1)
+       A partition at 0.9% and a top at 2.0% then
+       give 3.26% at a cell
+R19    The top grid freezes at base sign-off, before   medium    The base may use at most 1.8% of the top's 2%     Top sign-off IR of the base; the final
+       the final revision's current exists, so a base            (section 10.1)                                    revision's own IR check on the frozen grid
+       grid at 1.98% can exceed 2% on the final
+       revision
+R20    Scaling the requirement's 44% base and 8%       medium    The outline follows the measured patch of 16.6    Utilization of the final revision on the
+       growth onto the measured 45.3% suggests 48.4              um2, which places the final revision near 46.8%   frozen outline
+       to 48.9% on the final revision and a die                  on the new core (section 9.1)
+       larger than the ceiling
+R21    The floorplan allowed 19 um2 for the final      low       One figure stands in the specification, the       Final revision's synthesis and sign-off area
+       revision while the requirement estimates 8%               measured patch, with the estimate named as
+       more logic                                                superseded (section 9.1)
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

@@ -496,28 +496,38 @@ Compare, select and result registers sit near the north edge, where the
 lookup and result ports are. Array pins face the logic. The clock pin sits
 at the same place on every copy.
 
-The outline is sized for 47% on the final revision, from the figures in
-the following table. The final revision's change was synthesized once
-(eco/, run ``eco-synth``) and adds 16.6 um2 (0.9%) to the partition's cell
-area, far less than the 8% first allowed for.
+The outline was first sized for 47% on the final revision with an
+allowance of 8% more logic, the estimate in the requirements. The final
+revision's change was then synthesized (eco/, run ``eco-synth``) and adds
+16.6 um2 (0.9%) to the partition's cell area, so the outline is derived from
+that measured patch, not from the 8% estimate. On the first outline, 1764
+sites by 352 rows (4,840 um2 of free core), the routed base of run route-2
+measured 45.3% and the final revision would have landed at 45.7%, 1.3
+points under the target. The core was therefore derived once more, from
+the figures in the following table, keeping its width, and with it the
+pin and clock-centre rules, and taking rows off its height.
 
 =============================================  ============  ============
 Quantity                                       Area (um2)    Source
 =============================================  ============  ============
-Base, synthesized                              1,799         synthesis
-Base with scan flip-flops                      2,056         run scan-1
-Base after the clock tree                      2,172         run cts-1 less the valid-group buffers
-Base with 3% for repair on the routes          2,237         estimate
-Final revision (base plus 19)                  2,256         run eco-synth, plus scan
-Free core for 47%                              4,800         2,256 / 0.47
+Base, routed with scan and repair              2,191         run route-2
+Final revision's patch                         17            run eco-synth
+Room for the closure's repair cells            10            estimate
+Final revision                                 2,218         sum
+Free core for 47%                              4,719         2,218 / 0.47
 Arrays (2 x 16.72 x 84 + 2 x 16.72 x 42)       4,213         macro footprints
 =============================================  ============  ============
 
-The core is 1764 sites (95.256 um) by 352 rows (95.04 um), 9,053 um2,
-which leaves 4,840 um2 of free core, so the final revision is placed at
-46.6% and the base near 46.2%. The base therefore sits nearer 47% than
-the 44% first expected, because the final revision adds so little. With a
-2.16 um margin on every side, the die is 99.576 x 99.36 um (9,894 um2).
+The core is 1764 sites (95.256 um) by 348 rows (93.96 um), 8,950 um2,
+which leaves 4,737 um2 of free core, so the final revision is placed near
+46.8% and the base near 46.3%. A site count of 4 modulo 16 keeps the die
+centre on an M5 track, where the clock pin stands on every copy. With a
+2.16 um margin on every side, the die is 99.576 x 98.28 um (9,786 um2),
+within the outline of RTL freeze (9,894 um2).
+
+The mouth of each bank's channel, 8 um into the channel and 2 um beyond
+the arrays' north edge, has no rows, so that no placement or legalization
+step can put a cell where the channel's wires turn north.
 
 9.2 Top
 -------
@@ -540,6 +550,18 @@ The top's own cells (1,432 um2 on the final revision at synthesis) fill
 only a few percent of its strips, so the 47% target binds the partitions
 alone.
 
+The top's own logic, about 2,000 um2 after the tree and repair, sits in a
+band 180 um wide about the die centre. Rows stand only in that band, in the
+channels, in a band 10.8 um tall along each long edge of the partition row
+for repeaters to the outer partitions, and in a band 5.4 um tall along the
+south core edge for the buffers of the partitions' scan ports. The four
+corner fields beyond the band (25,900 um2 of core) have no rows, taps or
+fill. ASAP7's design rules ask for filled rows and reachable taps, not for
+a minimum density, so those fields need no cover. With rows over the
+whole core, run route-2 placed 1.85 million fillers, which set its
+database at 454 MB, its detailed routing at an hour and its sign-off at
+83 minutes.
+
 10 Power and timing budgets
 ===========================
 
@@ -549,10 +571,43 @@ alone.
 Idle standard-cell power, with the clock running and no traffic, must be at
 most 15% of full load in both revisions. With the gates closed only the
 trunk to the partition gates, the input registers and leakage remain. SLVT
-cells are at most 35% of all cells. Static IR drop is shared between the
-levels, 2% in a partition and 1% in the top, so that their sum stays within
-3% per rail. The array power for IR is 4 mW per 256x64, 7 mW per 256x128 and
-3 mW per 256x32 (estimates).
+cells are at most 35% of all cells. The array power for IR is 4 mW per
+256x64, 7 mW per 256x128 and 3 mW per 256x32 (estimates).
+
+Static IR drop is shared between the levels, 1% inside a partition and 2%
+in the top down to the partitions' supply pins, so that their sum stays
+within 3% per rail. The top carries all four partitions' current, which is
+why it holds the larger share. The top grid freezes at base sign-off, before
+the final revision's current exists, so the base may use at most 90% of the
+top's share (1.8%, 12.6 mV at 0.7 V). The grid's straps are given in the
+following table.
+
+=====  =========  ========  ==========================================
+Layer  Width      Pitch     Placement
+=====  =========  ========  ==========================================
+M5     0.120 um   5.4 um    Partition straps, its supply pins
+M6     0.288 um   5.4 um    Top, a VSS and VDD pair straddling the partition row's centre line
+M7     0.544 um   10.8 um   Top, its supply pins
+=====  =========  ========  ==========================================
+
+A hardened partition draws its current at the middle of each of its M5
+straps in the drop analysis, and each partition draws 52.7 mA per rail
+(36.9 mW at 0.7 V, run route-2) over 18 straps, or 2.9 mA a strap. The
+path from the top's M7 pins to a strap's middle may then have at most
+12.6 mV / 2.9 mA = 4.3 ohm. The M5 length from the middle to the M6 pair,
+0.19 um at 3.86 ohm/um, takes 0.74 ohm, a V5 bar via about 1.5 ohm, and
+the M6 run to the nearest M7 strap, at most 5.4 um at 1.32 ohm/um, the
+rest. The first grid of run route-2, with M6 at 10.8 um and M7 at 21.6 um
+and the nearest M6 strap 2.3 um from the middle, dropped 5.4%. With the
+straps above and the partitions' current alone, the same analysis gives
+1.42% on VDD and 1.37% on VSS (trial grid-1, scripts/grid_ir_trial.tcl on
+run route-2's floorplan).
+
+Each partition strap is fed where an M6 strap of the top crosses it, every
+5.4 um, so the partition's own analysis takes those crossings as its feed
+points (signoff/btb_way.power.toml). The drop along a strap between two
+crossings is then counted by the partition, and the drop down to the
+crossings by the top.
 
 10.2 Timing
 -----------
@@ -578,9 +633,44 @@ Margin                                                  60
 
 The partition's port budgets in func mode follow from that split. The
 result outputs get 928 ps (1111 less 33 less 150) and the loop's lookup
-inputs 848 ps. The compare-stage lookup inputs and the update inputs come
-from top registers and get 400 ps. ``clock_enable`` and ``rst_n`` come from
-top registers and get 300 ps.
+inputs 848 ps. ``clock_enable`` and ``rst_n`` come from top registers and
+get 300 ps.
+
+The compare-stage lookup inputs and the update inputs also come from top
+registers. They first had 400 ps each, which was not what the top
+delivers: in run route-2 the partition missed setup by 49.3 ps from
+``lookup_start`` under that budget while the flat timing of both levels
+passed by 13.7 ps. Each input's budget is therefore the latest arrival
+that the top delivers at that pin over all four copies at SS, counted from
+the mean clock arrival at the copy's own registers, plus a margin of 20 ps
+for the top's later changes, rounded up to 5 ps. The arrivals were
+measured in the flat timing of run route-2 by scripts/way_input_budget.tcl
+and are given with the budgets in the following table.
+
+========================  ==============  ===========  ======================
+Input                     Arrival (ps)    Budget (ps)  Latest at
+========================  ==============  ===========  ======================
+lookup_kind               244.5           265          u_way0
+lookup_odd_first          312.2           335          u_way0
+lookup_start              344.2           365          u_way3
+lookup_even_tag           288.2           310          u_way0
+lookup_odd_tag            289.4           310          u_way0
+lookup_way_enable         268.4           290          u_way0
+update_write_even         603.2           625          u_way2
+update_write_odd          545.7           570          u_way3
+update_clear_all          650.1           675          u_way3
+update_start              261.0           285          u_way0
+update_branch_valid       333.4           355          u_way0
+update_branch_end         257.6           280          u_way0
+update_branch_split       258.3           280          u_way0
+update_branch_type        311.6           335          u_way0
+update_branch_region      472.6           495          u_way0
+update_branch_target      332.7           355          u_way2
+update_snoop_byte         unread          400          base revision
+========================  ==============  ===========  ======================
+
+``update_snoop_byte`` is unread in the base revision and keeps 400 ps,
+which the final revision must meet.
 
 At the top, fetch inputs get 500 ps, refill inputs 610 ps and snoop inputs
 560 ps, and predictions 450 ps at the output. The ready outputs get 450 ps,
@@ -616,8 +706,10 @@ state models checked with rumur 2025.02.02. Each model is run for the base
 and the final revision from its own start states. The ``model`` target of
 the make fragment ``murphi/model.mk`` generates the verifiers, compiles them
 with ``gcc -O2 -mcx16``, runs them on 4 threads and writes
-``build/model/arbiter.log`` and ``build/model/pipeline.log``. The target
-fails when a verifier reports an error or does not finish within 300 s.
+``build/model/arbiter.log``, ``build/model/pipeline_base.log`` and
+``build/model/pipeline_final.log``. The target fails when a verifier
+reports an error or does not finish within 300 s, and when one of the
+fault copies passes.
 
 12.1 Arbiter model
 ------------------
@@ -711,6 +803,20 @@ Lookups have the lowest rank and the model lets them read nothing from the
 table, so the two halves cannot change each other's issue slots. Restarts
 take their slot in both halves.
 
+The pipeline model is checked once for each revision, chosen by its
+constant ``REVISION``. Besides the table and stream runs, window runs start
+from every table of lines ``L`` and ``L+1`` at 2 ways, 2 slots and 2 end
+positions. In them the lookups of ``L``, ``L+1`` and ``L+2`` read the valid
+bits and use the chain register, while snoops of every line, first byte
+and all-zero mask arrive. In the final revision the snoop takes its clear
+mask at the end of cycle R, clears at the end of cycle C with the rule of
+section 6.4, and gives the kept bits to a read of the set at that edge.
+The window runs check that no lookup predicts a slot that a clear landing
+at or before its read removed, and that a chained slot is still valid at
+its successor's read. Four covers must be hit in each run. Each of these
+checks fails on a copy without the clear bypass or with a chain barrier
+that ignores snoop slots, and ``make model`` runs those copies.
+
 12.3 Wait bounds
 ----------------
 
@@ -761,8 +867,15 @@ end of its first staged cycle, without an issue slot.
 
 The following are not modelled:
 
-* Prediction contents, the chain register, region aliasing and the region
-  writes themselves (the arbiter model counts region slots only).
+* Prediction contents, region aliasing and the region writes themselves
+  (the arbiter model counts region slots only).
+* In the window runs, the bypass's index compare (the model has one set,
+  so every read at the clear edge takes the bypass), a way holding both
+  lines (``L`` and ``L+1`` are folded into the one set), and refill
+  records and configuration slots, so the chain barrier is checked
+  against snoop slots only.
+* Snoop fairness against waiting refills (design review R13), which the
+  bench measures.
 * Configuration packets in the pipeline model, and CONTROL and FLUSH in
   both models.
 * More than one set or bank, more than 2 ways or slots, and records with
@@ -856,12 +969,19 @@ A5    Staged record starved   Restarts allowed in every other cycle. Record
 The runs on 4 threads gave the following results. No error was found in
 either model.
 
-==========  ==============  ============  ===========
-Model       States          Rules fired   Time (s)
-==========  ==============  ============  ===========
-arbiter     38,172          260,212       1
-pipeline    9,002,288       29,438,514    72
-==========  ==============  ============  ===========
+==============  ==============  ============  ===========
+Model           States          Rules fired   Time (s)
+==============  ==============  ============  ===========
+arbiter         38,172          260,212       0
+pipeline base   1,178,421       3,903,688     10
+pipeline final  8,583,759       29,197,824    80
+==============  ==============  ============  ===========
+
+The table and stream runs give the same states as the single pipeline run
+before window runs were added (9,002,288 states over both revisions'
+rules), and the window runs add 57,313 states in the base and 702,579 in
+the final revision. The fault copies of the window runs, run by ``make
+model``, are given in runs/model_final.rst.
 
 The fault runs gave the following results. Each fault was put into a copy
 of the model that is not kept.

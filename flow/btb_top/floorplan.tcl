@@ -150,6 +150,67 @@ foreach inst [concat $ways $regions] {
 }
 
 # -----------------------------------------------------------------------------
+# Rows
+# -----------------------------------------------------------------------------
+
+# The top's own logic, some 2,000 um2, sits in a band 180 um wide at the
+# centre, between the region arrays and around the arbiter. Rows over the
+# whole core gave 1.85 million fillers, a 454 MB database and 83 minutes of
+# sign-off in run route-2. Rows are therefore removed from the four corner
+# fields beyond that band. They stay in the channels, in a band 10.8 um tall
+# along each long edge of the partition row, where repeaters to the outer
+# partitions stand, and in a band 5.4 um tall along the south core edge,
+# which holds the buffers of the partitions' scan ports.
+set band_half   90.0
+set row_band    10.8
+set south_band  5.4
+set way_box     [[$block findInst [lindex $ways 0]] getBBox]
+set way_bottom  [microns [$way_box yMin]]
+set way_top     [microns [$way_box yMax]]
+set core_right  [microns [$core xMax]]
+set fields [list \
+  [list $core_left                          [expr {$way_top + $row_band}]     [expr {$centre_x - $band_half}] $core_top] \
+  [list [expr {$centre_x + $band_half}]     [expr {$way_top + $row_band}]     $core_right                     $core_top] \
+  [list $core_left                          [expr {$core_low + $south_band}]  [expr {$centre_x - $band_half}] [expr {$way_bottom - $row_band}]] \
+  [list [expr {$centre_x + $band_half}]     [expr {$core_low + $south_band}]  $core_right                     [expr {$way_bottom - $row_band}]]]
+
+set site     [[lindex [$block getRows] 0] getSite]
+set site_dbu [$site getWidth]
+set removed  0.0
+foreach row [$block getRows] {
+  set box  [$row getBBox]
+  set cuts {}
+  foreach field $fields {
+    lassign [lmap value $field {expr {round($value * $dbu)}}] west low east high
+    if {[$box yMin] >= $low && [$box yMax] <= $high && [$box xMax] > $west && [$box xMin] < $east} {
+      lappend cuts [list $west $east]
+    }
+  }
+  if {[llength $cuts] == 0} {
+    continue
+  }
+  lassign [$row getOrigin] x y
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set end    [$box xMax]
+  set kept   0
+  odb::dbRow_destroy $row
+  set piece 0
+  foreach cut [concat [lsort -integer -index 0 $cuts] [list [list $end $end]]] {
+    lassign $cut west east
+    set sites [expr {($west - $x) / $site_dbu}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$piece $site $x $y $orient HORIZONTAL $sites $site_dbu
+      incr piece
+      incr kept $sites
+    }
+    set x [expr {$x + (($east - $x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+  }
+  set removed [expr {$removed + ([$box dx] - $kept * $site_dbu) * double([$box dy]) / $dbu / $dbu}]
+}
+puts [format "Rows removed from %.0f um2 of the core's corner fields" $removed]
+
+# -----------------------------------------------------------------------------
 # Taps
 # -----------------------------------------------------------------------------
 

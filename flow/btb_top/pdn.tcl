@@ -35,8 +35,27 @@ foreach inst [$block getInsts] {
 set m5_offset [expr {fmod($array_edge + 2.7 + $m5_width / 2 - $core_left, $m5_pitch)}]
 
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.16
+
+# A hardened partition draws its current at the middle of each of its M5
+# straps, so the M6 pair straddles the partition row's centre line, and the
+# strap lengths between the pair and that line stay at 0.19 um. The M6
+# pitch of 5.4 um gives each partition strap a landing every 5.4 um. M7 at
+# a 10.8 um pitch keeps the runs along M6 short. The grid's resistance
+# budget is derived in the block specification (power section).
+set core_low  [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set way_box   {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "btb_way"} {
+    set way_box [$inst getBBox]
+  }
+}
+set way_centre [expr {([$way_box yMin] + [$way_box yMax]) / 2.0 / $dbu}]
+set m6_pitch   5.4
+set m6_width   0.288
+set m6_offset  [expr {fmod($way_centre - ($m6_width + 0.096) / 2 - $core_low, $m6_pitch)}]
+
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -58,3 +77,20 @@ define_pdn_grid -name regions -voltage_domains CORE -macro -cells fakeram7_256x3
 add_pdn_connect -grid regions -layers {M4 M5}
 
 pdngen
+
+# The M6 pair must straddle the partition row's centre line
+foreach net_name {VDD VSS} {
+  set nearest 1e9
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set nearest [expr {min($nearest, abs($centre - $way_centre))}]
+      }
+    }
+  }
+  if {$nearest > 0.25} {
+    error [format "no %s strap on M6 within 0.25 um of the partition centre line at %.3f um" $net_name $way_centre]
+  }
+  puts [format "M6 %s strap %.3f um from the partition centre line" $net_name $nearest]
+}

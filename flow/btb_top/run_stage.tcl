@@ -5,7 +5,7 @@
 set stage        $::env(STAGE)
 set flow_dir     [file dirname [file normalize [info script]]]
 set project_root [file dirname [file dirname $flow_dir]]
-set build_dir    $project_root/build/btb_top
+set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project_root/build/btb_top"}]
 set views_dir    $::env(WAY_VIEWS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set threads      $::env(THREADS)

@@ -4,7 +4,7 @@
 
 BTB_TOP_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BTB_TOP_ROOT    := $(abspath $(BTB_TOP_FLOW)/../..)
-BTB_TOP_BUILD   := $(BTB_TOP_ROOT)/build/btb_top
+BTB_TOP_BUILD   ?= $(BTB_TOP_ROOT)/build/btb_top
 BTB_TOP_ORFS    := $(BTB_TOP_BUILD)/orfs
 # Every stage runs on 8 threads; the router's results repeat only at a
 # fixed count
@@ -25,11 +25,11 @@ BTB_TOP_RTL := $(wildcard $(BTB_TOP_ROOT)/rtl/*.sv)
 BTB_TOP_SDC := $(wildcard $(BTB_TOP_ROOT)/constraints/btb_top_*.sdc)
 
 # The partition's views and stream, written by its own flow
-BTB_TOP_VIEWS   := $(BTB_TOP_ROOT)/build/btb_way/views
-BTB_TOP_WAY_GDS := $(BTB_TOP_ROOT)/build/btb_way/6_final.gds
+BTB_TOP_VIEWS   ?= $(BTB_TOP_ROOT)/build/btb_way/views
+BTB_TOP_WAY_GDS ?= $(BTB_TOP_ROOT)/build/btb_way/6_final.gds
 
 BTB_TOP_STAGE = cd $(BTB_TOP_ROOT) && mkdir -p $(BTB_TOP_BUILD)/logs && \
-                STAGE=$(1) THREADS=$(BTB_TOP_THREADS) WAY_VIEWS=$(BTB_TOP_VIEWS) WAY_GDS=$(BTB_TOP_WAY_GDS) openroad -threads $(BTB_TOP_THREADS) -no_init -no_splash -exit $(BTB_TOP_FLOW)/run_stage.tcl \
+                STAGE=$(1) THREADS=$(BTB_TOP_THREADS) BUILD_DIR=$(BTB_TOP_BUILD) WAY_VIEWS=$(BTB_TOP_VIEWS) WAY_GDS=$(BTB_TOP_WAY_GDS) openroad -threads $(BTB_TOP_THREADS) -no_init -no_splash -exit $(BTB_TOP_FLOW)/run_stage.tcl \
                   > $(BTB_TOP_BUILD)/logs/$(2).log 2>&1 < /dev/null || { tail -30 $(BTB_TOP_BUILD)/logs/$(2).log; exit 1; }; \
                 grep '^Stage' $(BTB_TOP_BUILD)/logs/$(2).log
 

@@ -51,59 +51,75 @@ clock_tree_synthesis \
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
+
+# Root drivers beside the straps
+#
+# The root nets carry double spacing, and in run route-2 the root's via
+# beside an M5 strap broke the V4 cut spacing. Every driver of such a net
+# is moved to the middle of the gap between two strap pairs when it comes
+# within 0.5 um of one. The legalization after repair settles it.
+set strap_spans {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend strap_spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set strap_spans [lsort -unique -index 0 -integer $strap_spans]
+
+# A VDD and VSS strap 72 nm apart count as one pair
+set pairs {}
+foreach span $strap_spans {
+  lassign $span west east
+  if {[llength $pairs] > 0 && $west - [lindex $pairs end 1] < round(0.2 * $dbu)} {
+    lset pairs end 1 [expr {max($east, [lindex $pairs end 1])}]
+  } else {
+    lappend pairs [list $west $east]
+  }
+}
+
+set clearance  [expr {round(0.5 * $dbu)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set box  [$inst getBBox]
+    for {set index 0} {$index < [llength $pairs]} {incr index} {
+      lassign [lindex $pairs $index] west east
+      if {[$box xMax] + $clearance <= $west || [$box xMin] - $clearance >= $east} {
+        continue
+      }
+      if {$index + 1 < [llength $pairs]} {
+        set gap [list $east [lindex $pairs [expr {$index + 1}] 0]]
+      } else {
+        set gap [list [lindex $pairs [expr {$index - 1}] 1] $west]
+      }
+      set x [expr {([lindex $gap 0] + [lindex $gap 1] - [$box getDX]) / 2}]
+      set x [expr {$x - ($x % $site_width)}]
+      puts [format "Root driver %s moved from x %.3f to %.3f um, clear of the M5 straps at %.3f um" \
+        [$inst getName] [expr {double([$box xMin]) / $dbu}] [expr {double($x) / $dbu}] [expr {double($west) / $dbu}]]
+      $inst setLocation $x [$box yMin]
+      break
+    }
+  }
+}
+
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Arrays onto the register tree
 # -----------------------------------------------------------------------------
 
-set array_masters {fakeram_256x64 fakeram_256x128}
-
-# Clock arrival of every register, by corner, in s
-proc register_arrivals {} {
-  global array_masters
-  return [dict get [::clock_arrival::latencies $array_masters] clk]
-}
-
-# Mean clock arrival by corner of the registers whose paths end at the
-# inputs of an array
-proc launch_mean {name arrivals} {
-  set inputs  [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set sums    {}
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
-    if {$clock_pin eq "" || ![dict exists $arrivals $clock_pin]} {
-      continue
-    }
-    dict for {corner time} [dict get $arrivals $clock_pin] {
-      dict lappend sums $corner $time
-    }
-  }
-  return [dict map {corner times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
-}
-
-# Clock arrival by corner at a pin, in s
-proc pin_arrival {pin} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  return [dict get [::clock_arrival::at_vertex $vertex rise] clk]
-}
-
-# Difference by corner between two sets of arrivals
-proc corner_difference {arrival target} {
-  return [dict map {corner time} $arrival {expr {$time - [dict get $target $corner]}}]
-}
-
-# The difference of largest magnitude over the corners
-proc worst_difference {differences} {
-  set worst 0.0
-  foreach difference [dict values $differences] {
-    if {abs($difference) > abs($worst)} {
-      set worst $difference
-    }
-  }
-  return $worst
-}
+source $flow_dir/clock_arrivals.tcl
 
 # The register tree's buffers and their output arrivals
 set taps {}

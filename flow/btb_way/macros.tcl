@@ -65,6 +65,62 @@ foreach {master bank x orientation} $placements {
 }
 
 # -----------------------------------------------------------------------------
+# Channel mouths
+# -----------------------------------------------------------------------------
+
+# The placer packs the channel between each bank's tag and target arrays,
+# and global routing then overflows where the channel opens to the north.
+# A soft blockage there was ignored by legalization, which left six router
+# markers and a short at the odd mouth in run route-2. The rows are cut
+# under each mouth instead, ahead of the taps, so that no placement or
+# legalization step can put a cell there and the cut rows get end caps.
+set mouth_depth  [expr {round(8.0 * $dbu)}]
+set mouth_height [expr {round(2.0 * $dbu)}]
+set mouths       {}
+foreach bank {even odd} {
+  set tag    [[dict get $arrays fakeram_256x64 $bank] getBBox]
+  set target [[dict get $arrays fakeram_256x128 $bank] getBBox]
+  set west   [expr {min([$tag xMax], [$target xMax])}]
+  set east   [expr {max([$tag xMin], [$target xMin])}]
+  set top    [$tag yMax]
+  lappend mouths [list $west [expr {$top - $mouth_depth}] $east [expr {$top + $mouth_height}]]
+  odb::dbBlockage_create $block {*}[lindex $mouths end]
+  puts [format "Rows cut under the %s channel mouth, x %.2f to %.2f um, y %.2f to %.2f um" $bank \
+    [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] \
+    [expr {double($top - $mouth_depth) / $dbu}] [expr {double($top + $mouth_height) / $dbu}]]
+}
+
+set site_dbu [$site getWidth]
+foreach row [$block getRows] {
+  set box  [$row getBBox]
+  set cuts {}
+  foreach mouth $mouths {
+    lassign $mouth west low east high
+    if {[$box yMax] > $low && [$box yMin] < $high && [$box xMax] > $west && [$box xMin] < $east} {
+      lappend cuts [list $west $east]
+    }
+  }
+  if {[llength $cuts] == 0} {
+    continue
+  }
+  lassign [$row getOrigin] x y
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set end    [$box xMax]
+  odb::dbRow_destroy $row
+  set piece 0
+  foreach cut [concat [lsort -integer -index 0 $cuts] [list [list $end $end]]] {
+    lassign $cut west east
+    set sites [expr {($west - $x) / $site_dbu}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$piece $site $x $y $orient HORIZONTAL $sites $site_dbu
+      incr piece
+    }
+    set x [expr {$x + (($east - $x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Halos and taps
 # -----------------------------------------------------------------------------
 

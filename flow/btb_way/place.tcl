@@ -11,39 +11,6 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 set_dont_use $::env(DONT_USE_CELLS)
 
 # -----------------------------------------------------------------------------
-# Channel mouths
-# -----------------------------------------------------------------------------
-
-# The placer packs the channel between each bank's tag and target arrays,
-# and global routing then overflows where the channel opens to the north.
-# A soft blockage keeps global placement out of the top of each channel,
-# while legalization and repair may still put cells there.
-set block        [ord::get_db_block]
-set dbu          [$block getDbUnitsPerMicron]
-set mouth_depth  [expr {int(8.0 * $dbu)}]
-set mouth_height [expr {int(2.0 * $dbu)}]
-set array_boxes  {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set bank [expr {[string match *odd* [$inst getName]] ? "odd" : "even"}]
-    set kind [expr {[string match *tag* [$inst getName]] ? "tag" : "target"}]
-    dict set array_boxes $bank $kind [$inst getBBox]
-  }
-}
-dict for {bank boxes} $array_boxes {
-  set tag    [dict get $boxes tag]
-  set target [dict get $boxes target]
-  set west   [expr {min([$tag xMax], [$target xMax])}]
-  set east   [expr {max([$tag xMin], [$target xMin])}]
-  set top    [$tag yMax]
-  set mouth  [odb::dbBlockage_create $block $west [expr {$top - $mouth_depth}] $east [expr {$top + $mouth_height}]]
-  $mouth setSoft
-  puts [format "Soft blockage over the %s channel mouth, x %.2f to %.2f um, y %.2f to %.2f um" $bank \
-    [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] \
-    [expr {double($top - $mouth_depth) / $dbu}] [expr {double($top + $mouth_height) / $dbu}]]
-}
-
-# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 

@@ -23,7 +23,9 @@ set stages {
   cts       {input 4_scan.odb      scripts {cts.tcl}                         output 5_cts.odb       corners {slow fast}}
   route     {input 5_cts.odb       scripts {route.tcl}                       output 5_route.odb     corners {slow fast}}
   repair    {input 5_route.odb     scripts {repair.tcl}                      output 5_repair.odb    corners {slow}}
-  final     {input 5_route.odb     scripts {final.tcl}                       output 6_final.odb     corners {slow fast}}
+  extract   {input 5_route.odb     scripts {extract.tcl}                     output {}              corners {slow}}
+  eco       {input 5_route.odb     scripts {eco.tcl}                         output 5_eco.odb       corners {slow fast}}
+  final     {input 5_eco.odb       scripts {final.tcl}                       output 6_final.odb     corners {slow fast}}
   report    {input 6_final.odb     scripts {report.tcl}                      output {}              corners {slow fast}}
 }
 set input  [dict get $stages $stage input]

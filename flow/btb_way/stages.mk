@@ -31,7 +31,7 @@ BTB_WAY_STAGE = cd $(BTB_WAY_ROOT) && mkdir -p $(BTB_WAY_BUILD)/logs && \
                 grep '^Stage' $(BTB_WAY_BUILD)/logs/$(2).log
 
 .PHONY: btb_way-synth btb_way-floorplan btb_way-pdn btb_way-place btb_way-scan btb_way-cts \
-        btb_way-route btb_way-repair btb_way-final btb_way-report btb_way-views btb_way-clean
+        btb_way-route btb_way-eco btb_way-ir-sources btb_way-repair btb_way-final btb_way-report btb_way-views btb_way-clean
 
 btb_way-synth:     $(BTB_WAY_BUILD)/1_synth.v
 btb_way-floorplan: $(BTB_WAY_BUILD)/2_floorplan.odb
@@ -40,6 +40,7 @@ btb_way-place:     $(BTB_WAY_BUILD)/4_place.odb $(BTB_WAY_BUILD)/4_place.png
 btb_way-scan:      $(BTB_WAY_BUILD)/4_scan.odb
 btb_way-cts:       $(BTB_WAY_BUILD)/5_cts.odb
 btb_way-route:     $(BTB_WAY_BUILD)/5_route.odb
+btb_way-eco:       $(BTB_WAY_BUILD)/5_eco.odb
 btb_way-repair:    $(BTB_WAY_BUILD)/5_repair.odb
 btb_way-final:     $(BTB_WAY_BUILD)/6_final.gds $(BTB_WAY_BUILD)/6_final.png
 btb_way-report:    $(BTB_WAY_BUILD)/reports/6_final.rpt
@@ -77,7 +78,7 @@ $(BTB_WAY_BUILD)/4_place.odb: $(BTB_WAY_BUILD)/3_pdn.odb $(BTB_WAY_FLOW)/place.t
 $(BTB_WAY_BUILD)/4_scan.odb: $(BTB_WAY_BUILD)/4_place.odb $(BTB_WAY_FLOW)/scan.tcl
 	$(call BTB_WAY_STAGE,scan,4_scan)
 
-$(BTB_WAY_BUILD)/5_cts.odb: $(BTB_WAY_BUILD)/4_scan.odb $(BTB_WAY_FLOW)/cts.tcl
+$(BTB_WAY_BUILD)/5_cts.odb: $(BTB_WAY_BUILD)/4_scan.odb $(BTB_WAY_FLOW)/cts.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
 	$(call BTB_WAY_STAGE,cts,5_cts)
 
 $(BTB_WAY_BUILD)/5_route.odb: $(BTB_WAY_BUILD)/5_cts.odb $(BTB_WAY_FLOW)/route.tcl
@@ -88,12 +89,26 @@ $(BTB_WAY_BUILD)/5_route.odb: $(BTB_WAY_BUILD)/5_cts.odb $(BTB_WAY_FLOW)/route.t
 $(BTB_WAY_BUILD)/5_repair.odb: $(BTB_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/repair.tcl
 	$(call BTB_WAY_STAGE,repair,5_repair)
 
+# Threshold swaps on the routed database, from its extracted parasitics.
+# The swaps keep every footprint, so the routes stand.
+$(BTB_WAY_BUILD)/5_route.spef: $(BTB_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/extract.tcl
+	$(call BTB_WAY_STAGE,extract,5_extract)
+
+$(BTB_WAY_BUILD)/5_eco.odb: $(BTB_WAY_BUILD)/5_route.spef $(BTB_WAY_FLOW)/eco.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
+	$(call BTB_WAY_STAGE,eco,5_eco)
+
 # The final stage writes the database, the DEF and the GDS together
-$(BTB_WAY_BUILD)/6_final.gds: $(BTB_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/final.tcl
+$(BTB_WAY_BUILD)/6_final.gds: $(BTB_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/final.tcl
 	$(call BTB_WAY_STAGE,final,6_final)
 
 $(BTB_WAY_BUILD)/reports/6_final.rpt: $(BTB_WAY_BUILD)/6_final.gds $(BTB_WAY_FLOW)/report.tcl
 	$(call BTB_WAY_STAGE,report,6_report)
+
+# Feed points of the partition's drop analysis, where the top's M6 straps
+# cross its M5 straps. The result is committed with the configuration.
+btb_way-ir-sources: $(BTB_WAY_BUILD)/3_pdn.odb
+	cd $(BTB_WAY_ROOT) && WAY_DB=$< SOURCES_TOML=signoff/btb_way.power.toml \
+	  openroad -no_init -no_splash -exit scripts/way_ir_sources.tcl < /dev/null
 
 # -----------------------------------------------------------------------------
 # Views for the top

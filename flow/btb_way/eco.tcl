@@ -1,0 +1,268 @@
+# =============================================================================
+# eco.tcl : btb_way threshold swaps on the routed database
+# =============================================================================
+
+set func_sdc $project_root/constraints/btb_way_func.sdc
+
+# The three flavours of a cell share one layout, so a swap needs no new
+# routing, and the parasitics extracted from the routed database hold
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set margin 3.0
+set swaps  {}
+
+proc slack {side corner} {
+  return [worst_slack -$side -corner $corner]
+}
+
+# Base name and flavour of a master, or "" for a cell without twins
+proc flavour {master} {
+  if {[regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return ""
+}
+
+# -----------------------------------------------------------------------------
+# Array clocks
+# -----------------------------------------------------------------------------
+
+# Each array's clock buffer was sized at the tree stage on estimated wires.
+# Routed, an array can drift 15 ps from the registers that launch into it,
+# so the buffer takes the flavour that brings it nearest to them at SS and
+# FF alike.
+source $flow_dir/clock_arrivals.tcl
+
+# Array clock buffers and the array that each one drives
+set array_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match array_clock_buffer_* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict set array_buffers [[$iterm getInst] getName] $inst
+      }
+    }
+  }
+}
+
+# Largest error of each array over the corners, in s, with a line each
+proc array_report {{quiet 0}} {
+  global array_buffers
+  set arrivals [register_arrivals]
+  set worst    {}
+  dict for {name buffer} $array_buffers {
+    set errors [corner_difference [pin_arrival $name/clk] [launch_mean $name $arrivals]]
+    if {!$quiet} {
+      dict for {corner error} $errors {
+        puts [format "Array clock %-24s %-5s %+6.1f ps from its launching registers (%s)" \
+          $name $corner [expr {$error * 1e12}] [[$buffer getMaster] getName]]
+      }
+    }
+    dict set worst $name [expr {abs([worst_difference $errors])}]
+  }
+  return $worst
+}
+
+set before [array_report]
+dict for {name buffer} $array_buffers {
+  lassign [flavour [[$buffer getMaster] getName]] base
+  set best_master [$buffer getMaster]
+  set best_error  [dict get $before $name]
+  foreach to {R L SL} {
+    $buffer swapMaster [$db findMaster ${base}_ASAP7_75t_$to]
+    set error [dict get [array_report 1] $name]
+    if {$error < $best_error - 0.5e-12} {
+      set best_error  $error
+      set best_master [$buffer getMaster]
+    }
+  }
+  $buffer swapMaster $best_master
+}
+set after [array_report]
+puts [format "Array clocks: worst %.1f ps from their launching registers before, %.1f ps after" \
+  [expr {[tcl::mathfunc::max {*}[dict values $before]] * 1e12}] \
+  [expr {[tcl::mathfunc::max {*}[dict values $after]] * 1e12}]]
+
+# -----------------------------------------------------------------------------
+# Path swaps
+# -----------------------------------------------------------------------------
+
+# Hold swaps leave the redirect loop alone: its lookup inputs run straight
+# to the arrays, and their hold rests on the top's minimum delay
+set loop_ports [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}]
+set loop_names {}
+foreach port $loop_ports {
+  lappend loop_names [get_full_name $port]
+}
+
+# Std cells on the data paths of one side at one corner whose slack is
+# below the margin, worst endpoint first
+proc path_drivers {side corner} {
+  global margin loop_names
+  set insts {}
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 50 -endpoint_path_count 1] {
+    if {[get_property $path slack] >= $margin} {
+      continue
+    }
+    set start [get_full_name [get_property $path startpoint]]
+    if {$side eq "min" && $start in $loop_names} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_full_name [$pin instance]] eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![[$inst getMaster] isBlock] && [flavour [[$inst getMaster] getName]] ne "" && $inst ni $insts} {
+        lappend insts $inst
+      }
+    }
+  }
+  return $insts
+}
+
+# Swap one instance to a faster or slower flavour, and back again when the
+# other side's worst slack drops below the margin
+proc try_swap {inst to guard_side guard_corner} {
+  global db margin swaps
+  set speed  {R 0 L 1 SL 2}
+  set old    [$inst getMaster]
+  lassign [flavour [$old getName]] base from
+  set new    [$db findMaster ${base}_ASAP7_75t_$to]
+  set faster [expr {[dict get $speed $to] > [dict get $speed $from]}]
+  if {$new eq "NULL" || $from eq $to || $faster != ($guard_side eq "min")} {
+    return 0
+  }
+  set guard [slack $guard_side $guard_corner]
+  $inst swapMaster $new
+  if {[slack $guard_side $guard_corner] < min($guard, $margin)} {
+    $inst swapMaster $old
+    return 0
+  }
+  lappend swaps [list [$inst getName] [$old getName] [$new getName]]
+  return 1
+}
+
+puts [format "Before: setup %.1f ps at SS, hold %.1f ps at FF" [slack max slow] [slack min fast]]
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+
+# Setup: faster flavours along the worst paths
+for {set round 0} {$round < 20 && [slack max slow] < $margin} {incr round} {
+  set changed 0
+  foreach inst [path_drivers max slow] {
+    foreach to {L SL} {
+      if {[slack max slow] >= $margin} {
+        break
+      }
+      incr changed [try_swap $inst $to min fast]
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+# Hold: slower flavours along the worst paths
+for {set round 0} {$round < 20 && [slack min fast] < $margin} {incr round} {
+  set changed 0
+  foreach inst [path_drivers min fast] {
+    foreach to {L R} {
+      if {[slack min fast] >= $margin} {
+        break
+      }
+      incr changed [try_swap $inst $to max slow]
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Sizing
+# -----------------------------------------------------------------------------
+
+# Where swaps leave setup short, cells on the failing paths are sized up,
+# timed on the extracted parasitics. The global router follows database
+# edits only once incremental routing has started, and its own wire
+# estimates of a routed block are incomplete, so the sizes are chosen first,
+# then undone, and applied again after the start. Every other cell is
+# locked, so legalization moves only the resized ones, and only the nets on
+# their pins lose their wires and are routed again.
+if {[slack max slow] < 0} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+  repair_timing -setup -setup_margin $margin -sequence "sizeup" -skip_last_gasp
+
+  set resized {}
+  foreach inst [$block getInsts] {
+    set old [dict get $masters [$inst getName]]
+    if {$old ne [$inst getMaster]} {
+      lappend resized [list $inst [$inst getMaster]]
+      $inst swapMaster $old
+    }
+  }
+
+  set_routing_layers -signal M2-M5 -clock M4-M5
+  global_route -start_incremental
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set rerouted {}
+  foreach change $resized {
+    lassign $change inst master
+    $inst swapMaster $master
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $rerouted} {
+        lappend rerouted $net
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "Sizing: %d cells sized up, %d nets routed again" [llength $resized] [llength $rerouted]]
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -droute_end_iter 10 -verbose 1
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+puts [format "After: setup %.1f ps at SS, hold %.1f ps at FF" [slack max slow] [slack min fast]]
+foreach swap $swaps {
+  puts [format "Swapped %-40s %-28s to %s" {*}$swap]
+}
+array_report
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1

@@ -72,8 +72,8 @@ the latency, reset and queue rules of the interface specification. Six
 named phases cover the cases R12 to R17 of the design review. Two of them
 failed on the RTL before commit `a80966d` and pass since. The sign-off
 tool's coverage check gives 100% of lines and branches at both levels. The
-ordering models in murphi/ (`make model`) passed with 38,172 and 9,002,288
-states, and their counterexample sequences are listed in the
+ordering models in murphi/ (`make model`) passed with 38,172 states
+(arbiter), 1,178,421 (pipeline, base) and 8,583,759 (pipeline, final), and their counterexample sequences are listed in the
 specification, section 12.
 
 The sign-off tool's mutant check at the top caught 27 of 30 mutants over
