@@ -198,6 +198,7 @@ for {set round 0} {$round < 20 && [slack min fast] < $margin} {incr round} {
 # then undone, and applied again after the start. Every other cell is
 # locked, so legalization moves only the resized ones, and only the nets on
 # their pins lose their wires and are routed again.
+set resized {}
 if {[slack max slow] < 0} {
   set masters {}
   foreach inst [$block getInsts] {
@@ -205,7 +206,7 @@ if {[slack max slow] < 0} {
   }
   source $platform_dir/setRC.tcl
   set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
-  repair_timing -setup -setup_margin $margin -sequence "sizeup" -skip_last_gasp
+  repair_timing -setup -setup_margin $margin -sequence "sizeup" -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 
   set resized {}
   foreach inst [$block getInsts] {
@@ -215,6 +216,10 @@ if {[slack max slow] < 0} {
       $inst swapMaster $old
     }
   }
+  puts "Sizing: [llength $resized] cells sized up"
+}
+
+if {[slack max slow] < 0 && [llength $resized] > 0} {
 
   set_routing_layers -signal M2-M5 -clock M4-M5
   global_route -start_incremental
@@ -249,7 +254,7 @@ if {[slack max slow] < 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts [format "Sizing: %d cells sized up, %d nets routed again" [llength $resized] [llength $rerouted]]
+  puts "Sizing: [llength $rerouted] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -droute_end_iter 10 -verbose 1
 }
