@@ -19,6 +19,7 @@ include flow/btb_top/stages.mk
 -include eco/eco.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
+-include scripts/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Simulation of the bench on the RTL
