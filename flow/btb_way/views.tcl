@@ -106,6 +106,20 @@ if {!$routed} {
   close $file
 }
 
+# Mean clock arrival at the registers, arrays left out, for the top's tree
+# to align its own registers to. The timing view gives only the earliest
+# and latest register, and most registers sit near the earliest.
+if {$routed} {
+  source /opt/signoff/sdc.tcl
+  set times [lmap corners [dict values [dict get [::clock_arrival::latencies {fakeram_256x64 fakeram_256x128}] clk]] {
+    lindex [dict values $corners] 0
+  }]
+  set file [open $views_dir/${view_name}_clock.txt w]
+  puts $file [format "mean_register_latency_ps %.1f" [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]]
+  puts $file [format "registers %d" [llength $times]]
+  close $file
+}
+
 set clocks [expr {$routed ? "propagated" : "ideal"}]
 set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
 puts [format "View %s.lib from %s.odb at %s, %s clocks, %.1f s" $view_name $source $corner $clocks $seconds]
