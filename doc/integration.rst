@@ -6,78 +6,438 @@
 Hawser-BTB Integration Notes
 ===============================
 
-1 Placement in the front end
-============================
+1 Design
+========
 
-The block sits between the fetch unit, which restarts it and takes its
-predictions from the north edge, and the decoder and store path, which send
-refill records and snoops from the south edge. It has one clock, ``clk``,
-and one reset, ``rst_n``, which may be asserted at any time and is
-synchronized inside the block. All interfaces are valid/ready as
-described in the interface specification, sections 1 to 5.
+Hawser-BTB is the first-level branch target buffer of the core's front end,
+built in ASAP7 for a 900 MHz core clock (1111 ps). It is delivered as one
+hard macro, ``btb_top``, 453.6 x 226.8 um. The macro holds four hardened way
+partitions (``btb_way``, instances ``u_way0`` to ``u_way3``) in a row across
+its middle and two region arrays in its north strip. It is routed on M1 to
+M7 and uses no layer above M7. Its signal pins are on M5 and its supply
+pins on M7.
 
-2 Driving the block
-===================
+The fetch unit restarts the block and takes its predictions at the north
+edge. The decoder sends refill records and the store path sends snoops at
+the south edge, which also holds the test ports. There is one clock,
+``clk``, and one reset, ``rst_n``. Every interface is valid/ready, as the
+interface specification gives in sections 1 to 5.
 
-2.1 Reset
----------
+Two revisions are delivered. The final revision is the base RTL with the
+line-precise snoop invalidation of ``eco/final_snoop.patch`` and differs
+from the base only in snoop handling (section 8). Outline, pins, macro
+placement and power grid freeze at base sign-off and are the same in both
+revisions. Every figure below names the run that made it. Figures of run
+route-2 are of the base revision. Those of the final revision are given by
+its own sign-off run and are marked "see run record".
 
-``rst_n`` must be held low for at least 8 rising edges of a running
-``clk``, because every register but the reset synchronizer is reset
-synchronously and the clock gates are forced open only while the reset is
-seen. The ready outputs rise after the fourth edge at which ``rst_n`` is
-sampled high. Nothing may be assumed about the arrays' contents after
-reset, and nothing needs to be, since every valid bit is cleared.
+2 Clock
+=======
 
-2.2 Restart and predictions
----------------------------
+2.1 Entry point
+---------------
 
-A fetch request restarts prediction at its address and discards every
-prediction that has not yet transferred. The fetch unit must therefore
-restart the block after each misprediction and after any redirect that it
-makes itself. Predictions then follow window by window, each window's
-``predict_target`` being the next window's ``predict_start``.
+``clk`` enters at the centre of the north edge, on M5, 227.244 um from the
+west die edge (the centre is at 226.8 um). Like every signal pin it is
+0.024 um wide and 0.084 um deep. Every register and array of the block is
+clocked on the rising edge. The block gates its own clocks, at the top's
+root and at each partition's clock pin, and needs no enable or second
+clock from the chip.
 
-``predict_ready`` may be held low for any time. The block stops looking up
-once its eight-entry queue is committed and resumes without loss.
+The block is timed with 33 ps of setup and 8 ps of hold uncertainty on
+``clk`` and a 5% OCV derate, at SS for setup and at SS and FF for hold.
+The arrays have a typical timing view only and carry a 10% derate, so
+paths through them are estimates.
 
-2.3 Refill records
-------------------
+2.2 Insertion delay and skew
+----------------------------
+
+The clock arrivals from the ``clk`` pin, in ps, are given in the following
+table. The top's own registers are taken from the top sign-off of run
+route-2 and the partitions from the top's final flow report of the same
+run, where a partition register's arrival is the arrival at the
+partition's clock pin plus the latency of the partition's routed timing
+view.
+
+=============================================  ===============  ===============  ===============
+Figure (run route-2)                           SS               TT               FF
+=============================================  ===============  ===============  ===============
+Top registers, mean arrival                    507.0            358.9            275.9
+Top registers, earliest to latest              487.5 to 562.3   341.9 to 408.7   260.8 to 320.6
+Top registers, spread                          74.7             66.8             59.9
+Top port registers, worst offset from mean     14.7             11.2             9.8
+Partition clock pins                           201.7 to 206.9   --               132.9 to 138.0
+Partition registers                            464.7 to 553.6   --               268.5 to 328.6
+Spread over both levels                        97.5             --               67.8
+Worst clock slew at a top register             --               25.6             --
+=============================================  ===============  ===============  ===============
+
+The skew target is 100 ps across the hierarchy. The project's skew check
+on run route-2 measured 117.8 ps at SS and 72.3 ps at FF between launching
+and capturing registers over both levels, so the target is missed at SS in
+that run.
+
+The port budgets of section 3 count from the mean arrival at the top's own
+registers. The chip's tree should therefore present ``clk`` at the pin
+ahead of the clock at the neighbouring units' registers by the block's
+mean insertion delay (507.0 ps at SS and 275.9 ps at FF in run route-2),
+or take any difference from the port budgets. The final revision's
+insertion delay is given by its own run (see run record).
+
+3 Ports
+=======
+
+Every signal pin is on M5, with at least 0.144 um between pins. The pins
+of each interface lie within a span along their edge, measured from the
+west die edge in the database of run route-2. The pins freeze at base
+sign-off, so both revisions use the same positions. The ports, their
+edges, spans and budgets, and the slacks at the ports in the top sign-off
+of run route-2 are given in the following table.
+
+=================================  ===  =====  ==================  ======  ========  ========
+Ports                              Dir  Edge   Span (um)           Budget  Setup SS  Hold FF
+                                                                   (ps)    (ps)      (ps)
+=================================  ===  =====  ==================  ======  ========  ========
+clk                                in   north  227.244             --      --        --
+rst_n                              in   north  202.620             --      --        --
+fetch_valid, fetch_address         in   north  203.916 to 225.084  500     +68.2     +7.2
+fetch_ready                        out  north  216.156             450     +374.8    +107.0
+predict_ready                      in   north  183.756             500     +138.5    +25.7
+predict_* outputs                  out  north  176.844 to 228.252  450     +392.6    +57.5
+refill_* inputs                    in   south  216.732 to 256.764  610     +9.9      +4.2
+refill_ready                       out  south  235.020             450     +308.4    +104.3
+snoop_* inputs                     in   south  256.908 to 267.852  560     +234.3    +31.6
+snoop_ready                        out  south  257.052             450     +226.6    +120.1
+test_mode, scan_enable             in   south  287.436 to 288.156  --      --        --
+scan_in                            in   south  section 6           --      --        --
+scan_out                           out  south  section 6           450     +365.5    +93.0
+=================================  ===  =====  ==================  ======  ========  ========
+
+The budgets are for func mode and count from the mean clock arrival at the
+top's own registers, with the partitions' registers left out. An input
+budget is the latest time after that mean arrival at which the input may
+still change at its pin. An output budget is the time that the receiving
+logic needs before the next edge, so an output is stable at its pin at
+most 661 ps (1111 less 450) after the mean arrival. Every minimum is 0 ps,
+so an input may change from the mean arrival on, and no output changes
+before it. Each input is timed as driven by a BUFx2_ASAP7_75t_R and each
+output with a 10 fF load.
+
+``rst_n`` is asynchronous in func mode and needs no timing against
+``clk`` (section 5). Each mode's constraints hold ``test_mode`` and
+``scan_enable`` constant, and the func constraints hold ``scan_in`` at 0,
+so none of them carries a functional path. In capture and shift mode every
+input and output has a budget of 5 ns, with a minimum of 0, against the
+10 ns period.
+
+4 Operation at the ports
+========================
+
+``fetch_ready`` is high whenever the block is out of reset. A fetch
+transfer restarts prediction at ``fetch_address`` and discards every
+prediction that has not yet transferred. The fetch unit must restart the
+block after reset, after each misprediction and after any redirect that it
+makes itself. The first prediction of a stream is at the port at most 7
+cycles after the fetch transfer. Predictions then follow window by window,
+each ``predict_target`` being the next window's ``predict_start``, one a
+cycle less two cycles for each taken redirect. ``predict_ready`` may be held
+low for any time. The block stops looking up once its eight-entry queue is
+committed and resumes without loss.
 
 The decoder must give a record's valid branches in increasing key order
 (the end offset, plus 32 for a branch that ends in the next line), each at
-or after ``refill_start``. A record that breaks this is stored as given and
-predictions then follow the selection rules of the specification, section
-3.1, which may not be the decoder's intent.
+or after ``refill_start``. A record that breaks this is stored as given, and
+predictions then follow the selection rules of the block specification,
+section 3.1. Configuration packets (``refill_kind`` 1) travel on the refill
+channel, take effect in order with the records around them and can't be
+read back. Their registers are listed in the interface specification,
+section 4.
 
-Configuration packets travel on the refill channel and take effect in
-order with the records around them. They can't be read back.
+Each snoop takes one issue slot, and ``snoop_ready`` is low while a snoop
+is staged, so the block accepts at most one snoop every two cycles. What a
+snoop clears depends on the revision (section 8).
 
-2.4 Snoops
-----------
+5 Reset
+=======
 
-A snoop never alters a refill record that is waiting. When a snoop and a
-refill wait together, the snoop is applied first and the refill after it,
-so the refill installs every branch it carries, even where those branches
-lie in the bytes that the snoop covered. A refill of the line before the
-snooped one can in this way install a split branch that ends in the
-snooped bytes. A core that modifies code must therefore not send a refill
-record built from bytes older than a store that it has already snooped.
+``rst_n`` is asserted low and may be asserted and released at any time
+against ``clk``. Both edges pass a two-stage synchronizer in the top
+(``u_reset.u_sync``, module ``btb_reset_sync``). Every other register is
+reset synchronously, the top's from the synchronizer and each partition's
+from a registered copy one edge later. While the synchronized reset is
+asserted, the root clock gate, every partition's clock enable and every
+valid-bit clock gate are forced on.
 
-In the base revision every snoop clears every valid bit, whatever its mask.
-The final revision clears only the slots that the store can have changed,
-as the specification gives in section 6.4. Both revisions have the same
-ports.
+In test mode (``test_mode`` 1) the synchronizer is bypassed and ``rst_n``
+takes its place, so the reset acts from the pin. The sequence at the ports
+in both cases is given in the following table. Edge ``a`` is the first
+rising edge that samples ``rst_n`` low, and edge ``r`` the first that
+samples it high again.
 
-3 Physical integration
-======================
+=======================================  ==============  ==============
+Event                                    test_mode 0     test_mode 1
+=======================================  ==============  ==============
+Ready outputs and predict_valid fall     edge a+2        edge a
+Top logic reset from                     edge a+3        edge a+1
+Partition logic reset from               edge a+4        edge a+2
+Ready outputs rise after                 edge r+3        edge r+1
+First transfer possible at               edge r+4        edge r+2
+=======================================  ==============  ==============
 
-The block is delivered as a hard macro with its GDS, LEF, Liberty views at
-SS, TT and FF, netlist, SPEF and SDC for each mode. Its supply pins are on
-M7 and it uses M1 to M7 for signals. The clock pin is at the centre of the
-north edge. Scan is stitched into 20 chains, each with its own
-``scan_in`` and ``scan_out`` bit, and the chains invert.
+The ready outputs and ``predict_valid`` fall from registers, so no port
+accepts a transfer while the logic behind it is in reset. A transfer that
+completes before the ports close is discarded by the reset, as are every
+staged record, snoop and restart, the output queue and the valid bits. The
+configuration registers return to their reset values (prediction and clock
+gating enabled, every way enabled). The arrays keep their contents, which
+stay unreachable until a refill makes their slots valid.
 
-Static IR drop within the block is budgeted at 1% of the supply in the top
-level and 2% in each partition, so the package and chip grid must keep the
-drop at the block's M7 pins to what is left of the chip's own budget.
+The chip must guarantee the following.
+
+* ``clk`` runs while ``rst_n`` is low, and ``rst_n`` stays low for at least
+  8 rising edges, in either mode.
+* ``rst_n`` is free of glitches, because any low level that the
+  synchronizer samples closes the ports and starts a reset.
+* ``test_mode`` is 0 in functional operation. In capture and shift mode
+  ``rst_n`` is a synchronous input, driven by the tester within the 5 ns
+  budget of section 3.
+
+In func mode the block bounds the path from ``rst_n`` to the first
+synchronizer stage to one period and makes no hold check on it, so the chip
+does not time ``rst_n`` against ``clk``.
+
+6 Scan and test
+===============
+
+The block has three modes, given in the following table.
+
+=======  ==========  ==========  ============
+Mode     Period      test_mode   scan_enable
+=======  ==========  ==========  ============
+func     1.111 ns    0           0
+capture  10 ns       1           0
+shift    10 ns       1           1
+=======  ==========  ==========  ============
+
+Every clock gate takes ``scan_enable`` on its test input, so in shift mode
+every clock of the block runs. In capture mode the gates follow their
+functional enables. Every flip-flop is on a scan chain except the reset
+synchronizer's two stages. The arrays are on no chain.
+
+There are 20 chains, each with its own ``scan_in`` and ``scan_out`` bit on
+the south edge. Bit ``4i+j`` is chain ``j`` of partition ``u_way<i>``, and
+bits 19 to 16 are the top's own chains. The chains of run route-2, traced
+through the final netlists of both sign-off runs, are given in the
+following table.
+
+=======  ======================  ==============  ==============  ==================
+Bits     Chains                  Flip-flops      Output          Span (um)
+=======  ======================  ==============  ==============  ==================
+3:0      u_way0, chains 0 to 3   719 each        inverted        39.036 to 39.900
+7:4      u_way1, chains 0 to 3   719 each        inverted        150.204 to 151.212
+11:8     u_way2, chains 0 to 3   719 each        inverted        302.268 to 303.276
+15:12    u_way3, chains 0 to 3   719 each        inverted        413.724 to 414.732
+18:16    top                     489 each        inverted        286.860 to 288.012
+19       top                     487             inverted        286.860 to 288.012
+=======  ======================  ==============  ==============  ==================
+
+ASAP7 scan flip-flops have only an inverted output, and every chain of run
+route-2 holds an odd number of them, so each chain inverts. ``scan_out``
+gives the complement of the bit shifted into ``scan_in`` 719, 489 or 487
+edges earlier, and a full load takes 719 shift cycles (7.19 us at 10 ns).
+The project's scan shift simulation on the run route-2 netlists matched
+every chain at its traced length and polarity over 975 edges at 10 ns. The
+final revision adds flip-flops at both levels, so its chain lengths and
+polarities are given by its own run (see run record).
+
+In the top sign-off of run route-2, setup in capture and shift mode passed
+with +4,163.6 ps at SS.
+
+7 Supply and power
+==================
+
+7.1 Supply pins
+---------------
+
+The top's supply pins are its M7 straps of ``VDD`` and ``VSS``, which run
+the height of the core and are 0.544 um wide. The frozen grid
+(``flow/btb_top/pdn.tcl``) places them in VDD and VSS pairs 0.544 um apart,
+at a pitch of 10.8 um for each net. Below them, M6 straps 0.288 um wide
+at a 5.4 um pitch, one pair straddling the partition row's centre line,
+land on each partition's M5 straps, which are the partition's supply
+pins. The database of run route-2 predates this grid. It had 21 M7 straps
+for each net at a 21.6 um pitch, over M6 at 10.8 um.
+
+The chip grid must connect to every M7 strap of the top, from M8 or above,
+because the block's drop analysis feeds every strap as a source.
+
+7.2 Static IR drop
+------------------
+
+The requirement gives the block a static IR drop within 3% per rail, and
+in a hierarchy the limit is shared out between the levels, since their
+drops add. The block splits its 3% as 1% inside a partition and 2% in the
+top, from the top's M7 pins down to the partitions' supply pins. Because
+the top grid freezes at base sign-off, the base may use at most 1.8% of the
+top's share (12.6 mV at 0.7 V), as the block specification gives in
+section 10.1. The block's analyses take the supply at the top's M7 pins as
+ideal, so no part of the 3% is left for the chip. The chip must therefore
+deliver the supply at every M7 pin of the top. Whatever the chip grid drops
+down to those pins is the chip's own share, outside the block's 3%.
+
+The measured drops are given in the following table.
+
+=========================================  =====  ==============  ==============  ===========================
+Level                                      Limit  VDD             VSS             Run
+=========================================  =====  ==============  ==============  ===========================
+Partition, inside                          1%     0.41%           0.33%           route-2, partition sign-off
+Top, to the partitions' pins (old grid)    2%     5.37%           5.54%           route-2, top sign-off
+Top, frozen grid, partitions' current      2%     1.42%           1.37%           trial grid-1
+Final revision, both levels                as     see run record  see run record  final revision's sign-off
+                                           above
+=========================================  =====  ==============  ==============  ===========================
+
+The partition of run route-2 was fed over its whole M5 straps. The frozen
+method feeds it only where the top's M6 straps cross them (block
+specification, section 10.1). Trial grid-1 was an analysis of the frozen
+grid on the floorplan of run route-2 with the partitions' current alone.
+
+7.3 Power
+---------
+
+Power is given at TT (0.7 V) on the testbench's workload run, with
+activity from the final netlist. Sign-off adds each array's estimate from
+the array table below to the array's Liberty figure (about 2.53 mW each),
+so every figure that contains arrays is an estimate. The figures are given
+in the following table.
+
+===========================================  ================  ===================================
+Item                                         Power (mW)        Run
+===========================================  ================  ===================================
+Each partition (btb_way)                     36.9              route-2, partition sign-off
+Arrays of one partition                      32.1              route-2, partition sign-off
+Block total (btb_top with four partitions)   163.8             route-2, top sign-off
+Top standard cells                           5.3               route-2, top sign-off
+Region arrays, both                          11.1              route-2, top sign-off
+Idle standard-cell power, whole block        1.27 of 25.22     route-2, project checks
+Final revision, each level                   see run record    final revision's sign-off
+===========================================  ================  ===================================
+
+The idle figure is 5.0% of full-load standard-cell power, against 15%. At
+0.7 V the block's 163.8 mW is about 234 mA on each rail, and each partition
+draws 52.7 mA (run route-2).
+
+The arrays and the power that the drop analysis takes for each are given
+in the following table (estimates, block specification, section 10.1).
+
+======  ================  =====  ========================  ============
+Array   Macro             Count  Place                     Power (mW)
+======  ================  =====  ========================  ============
+Tag     fakeram_256x64    8      two in each partition     4 each
+Target  fakeram_256x128   8      two in each partition     7 each
+Region  fakeram7_256x32   2      top, north strip          3 each
+======  ================  =====  ========================  ============
+
+The 18 arrays come to 94 mW at these estimates. They are the kit's
+abstract memories, with LEF and a typical Liberty view but no layout of
+their own.
+
+8 Revisions
+===========
+
+The ports are the same in both revisions. ``snoop_line`` and
+``snoop_mask`` exist in the base and are unread there. The differences seen
+at the ports are given in the following table, where ``M`` is the snooped
+line and ``b`` the first written byte (the lowest set bit of
+``snoop_mask``).
+
+===================================  =================================  =================================
+Case                                 Base                               Final
+===================================  =================================  =================================
+Effect of a snoop                    Every valid bit of every way and   In every way whose tag matches,
+                                     bank is cleared at the end of the  the plain slots of ``M`` ending at
+                                     snoop's issue slot                 or after ``b``, every split slot
+                                                                        of ``M`` and the split slots of
+                                                                        ``M-1`` ending at or after ``b``
+                                                                        are cleared, at the end of the
+                                                                        snoop's cycle C
+Snoop with a mask of all zeros       Clears every valid bit             Clears nothing
+Predictions after a snoop            Every window falls through until   Only the cleared slots stop
+                                     refills install branches again     predicting
+Refill losing to a snoop of ``M``    The probe finds no valid slot in   The refill merges into ``M`` as
+                                     any way, so the record goes to     the clear left it. Where slots of
+                                     the lowest enabled way, and ``M``  ``M`` survive in a way, the probe
+                                     holds only the record's branches   hits that way, its surviving
+                                                                        slots whose key is below
+                                                                        ``refill_start`` are kept, and
+                                                                        the record's branches follow
+Refill granted before a snoop        Completes, then every valid bit    Completes, then the clear removes
+                                     is cleared, its new slots          those of its slots that the rule
+                                     included                           above covers
+Cell area (run eco-synth)            Base                               +16.6 um2 (0.9%) of standard
+                                                                        cells in each partition, +46.5
+                                                                        um2 (3.4%) in the top
+Timing, power, IR drop, chains       Run route-2 (sections 2 to 7)      See run record
+===================================  =================================  =================================
+
+The following holds in both revisions. Every lookup and refill probe
+issued after a snoop slot sees the clear, and no chained split slot is
+offered across a snoop slot. A refill already granted completes before a
+snoop is granted, and no snoop or refill probe is granted while a refill is
+between its probe and its write, so a refill never writes back valid bits
+that a snoop has cleared (design review, finding R7). When a snoop and a
+refill record wait together, the snoop goes first. The snoop never alters
+a waiting record, so the record installs every branch it carries, even
+where those branches lie in the snooped bytes. A refill of ``M-1`` that
+carries a split branch ending in the snooped bytes of ``M`` therefore
+installs that branch after the snoop (design review, finding R8, and block
+specification, sections 6.3 to 6.5). A core that modifies code must not
+send a refill record built from bytes older than a store that it has
+already snooped.
+
+9 Hand-off views
+================
+
+``make handoff`` builds the views for chip integration under ``build/``,
+one set for each revision and level. The views are listed by kind in the
+following table.
+
+==========================  ==========  ======================  ===========================================
+View                        Level       Copies                  Content
+==========================  ==========  ======================  ===========================================
+Routed database             both        one                     Final OpenROAD database of the level
+GDS                         both        one                     The top's stream with the partitions'
+                                                                streams merged in
+Abstract LEF                btb_way     one                     Partition abstract, as the top's flow
+                                                                reads it
+Liberty                     btb_way     SS, TT, FF              Timing views written from the routed
+                                                                database
+Netlist                     both        one                     Final Verilog netlist, with scan
+SPEF                        both        SS, TT, FF              Extracted parasitics
+SDC                         both        func, capture, shift    Constraints of each mode
+Timing reports              both        each mode and corner    Worst slacks and paths, electrical
+                                                                violations
+Power reports               both        func, each corner       Vectorless power (the figures of
+                                                                section 7.3 come from the workload)
+==========================  ==========  ======================  ===========================================
+
+The kit has one set of RC rules for the slow and the fast corner, so the
+SPEF of every corner comes from the same extraction.
+
+Run route-2 is not signed off at either level. The items of its sign-off
+runs that matter to integration are given in the following table.
+
+==========================================  ================================================
+Item (run route-2)                          Figure
+==========================================  ================================================
+Partition setup at SS                       -49.3 ps into the result registers
+Partition routing and LVS                   Six router markers at the odd bank's channel
+                                            mouth, one of them a short that LVS also
+                                            reports, carried into the top's GDS
+Top hold at FF, func mode                   -11.5 ps into ``u_arbiter.region_upper``
+Top hold in capture and shift mode          -56.0 ps at SS, ``rst_n`` into the first
+                                            synchronizer stage
+Top slew                                    170 pins over 320 ps at SS, most on the
+                                            scan-enable tree
+Top static IR drop                          5.37% on VDD and 5.54% on VSS, on the old grid
+==========================================  ================================================
