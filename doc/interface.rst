@@ -23,9 +23,8 @@ Budgets are in func mode, from the mean clock arrival at the top's own
 registers, the partitions' registers left out, as the top's timing with
 the partitions' timing views takes them. The top's trunk is balanced so
 that the partitions' registers arrive close to that mean, within the
-block's 100 ps skew target. A flat run that takes the mean over both
-levels' registers places these budgets later by the difference of the
-two means.
+block's 100 ps skew target. The project's flat timing check of both
+levels takes the same mean, over the top's registers alone.
 
 =========================  ===  =====  =====  ======================================
 Port                       Dir  Width  Edge   Meaning

@@ -22,8 +22,9 @@ are listed in the following table.
 Target                 Script                        Judged items
 =====================  ============================  ==============================================
 ``check-flat-timing``  ``flat_timing.tcl``           Setup at SS and hold at SS and FF in each
-                                                     mode, every register clocked (func, capture),
-                                                     the 16 redirect-loop pairs (func, SS)
+                                                     mode, the port reference, every register
+                                                     clocked (func, capture), the 16
+                                                     redirect-loop pairs (func, SS)
 ``check-skew``         ``hierarchy_skew.tcl``        Every register and array clocked, worst
                                                      launch-to-capture skew, the 16 loop pairs
 ``check-vt``           ``vt_share.py``               SLVT share of the partition, the top's own
@@ -42,6 +43,8 @@ Item                           Limit                  Source
 Setup slack, SS                >= 0                   Specification, section 10.2
 Hold slack, SS and FF          >= 0                   Specification, section 10.2
 Redirect loop, each pair       slack >= 0             Specification, sections 5.2, 10.2
+Port reference, each run       within 5 ps of the     Interface specification,
+                               top's register mean    section 2
 Launch-to-capture skew         100 ps                 Project targets
 Loop skew, each pair           30 ps                  Specification, section 10.2
 SLVT share                     35% of cells           Specification, section 10.1
@@ -81,12 +84,27 @@ repeat. The top's SPEF is read again after the SDC, because the SDC sets
 the port drivers and loads after the parasitics are in and OpenSTA keeps
 the port nets' parasitics reduced for the old ones.
 
-The top's SDC places the port budgets at the mean clock arrival over the
-registers that it sees. Flat, those are the registers of both levels,
-whose mean lies later than that of the top's registers alone, which the
-top's own sign-off run takes. Port paths are therefore reported apart from
-internal ones, by path group (``inputs``, ``outputs`` and ``clk`` for
-register to register), beside the judged figure over all paths.
+The top's SDC places the port budgets at the register nearest the mean
+clock arrival over the registers that the clock reaches. In the top's own
+run those are the top's registers, as the interface specification
+(section 2) counts the budgets. A flat session would also reach the
+partitions' registers, so each partition's clock is stopped at the clock
+pin of its gate (``u_clock_gate.u_icg``) by ``set_disable_timing`` while
+the SDC is read, and let through again before anything is timed. Port
+paths are reported apart from internal ones, by path group (``inputs``,
+``outputs`` and ``clk`` for register to register), beside the judged
+figure over all paths.
+
+The port reference is judged in every mode and corner. The mean is taken
+again after the session is complete, over the top's flip-flops that have
+a clock arrival, each at the midpoint of its early and late arrival, with
+the partitions and the top's two region arrays left out. The worst input
+hold path and the setup path from the same port are then reported with
+the clock path expanded, and the launch time is read from the line ahead
+of the input external delay. OpenSTA launches a hold path at the reference
+register's early arrival and a setup path at its late one, so the midpoint
+of the two launch times must lie within 5 ps of the mean. A session with
+no constrained input path fails this item.
 
 The redirect loop is timed in func mode at SS from the ``result_``
 registers of each copy to the 32 address pins of the tag and target
@@ -207,10 +225,10 @@ clk         +13.7        +9.6         +431.0       -11.5
 Register to register, setup passes at SS with +13.7 ps and hold misses
 at FF by 11.5 ps, the top's own hold miss into
 ``u_arbiter.region_upper`` (run record ``Top Level on the Routed Partition``, section 4). The other
-hold misses are input paths, which the flat port reference (section 2.2)
-places differently from each level's own run; in capture and shift mode
-they start at ``scan_in``, ``rst_n`` and the other inputs with a minimum
-delay of 0.
+hold misses are input paths, which the flat port reference, then taken
+over both levels (section 3.2), placed differently from each level's own
+run; in capture and shift mode they start at ``scan_in``, ``rst_n`` and
+the other inputs with a minimum delay of 0.
 
 The clock arrivals at SS are given in the following table, in ps. The
 top's tree now reaches its registers 36 ps after the partitions'
@@ -231,7 +249,103 @@ the worst hold pair from the top's ``u_arbiter.refill_busy`` (485.3 ps)
 to ``u_arbiter.region_upper[58]`` (572.7 ps), 101.1 ps apart: the top's
 own register spread of 75 ps adds to the partitions' spread.
 
-3.2 Sign-off data of run route-1
+3.2 Port reference on the route-2 databases
+-------------------------------------------
+
+The port budgets of the flat check were moved to the top's own registers
+(section 2.2), and the check was run before and after the change with
+``make check-flat-timing CHECKS_DATA=flow`` on the routed databases of run
+route-2 (``build/btb_top/6_final.odb`` and ``build/btb_way/6_final.odb``),
+exported by ``scripts/flat_export.tcl``. The constraints were those of
+section 3.1. Before the change every figure equals that of section 3.1.
+
+The reference register and the launch times read from the worst input
+hold path and its port's setup path are given in the following table, in
+ps. Capture mode takes the same registers as func mode. In shift mode
+OpenSTA clocks only the top's 450 ungated flip-flops.
+
+============  =======================================  ======  ======  ========  ========
+Mode, corner  Reference register                       Early   Late    Midpoint  Top mean
+============  =======================================  ======  ======  ========  ========
+func, SS      ``u_queue.entry[4][85]``                 471.0   543.1   507.1     507.0
+func, FF      ``u_queue.entry[2][90]``                 256.7   295.2   276.0     275.9
+shift, SS     ``u_clock.g_enable[0].enable_register``  467.5   533.5   500.5     500.5
+shift, FF     ``u_arbiter.staged_target[38]``          253.5   289.7   271.6     271.6
+============  =======================================  ======  ======  ========  ========
+
+The hold path of func mode at SS launches at the reference register's
+early arrival:
+
+.. code-block:: text
+
+     0.17  471.04 ^ u_queue.entry[4][85]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     0.00  471.04 v input external delay
+     1.95  472.99 v refill_branch_target[51] (in)
+
+Before the change the reference in func mode at SS was
+``u_way2/u_even_valid.g_set[187].stored[1]``, with a midpoint of 468.0 ps,
+39.0 ps ahead of the top's mean, as the fault run of section 4 shows.
+
+The worst slack of each mode and corner is given in the following table,
+in ps.
+
+=============  ==============  =============  =============  ============
+Mode, corner   Setup before    Setup after    Hold before    Hold after
+=============  ==============  =============  =============  ============
+func, SS       +13.7           +9.4           -22.2          +9.6
+func, FF       +193.9          +173.0         -12.2          -11.5
+capture, SS    +4,202.6        +4,163.1       -95.0          -56.5
+capture, FF    +4,473.7        +4,452.8       -45.9          -29.5
+shift, SS      +4,192.0        +4,192.0       -60.0          -60.0
+shift, FF      +4,545.5        +4,545.5       -32.7          -32.7
+=============  ==============  =============  =============  ============
+
+The worst slack of each path group is given in the following table, in
+ps. The register-to-register group (``clk``) is the same before and after
+in every mode and corner.
+
+=============  ========  ==============  =============  =============  ============
+Mode, corner   Group     Setup before    Setup after    Hold before    Hold after
+=============  ========  ==============  =============  =============  ============
+func, SS       inputs    +48.9           +9.4           -22.2          +16.3
+func, SS       outputs   +187.6          +227.1         +141.0         +102.5
+func, SS       clk       +13.7           +13.7          +9.6           +9.6
+func, FF       inputs    +193.9          +173.0         -12.2          +4.1
+func, FF       outputs   +377.7          +398.6         +73.8          +57.5
+func, FF       clk       +431.0          +431.0         -11.5          -11.5
+capture, SS    inputs    +4,202.6        +4,163.1       -95.0          -56.5
+capture, SS    outputs   +4,526.6        +4,566.1       +141.0         +102.5
+capture, SS    clk       +8,902.7        +8,902.7       +9.6           +9.6
+capture, FF    inputs    +4,473.7        +4,452.8       -45.9          -29.5
+capture, FF    outputs   +4,716.7        +4,737.6       +73.8          +57.5
+capture, FF    clk       +9,320.0        +9,320.0       -11.5          -11.5
+shift, SS      inputs    +4,192.0        +4,192.0       -60.0          -60.0
+shift, SS      outputs   +4,556.5        +4,556.5       +136.8         +136.8
+shift, SS      clk       +8,986.2        +8,986.2       +49.2          +49.2
+shift, FF      inputs    +4,545.5        +4,545.5       -32.7          -32.7
+shift, FF      outputs   +4,732.0        +4,732.0       +60.7          +60.7
+shift, FF      clk       +9,428.3        +9,428.3       +12.9          +12.9
+=============  ========  ==============  =============  =============  ============
+
+Func mode now passes at SS. The input paths gain 38.5 ps of hold slack
+at SS and 16.3 ps at FF, and lose 39.5 and 20.9 ps of setup slack. The
+output paths move the other way by the same amounts. The worst setup path
+at SS is now the input path from ``refill_valid`` into
+``u_arbiter.staged_target[182]`` at +9.4 ps. At FF the only hold miss
+left is the top's own miss into ``u_arbiter.region_upper`` (section 3.1).
+The capture hold misses at SS and FF now start at ``rst_n`` into
+``u_reset.u_sync.stage1`` with a minimum delay of 0, as in the top's own
+sign-off run (-56.0 ps at SS and -29.5 ps at FF, run record ``Top Level
+on the Routed Partition``, section 5). Shift mode is unchanged, because
+no partition register is clocked there and the mean already covered the
+top's registers alone.
+
+A run with capture and shift constraints that also cut the hold check
+from ``rst_n`` into ``u_reset.u_sync.stage1`` gave hold slacks of -24.9
+and -19.0 ps in capture and -28.4 and -22.2 ps in shift (SS and FF), from
+``scan_in[19]`` into ``u_arbiter.staged_target[73]``.
+
+3.3 Sign-off data of run route-1
 --------------------------------
 
 
@@ -280,12 +394,12 @@ clk         +3.4         +0.7         +425.4       -59.8
 Register-to-register setup passes at SS with +3.4 ps, from
 ``u_way3/result_position[3]`` to the top's ``u_fetch.chain_region[5]``.
 The setup misses are input paths from ``refill_valid`` into the arbiter's
-staging registers, which the flat port reference (section 2.2) places
-about 120 ps later than the top's own run does. The hold misses at FF run
-from the top's ``u_fetch.chain_even_index`` registers to the even target
-arrays of every copy (-59.8 ps), the lookup index inputs of the loop. The
-capture and shift hold misses start at ``scan_in`` and ``rst_n``, whose
-minimum input delay is 0.
+staging registers, which the flat port reference, then taken over both
+levels (section 3.2), placed about 120 ps later than the top's own run
+did. The hold misses at FF run from the top's ``u_fetch.chain_even_index``
+registers to the even target arrays of every copy (-59.8 ps), the lookup
+index inputs of the loop. The capture and shift hold misses start at
+``scan_in`` and ``rst_n``, whose minimum input delay is 0.
 
 The clock arrivals at SS are given in the following table, in ps.
 
@@ -314,7 +428,7 @@ the top takes 5.781 mW and each partition 4.83 to 4.87 mW. The activity
 came from the RTL bench as of 08:55 UTC, with all 13,460 flip-flops, 2,053
 clock gates and 427 input ports matched to the netlists.
 
-3.3 Placed databases
+3.4 Placed databases
 --------------------
 
 The checks were run on the placed databases (``CHECKS_DATA=placed``) with
@@ -352,12 +466,13 @@ clk         -8.5         -44.7        +384.7       -88.3
 ==========  ===========  ===========  ===========  ===========
 
 The worst input paths run from ``refill_valid`` into the arbiter's
-staging registers, which the flat port reference (section 2.2) places
-about 120 ps later than the top's own run does. Internally, the worst
-setup path runs between two top registers (``u_fetch.restart_pending`` to
-``u_arbiter.region_slots_left[0]``, -8.5 ps), and the worst hold path from
-the top's ``u_fetch.chain_even_index`` register to the even target array
-of ``u_way2`` (-44.7 ps at SS, -88.3 ps at FF). The capture and shift hold
+staging registers, which the flat port reference, then taken over both
+levels (section 3.2), placed about 120 ps later than the top's own run
+did. Internally, the worst setup path runs between two top registers
+(``u_fetch.restart_pending`` to ``u_arbiter.region_slots_left[0]``,
+-8.5 ps), and the worst hold path from the top's
+``u_fetch.chain_even_index`` register to the even target array of
+``u_way2`` (-44.7 ps at SS, -88.3 ps at FF). The capture and shift hold
 misses start at ``scan_in`` and ``predict_ready``, whose minimum delay is 0.
 
 The clock arrivals at SS are given in the following table, in ps. The
@@ -396,8 +511,11 @@ to ``snoop_ready`` with half the test period at each port. The database of
 
 Each check was run on a broken input (``make check-own-faults``, on the
 placed data with the top's ``5_cts.odb`` of 05:17 UTC) and printed the
-FAIL line given in the following table. The fault runs were not repeated
-on the sign-off data. The inputs and their generators are in ``tests/faults/``.
+FAIL line given in the following table. The inputs and their generators
+are in ``tests/faults/``. The port reference fault was added later, and
+the whole target was then run again on the route-2 databases
+(``CHECKS_DATA=flow``, section 3.2), where every fault was caught. Its row
+gives that run's figures, and the other rows those of the placed data.
 
 ================================  ==================================  ==============================================
 Fault                             Input                               FAIL line
@@ -416,6 +534,9 @@ Cells past the utilization limit  ``utilization_crowd.tcl``           ``utilizat
                                                                       the placed base (rerun with the 0.92%
                                                                       share)
 Traffic in the idle window        ``idle_power_traffic.py``           ``power/idle_share`` at 103.2%
+Port budgets from both levels     ``flat_timing_way_reference.sdc``   ``flat/ports/func/SS``, midpoint 468.0 ps
+                                                                      against the top's mean of 507.0 ps, and
+                                                                      ``flat/hold/func/SS`` at -22.2 ps
 ================================  ==================================  ==============================================
 
 5 Open points
@@ -423,16 +544,12 @@ Traffic in the idle window        ``idle_power_traffic.py``           ``power/id
 
 * Shift mode is timed only on the registers that no test-held clock gate
   drives (section 2.2).
-* Flat port paths count from the mean arrival over both levels (section
-  2.2). The interface specification, section 2, now says that the top's
-  port budgets count from the top's own registers, so the flat input and
-  output figures are not judged against the budgets as written; the
-  check still reports them in the judged figure. In run route-2 the two
-  means differ by about 30 ps at SS.
+* The port reference is read from one input path in each mode and
+  corner. The output delays take the same reference in the top's SDC and
+  are not read on their own.
+* In shift mode the top's mean covers only its 450 ungated flip-flops,
+  the only ones that OpenSTA clocks there (section 2.2).
 * The 100 ps launch-to-capture limit, and whether it applies to nominal
   latencies, is not stated in the specification.
 * Idle power rests on propagated activity for combinational nets and
   clock buffers (section 2.5), not on a gate-level run.
-* The flow export's extraction path (``CHECKS_DATA=flow``) has been run on
-  the top's routed ``6_final.odb`` only (47 s on 2 threads), and no check
-  has read its output.

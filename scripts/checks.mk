@@ -223,6 +223,9 @@ check-own-faults: checks-inputs $(CHECKS_POWER)/full.saif
 	wait; \
 	$(call CHECKS_CAUGHT,flat_timing_missing_spef,$(CHECKS_FAULTS)/flat_timing_missing_spef.log,flat/func/SS .*could not run); \
 	$(call CHECKS_CAUGHT,flat_timing_unknown_cell,$(CHECKS_FAULTS)/flat_timing_unknown_cell.log,flat/func/SS .*without a timing model); \
+	$(call CHECKS_FLAT,SS) CHECK_MODE=func CHECK_SDC=tests/faults/flat_timing_way_reference.sdc \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_FAULTS)/flat_timing_way_reference.log 2>&1 < /dev/null; \
+	$(call CHECKS_CAUGHT,flat_timing_way_reference,$(CHECKS_FAULTS)/flat_timing_way_reference.log,flat/ports/func/SS); \
 	python3 tests/faults/vt_share_swap.py $(CHECKS_WAY_NETLIST) $(CHECKS_FAULTS)/vt_at_limit.v $(CHECKS_FAULTS)/vt_over_limit.v; \
 	python3 scripts/vt_share.py --top-netlist $(CHECKS_TOP_NETLIST) --way-netlist $(CHECKS_FAULTS)/vt_at_limit.v \
 	  > $(CHECKS_FAULTS)/vt_at_limit.log; \

@@ -77,9 +77,29 @@ foreach copy $way_copies {
 # Constraints of the top
 # -----------------------------------------------------------------------------
 
-# Port budgets count from the built tree's mean arrival
+# The SDC places the port budgets at the register nearest the mean clock
+# arrival over every register that the clock reaches, which the top's own
+# run takes over the top's registers alone. Each partition's clock is
+# therefore stopped at the partition's gate while the SDC is read, and let
+# through again before anything is timed.
+set way_gate_pins {}
+foreach copy $way_copies {
+  set found 0
+  foreach pin [get_pins -of_objects [get_nets $copy/clk]] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend way_gate_pins $pin
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "no clock load inside $copy"
+  }
+}
+
+set_disable_timing $way_gate_pins
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
+unset_disable_timing $way_gate_pins
 
 # The partition's arrays carry a 10% derate in the partition's own
 # constraints, which the top's do not repeat. It is set again here so that

@@ -16,6 +16,21 @@ proc verdict {name ok figure} {
   }
 }
 
+# Launch time and reference of the input path in a report, taken from the
+# line ahead of its input external delay
+proc input_launch {report} {
+  set previous ""
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+input external delay} $line -> delay time]} {
+      set reference "clock edge"
+      regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+[v^]\s+(\S+)} $previous -> reference
+      return [list [expr {$time - $delay}] $reference]
+    }
+    set previous $line
+  }
+  error "no input external delay in the port path report"
+}
+
 # Slack in ps, or an error when nothing was timed
 proc timed {value what} {
   if {abs($value) > 1e9} {
@@ -49,9 +64,7 @@ set status [catch {
   }
   verdict flat/hold/$mode/$corner [expr {$hold_wns >= 0}] $hold_figure
 
-  # The SDC places the port budgets at the mean arrival over the registers
-  # of both levels here, where the top's own sign-off takes the top's
-  # registers only, so port paths are reported apart from internal ones
+  # Port paths apart from internal ones
   group_path -name inputs  -from [all_inputs]
   group_path -name outputs -to [all_outputs]
   foreach {check delay} {setup max hold min} {
@@ -91,6 +104,58 @@ set status [catch {
     puts "note  flat/clocked/$mode/$corner $clocked_figure"
   } else {
     verdict flat/clocked/$mode/$corner [expr {[llength $unclocked] == 0}] $clocked_figure
+  }
+
+  # ---------------------------------------------------------------------------
+  # Port reference
+  # ---------------------------------------------------------------------------
+
+  # Mean clock arrival at the top's own flip-flops, midway between early
+  # and late, with the partitions and the arrays left out
+  set top_arrivals {}
+  foreach pin $clock_pins {
+    if {[string match u_way* [get_full_name $pin]] || \
+        [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set first [get_property $pin arrival_min_rise]
+    set last  [get_property $pin arrival_max_rise]
+    if {[string is double -strict $first] && [string is double -strict $last] && abs($last) < 1e9} {
+      lappend top_arrivals [expr {($first + $last) / 2}]
+    }
+  }
+  if {[llength $top_arrivals] == 0} {
+    error "no clocked flip-flop of the top"
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+
+  # The worst input hold path, and the setup path from the same port. Hold
+  # launches at the reference's early arrival and setup at its late one,
+  # so their midpoint is compared with the mean. The SDC takes the register
+  # nearest the mean, well within 5 ps of it, while the mean over both
+  # levels' registers lies tens of ps away.
+  sta::redirect_string_begin
+  report_checks -from [all_inputs -no_clocks] -path_delay min -format full_clock_expanded -digits 2
+  set hold_report [sta::redirect_string_end]
+  if {![regexp {Startpoint: (\S+) \(input port} $hold_report -> port]} {
+    verdict flat/ports/$mode/$corner 0 "no input path timed against the clock"
+  } else {
+    sta::redirect_string_begin
+    report_checks -from [get_ports $port] -path_delay max -format full_clock_expanded -digits 2
+    set setup_report [sta::redirect_string_end]
+    lassign [input_launch $hold_report] early reference
+    lassign [input_launch $setup_report] late late_reference
+    set middle [expr {($early + $late) / 2}]
+    verdict flat/ports/$mode/$corner [expr {$reference eq $late_reference && abs($middle - $top_mean) <= 5.0}] \
+      [format "%s from %s at %.1f / %.1f ps, mid %.1f ps, top mean %.1f ps over %d flip-flops" \
+         $port $reference $early $late $middle $top_mean [llength $top_arrivals]]
+    if {$report_dir ne ""} {
+      file mkdir $report_dir
+      set handle [open $report_dir/ports_${mode}_${corner}.rpt w]
+      puts $handle $hold_report
+      puts $handle $setup_report
+      close $handle
+    }
   }
 
   if {$report_dir ne ""} {
