@@ -198,29 +198,73 @@ for {set round 0} {$round < 20 && [slack min fast] < $margin} {incr round} {
 # then undone, and applied again after the start. Every other cell is
 # locked, so legalization moves only the resized ones, and only the nets on
 # their pins lose their wires and are routed again.
+# Masters of the same function in the fastest flavour, by family name
+proc family_sizes {master} {
+  global db
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> family]} {
+    return {}
+  }
+  set pins  [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set sizes {}
+  foreach lib [$db getLibs] {
+    foreach other [$lib getMasters] {
+      if {$other ne $master && [regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_SL\$" [$other getName]] && \
+          [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] eq $pins} {
+        lappend sizes $other
+      }
+    }
+  }
+  return $sizes
+}
+
 set resized {}
 if {[slack max slow] < 0} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
   }
-  source $platform_dir/setRC.tcl
-  set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
-  repair_timing -setup -setup_margin $margin -sequence "sizeup" -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 
-  set resized {}
+  # Each cell on the failing paths takes the size that gives the best
+  # setup slack without breaking hold
+  for {set round 0} {$round < 5 && [slack max slow] < $margin} {incr round} {
+    set changed 0
+    foreach inst [path_drivers max slow] {
+      set best_master [$inst getMaster]
+      set best_slack  [slack max slow]
+      set hold        [slack min fast]
+      foreach size [family_sizes [$inst getMaster]] {
+        $inst swapMaster $size
+        if {[slack max slow] > $best_slack + 0.1 && [slack min fast] >= min($hold, $margin)} {
+          set best_master $size
+          set best_slack  [slack max slow]
+        }
+      }
+      if {$best_master ne [$inst getMaster]} {
+        $inst swapMaster $best_master
+      }
+      if {$best_master ne [dict get $masters [$inst getName]]} {
+        incr changed
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts [format "Sizing: setup %.1f ps at SS, hold %.1f ps at FF on the extracted wires" [slack max slow] [slack min fast]]
+
   foreach inst [$block getInsts] {
     set old [dict get $masters [$inst getName]]
     if {$old ne [$inst getMaster]} {
       lappend resized [list $inst [$inst getMaster]]
+      puts [format "Sized %-40s %-28s to %s" [$inst getName] [$old getName] [[$inst getMaster] getName]]
       $inst swapMaster $old
     }
   }
-  puts "Sizing: [llength $resized] cells sized up"
+  puts "Sizing: [llength $resized] cells sized"
 }
 
-if {[slack max slow] < 0 && [llength $resized] > 0} {
-
+if {[llength $resized] > 0} {
+  source $platform_dir/setRC.tcl
   set_routing_layers -signal M2-M5 -clock M4-M5
   global_route -start_incremental
 
