@@ -83,3 +83,30 @@ foreach port $ports {
   set budget [expr {5 * ceil(($worst + $margin) / 5.0)}]
   puts [format "input %-22s %8.1f ps  budget %5.0f ps  at %s" $port $worst $budget $where]
 }
+
+# Earliest arrival at the loop inputs, whose hold inside the partition rests
+# on the minimum delay that the top keeps to
+foreach port {lookup_enable lookup_even_index lookup_odd_index} {
+  set earliest 1e9
+  set where    ""
+  foreach copy $way_copies {
+    foreach pin [get_pins -quiet [list $copy/$port $copy/${port}\[*\]]] {
+      foreach load [get_pins -quiet -of_objects [get_nets [get_full_name $pin]]] {
+        if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input" || ![string match $copy/* [get_full_name $load]]} {
+          continue
+        }
+        foreach edge {rise fall} {
+          set arrival [get_property $load arrival_min_$edge]
+          if {$arrival ne "" && abs($arrival) < 1e6} {
+            set relative [expr {$arrival - [dict get $means $copy]}]
+            if {$relative < $earliest} {
+              set earliest $relative
+              set where    [get_full_name $load]
+            }
+          }
+        }
+      }
+    }
+  }
+  puts [format "early %-22s %8.1f ps  at %s (mean %.1f ps)" $port $earliest $where [dict get $means [lindex [split $where /] 0]]]
+}

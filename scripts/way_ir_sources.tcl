@@ -3,12 +3,12 @@
 # =============================================================================
 
 # The top feeds each partition M5 strap where one of its M6 straps crosses
-# it. The top's M6 pairs stand at a 5.4 um pitch with VSS below VDD, the
+# it. The top's M6 pairs stand at a 5.16 um pitch with VSS below VDD, the
 # pair straddling the partition's centre line 0.192 um to each side
 # (flow/btb_top/pdn.tcl). Every crossing becomes a feed point of the
 # partition's own drop analysis.
 
-set m6_pitch  5.4
+set m6_pitch  5.16
 set half_pair 0.192
 
 read_db $::env(WAY_DB)

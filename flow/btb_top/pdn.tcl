@@ -39,9 +39,11 @@ add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pi
 # A hardened partition draws its current at the middle of each of its M5
 # straps, so the M6 pair straddles the partition row's centre line, and the
 # strap lengths between the pair and that line stay at 0.19 um. The M6
-# pitch of 5.4 um gives each partition strap a landing every 5.4 um. M7 at
-# a 10.8 um pitch keeps the runs along M6 short. The grid's resistance
-# budget is derived in the block specification (power section).
+# pitch of 5.16 um puts nine pairs between the centre line and each end of
+# the partition's straps, the last 2.5 um inside it, so that the cells at
+# the partition's edges are fed from close by. M7 at a 10.8 um pitch keeps
+# the runs along M6 short. The grid's resistance budget is derived in the
+# block specification (power section).
 set core_low  [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 set way_box   {}
 foreach inst [$block getInsts] {
@@ -50,7 +52,7 @@ foreach inst [$block getInsts] {
   }
 }
 set way_centre [expr {([$way_box yMin] + [$way_box yMax]) / 2.0 / $dbu}]
-set m6_pitch   5.4
+set m6_pitch   5.16
 set m6_width   0.288
 set m6_offset  [expr {fmod($way_centre - ($m6_width + 0.096) / 2 - $core_low, $m6_pitch)}]
 
