@@ -87,7 +87,7 @@ R17    rst_n falling late in a cycle clears the        high      Both edges of r
        input registers at the next edge while the                ready outputs and predict_valid fall from         the RTL with the asynchronous assertion
        core sees a completed transfer                            registers one edge before the reset applies
                                                                  (section 7)
-R18    The partition's M5 straps are fed only where    high      The top's M6 pairs stand every 5.4 um, and the    Partition sign-off IR, fed at the crossings
+R18    The partition's M5 straps are fed only where    high      The top's M6 pairs stand every 5.16 um, and the   Partition sign-off IR, fed at the crossings
        the top's M6 straps land, 10.8 um apart, so a             partition's own drop analysis is fed at those     (signoff/btb_way.power.toml)
        strap over a tag array sags about 0.36%                   crossings on every strap, so the sag between
        between landings, which neither level counts.             landings counts against its 1% (section 10.1)

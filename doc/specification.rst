@@ -470,6 +470,31 @@ Every clock gate takes ``scan_enable`` on its test input. With clock gating
 disabled in CONTROL, the root gate and every ``clock_enable`` stay on; the
 valid-bit gates still follow their writes.
 
+Clock skew over both levels, from the earliest to the latest register of
+the whole block, must stay within 100 ps at every corner. It is budgeted by
+level against one reference, the mean clock arrival ``M`` at the
+partitions' registers (arrays left out), as the following table gives. The
+union of both windows is 90 ps, which leaves 10 ps for the four copies'
+differences and the corners. The partition writes ``M`` less its clock
+pin's arrival beside each timing view, and the top's tree brings the mean
+of its own registers to ``M`` within 10 ps at SS and FF. Register pairs on
+the redirect loop keep their 30 ps allowance of section 10.2.
+
+=========================  =====================  ======================================
+Level                      Registers within       Held by
+=========================  =====================  ======================================
+Partition                  M - 30 to M + 60 ps    The partition's tree
+Top                        M - 30 to M + 60 ps    The top's trunk, delay chains and
+                                                  register trees, aligned to M
+Both                       90 ps                  Measured by the hierarchy skew check
+=========================  =====================  ======================================
+
+In run route-2 the partition's registers lay 13 ps before to 52 ps after
+``M`` at SS, and the top's 16 to 91 ps after it. The top's tree aimed at
+the midway of the partition's earliest and latest register, 19 ps after
+``M``, and its own registers spread over 75 ps, so the block measured
+117.8 ps.
+
 Every flip-flop is scanned except the reset synchronizer's two stages. Each
 partition has 4 chains and the top 4, each at its own ``scan_in`` and
 ``scan_out`` port, so the top has 20. ASAP7 scan flip-flops have only an
@@ -586,7 +611,7 @@ following table.
 Layer  Width      Pitch     Placement
 =====  =========  ========  ==========================================
 M5     0.120 um   5.4 um    Partition straps, its supply pins
-M6     0.288 um   5.4 um    Top, a VSS and VDD pair straddling the partition row's centre line
+M6     0.288 um   5.16 um   Top, a VSS and VDD pair straddling the partition row's centre line
 M7     0.544 um   10.8 um   Top, its supply pins
 =====  =========  ========  ==========================================
 
@@ -600,12 +625,16 @@ the M6 run to the nearest M7 strap, at most 5.4 um at 1.32 ohm/um, the
 rest. The first grid of run route-2, with M6 at 10.8 um and M7 at 21.6 um
 and the nearest M6 strap 2.3 um from the middle, dropped 5.4%. With the
 straps above and the partitions' current alone, the same analysis gives
-1.42% on VDD and 1.37% on VSS (trial grid-1, scripts/grid_ir_trial.tcl on
-run route-2's floorplan).
+1.41% on VDD and 1.36% on VSS (trial grid-2, scripts/grid_ir_trial.tcl on
+the floorplan of the route-3 partition).
 
 Each partition strap is fed where an M6 strap of the top crosses it, every
-5.4 um, so the partition's own analysis takes those crossings as its feed
-points (signoff/btb_way.power.toml). The drop along a strap between two
+5.16 um, so the partition's own analysis takes those crossings as its feed
+points (signoff/btb_way.power.toml). The pitch puts nine pairs between the
+centre line and each end of the partition's straps, the last 2.5 um inside
+it. At a pitch of 5.4 um the last crossing stood 4 um inside the south end,
+and the partition dropped 1.19% on VDD at a cell in the bottom row (route-3
+database), against 0.86% at 5.16 um. The drop along a strap between two
 crossings is then counted by the partition, and the drop down to the
 crossings by the top.
 

@@ -103,11 +103,14 @@ foreach port $loop_ports {
 
 # Std cells on the data paths of one side at one corner whose slack is
 # below the margin, worst endpoint first
-proc path_drivers {side corner} {
+proc path_drivers {side corner {limit ""} {count 50}} {
   global margin loop_names
+  if {$limit eq ""} {
+    set limit $margin
+  }
   set insts {}
-  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 50 -endpoint_path_count 1] {
-    if {[get_property $path slack] >= $margin} {
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count $count -endpoint_path_count 1] {
+    if {[get_property $path slack] >= $limit} {
       continue
     }
     set start [get_full_name [get_property $path startpoint]]
@@ -218,7 +221,7 @@ proc family_sizes {master} {
 }
 
 set resized {}
-if {[slack max slow] < 0} {
+if {[slack max slow] < 20.0} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
@@ -226,9 +229,10 @@ if {[slack max slow] < 0} {
 
   # Each cell on the failing paths takes the size that gives the best
   # setup slack without breaking hold
-  for {set round 0} {$round < 5 && [slack max slow] < $margin} {incr round} {
+  set sizing_margin 20.0
+  for {set round 0} {$round < 3 && [slack max slow] < $sizing_margin} {incr round} {
     set changed 0
-    foreach inst [path_drivers max slow] {
+    foreach inst [path_drivers max slow $sizing_margin 5] {
       set best_master [$inst getMaster]
       set best_slack  [slack max slow]
       set hold        [slack min fast]
@@ -251,17 +255,103 @@ if {[slack max slow] < 0} {
     }
   }
   puts [format "Sizing: setup %.1f ps at SS, hold %.1f ps at FF on the extracted wires" [slack max slow] [slack min fast]]
-
   foreach inst [$block getInsts] {
     set old [dict get $masters [$inst getName]]
     if {$old ne [$inst getMaster]} {
-      lappend resized [list $inst [$inst getMaster]]
+      lappend resized [list $inst [$inst getMaster] $old]
       puts [format "Sized %-40s %-28s to %s" [$inst getName] [$old getName] [[$inst getMaster] getName]]
-      $inst swapMaster $old
     }
   }
   puts "Sizing: [llength $resized] cells sized"
 }
+
+# -----------------------------------------------------------------------------
+# Register clock leaves
+# -----------------------------------------------------------------------------
+
+# Registers on port paths must stay within 5% of the period of the mean
+# clock arrival. Routed, some leaves of run route-3 came 60 ps after the
+# mean at SS. The leaf buffers furthest from the mean take a faster or
+# slower flavour, which keeps their footprint, as long as setup and hold
+# stay met. It runs after the sizing has chosen its cells, whose setup
+# slack it may then spend.
+set leaf_window 45e-12
+
+# Largest distance of any register from the mean, by leaf buffer, over both
+# corners, in s, signed by the side of the worst
+proc leaf_offsets {} {
+  global block
+  set arrivals [register_arrivals]
+  set sums {}
+  dict for {pin corners} $arrivals {
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  set means [dict map {corner times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set offsets {}
+  dict for {pin corners} $arrivals {
+    set net    [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    dict for {corner time} $corners {
+      set offset [expr {$time - [dict get $means $corner]}]
+      if {![dict exists $offsets $driver] || abs($offset) > abs([dict get $offsets $driver])} {
+        dict set offsets $driver $offset
+      }
+    }
+  }
+  return $offsets
+}
+
+set offsets [leaf_offsets]
+set worst_before [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
+dict for {name offset} $offsets {
+  if {abs($offset) <= $leaf_window} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [flavour [[$inst getMaster] getName]] eq ""} {
+    continue
+  }
+  lassign [flavour [[$inst getMaster] getName]] base
+  set best_master [$inst getMaster]
+  set best_offset $offset
+  set setup [slack max slow]
+  set hold  [slack min fast]
+  set hold_slow [slack min slow]
+  foreach to {R L SL} {
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_$to]
+    set trial [dict get [leaf_offsets] $name]
+    if {abs($trial) < abs($best_offset) - 0.5e-12 && [slack max slow] >= min($setup, 0) && [slack min fast] >= min($hold, 0) \
+        && [slack min slow] >= min($hold_slow, 0)} {
+      set best_master [$inst getMaster]
+      set best_offset $trial
+    }
+  }
+  $inst swapMaster $best_master
+  puts [format "Clock leaf %-28s %+6.1f ps from the mean, %+6.1f ps as %s" $name \
+    [expr {$offset * 1e12}] [expr {$best_offset * 1e12}] [$best_master getName]]
+}
+set offsets [leaf_offsets]
+puts [format "Clock leaves: worst register %.1f ps from the mean before, %.1f ps after" \
+  [expr {$worst_before * 1e12}] \
+  [expr {[tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]] * 1e12}]]
+
+# The sized cells go back to their old masters until incremental routing
+# has started
+foreach change $resized {
+  lassign $change inst master old
+  $inst swapMaster $old
+}
+
 
 if {[llength $resized] > 0} {
   source $platform_dir/setRC.tcl
@@ -277,7 +367,7 @@ if {[llength $resized] > 0} {
   }
   set rerouted {}
   foreach change $resized {
-    lassign $change inst master
+    lassign $change inst master old
     $inst swapMaster $master
     $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
