@@ -17,6 +17,13 @@ is a case that failed, with its severity, the fix now in the specification,
 and the test or run that covers it. Severity is high where the block would
 miss a requirement or give a wrong result at its ports.
 
+Findings R18 to R21 were found by reading the split of the IR-drop limit
+and the outline rules during closure of the base revision. Findings R22 to
+R41 come from one review of the plan changes of that closure (the top
+grid, the skew budget by level, the test-mode reset path, the partition's
+input budgets and the new outline), made against the requirements and the
+specification alone, by working concrete cases.
+
 Findings R12 to R17 come from a second reading of the plan, made once the
 RTL existed. Each was given a directed bench phase, run on the RTL as it
 stood and again after any fix. R15 and R17 failed and were fixed in the
@@ -104,6 +111,65 @@ R20    Scaling the requirement's 44% base and 8%       medium    The outline fol
 R21    The floorplan allowed 19 um2 for the final      low       One figure stands in the specification, the       Final revision's synthesis and sign-off area
        revision while the requirement estimates 8%               measured patch, with the estimate named as
        more logic                                                superseded (section 9.1)
+R22    The partition current of the drop analysis      high      None needed: the locked limits add 4 and 7 mW     Partition and top sign-off IR
+       might leave out the arrays' 22 mW, which would            per array, and the 36.9 mW include them; the
+       raise the top's 1.41% to about 2.25%                      specification now says so (section 10.1)
+R23    The analysis spreads a partition's current      medium    Stated as a limit of the analysis (section        Top sign-off IR; open for a per-strap current
+       evenly over its 18 straps, while an array                 10.1); the margin of 10% of the top's share       map
+       draws its 7 mW under three or four straps,                stands
+       which could raise the top's drop about 1.5
+       times
+R24    The per-strap sum 0.74 + 1.5 + 7.1 ohm is 9.4   medium    The derivation now names the spreading to the     Trial grid-2; top sign-off IR
+       ohm, over the 4.3 ohm budget, so the                      neighbouring M6 pairs and sizes the grid from
+       derivation contradicted the trial                         the analysis (section 10.1)
+R25    The strap table gave the top no strap below M6  medium    Top M5 straps at 5.4 um added to the table        Top sign-off IR and grid checks
+       for its own rows                                          (section 10.1); the top's own cells count in its
+                                                                 2%
+R26    12.6 mV is 1.8% of 0.7 V but 2.0% of the 0.63   low       Every percentage is of the typical 0.7 V, at      Top sign-off IR
+       V slow supply                                             which the analysis runs (section 10.1)
+R27    With the four partitions' pins 10 ps apart and  medium    M is the mean over all four copies, and the       Hierarchy skew check at SS and FF
+       each copy's window counted from its own mean,             trunk keeps the partitions' clock pins within 10
+       the union reaches 105 ps                                  ps (section 8)
+R28    The arrays had no window, and an array clocked  medium    Arrays within 20 ps of their launching            Partition hold at SS and FF on the loop inputs;
+       30 ps after M fails hold by 13 ps from the                registers, loop-input hold met with the top's     the ECO stage's array report
+       loop's lookup inputs, which take no hold                  minimum delay (section 8)
+       buffer
+R29    A top mean at M - 10 with the earliest top      low       None: the window, not the mean, binds; the mean   Hierarchy skew check
+       register at M - 30 allows only 20 ps below the            rule sets the reference
+       top's own mean
+R30    The interface specification said the trunk      low       Interface text aligned with section 8             Document
+       keeps the partitions' registers close to the
+       top's mean within 100 ps, against section 8
+R31    rst_n and the other test inputs had no stated   medium    The test modes time every port from the mean      Top hold in capture and shift at every corner
+       budget in the test modes, and a minimum of 0              register arrival with 0 to 5 ns, and only the
+       from the ideal edge fails hold at registers               first synchronizer stage's hold from rst_n is
+       clocked near M                                            cut (section 7)
+R32    In test_mode the partitions' logic is reset     low       Section 7 corrected                               Bench reset phases in test mode
+       from edge a+2, not a+1
+R33    The two synchronizer stages are not scanned,    low       Stated as the one exception (section 8)           Scan shift through all 20 chains
+       so full scan is not met literally
+R34    The interface specification still gave 400 ps   medium    Partition port table updated from section 10.2    Partition sign-off timing with the new SDC
+       for every re-budgeted partition input
+R35    At 365 ps lookup_start would still miss         medium    Closed by run route-3 with its ECO stage (setup   Partition sign-off run route-3
+       route-2 by 14.3 ps, and five inputs get less              +4.4 ps at SS in sign-off)
+       time than before
+R36    In the final revision a second snoop staged     high      None needed in the design: the byte is held from  Final revision bench
+       before the first one's cycle C could give its             the snoop's slot to its cycle C (final
+       first written byte to the first                           revision's patch); a bench case with back-to-
+                                                                 back snoops covers it
+R37    With top registers allowed at M - 30, a short   low       None: the top's sign-off times hold at the        Top hold at FF
+       path at FF could reach a C-stage or update                partition pins through the partition's timing
+       input before M, under its 0 ps minimum                    views
+R38    The 47% target leaves 8.4 um2 over the          high      Target met within 1 point; the measured patch     Final revision's routed utilization
+       estimate of the final revision on 348 rows,               stands, the estimate is named as superseded
+       and the requirement's 8% growth would give 50%            (section 9.1)
+R39    The row-free mouths count in the free core, so  medium    Both densities stated (section 9.1)               Partition routing, 0 markers in run route-3
+       the rows hold 49.8% on the final revision
+R40    '2 um beyond the arrays' north edge' was        low       Mouths given by coordinates (section 9.1)         Floorplan check
+       ambiguous between tag and target arrays
+R41    Partition origins in the top are not on a       low       None: origins snap to the site grid and the pins  Top routing, 0 markers
+       common site and M5 track grid                             are reached on track in run route-2; listed for
+                                                                 the frozen floorplan
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

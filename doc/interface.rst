@@ -21,9 +21,9 @@ are fixed.
 The ports of ``btb_top`` are listed by interface in the following table.
 Budgets are in func mode, from the mean clock arrival at the top's own
 registers, the partitions' registers left out, as the top's timing with
-the partitions' timing views takes them. The top's trunk is balanced so
-that the partitions' registers arrive close to that mean, within the
-block's 100 ps skew target. The project's flat timing check of both
+the partitions' timing views takes them. The top's tree brings the mean
+of its own registers to the partitions' register mean within 10 ps, as
+the block specification, section 8, gives. The project's flat timing check of both
 levels takes the same mean, over the top's registers alone.
 
 =========================  ===  =====  =====  ======================================
@@ -184,7 +184,10 @@ rules of section 3.1, which do not rely on the order.
 The ports of ``btb_way`` are listed in the following table. A slot issued in
 the top's cycle A at cycle ``n`` uses the ``lookup_`` A-stage ports in cycle
 ``n``, the C-stage ports in cycle ``n+2`` and gives its results in cycle
-``n+3``.
+``n+3``. The input budgets count from the mean clock arrival at the
+partition's registers. Those of the C-stage, merge and update inputs are
+the latest arrival that the top delivers plus 20 ps, derived in section
+10.2 of the specification.
 
 ===========================  ===  =====  ======  ===========  =====================================
 Port                         Dir  Width  Stage   Budget (ps)  Meaning
@@ -195,23 +198,23 @@ clock_enable                 in   1      --      300          Enable of the part
 lookup_enable                in   1      A       848          Read both banks
 lookup_even_index            in   8      A       848          Even bank set index
 lookup_odd_index             in   8      A       848          Odd bank set index
-update_write_even            in   1      A       400          Write the even bank at its index
-update_write_odd             in   1      A       400          Write the odd bank at its index
-update_clear_all             in   1      A       400          Clear every valid bit of the way
-lookup_kind                  in   2      C       400          0 none, 1 lookup, 2 refill probe,
+update_write_even            in   1      A       625          Write the even bank at its index
+update_write_odd             in   1      A       570          Write the odd bank at its index
+update_clear_all             in   1      A       675          Clear every valid bit of the way
+lookup_kind                  in   2      C       265          0 none, 1 lookup, 2 refill probe,
                                                               3 snoop probe
-lookup_odd_first             in   1      C       400          Line ``L`` is in the odd bank
-lookup_start                 in   5      C       400          Start byte ``s``
-lookup_even_tag              in   32     C       400          Tag of the even bank's line
-lookup_odd_tag               in   32     C       400          Tag of the odd bank's line
-lookup_way_enable            in   1      C       400          This way is enabled
-update_start                 in   5      C       400          ``refill_start`` of the staged record
-update_branch_valid          in   4      merge   400          As the record
-update_branch_end            in   20     merge   400          As the record
-update_branch_split          in   4      merge   400          As the record
-update_branch_type           in   8      merge   400          As the record
-update_branch_target         in   92     merge   400          Target bits 22:0 of each branch
-update_branch_region         in   36     merge   400          Region pointer of each branch
+lookup_odd_first             in   1      C       335          Line ``L`` is in the odd bank
+lookup_start                 in   5      C       365          Start byte ``s``
+lookup_even_tag              in   32     C       310          Tag of the even bank's line
+lookup_odd_tag               in   32     C       310          Tag of the odd bank's line
+lookup_way_enable            in   1      C       290          This way is enabled
+update_start                 in   5      C       285          ``refill_start`` of the staged record
+update_branch_valid          in   4      merge   355          As the record
+update_branch_end            in   20     merge   280          As the record
+update_branch_split          in   4      merge   280          As the record
+update_branch_type           in   8      merge   335          As the record
+update_branch_target         in   92     merge   355          Target bits 22:0 of each branch
+update_branch_region         in   36     merge   495          Region pointer of each branch
 update_snoop_byte            in   5      C       400          First written byte of a snoop
 result_valid                 out  1      S       928          A candidate in the window
 result_chain                 out  1      S       928          The reported slot is a split slot

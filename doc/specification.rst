@@ -441,9 +441,18 @@ sampled high, once every partition has seen its reset released for one
 cycle. A transfer can then be made at the fifth edge.
 
 In ``test_mode`` the synchronized reset is replaced by ``rst_n``. The
-ports then close at edge ``a``, the logic is reset from edge ``a+1``, and
-the ready outputs rise after the second rising edge at which ``rst_n`` is
-sampled high.
+ports then close at edge ``a``, the top's logic is reset from edge ``a+1``
+and the partitions' from edge ``a+2``, and the ready outputs rise after the
+second rising edge at which ``rst_n`` is sampled high.
+
+In the test modes ``rst_n`` is therefore a synchronous input, timed against
+``clk`` with the tester's budget like every other input. The two
+synchronizer stages are not scanned and their output is not selected, so
+nothing reads what the first stage captures from ``rst_n`` in those modes.
+Its hold check from ``rst_n`` is not made in capture and shift mode, and
+sign-off lists the bypass as a crossing of the test modes of its own. In
+func mode both edges of ``rst_n`` pass the synchronizer, which needs no
+hold check either.
 
 8 Clocking and test
 ===================
@@ -473,12 +482,18 @@ valid-bit gates still follow their writes.
 Clock skew over both levels, from the earliest to the latest register of
 the whole block, must stay within 100 ps at every corner. It is budgeted by
 level against one reference, the mean clock arrival ``M`` at the
-partitions' registers (arrays left out), as the following table gives. The
+registers of all four partitions (arrays left out), as the following table
+gives. The top's trunk keeps the four partitions' clock pins within 10 ps
+of each other at SS and FF. The
 union of both windows is 90 ps, which leaves 10 ps for the four copies'
 differences and the corners. The partition writes ``M`` less its clock
 pin's arrival beside each timing view, and the top's tree brings the mean
 of its own registers to ``M`` within 10 ps at SS and FF. Register pairs on
-the redirect loop keep their 30 ps allowance of section 10.2.
+the redirect loop keep their 30 ps allowance of section 10.2. The arrays
+are left out of ``M`` and have a window of their own: each array's clock
+stays within 20 ps of the registers that launch into it, and its hold
+from the loop's lookup inputs, which takes no hold buffer, is met with the
+minimum delay that the top keeps to at those inputs.
 
 =========================  =====================  ======================================
 Level                      Registers within       Held by
@@ -545,14 +560,19 @@ Arrays (2 x 16.72 x 84 + 2 x 16.72 x 42)       4,213         macro footprints
 
 The core is 1764 sites (95.256 um) by 348 rows (93.96 um), 8,950 um2,
 which leaves 4,737 um2 of free core, so the final revision is placed near
-46.8% and the base near 46.3%. A site count of 4 modulo 16 keeps the die
+46.8% and the base near 46.3%. The target is met within 1 point either
+way, which the measured patch leaves room for. Should the final revision
+need the 8% more logic first estimated, it would stand near 50%. A site count of 4 modulo 16 keeps the die
 centre on an M5 track, where the clock pin stands on every copy. With a
 2.16 um margin on every side, the die is 99.576 x 98.28 um (9,786 um2),
 within the outline of RTL freeze (9,894 um2).
 
-The mouth of each bank's channel, 8 um into the channel and 2 um beyond
-the arrays' north edge, has no rows, so that no placement or legalization
-step can put a cell where the channel's wires turn north.
+The mouth of each bank's channel has no rows, so that no placement or
+legalization step can put a cell where the channel's wires turn north.
+The mouths run from 8 um below to 2 um above the tag arrays' north edge,
+y 36.16 to 46.16 um, over the width of the channel, x 18.88 to 33.05 um
+and 66.51 to 80.68 um. They count in the free core, 283 um2 of it, so
+the cells stand at 49.8% over the remaining rows on the final revision.
 
 9.2 Top
 -------
@@ -611,18 +631,26 @@ following table.
 Layer  Width      Pitch     Placement
 =====  =========  ========  ==========================================
 M5     0.120 um   5.4 um    Partition straps, its supply pins
+M5     0.120 um   5.4 um    Top, over the top's own rows, joined to its M1 and M2 rails
 M6     0.288 um   5.16 um   Top, a VSS and VDD pair straddling the partition row's centre line
 M7     0.544 um   10.8 um   Top, its supply pins
 =====  =========  ========  ==========================================
 
-A hardened partition draws its current at the middle of each of its M5
-straps in the drop analysis, and each partition draws 52.7 mA per rail
-(36.9 mW at 0.7 V, run route-2) over 18 straps, or 2.9 mA a strap. The
-path from the top's M7 pins to a strap's middle may then have at most
+Every percentage is of the typical supply, 0.7 V, at which the drop
+analysis runs. A hardened partition draws its current at the middle of
+each of its M5 straps in the drop analysis, and each partition draws
+52.7 mA per rail (36.9 mW at 0.7 V, run route-2, of which 22 mW are the
+arrays at the figures above) over 18 straps, or 2.9 mA a strap. The path
+from the top's M7 pins to a strap's middle may then have at most
 12.6 mV / 2.9 mA = 4.3 ohm. The M5 length from the middle to the M6 pair,
-0.19 um at 3.86 ohm/um, takes 0.74 ohm, a V5 bar via about 1.5 ohm, and
-the M6 run to the nearest M7 strap, at most 5.4 um at 1.32 ohm/um, the
-rest. The first grid of run route-2, with M6 at 10.8 um and M7 at 21.6 um
+0.19 um at 3.86 ohm/um, takes 0.74 ohm and a V5 bar via about 1.5 ohm.
+An M6 run alone, 5.4 um at 1.32 ohm/um, would take 7.1 ohm, so the
+budget holds only because the current also spreads along M5 to the
+neighbouring M6 pairs, 5.16 um above and below, and each M6 run is fed
+from M7 straps on both sides. The grid is therefore sized from the drop
+analysis, not from this sum. The analysis spreads a partition's current
+evenly over its straps, although the arrays draw theirs under the three
+or four straps above each array. The first grid of run route-2, with M6 at 10.8 um and M7 at 21.6 um
 and the nearest M6 strap 2.3 um from the middle, dropped 5.4%. With the
 straps above and the partitions' current alone, the same analysis gives
 1.41% on VDD and 1.36% on VSS (trial grid-2, scripts/grid_ir_trial.tcl on
