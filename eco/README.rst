@@ -88,9 +88,15 @@ Target              Result
 eco-rtl             ``rtl/`` copied to ``build/eco/rtl`` and the patch applied
 eco-lint            Verilator lint (``-Wall``, waivers in ``lint.vlt``) of the
                     patched partition and top
-eco-sim             The project's bench on the patched RTL, for the cases in
-                    ``ECO_SIM_RUNS`` (by default those that send no snoop,
-                    because the bench's model clears the table on a snoop)
+eco-sim             The project's bench on the patched RTL with the model's
+                    base rule, for the cases in ``ECO_SIM_RUNS`` (by default
+                    those that send no snoop)
+eco-bench           Every run of ``design.json`` on the patched RTL with
+                    ``+revision=final``, which must pass. The snoop run must
+                    fail with the base rule, and with the final rule on the
+                    copy without the clear bypass
+eco-designs         ``build/eco/designs/btb_top.json`` and ``btb_way.json``,
+                    the design files of ``signoff/btb_*_final.toml``
 eco-test            ``final_snoop_tb.sv`` on the patched RTL, which must pass,
                     and on a copy without the clear bypass, which must fail
 eco-synth           ORFS synthesis of both levels from the patched copy, with
@@ -104,6 +110,26 @@ eco-area            Cells and area of both levels, base and final, written to
 Synthesis runs one level at a time on 4 threads, so make is run without
 ``-j``. When ``rtl/`` changes, the copy is patched again, and a patch that
 no longer applies stops the build.
+
+The bench's reference model applies the base revision's snoop rule unless
+a run is given ``+revision=final``. With it, the snoop run adds cases for
+the clear rules in every way and bank, refills of the snooped line on
+either side of the snoop slot (sequences P1, A2 and P2 of the block
+specification, section 12.6, and design review findings R7 and R8), and a
+snoop stream against restarts (R13). The chain run adds snoops that leave
+the chained slot valid (R12).
+
+The sign-off configurations ``signoff/btb_top_final.toml`` and
+``signoff/btb_way_final.toml`` include the same limits files as the base
+revision's and give only the function checks (lock, design, bench,
+coverage and mutants), on the design files that ``eco-designs`` writes.
+Their layout files are added once the final revision has been through the
+flow. They are run as follows.
+
+.. code-block:: text
+
+   make eco-designs
+   signoff run signoff/btb_way_final.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/NAME
 
 4 Cell area
 ===========

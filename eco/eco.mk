@@ -16,7 +16,7 @@ ECO_WAY_FILES    := $(addprefix $(ECO_RTL)/, btb_pkg.sv btb_clock_gate.sv btb_ta
                       btb_valid_bank.sv btb_way_compare.sv btb_way_merge.sv btb_way.sv)
 ECO_MODELS       := $(ECO_ROOT)/tb/models/btb_macro_models.sv
 
-.PHONY: eco-rtl eco-lint eco-sim eco-test eco-synth eco-synth-base eco-area
+.PHONY: eco-rtl eco-lint eco-sim eco-bench eco-designs eco-test eco-synth eco-synth-base eco-area
 
 # -----------------------------------------------------------------------------
 # Patched copy of the RTL
@@ -44,9 +44,9 @@ eco-lint: $(ECO_RTL)/.applied
 # Project bench on the patched RTL
 # -----------------------------------------------------------------------------
 
-# The bench's reference model clears every valid bit on a snoop, as the base
-# revision does, so only the cases that send no snoop can pass unchanged.
-# Other cases can be named in ECO_SIM_RUNS.
+# The bench's reference model takes the base revision's snoop rule unless a run
+# names +revision=final, so eco-sim runs only the cases that send no snoop.
+# Other cases can be named in ECO_SIM_RUNS, and eco-bench runs them all.
 ECO_SIM      := $(ECO_BUILD)/sim
 ECO_SIM_RUNS ?= queue refill select address
 
@@ -100,6 +100,63 @@ eco-test: $(ECO_TEST)/patched/Vfinal_snoop_tb $(ECO_TEST)/broken/Vfinal_snoop_tb
 	timeout 60 $(ECO_TEST)/broken/Vfinal_snoop_tb > $(ECO_TEST)/broken.log 2>&1 || true
 	grep -E '^(FAIL|BENCH)' $(ECO_TEST)/broken.log
 	grep -q 'BENCH FAIL' $(ECO_TEST)/broken.log && ! grep -q '^BENCH PASS' $(ECO_TEST)/broken.log
+
+# -----------------------------------------------------------------------------
+# Every bench run on the patched RTL with the final snoop rule
+# -----------------------------------------------------------------------------
+
+ECO_BENCH      := $(ECO_BUILD)/bench
+ECO_BENCH_RUNS := $(shell cd $(ECO_ROOT) && python3 -c "import json;print(' '.join(p.replace(' ','~') for p in json.load(open('design.json'))['bench']['plusargs']))")
+
+# One run of the bench: binary, plusargs with ~ for spaces, log name
+ECO_BENCH_RUN = timeout 120 $(1) $$(echo $(2) | tr '~' ' ') +period_ns=1.111 > $(ECO_BENCH)/$(3).log 2>&1; \
+                grep -q '^BENCH PASS' $(ECO_BENCH)/$(3).log && ! grep -q 'BENCH FAIL' $(ECO_BENCH)/$(3).log
+
+# The bench built on the broken copy, whose probe behind a snoop reads the
+# valid bits from before the clear
+$(ECO_BENCH)/broken/Vbtb_tb: $(ECO_BROKEN_RTL)/.applied $(addprefix $(ECO_ROOT)/,$(ECO_BENCH_FILES)) $(ECO_MODELS)
+	mkdir -p $(ECO_BENCH)
+	cd $(ECO_ROOT) && verilator --binary --timing -j $(ECO_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module btb_tb \
+	  --Mdir $(ECO_BENCH)/broken -I$(ECO_BROKEN_RTL) $(ECO_MODELS) $(patsubst $(ECO_RTL)/%,$(ECO_BROKEN_RTL)/%,$(ECO_FILES)) \
+	  $(ECO_BENCH_FILES) > $(ECO_BENCH)/broken.build.log 2>&1 || { tail -20 $(ECO_BENCH)/broken.build.log; exit 1; }
+
+# Every run must pass with the final rule. The snoop run must fail with the
+# base rule, and with the final rule on the broken copy.
+eco-bench: $(ECO_SIM)/obj/Vbtb_tb $(ECO_BENCH)/broken/Vbtb_tb
+	@mkdir -p $(ECO_BENCH); cd $(ECO_ROOT) && status=0; for run in $(ECO_BENCH_RUNS); do \
+	  name=$$(echo $$run | tr '~+=' '_  ' | tr -d ' '); \
+	  args="$$(echo $$run | tr '~' ' ') +revision=final"; \
+	  if $(call ECO_BENCH_RUN,$(ECO_SIM)/obj/Vbtb_tb,$$run~+revision=final,$$name); then echo "pass  $$args"; \
+	  else echo "FAIL  $$args"; status=1; fi; \
+	done; \
+	if $(call ECO_BENCH_RUN,$(ECO_SIM)/obj/Vbtb_tb,+test=snoop,base_rule); then echo "FAIL  +test=snoop passed with the base rule"; status=1; \
+	else echo "fail  +test=snoop with the base rule, as it must"; fi; \
+	if $(call ECO_BENCH_RUN,$(ECO_BENCH)/broken/Vbtb_tb,+test=snoop~+revision=final,broken); then \
+	  echo "FAIL  +test=snoop +revision=final passed on the copy without the clear bypass"; status=1; \
+	else echo "fail  +test=snoop +revision=final on the copy without the clear bypass, as it must"; fi; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Design descriptions of the final revision for the sign-off tool
+# -----------------------------------------------------------------------------
+
+# Copies of design.json and designs/btb_way.json that name the patched RTL and
+# add +revision=final to every bench run, for signoff/btb_*_final.toml
+ECO_DESIGNS  := $(ECO_BUILD)/designs
+ECO_RTL_PATH := $(patsubst $(ECO_ROOT)/%,%,$(ECO_RTL))
+ECO_DESIGN    = python3 -c "import json,sys; d=json.load(open(sys.argv[1])); p=lambda f: '$(ECO_RTL_PATH)'+f[3:] if f.startswith('rtl/') else f; \
+                d['files']=[p(f) for f in d['files']]; b=d['bench']; b['files']=[p(f) for f in b['files']]; \
+                b['plusargs']=[a+' +revision=final' for a in b['plusargs']]; json.dump(d,open(sys.argv[2],'w'),indent=2)"
+
+eco-designs: $(ECO_DESIGNS)/btb_top.json $(ECO_DESIGNS)/btb_way.json
+
+$(ECO_DESIGNS)/btb_top.json: $(ECO_ROOT)/design.json $(ECO_RTL)/.applied
+	mkdir -p $(ECO_DESIGNS)
+	cd $(ECO_ROOT) && $(ECO_DESIGN) design.json $@
+
+$(ECO_DESIGNS)/btb_way.json: $(ECO_ROOT)/designs/btb_way.json $(ECO_RTL)/.applied
+	mkdir -p $(ECO_DESIGNS)
+	cd $(ECO_ROOT) && $(ECO_DESIGN) designs/btb_way.json $@
 
 # -----------------------------------------------------------------------------
 # Synthesis of both levels with the flow's own settings

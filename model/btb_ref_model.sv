@@ -49,11 +49,16 @@ package btb_ref_model_pkg;
     slot_t       slot;
   } chain_t;
 
+  // The revisions differ only in their snoop rule
+  typedef enum int {REVISION_BASE, REVISION_FINAL} revision_t;
+
   // ---------------------------------------------------------------------------
   // Model
   // ---------------------------------------------------------------------------
 
   class btb_ref_model;
+
+    static revision_t       revision = REVISION_BASE;
 
     line_entry_t            table_entry [WAYS][2][SETS];
     logic [UPPER_BITS-1:0]  region      [2*SETS];
@@ -130,9 +135,43 @@ package btb_ref_model_pkg;
       endcase
     endfunction
 
-    // Base revision: the line and the mask are not used
+    // The base revision clears every valid bit and uses neither line nor mask
     function void snoop(logic [42:0] line, logic [31:0] mask);
-      clear_valid();
+      int first;
+      if (revision == REVISION_BASE) begin
+        clear_valid();
+        return;
+      end
+      if (mask == '0) begin
+        return;
+      end
+      first = 0;
+      while (!mask[first]) begin
+        first++;
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        clear_written(way, line, first, 1'b0);
+        clear_written(way, line - 43'd1, first, 1'b1);
+      end
+    endfunction
+
+    // Final revision, in a way whose tag matches: every split slot of the
+    // snooped line M and its plain slots that end at or after the first written
+    // byte, and the split slots of M-1 that end there or later. The way enables
+    // are not looked at, since a disabled way holds no valid slot.
+    function void clear_written(int way, logic [42:0] line, int first, bit previous);
+      logic       bank = line[0];
+      logic [7:0] set  = line[8:1];
+      slot_t      slot;
+      if (table_entry[way][bank][set].tag != line_tag(line)) begin
+        return;
+      end
+      for (int index = 0; index < SLOTS; index++) begin
+        slot = table_entry[way][bank][set].slot[index];
+        if (previous ? (slot.split && slot.end_offset >= first) : (slot.split || slot.end_offset >= first)) begin
+          table_entry[way][bank][set].valid[index] = 1'b0;
+        end
+      end
     endfunction
 
     // -------------------------------------------------------------------------

@@ -90,14 +90,17 @@ module btb_tb;
   real   period_ns   = 1.111;
   string test_name   = "random";
   string phase_name  = "";
+  string revision    = "base";
   int    seed        = 1;
   int    cycle_limit = 0;
+  bit    final_rule  = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("phase=%s", phase_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("revision=%s", revision));
   end
 
   always #(period_ns / 2.0) clk = ~clk;
@@ -344,6 +347,15 @@ module btb_tb;
   task automatic expect_fall_through(logic [47:0] window);
     sb.expect_window(window, 1'b0, 5'd0, window + 48'd32);
     look(window);
+  endtask
+
+  // A line that a snoop neither names nor follows loses its slots only in the base revision
+  task automatic expect_outside_snoop(logic [47:0] window, logic [4:0] end_offset, logic [47:0] target);
+    if (final_rule) begin
+      expect_taken(window, end_offset, target);
+    end else begin
+      expect_fall_through(window);
+    end
   endtask
 
   // Landing lines in sets with one index bit set or clear; each jumps to the next
@@ -1155,6 +1167,55 @@ module btb_tb;
     end
     way_reenable();
     valid_sweep();
+    merge_gaps();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Gaps in branch_valid behind kept slots
+  // ---------------------------------------------------------------------------
+
+  // Every branch_valid pattern is merged behind none to three kept slots. An
+  // absent branch carries ones in every field, so any of it that reached the
+  // line would change a prediction. Each slot leads to the byte after it, so
+  // one restart walks the whole line.
+  task automatic merge_gaps();
+    logic [47:0] base  = 48'h0000_0B80_0000;
+    logic [47:0] spare = 48'h0000_0BC0_0000;
+    int          lines = 0;
+
+    send_config(REG_WAY_ENABLE, 32'hf);
+    send_config(REG_FLUSH, 32'h1);
+    for (int kept = 0; kept < SLOTS; kept++) begin
+      for (int pattern = 1; pattern < 16; pattern++) begin
+        logic [47:0]    line   = base + 48'(64 * (16 * kept + pattern));
+        refill_record_t first  = new_record(line);
+        refill_record_t second = new_record(line, 5'd8);
+
+        // Kept slots end at 1, 3 and 5, and the slot at 30 lies above refill_start
+        for (int slot = 0; slot < kept; slot++) begin
+          first = add_branch(first, 5'(2 * slot + 1), 1'b0, 2'(slot), line + 48'(2 * slot + 2));
+        end
+        first = add_branch(first, 5'd30, 1'b0, 2'd3, spare);
+
+        for (int branch = 0; branch < RECORD_SLOTS; branch++) begin
+          logic [4:0] end_offset = 5'(9 + 5 * branch);
+          second.branch_valid[branch]           = pattern[branch];
+          second.branch_end[5*branch +: 5]      = pattern[branch] ? end_offset : 5'd31;
+          second.branch_split[branch]           = !pattern[branch];
+          second.branch_type[2*branch +: 2]     = pattern[branch] ? 2'(branch) : 2'd3;
+          second.branch_target[48*branch +: 48] = pattern[branch] ? line + 48'(end_offset + 1) : '1;
+        end
+
+        send_record(first);
+        send_record(second);
+        wait_settled();
+        look(line, 24);
+        restart(spare);
+        lines++;
+      end
+    end
+    wait_settled();
+    $display("PHASE merge_gaps: %0d lines in way 0", lines);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1426,6 +1487,10 @@ module btb_tb;
 
   typedef enum int {TIE_ACROSS, TIE_WITHIN, CHAIN_ACROSS, CHAIN_WITHIN} tie_kind_t;
 
+  function automatic logic [47:0] tie_target(logic [47:0] target, int slot, int slot_a, int slot_b);
+    return target + 48'(64 * slot + slot_a + 4 * slot_b);
+  endfunction
+
   // Slots not named by a layout get this end offset and a target that is never taken
   function automatic refill_record_t tie_record(logic [47:0] line, logic [4:0] filler_end, int slot_a, int slot_b,
                                                 logic [4:0] end_a, logic split_a, logic [4:0] end_b, logic split_b,
@@ -1434,7 +1499,7 @@ module btb_tb;
     for (int slot = 0; slot < RECORD_SLOTS; slot++) begin
       logic [4:0] end_offset = (slot == slot_a) ? end_a : (slot == slot_b) ? end_b : filler_end;
       logic       split      = (slot == slot_a) ? split_a : (slot == slot_b) ? split_b : 1'b0;
-      record = add_branch(record, end_offset, split, 2'(slot), target + 48'(64 * slot + slot_a + 4 * slot_b));
+      record = add_branch(record, end_offset, split, 2'(slot), tie_target(target, slot, slot_a, slot_b));
     end
     return record;
   endfunction
@@ -1507,6 +1572,27 @@ module btb_tb;
             endcase
             restart(spare);
           end
+        end
+      end
+    end
+
+    // The first kind again at end 26, which differs from end 5 in every bit, so
+    // each bit of the end compare is seen both equal and unequal. The flush
+    // puts every line back in way 0.
+    send_config(REG_FLUSH, 32'h1);
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int slot_a = 0; slot_a < RECORD_SLOTS; slot_a++) begin
+        for (int slot_b = 0; slot_b < RECORD_SLOTS; slot_b++) begin
+          int          pair   = RECORD_SLOTS * slot_a + slot_b;
+          logic [47:0] line   = base + 48'(128 * pair + 32 * parity);
+          logic [47:0] target = far + 48'(256 * layout);
+          layout++;
+          send_record(tie_record(line, 5'd2, slot_a, -1, 5'd26, 1'b1, 5'd0, 1'b0, target));
+          send_record(tie_record(line + 48'd32, 5'd28, slot_b, -1, 5'd26, 1'b0, 5'd0, 1'b0, target + 48'd32));
+          wait_settled();
+          sb.expect_window(line + 48'd27, 1'b1, 5'd26, tie_target(target, slot_a, slot_a, -1));
+          look(line + 48'd27);
+          restart(spare);
         end
       end
     end
@@ -1607,7 +1693,7 @@ module btb_tb;
     join
     wait_settled();
     expect_taken(line_m - 48'd32 + 48'd8, 5'd2, far + 48'h20);
-    expect_fall_through(base + 48'd1024);
+    expect_outside_snoop(base + 48'd1024, 5'd1, far);
 
     // The same with both waiting behind a refill between its probe and write
     fork
@@ -1622,7 +1708,7 @@ module btb_tb;
     join
     wait_settled();
     expect_taken(line_m + 48'd32 + 48'd20, 5'd9, far + 48'h31);
-    expect_fall_through(base + 48'd2048);
+    expect_outside_snoop(base + 48'd2048, 5'd6, far + 48'h30);
 
     // Refill one cycle behind a snoop
     send_record(add_branch(new_record(base + 48'd96), 5'd30, 1'b0, 2'd0, far));
@@ -1648,7 +1734,7 @@ module btb_tb;
         end
       join
       wait_settled();
-      expect_fall_through(base + 48'(32 * (8 + delay)));
+      expect_outside_snoop(base + 48'(32 * (8 + delay)), 5'd11, far + 48'(delay));
     end
 
     // Snoops under a running stream
@@ -1675,6 +1761,11 @@ module btb_tb;
     ready_mode = READY_HIGH;
     wait_settled();
     snoop_stream();
+    if (final_rule) begin
+      snoop_lines();
+      snoop_races();
+      snoop_fairness();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1686,31 +1777,52 @@ module btb_tb;
   localparam int PACKET_WAIT = 2;
   localparam int RECORD_WAIT = 6;
 
+  // Under restarts a staged record or packet waits at most 5 cycles for its slot, a snoop at
+  // most 7, and a write issues at most 5 cycles after its probe (specification, section 12.3).
+  // Counted from acceptance to the slot that releases the port, as below, that gives these.
+  localparam int PACKET_RESTART_WAIT = 6;
+  localparam int RECORD_RESTART_WAIT = 11;
+  localparam int SNOOP_RESTART_WAIT  = 8;
+
   bit streaming = 1'b0;
   int stream_snoops;
+  int stream_longest_snoop;
 
-  // A snoop is presented on every cycle that snoop_ready allows
+  // A snoop is presented on every cycle that snoop_ready allows, so each one after the first
+  // transfers at the edge after the previous snoop's slot
   task automatic snoop_every_cycle(logic [47:0] base);
-    stream_snoops = 0;
-    snoop_line    = line_of(base + 48'(32 * $urandom_range(15)));
-    snoop_mask    = $urandom();
-    snoop_valid   = 1'b1;
+    longint      accepted = -1;
+    logic [42:0] staged_line;
+    stream_snoops        = 0;
+    stream_longest_snoop = 0;
+    snoop_line           = line_of(base + 48'(32 * $urandom_range(15)));
+    snoop_mask           = $urandom();
+    snoop_valid          = 1'b1;
     while (snoop_valid) begin
       @(negedge clk);
       if (snoop_fire) begin
+        if (accepted >= 0 && int'(edge_count - accepted - 1) > stream_longest_snoop) begin
+          stream_longest_snoop = int'(edge_count - accepted - 1);
+        end
+        accepted    = edge_count;
+        staged_line = snoop_line;
         stream_snoops++;
         snoop_valid = streaming;
         snoop_line  = line_of(base + 48'(32 * $urandom_range(15)));
         snoop_mask  = $urandom();
+      end else if (accepted >= 0 && int'(edge_count - accepted) > SNOOP_RESTART_WAIT) begin
+        sb.fail($sformatf("snoop for line %011h staged over %0d cycles in a stream", staged_line,
+                          SNOOP_RESTART_WAIT));
       end
     end
   endtask
 
   // Staged cycles from acceptance to the slot that releases the port
-  task automatic timed_request(refill_record_t record, bit last, ref int longest);
+  task automatic timed_request(refill_record_t record, bit last, ref int longest,
+                               input int packet_bound = PACKET_WAIT, input int record_bound = RECORD_WAIT);
     longint accepted;
     int     staged;
-    int     bound = record.kind ? PACKET_WAIT : RECORD_WAIT;
+    int     bound = record.kind ? packet_bound : record_bound;
 
     // The last request of a stream is sent once the last snoop has transferred
     if (last) begin
@@ -1721,16 +1833,17 @@ module btb_tb;
     end
     send_record(record);
     accepted = edge_count;
-    while (!refill_ready) begin
+    staged   = 0;
+    while (!refill_ready && staged <= bound) begin
       @(negedge clk);
+      staged = int'(this_cycle() - accepted - 1);
     end
-    staged = int'(this_cycle() - accepted - 1);
     if (staged > longest) begin
       longest = staged;
     end
     if (staged > bound) begin
-      sb.fail($sformatf("%s for line %011h staged %0d cycles under a snoop stream, bound %0d",
-                        record.kind ? "packet" : "record", record.line, staged, bound));
+      sb.fail($sformatf("%s for line %011h staged over %0d cycles under a snoop stream",
+                        record.kind ? "packet" : "record", record.line, bound));
     end
   endtask
 
@@ -1763,7 +1876,8 @@ module btb_tb;
         end
       end
     join
-    $display("PHASE snoop_stream: %0d snoops, longest wait %0d cycles", stream_snoops, longest);
+    $display("PHASE snoop_stream: %0d snoops, longest wait %0d cycles, longest snoop %0d cycles", stream_snoops,
+             longest, stream_longest_snoop);
     if (stream_snoops < 10) begin
       sb.fail("snoop stream too short");
     end
@@ -1775,7 +1889,14 @@ module btb_tb;
     send_config(REG_CONTROL, 32'h3);
     wait_settled();
     expect_taken(base + 48'd224, 5'd22, far + 48'd112);
-    expect_fall_through(base);
+
+    // The final revision's snoops of random lines and bytes may leave the first record, so
+    // only the model scores that window there
+    if (final_rule) begin
+      look(base);
+    end else begin
+      expect_fall_through(base);
+    end
 
     // A FLUSH right behind the stream clears the record that follows the last snoop
     streaming = 1'b1;
@@ -1792,7 +1913,338 @@ module btb_tb;
     wait_settled();
     expect_fall_through(base + 48'd288);
     expect_taken(base + 48'd320, 5'd11, far + 48'h280);
-    $display("PHASE snoop_stream: %0d snoops in the second stream, longest wait %0d cycles", stream_snoops, longest);
+    $display("PHASE snoop_stream: %0d snoops in the second stream, longest wait %0d cycles, longest snoop %0d cycles",
+             stream_snoops, longest, stream_longest_snoop);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Final revision: slots cleared from the first written byte
+  // ---------------------------------------------------------------------------
+
+  // LAYOUT_KEEP holds a plain slot of M just below the first written byte b and a
+  // split slot of M-1 two below it, which the snoop keeps. LAYOUT_CLEAR holds split
+  // slots of M-1 at b and at 31, which it clears.
+  typedef enum int {LAYOUT_KEEP, LAYOUT_CLEAR} snoop_layout_t;
+
+  task automatic expect_window_at(logic [47:0] window, bit taken, logic [4:0] end_offset, logic [47:0] target);
+    sb.expect_window(window, taken, end_offset, taken ? target : window + 48'd32);
+  endtask
+
+  // Windows whose first candidate shows each slot of the layout
+  task automatic snoop_windows(snoop_layout_t layout, logic [47:0] line, int first, bit snooped, bit previous_first,
+                               logic [47:0] line_target [4], logic [47:0] previous_target [3]);
+    logic [47:0] previous = line - 48'd32;
+    logic [47:0] window   = line + 48'(first);
+    logic [47:0] after    = previous + 48'(first + 1);
+
+    // Plain slots of M-1 stay at and after b
+    expect_taken(previous + 48'(first), 5'(first), previous_target[0]);
+
+    if (layout == LAYOUT_KEEP) begin
+      expect_taken(line, 5'(first - 1), line_target[0]);
+      expect_taken(after, 5'(first - 2), previous_target[1]);
+    end else if (first < 31) begin
+      // The split slot of M-1 at b ties with the plain slot of M at b. In one way M-1 wins,
+      // across ways the lower way.
+      expect_window_at(after, !snooped, 5'(first), previous_first ? previous_target[1] : line_target[1]);
+      if (snooped) begin
+        expect_window_at(line + 48'(first + 1), 1'b0, 5'd0, '0);
+      end
+      look(after);
+    end
+
+    // Plain slots of M at and after b and every split slot of M go
+    expect_window_at(window, !snooped, 5'(first), line_target[1]);
+    if (snooped) begin
+      expect_window_at(window + 48'd32, 1'b0, 5'd0, '0);
+    end
+    look(window);
+  endtask
+
+  // Lines of other tags take the lower ways. Each fills every slot, ending at 28 to 31, so
+  // that the last slot of the set is seen after a snoop has written the set back.
+  task automatic fill_below_full(logic [47:0] address, int way, logic [47:0] pads [$]);
+    for (int filler = 0; filler < way; filler++) begin
+      refill_record_t record = new_record(address + 48'(filler + 1) * 48'h0100_0000);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        record = add_branch(record, 5'(28 + slot), 1'b0, 2'(slot), pads[filler] + 48'(slot));
+      end
+      send_record(record);
+    end
+  endtask
+
+  task automatic snoop_lines();
+    logic [47:0] pads [$];
+    int          first_bytes [2][8] = '{'{2, 9, 16, 23, 30, 5, 12, 27}, '{0, 31, 1, 14, 20, 7, 25, 10}};
+    int          cases = 0;
+
+    pad_lines(pads);
+    send_config(REG_WAY_ENABLE, 32'hf);
+    send_config(REG_FLUSH, 32'h1);
+    install_pads(pads);
+
+    // M in every way of both banks, with M-1 in the same way or in another one
+    for (int layout = LAYOUT_KEEP; layout <= LAYOUT_CLEAR; layout++) begin
+      for (int index = 0; index < 2 * WAYS; index++) begin
+        int             number          = 2 * WAYS * layout + index;
+        int             first           = first_bytes[layout][index];
+        int             line_way        = index % WAYS;
+        int             bank            = index / WAYS;
+        int             previous_way    = (line_way + layout + 2 * bank) % WAYS;
+        logic [47:0]    line            = 48'h0000_0E80_0300 + 48'(32'h180 * number) + 48'(32 * bank);
+        logic [47:0]    previous        = line - 48'd32;
+        logic [31:0]    mask            = ($urandom() << first) | (32'd1 << first);
+        logic [47:0]    line_target [4];
+        logic [47:0]    previous_target [3];
+        refill_record_t line_record     = new_record(line);
+        refill_record_t previous_record = new_record(previous);
+
+        for (int slot = 0; slot < 4; slot++) begin
+          line_target[slot] = pads[(number + slot) % pads.size()] + 48'(slot + 1);
+        end
+        for (int slot = 0; slot < 3; slot++) begin
+          previous_target[slot] = pads[(number + slot + 8) % pads.size()] + 48'(slot + 5);
+        end
+
+        if (layout == LAYOUT_KEEP) begin
+          line_record     = add_branch(line_record, 5'(first - 1), 1'b0, 2'd0, line_target[0]);
+          line_record     = add_branch(line_record, 5'(first), 1'b0, 2'd1, line_target[1]);
+          line_record     = add_branch(line_record, 5'd31, 1'b0, 2'd2, line_target[2]);
+          line_record     = add_branch(line_record, 5'(first - 1), 1'b1, 2'd3, line_target[3]);
+          previous_record = add_branch(previous_record, 5'(first), 1'b0, 2'd0, previous_target[0]);
+          previous_record = add_branch(previous_record, 5'(first - 2), 1'b1, 2'd1, previous_target[1]);
+        end else begin
+          line_record     = add_branch(line_record, 5'(first), 1'b0, 2'd1, line_target[1]);
+          if (first < 31) begin
+            line_record   = add_branch(line_record, 5'd31, 1'b0, 2'd2, line_target[2]);
+          end
+          line_record     = add_branch(line_record, 5'd31, 1'b1, 2'd3, line_target[3]);
+          previous_record = add_branch(previous_record, 5'(first), 1'b0, 2'd0, previous_target[0]);
+          previous_record = add_branch(previous_record, 5'(first), 1'b1, 2'd1, previous_target[1]);
+          if (first < 31) begin
+            previous_record = add_branch(previous_record, 5'd31, 1'b1, 2'd2, previous_target[2]);
+          end
+        end
+
+        fill_below_full(line, line_way, pads);
+        send_record(line_record);
+        fill_below_full(previous, previous_way, pads);
+        send_record(previous_record);
+        wait_settled();
+
+        // A snoop with no written byte clears nothing
+        send_snoop(line, 32'h0);
+        wait_settled();
+        snoop_windows(snoop_layout_t'(layout), line, first, 1'b0, previous_way <= line_way, line_target, previous_target);
+
+        send_snoop(line, mask);
+        wait_settled();
+        snoop_windows(snoop_layout_t'(layout), line, first, 1'b1, previous_way <= line_way, line_target, previous_target);
+
+        // Lines of other tags in the snooped sets keep every slot
+        if (line_way > 0) begin
+          expect_taken(line + 48'h0100_0000 + 48'd31, 5'd31, pads[0] + 48'd3);
+        end
+        if (previous_way > 0) begin
+          expect_taken(previous + 48'h0100_0000 + 48'd31, 5'd31, pads[0] + 48'd3);
+        end
+        restart(pads[0]);
+        cases++;
+      end
+    end
+    $display("PHASE snoop_lines: %0d snooped lines", cases);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Final revision: refills of the snooped line around the snoop slot
+  // ---------------------------------------------------------------------------
+
+  // Line L first holds plain slots at 3 and 20. Record B (refill_start 10, a plain
+  // branch at 20 and a split one at 4) merges into L around a snoop of L with b = 2,
+  // which clears every slot of L. B keeps the slot at 3 only if its probe reads
+  // the line before the clear.
+  //
+  // The first record's targets point into both region arrays, so that both its
+  // region writes land in the probe's S cycle and the next probe need not wait
+  // for them after the write slot.
+  function automatic refill_record_t race_first(logic [47:0] line, logic [47:0] far);
+    return add_branch(add_branch(new_record(line), 5'd3, 1'b0, 2'd0, far + 48'h03), 5'd20, 1'b0, 2'd1,
+                      far + 48'h0080_0014);
+  endfunction
+
+  function automatic refill_record_t race_second(logic [47:0] line, logic [47:0] far);
+    return add_branch(add_branch(new_record(line, 5'd10), 5'd20, 1'b0, 2'd2, far + 48'h24), 5'd4, 1'b1, 2'd3, far + 48'h34);
+  endfunction
+
+  // The snoop went first: B alone is in L
+  task automatic expect_second_alone(logic [47:0] line, logic [47:0] far);
+    expect_taken(line, 5'd20, far + 48'h24);
+    expect_taken(line + 48'd21, 5'd4, far + 48'h34);
+  endtask
+
+  task automatic snoop_races();
+    logic [47:0] base        = 48'h0000_3380_0000;
+    logic [47:0] far         = 48'h0000_6680_0000;
+    int          line_number = 0;
+
+    send_config(REG_FLUSH, 32'h1);
+    wait_settled();
+
+    // Sequence P1: the snoop waits behind record A's write, and B follows A as early as
+    // refill_ready allows, so that its probe takes the slot right after the snoop slot
+    for (int delay = 0; delay < 4; delay++) begin
+      logic [47:0] line = base + 48'(32'h200 * line_number++);
+      fork
+        send_record(race_first(line, far));
+        begin
+          wait_cycles(1);
+          send_snoop(line, 32'h0000_0f04);
+        end
+      join
+      while (!refill_ready) begin
+        @(negedge clk);
+      end
+      wait_cycles(delay);
+      send_record(race_second(line, far));
+      wait_settled();
+      expect_second_alone(line, far);
+    end
+
+    // Sequence A2 and review finding R7: B arrives with the snoop or just after it
+    for (int delay = 0; delay < 4; delay++) begin
+      logic [47:0] line = base + 48'(32'h200 * line_number++);
+      send_record(race_first(line, far));
+      wait_settled();
+      fork
+        send_snoop(line, 32'h8000_0004);
+        begin
+          wait_cycles(delay);
+          send_record(race_second(line, far));
+        end
+      join
+      wait_settled();
+      expect_second_alone(line, far);
+    end
+
+    // Sequence P2 as the final revision runs it: a snoop accepted after B's probe waits for
+    // B's write and then clears every slot, the one at 3 that B kept included
+    for (int delay = 0; delay < 6; delay++) begin
+      logic [47:0] line = base + 48'(32'h200 * line_number++);
+      send_record(race_first(line, far));
+      wait_settled();
+      fork
+        send_record(race_second(line, far));
+        begin
+          wait_cycles(delay);
+          send_snoop(line, 32'h0000_0004);
+        end
+      join
+      wait_settled();
+      if (delay == 0) begin
+        expect_second_alone(line, far);
+      end else begin
+        expect_fall_through(line);
+        expect_fall_through(line + 48'd21);
+      end
+    end
+
+    // Review finding R8: a record of M-1 with a split branch ending at byte 12 of M and a
+    // snoop of M from byte 8. A record that waits with the snoop is installed after it as
+    // carried; one granted before the snoop loses the split slot to its clear.
+    for (int delay = -1; delay < 3; delay++) begin
+      logic [47:0]    line     = base + 48'(32'h200 * line_number++) + 48'd32;
+      logic [47:0]    previous = line - 48'd32;
+      refill_record_t record   = new_record(previous);
+      record = add_branch(record, 5'd6, 1'b0, 2'd1, far + 48'h46);
+      record = add_branch(record, 5'd12, 1'b1, 2'd2, far + 48'h4c);
+      fork
+        begin
+          if (delay > 0) begin
+            wait_cycles(delay);
+          end
+          send_record(record);
+        end
+        begin
+          if (delay < 0) begin
+            wait_cycles(-delay);
+          end
+          send_snoop(line, 32'h0001_0100);
+        end
+      join
+      wait_settled();
+      expect_taken(previous, 5'd6, far + 48'h46);
+      if (delay < 0) begin
+        expect_fall_through(previous + 48'd13);
+      end else begin
+        expect_taken(previous + 48'd13, 5'd12, far + 48'h4c);
+      end
+    end
+    $display("PHASE snoop_races: %0d lines", line_number);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Snoop stream against restarts
+  // ---------------------------------------------------------------------------
+
+  bit restarting = 1'b0;
+
+  // Restarts in cycles 0 and gap of every five, the most that the ordering models allow
+  task automatic restart_pattern(logic [47:0] base, int gap);
+    int phase = 0;
+    while (restarting) begin
+      fetch_valid   = (phase == 0 || phase == gap);
+      fetch_address = base + 48'(32 * $urandom_range(15) + $urandom_range(31));
+      @(negedge clk);
+      phase = (phase + 1) % 5;
+    end
+    fetch_valid = 1'b0;
+  endtask
+
+  // Review finding R13 with restarts: records and packets still get their slots within the
+  // bounds of the ordering models, and snoops within theirs
+  task automatic snoop_fairness();
+    logic [47:0] base          = 48'h0000_33C0_0000;
+    logic [47:0] far           = 48'h0000_66C0_0000;
+    int          longest       = 0;
+    int          longest_snoop = 0;
+    int          snoops        = 0;
+
+    send_config(REG_FLUSH, 32'h1);
+    wait_settled();
+    for (int gap = 1; gap < 5; gap++) begin
+      streaming  = 1'b1;
+      restarting = 1'b1;
+      fork
+        snoop_every_cycle(base);
+        restart_pattern(base, gap);
+        begin
+          wait_cycles(2 + gap);
+          for (int request = 0; request < 12; request++) begin
+            refill_record_t record;
+            if (request % 4 == 2) begin
+              record = config_record((request % 8 == 2) ? REG_CONTROL : REG_WAY_ENABLE, 32'hf);
+            end else begin
+              record = add_branch(new_record(base + 48'(32 * ((5 * request + gap) % 16))), 5'($urandom_range(31)),
+                                  1'b0, 2'(request), far + 48'(64 * request + gap));
+            end
+            timed_request(record, request == 11, longest, PACKET_RESTART_WAIT, RECORD_RESTART_WAIT);
+          end
+          restarting = 1'b0;
+        end
+      join
+      snoops += stream_snoops;
+      if (stream_longest_snoop > longest_snoop) begin
+        longest_snoop = stream_longest_snoop;
+      end
+      wait_settled();
+
+      // Every line as the stream left it, scored by the model
+      for (int line = 0; line < 16; line++) begin
+        look(base + 48'(32 * line), 8);
+      end
+    end
+    $display("PHASE snoop_fairness: %0d snoops, longest wait of a record or packet %0d cycles, of a snoop %0d cycles",
+             snoops, longest, longest_snoop);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1918,20 +2370,24 @@ module btb_tb;
   // Clears between a window and its successor
   // ---------------------------------------------------------------------------
 
-  typedef enum int {CLEAR_SNOOP, CLEAR_FLUSH, CLEAR_REFILL, CLEAR_DISABLE} clear_kind_t;
+  // The last two are final-revision snoops that leave the split slot valid: one of L+1 from
+  // byte 21, and one with no written byte
+  typedef enum int {CLEAR_SNOOP, CLEAR_FLUSH, CLEAR_REFILL, CLEAR_DISABLE, CLEAR_KEEP, CLEAR_EMPTY} clear_kind_t;
 
   // The refill writes the split slot again with other low target bits, so only the chain
   // rule can make the successor fall through
   task automatic send_clear(clear_kind_t kind, logic [47:0] line, logic [47:0] far, output longint slot);
     case (kind)
       CLEAR_SNOOP:   send_snoop(line, 32'h0010_0000);
+      CLEAR_KEEP:    send_snoop(line + 48'd32, 32'h0020_0000);
+      CLEAR_EMPTY:   send_snoop(line, 32'h0);
       CLEAR_FLUSH:   send_config(REG_FLUSH, 32'h1);
       CLEAR_DISABLE: send_config(REG_WAY_ENABLE, 32'b1110);
       default:       send_record(add_branch(new_record(line), 5'd20, 1'b1, 2'd1, far + 48'h41));
     endcase
 
     // The slot is the last cycle in which the request was staged
-    while (!((kind == CLEAR_SNOOP) ? snoop_ready : refill_ready)) begin
+    while (!((kind == CLEAR_SNOOP || kind >= CLEAR_KEEP) ? snoop_ready : refill_ready)) begin
       @(negedge clk);
     end
     slot = this_cycle() - 1;
@@ -1945,7 +2401,7 @@ module btb_tb;
     logic [47:0] far    = 48'h0000_0BCD_0000;
 
     ready_mode = READY_HIGH;
-    for (int kind = CLEAR_SNOOP; kind <= CLEAR_DISABLE; kind++) begin
+    for (int kind = CLEAR_SNOOP; kind <= (final_rule ? CLEAR_EMPTY : CLEAR_DISABLE); kind++) begin
       int between = 0;
       int direct  = 0;
       int first   = (kind == CLEAR_REFILL) ? -3 : 1;
@@ -1995,6 +2451,8 @@ module btb_tb;
           expected = '{start: next, taken: 1'b1, end_offset: 5'd20, branch_type: 2'd1, target: far + 48'h40};
         end else if (slot < window_issue && kind == CLEAR_REFILL) begin
           expected = '{start: next, taken: 1'b1, end_offset: 5'd20, branch_type: 2'd1, target: far + 48'h41};
+        end else if (slot < window_issue && kind >= CLEAR_KEEP) begin
+          expected = '{start: next, taken: 1'b1, end_offset: 5'd20, branch_type: 2'd1, target: far + 48'h40};
         end else if (slot > window_issue) begin
           between++;
           direct += (slot == window_issue + 1 && next_issue == window_issue + 2);
@@ -2377,6 +2835,16 @@ module btb_tb;
     idle_refill_bus();
     void'($urandom(seed));
     #(0.2);
+    case (revision)
+      "base":  btb_ref_model::revision = REVISION_BASE;
+      "final": btb_ref_model::revision = REVISION_FINAL;
+      default: begin
+        $display("ERROR bench: unknown revision %s", revision);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    final_rule = btb_ref_model::revision == REVISION_FINAL;
     rst_n = 1'b0;
     wait_cycles(10);
     rst_n = 1'b1;
@@ -2390,11 +2858,15 @@ module btb_tb;
       "":                      ;
       "chain_clears":          chain_clears();
       "snoop_stream":          snoop_stream();
+      "snoop_lines":           snoop_lines();
+      "snoop_races":           snoop_races();
+      "snoop_fairness":        snoop_fairness();
       "restart_against_queue": restart_against_queue();
       "way_reenable":          way_reenable();
       "region_restarts":       region_restarts();
       "valid_sweep":           valid_sweep();
       "tie_pairs":             tie_pairs();
+      "merge_gaps":            merge_gaps();
       "reset_in_traffic":      reset_in_traffic();
       default: begin
         $display("ERROR bench: unknown phase %s", phase_name);
