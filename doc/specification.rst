@@ -900,6 +900,11 @@ Staged record               5      Snoops and restarts alternate for 5 cycles
 Staged snoop                7      The write above at probe+5, then two restarts
 ==========================  =====  ==============================================
 
+At the ports, counted from the transfer edge to the slot that releases the
+port, these bounds give at most 6 cycles for a configuration packet, 11
+for a refill record (to its write slot) and 8 for a snoop. The bench
+asserts them in the final revision's phase ``snoop_fairness``.
+
 12.4 Decisions
 --------------
 

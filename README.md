@@ -79,11 +79,15 @@ specification, section 12.
 The sign-off tool's mutant check at the top caught 27 of 30 mutants over
 all modules and 20 of 20 in control logic. The three survivors change only
 clock gating, which changes power but nothing at the ports. At the
-partition it caught 27 of 30 and 20 of 20 in run `route-2` (20 of 30 and
-13 of 20 before the bench phases `valid_sweep` and `tie_pairs`). Its
-survivors are a tie comparison of the compare stage, the even bank's set
-index inverted (which only renames sets, so it looks equivalent; the tool
-did not prove it) and a branch-valid bit of the merge stuck at 1.
+partition it caught 29 of 30 and 20 of 20 (runs/mutants_closure.rst), after
+the bench phases `tie_pairs` (extended to a tie at end 26) and
+`merge_gaps` killed the tie comparison of the compare stage and the merge's
+branch-valid bit stuck at 1. The one survivor inverts a bit of the even
+bank's set index, which only renames sets; it is taken to be equivalent by
+reasoning, not proved. On the final revision's RTL (`make eco-bench`, and
+`signoff/btb_*_final.toml` with `--only lock,design,bench,coverage,mutants`)
+every bench run passes at both levels, with 29 of 30 mutants caught at the
+partition and 26 of 30 at the top (runs/final_bench.rst).
 
 The project's own simulations (runs/own_sims.rst) flush every scan chain
 of both final netlists (16 partition chains of 719 flops, 4 top chains of
