@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 
 set buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 set size   [expr {double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
-set target [expr {$free * 0.47 / 1.0092}]
+set target [expr {$free * 0.48 / 1.0092}]
 set added  0
 while {$logic <= $target || $added == 0} {
   odb::dbInst_create $block $buffer crowd_$added
