@@ -75,6 +75,13 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset from outside the block; both of its edges pass the two-stage synchronizer btb_reset_sync"
 
+# Reset bypass in the test modes
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture", "shift"]
+reason = "test_mode selects rst_n over the synchronizer output (block specification, section 7), so rst_n resets the registers as a tester input, timed against clk with the tester's budget; only its hold check into u_reset.u_sync.stage1 is cut, because neither synchronizer stage is scanned (section 8) and nothing reads what stage1 captures in these modes"
+
 # Inputs that the base revision does not read
 [[allow]]
 what   = "unread_input"

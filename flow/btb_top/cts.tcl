@@ -154,6 +154,57 @@ foreach iterm $ungated {
   $iterm connect $ungated_net
 }
 
+# Registers lie in both strips, with the root gate in the channel between.
+# As one tree, the gated registers of the south strip hung from buffers
+# left in the channel up to 112 um from their leaves, and were clocked
+# 40 ps after the rest. Each strip of each group now gets a tree of its
+# own, from a branch buffer that the tree builder moves to the middle of
+# its registers. Both groups are split alike: once routed, a tree that
+# spans the partition row came out 22 ps (FF) to 36 ps (SS) earlier
+# against its estimate here than a compact one.
+set way_middle [expr {([[[lindex $ways 0] getBBox] yMin] + $way_top) / 2}]
+set branches   {}
+set strip_of   {}
+
+proc split_strips {group net} {
+  global way_middle gate_x gate_y branches strip_of
+  set sinks [dict create north {} south {}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set y [lindex [box_centre [[$iterm getInst] getBBox]] 1]
+      dict lappend sinks [expr {$y > $way_middle ? "north" : "south"}] $iterm
+    }
+  }
+  dict for {strip iterms} $sinks {
+    set branch [place_buffer clock_${group}_$strip BUFx12_ASAP7_75t_R $gate_x $gate_y]
+    set strip_net [clock_net clock_${group}_net_$strip]
+    [$branch findITerm Y] connect $strip_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $strip_net
+      dict set strip_of [[$iterm getInst] getName] ${group}_$strip
+    }
+    [$branch findITerm A] connect $net
+    dict set branches ${group}_$strip $branch
+    puts "[string totitle $group] registers, $strip strip: [llength $iterms]"
+  }
+}
+
+# The gate is an x1 cell, so a root buffer beside it drives the branches
+set gated_root  [place_buffer clock_gated_root BUFx12_ASAP7_75t_R $gate_x $gate_y]
+set gated_trunk [clock_net clock_gated]
+[$gated_root findITerm Y] connect $gated_trunk
+foreach iterm [$gated_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $gated_trunk
+  }
+}
+[$gated_root findITerm A] connect $gated_net
+
+split_strips gated $gated_trunk
+split_strips ungated $ungated_net
+
 # Buffers named prefix_0 to prefix_(count-1) from source_net to the input of
 # sink, stacked at one place; detailed placement spreads them later
 proc set_chain {prefix count source_net sink x y} {
@@ -189,7 +240,7 @@ set_chain clock_ungated_delay  0 $register_net $ungated_root $gate_x $gate_y
 # -----------------------------------------------------------------------------
 
 clock_tree_synthesis \
-  -clk_nets               [list [$ungated_net getName] [$gated_net getName]] \
+  -clk_nets               {clock_gated_net_north clock_gated_net_south clock_ungated_net_north clock_ungated_net_south} \
   -root_buf               BUFx12_ASAP7_75t_R \
   -buf_list               {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable
@@ -205,11 +256,24 @@ detailed_placement
 # Latency targets
 # -----------------------------------------------------------------------------
 
-# Latency inside the partition at a corner, midway between the earliest and
-# latest register, from the clock tree path of its timing view
+# Latency inside the partition at a corner: the mean over its registers,
+# which the partition writes beside each timing view, or else midway
+# between the earliest and latest register from the view's clock tree
+# path. Most registers sit near the earliest, so the midway lay 19 ps after
+# the mean in run route-2.
 proc partition_latency {corner} {
   global views_dir
   set view  [dict get {slow ss fast ff} $corner]
+  set mean_file $views_dir/btb_way_${view}_clock.txt
+  if {[file exists $mean_file]} {
+    set file [open $mean_file]
+    set text [read $file]
+    close $file
+    if {![regexp {mean_register_latency_ps ([-0-9.]+)} $text -> mean]} {
+      error "$mean_file has no mean register latency"
+    }
+    return [expr {$mean * 1e-12}]
+  }
   set file  [open $views_dir/btb_way_$view.lib]
   set text  [read $file]
   close $file
@@ -237,7 +301,7 @@ proc mean_arrival {pins} {
 
 # Arrivals of the register groups and the partition registers, in s
 proc arrivals {} {
-  global ways gated ungated_names
+  global ways gated ungated_names strip_of
   detailed_placement
   estimate_parasitics -placement
   set registers [dict get [::clock_arrival::latencies {btb_way fakeram7_256x32}] clk]
@@ -247,6 +311,9 @@ proc arrivals {} {
     set group [expr {$name in $ungated_names ? "ungated" : "gated"}]
     dict for {corner time} $corners {
       dict lappend groups $group,$corner $time
+      if {[dict exists $strip_of $name]} {
+        dict lappend groups [dict get $strip_of $name],$corner $time
+      }
     }
   }
   set result [dict map {key times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
@@ -347,10 +414,26 @@ proc trim_chain {chain} {
     $chain $count [$buffer getName] $size [expr {$gap * 1e12}]]
 }
 
-# The ungated registers are matched to the gated ones first, then both move
-# together to the partitions' registers
+# In each group the earlier strip is matched to the later one first, the
+# ungated registers then to the gated ones, and all move together to the
+# partitions' registers
 set start_time [clock seconds]
-print_arrivals "Arrivals before balancing (ps)" [arrivals]
+set result     [arrivals]
+print_arrivals "Arrivals before balancing (ps)" $result
+
+foreach {group net} [list gated $gated_trunk ungated $ungated_net] {
+  set early  [expr {[group_gap $result ${group}_south ${group}_north 0] > 0 ? "south" : "north"}]
+  set late   [expr {$early eq "south" ? "north" : "south"}]
+  set branch [dict get $branches ${group}_$early]
+  lassign [box_centre [$branch getBBox]] branch_x branch_y
+  dict set chains $group-strip \
+    [list clock_${group}_strip_delay $net $branch $branch_x $branch_y ${group}_$early ${group}_$late 0]
+  dict set counts $group-strip 0
+  tune_chain $group-strip
+  trim_chain $group-strip
+  set result [arrivals]
+}
+
 tune_chain ungated
 trim_chain ungated
 tune_chain register

@@ -42,8 +42,16 @@ report_tns
 # Repair on global routes
 # -----------------------------------------------------------------------------
 
+# Slews grow from the global routes to extraction. In run route-2 the
+# buffers into the partitions' update inputs passed here and reached up to
+# 416 ps against the 320 ps limit at sign-off, so repair aims 25% below the
+# limits. The test straps are lifted for it, so that the scan-enable tree
+# is repaired on the routes as well.
+set straps [get_ports {test_mode scan_enable scan_in*}]
 global_route -start_incremental
-repair_design
+unset_case_analysis $straps
+repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 $straps
 repair_timing -setup -setup_margin 5
 repair_hold_off_loop 8
 repair_timing -setup -setup_margin 0 -skip_buffer_removal

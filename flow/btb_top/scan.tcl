@@ -193,6 +193,83 @@ foreach net [lsort -unique $tie_nets] {
 }
 
 # -----------------------------------------------------------------------------
+# Scan-enable tree
+# -----------------------------------------------------------------------------
+
+# Every later repair skips scan_enable, which each mode holds by case
+# analysis, so its tree is built here. Left to repair_design alone, it grew
+# into a chain of buffers with up to 119 loads each, whose last SE pins
+# reached 376 ps against the 320 ps limit once routed (run route-2). The
+# flops of each strip are split by halves into groups of at most 16, and
+# the buffers of each level again by eights, each buffer standing at the
+# load nearest the middle of its group.
+proc split_by_halves {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_by_halves [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_by_halves [lrange $sorted $half end] $size]]
+}
+
+# Loads are {x y iterm}, in um
+proc buffer_groups {loads size master prefix} {
+  global block db dbu
+  set inputs {}
+  foreach group [split_by_halves $loads $size] {
+    set mean_x  [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set mean_y  [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set nearest [lindex [lsort -real -index 0 [lmap load $group {
+      list [expr {abs([lindex $load 0] - $mean_x) + abs([lindex $load 1] - $mean_y)}] {*}[lrange $load 0 1]
+    }]] 0]
+    lassign [lrange $nearest 1 2] x y
+
+    set index  [llength $inputs]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$index]
+    set net    [odb::dbNet_create $block ${prefix}_net_$index]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend inputs [list $x $y [$buffer findITerm A]]
+  }
+  return $inputs
+}
+
+set way_box    [[$block findInst u_way0] getBBox]
+set row_middle [expr {([$way_box yMin] + [$way_box yMax]) / 2.0 / $dbu}]
+set strips     {north {} south {}}
+foreach iterm [$scan_enable getITerms] {
+  set flop [$iterm getInst]
+  if {[string match SDFH* [[$flop getMaster] getName]]} {
+    lassign [centre $flop] x y
+    dict lappend strips [expr {$y > $row_middle ? "north" : "south"}] [list $x $y $iterm]
+  }
+}
+
+dict for {strip loads} $strips {
+  set counts [list [llength $loads]]
+  foreach size {16 8 8} master {BUFx4 BUFx8 BUFx12} level {leaf branch trunk} {
+    set loads [buffer_groups $loads $size ${master}_ASAP7_75t_R scan_enable_${strip}_$level]
+    lappend counts [llength $loads]
+  }
+  foreach load $loads {
+    [lindex $load 2] connect $scan_enable
+  }
+  puts [format "Scan enable, %s strip: %d flops, %d leaf, %d branch and %d trunk buffers" $strip {*}$counts]
+}
+global_connect
+
+# -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
 
@@ -204,10 +281,11 @@ foreach tie_pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
 }
 
 # scan_enable now reaches every flop, and repair skips it while the SDC
-# holds it, so the test straps are lifted until the next stage
+# holds it, so the test straps are lifted until the next stage. The repair
+# aims 25% below the limits, since no later stage repairs the tree.
 unset_case_analysis [get_ports {test_mode scan_enable scan_in*}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 25 -cap_margin 10
 
 detailed_placement
 check_placement
