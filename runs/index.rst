@@ -26,6 +26,8 @@ route-1      btb_way    GDS          -38.3    -169.0    -78.5 (SS)   0         0
 route-1      btb_top    GDS          -20.2    -478.4    -50.6 (FF)   0         0      1,721.6      Top Level, Synthesis to GDS
 route-2      btb_way    GDS          -49.3    -103.7    -2.8 (FF)    0         6      2,190.7      Second routing pass
 route-2      btb_top    GDS          +5.9     0.0       -11.5 (FF)   0         0      1,719.8      Top Level on the Routed Partition
+route-3      btb_way    GDS          +2.4     0.0       -14.1 (SS)   0         0      2,220.6      Closure Run of the Partition
+route-3      btb_top    GDS          -3.6     -3.6      -17.8 (FF)   0         0      1,737.6      Closure Run of the Top Level
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -37,7 +39,7 @@ that its tree was balanced to, it read +3.5 ps setup and +2.2 ps hold. The
 partition's placement slack is after port buffering and electrical repair,
 with timing repair left to the clock-tree stage. The top's is with ideal
 clocks and the partition's Liberty model written from its placed database.
-The ``route-2`` rows of the partition come from its full sign-off run (DRC
+The ``route-2`` and ``route-3`` rows of the partition come from its full sign-off runs (DRC
 counts the sign-off routing check's markers, one of them a short); those
 of the top from its flow's extracted timing, with its tree balanced to
 the partition's routed views.
@@ -75,3 +77,11 @@ wrote the partition's 19 figures from run ``route-2`` (the same figures as
 its first full run of that route, section 4 of its record). A later full
 run compares its figures with them within 2%. The top has no row yet, since
 a full run of it takes 83 minutes.
+
+Run ``route-3`` rewrote both rows from full runs with ``--record``:
+``signoff run signoff/btb_top.toml -j 8 --record --out
+build/signoff/btb_top_full`` and ``signoff run signoff/btb_way.toml -j 5
+--record --out build/signoff/btb_way_record``. The ``route-3`` rows of the
+index come from those runs; the partition's hold is its loop-input miss at
+SS against its assumed minimum delay, and the top's setup is its miss on
+``rst_n`` into the synchronizer.

@@ -1,4 +1,25 @@
 name,figure,value
+btb_top,bench_full_end_ns,34571
+btb_top,bench_full_start_ns,17487.3
+btb_top,bench_idle_end_ns,37275.4
+btb_top,bench_idle_start_ns,36941.8
+btb_top,bench_workload_cycles,15358
+btb_top,bench_workload_predictions,5120
+btb_top,bench_workload_taken,5120
+btb_top,cell_area_um2,1737.59
+btb_top,core_area_um2,99955.8
+btb_top,die_area_um2,102876
+btb_top,excepted_endpoints,6
+btb_top,exceptions,7
+btb_top,hold_slack_ns,-0.017821
+btb_top,max_delays_ns,1.111
+btb_top,period_ns,1.111
+btb_top,power_mw,164.743
+btb_top,setup_slack_ns,-0.003605
+btb_top,synth_cells,10680
+btb_top,throughput_loss_cycles,-2
+btb_top,timed_endpoints,15524
+btb_top,wire_length_um,208973
 btb_way,bench_full_end_ns,34571
 btb_way,bench_full_start_ns,17487.3
 btb_way,bench_idle_end_ns,37275.4
@@ -6,15 +27,15 @@ btb_way,bench_idle_start_ns,36941.8
 btb_way,bench_workload_cycles,15358
 btb_way,bench_workload_predictions,5120
 btb_way,bench_workload_taken,5120
-btb_way,cell_area_um2,2190.7
-btb_way,core_area_um2,9053.13
-btb_way,die_area_um2,9893.87
+btb_way,cell_area_um2,2220.62
+btb_way,core_area_um2,8950.25
+btb_way,die_area_um2,9786.33
 btb_way,excepted_endpoints,0
 btb_way,exceptions,7
-btb_way,hold_slack_ns,-0.00283
+btb_way,hold_slack_ns,-0.014088
 btb_way,period_ns,1.111
-btb_way,power_mw,36.8632
-btb_way,setup_slack_ns,-0.049311
+btb_way,power_mw,37.0665
+btb_way,setup_slack_ns,0.002363
 btb_way,synth_cells,12531
 btb_way,timed_endpoints,20267
-btb_way,wire_length_um,117725
+btb_way,wire_length_um,120230

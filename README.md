@@ -15,52 +15,64 @@ The design is specified in `doc/specification.rst` and its ports in
 
 ## Status and RTL freeze
 
-Both levels have been taken through scan, clock tree, routing and GDS,
-and each has had a full sign-off run in every mode (func, capture, shift)
-on its routed database (run `route-2`). Both ended SIGNOFF FAIL, and every
-miss stands in `signoff/pending` with its figure. The partition misses
-setup by 49.3 ps at SS and hold by 2.8 ps at FF, and keeps six router
-markers with one short at its odd channel's mouth. The top misses hold by
-11.5 ps at FF, hold on `rst_n` in its test modes, the slew limit on its
-scan-enable tree and the 1% IR-drop limit (5.4%). The design is not
-signed off.
+Both levels were rebuilt from synthesis to GDS in closure run `route-3`
+and each had a full sign-off run in every mode (func, capture, shift) on
+its routed database. Both ended SIGNOFF FAIL, and every miss stands in
+`signoff/pending` with its figure and cause. The design is not signed
+off.
 
-The RTL of the base revision is frozen at commit `a80966d`. From here on an
-RTL change needs a reason from a report, a review or a failing test. The
-outlines are given in the following table (specification, section 9).
+Run `route-3` cleared at the partition its setup miss (-49.3 ps to
++2.4 ps at SS), its hold miss at FF, every router marker, the LVS short
+and the DRC marker; at the top it cleared the IR drop (5.4% to 1.42%
+against 2%), the test modes' hold miss on `rst_n` and 133 of the 170 slew
+violations. Still open at the partition are hold at SS on the redirect
+loop's lookup inputs against its assumed minimum input delay (-14.1 ps;
+flat timing passes), the port registers' clock skew (63.1 ps against
+55.6 ps) and the IR drop (1.04% against 1%). Still open at the top are
+setup on `rst_n` into the synchronizer (-3.6 ps), hold at FF on scan-data
+paths in `u_fetch` (-17.8 ps), 37 slew pins on buffers into the update
+inputs of `u_way0` and `u_way1`, and the skew across the hierarchy
+(154.2 ps against 100 ps). The top's tree stage of run `route-3` ran an
+earlier version of `flow/btb_top/cts.tcl` than the one committed
+(runs/btb_top_route3.rst, section 1).
+
+The RTL of the base revision is frozen at commit `a80966d`. The outlines
+are given in the following table (specification, section 9); the
+partition's core was derived again in the closure for 47% on the final
+revision, within the ceilings of RTL freeze.
 
 | Level | Die | Core | Area |
 |---|---|---|---|
-| `btb_way` | 99.576 x 99.36 um | 95.256 x 95.04 um | 9,894 um2 die, 4,840 um2 free core |
-| `btb_top` | 453.6 x 226.8 um | inset 2.16 um | 102,876 um2 die |
+| `btb_way` | 99.576 x 98.28 um | 95.256 x 93.96 um | 9,786 um2 die (ceiling 9,894), 4,737 um2 free core |
+| `btb_top` | 453.6 x 226.8 um | inset 2.16 um | 102,876 um2 die (ceiling 102,877) |
 
 The final revision's change is the patch `eco/final_snoop.patch`. Its
 synthesis (`make eco-area`) adds 16.6 um2 (0.9%) to the partition and
-46.5 um2 to the top, and the partition outline is sized for 47% with it.
+46.5 um2 to the top. Its bench and mutant runs pass (runs/final_bench.rst);
+its layout has not been built.
 
 ## Targets and results
 
 The partition's and the top's figures come from their full sign-off runs
-of run `route-2` (runs/btb_way_route2.rst, runs/btb_top_route2.rst), where
-the top's tree was balanced to the partition's routed views. Figures
-across both levels come from the project's own checks on those sign-off
-runs (runs/own_checks.rst, section 3.1).
+of run `route-3` (runs/btb_way_route3.rst, runs/btb_top_route3.rst).
+Figures across both levels come from the project's own checks on the
+final databases of that run (runs/own_checks.rst, section 3.5).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition -49.3 ps; top +5.9 ps; flat +13.7 ps | sign-off runs of both levels; runs/own_checks.rst |
-| Hold at SS and FF | >= 0 | partition -2.8 ps at FF (every mode); top -11.5 ps at FF in func, -56.0 ps at SS on `rst_n` in capture and shift; flat register to register -11.5 ps at FF | as above |
-| Redirect loop, worst pair | 1.111 ns | +39.4 ps, u_way3 to u_way0, flat at SS | runs/own_checks.rst |
-| Skew across the hierarchy | 100 ps | 117.8 ps at SS, 72.3 ps at FF (loop pairs within 30 ps: +18.4 ps worst) | runs/own_checks.rst |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +2.4 ps; top -3.6 ps (rst_n only); flat -3.6 ps | sign-off runs of both levels; runs/own_checks.rst |
+| Hold at SS and FF | >= 0 | partition -14.1 ps at SS on the loop inputs (assumed minimum delay); top -17.8 ps at FF in func and capture; flat register to register -17.8 ps at FF | as above |
+| Redirect loop, worst pair | 1.111 ns | +78.9 ps, u_way0 to u_way2, flat at SS | runs/own_checks.rst |
+| Skew across the hierarchy | 100 ps | 154.2 ps at SS, 110.8 ps at FF (loop pairs +37.4 ps at SS against 30) | runs/own_checks.rst |
 | Request to prediction | at most 7 cycles | 6 cycles, 7 behind a due refill write | bench run `test=latency` |
 | Throughput | 1 per cycle, 2 bubbles per taken | 15358 cycles, 5120 predictions, 5120 taken: loss -2 | bench run `test=workload` |
-| SLVT share | at most 35% of cells | 9.9% of the block (partition 10.2%, top 8.8%) | runs/own_checks.rst |
-| Partition utilization | 47% final | 45.3% base, 45.7% with the final revision's cells | runs/own_checks.rst |
+| SLVT share | at most 35% of cells | 8.5% of the block (partition 8.4%, top 9.3%) | runs/own_checks.rst |
+| Partition utilization | 47% final | 46.9% base, 47.3% with the final revision's cells | runs/own_checks.rst |
+| Die area | partition 9,894 um2, top 102,877 um2 | 9,786 um2; 102,876 um2 | sign-off runs of both levels |
 | Top outline | 2:1, channels at most 12 um | 453.6 x 226.8 um, channels 11.77 um | runs/btb_top_route.rst |
-| Cells | about 94,000 | 67,742 placed (4 x 13,883 + 12,210) | runs/own_checks.rst |
-| Idle power | at most 15% of full load | 5.0% (1.271 of 25.223 mW at TT), base revision | runs/own_checks.rst |
-| Static IR drop | 2% partition, 1% top | partition 0.41%; top 5.37% (miss) | sign-off runs of both levels |
-| DRC | no class beyond a stock block's | partition 1 marker (V4 spacing) and 6 router markers with 1 short; top 0 beyond the stock classes, 0 router markers | sign-off runs of both levels |
+| Idle power | at most 15% of full load | 4.9% (1.272 of 26.130 mW at TT), base revision | runs/own_checks.rst |
+| Static IR drop | 1% partition, 2% top | partition 1.04% VDD, 0.82% VSS (miss); top 1.42% VDD, 1.36% VSS | sign-off runs of both levels |
+| DRC | no class beyond a stock block's | partition 0; top see runs/btb_top_route3.rst | sign-off runs of both levels |
 
 ## Verification
 
