@@ -61,6 +61,14 @@ random values (``--x-initial unique``).
 2.2 Results on the final netlists
 ---------------------------------
 
+``make sim-checks`` was run again on the sign-off netlists of run
+``route-3`` at both levels (partition 2,876 scan flops, top 1,954 and two
+unscanned synchronizer stages). Every chain passed: 4 chains of 719 flops
+at the partition and all 20 at the top, inverted at every stage as
+expected, 975 edges at 10 ns. The four-state reset passed on the RTL, and
+both fault runs (a moved SI pin and a missing reset) failed as they must.
+The figures below are those of run ``route-2``.
+
 The final runs used the netlists that the full sign-off runs wrote from the
 routed databases, ``build/signoff/btb_way_full/layout/final.v`` and
 ``build/signoff/btb_top_full/layout/final.v``. They were first run on
