@@ -93,5 +93,30 @@ check-placed: btb_way-place
 
 ci: ci-function ci-early check-floorplan check-placed
 
+# -----------------------------------------------------------------------------
+# Release
+# -----------------------------------------------------------------------------
+
+# Both levels of the base revision from RTL to GDS, the sign-off command on
+# each, the project's own checks and simulations, then the final revision
+# as an ECO on the base's databases with its own sign-off, and the
+# hand-off views. Each step runs on what the steps before it gave, and the
+# target fails at the end if any of them failed.
+SIGNOFF_JOBS := 5
+SIGNOFF_RUN   = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(2) \
+                  > $(BUILD)/signoff/$(2).log 2>&1 || status=1; echo "$(1): $$(tail -1 $(BUILD)/signoff/$(2).log)"
+
+signoff:
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(MAKE) --no-print-directory btb_way-final btb_way-views btb_way-report btb_top-final btb_top-final-report || exit 1; \
+	$(call SIGNOFF_RUN,btb_way,btb_way_full); \
+	$(call SIGNOFF_RUN,btb_top,btb_top_full); \
+	$(MAKE) --no-print-directory check-own sim-checks || status=1; \
+	$(MAKE) --no-print-directory eco-synth eco-designs eco-btb_way-final eco-btb_way-views eco-btb_top-final || status=1; \
+	$(call SIGNOFF_RUN,btb_way_final,btb_way_final); \
+	$(call SIGNOFF_RUN,btb_top_final,btb_top_final); \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/*

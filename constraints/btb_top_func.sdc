@@ -57,9 +57,11 @@ set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]
 # -----------------------------------------------------------------------------
 
 # rst_n is asynchronous and, with test_mode low, reaches only the first
-# synchronizer stage. Its path there is bounded to one period.
-set_input_delay {*}$outside -max 500 [get_ports rst_n]
-set_input_delay {*}$outside -min 0   [get_ports rst_n]
+# synchronizer stage. Its path there is bounded to one period. The bound
+# leaves the capture clock's latency out, so the input delay counts from
+# the clock source rather than from the registers' mean arrival.
+set_input_delay -clock clk -max 500 [get_ports rst_n]
+set_input_delay -clock clk -min 0   [get_ports rst_n]
 set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
 # Both edges are retimed by the synchronizer, so rst_n has no hold check
 set_false_path -hold -from [get_ports rst_n]

@@ -44,11 +44,14 @@ set_input_delay {*}$outside -max 300 [get_ports {rst_n clock_enable}]
 set_input_delay {*}$outside -min 0   [get_ports {rst_n clock_enable}]
 
 # A-stage lookup, on the redirect loop. These inputs run straight to the
-# array address and enable pins, where no hold buffer may go, so their
-# hold rests on a minimum delay that the top keeps to.
-set loop_inputs [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}]
-set_input_delay {*}$outside -max 848 $loop_inputs
-set_input_delay {*}$outside -min 70  $loop_inputs
+# array address and enable pins. Each minimum lies below the earliest
+# arrival that the top delivers at that corner, 101.9 ps at SS and 46.2 ps
+# at FF, and the hold buffers that the arrays need at FF come out of the
+# maximum. A session without a sign-off corner takes the fast value.
+set loop_inputs  [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}]
+set loop_minimum [expr {[info exists ::SIGNOFF_CORNER] && $::SIGNOFF_CORNER eq "SS" ? 90 : 40}]
+set_input_delay {*}$outside -max 800           $loop_inputs
+set_input_delay {*}$outside -min $loop_minimum $loop_inputs
 
 # C-stage lookup and every update input, from top registers. Each budget
 # is the latest arrival that the top delivers over its four copies at SS,

@@ -24,6 +24,11 @@ grid, the skew budget by level, the test-mode reset path, the partition's
 input budgets and the new outline), made against the requirements and the
 specification alone, by working concrete cases.
 
+Findings R42 to R50 come from one review of the plan changes of the
+second closure run (the partition's strap offset, the buffers for distant
+leaves, the loop inputs' budgets and hold buffers, and the reset bound),
+made in the same way against the requirements and the specification alone.
+
 Findings R12 to R17 come from a second reading of the plan, made once the
 RTL existed. Each was given a directed bench phase, run on the RTL as it
 stood and again after any fix. R15 and R17 failed and were fixed in the
@@ -170,6 +175,33 @@ R40    '2 um beyond the arrays' north edge' was        low       Mouths given by
 R41    Partition origins in the top are not on a       low       None: origins snap to the site grid and the pins  Top routing, 0 markers
        common site and M5 track grid                             are reached on track in run route-2; listed for
                                                                  the frozen floorplan
+R42    Two straps of each rail within 3.2 um of both   medium    Row extents of both channels and the positions    Partition IR of run route-4
+       ends holds only for rows up to 9.1 um long;               of both rails' straps given (section 10.1)
+       the channels' extent and the VSS offset were
+       not stated
+R43    The core's outer row ends lie 4.6 um from the   medium    None: the drop there was under 0.1% in run        Partition IR of run route-4, at the north-east
+       last strap, where the lookup pins' hold                   route-3; stated in section 10.1                   corner
+       buffers now stand
+R44    The top's IR trial used 18 partition straps;    low       The top is analysed with the 17-strap partition   Top IR of run route-4
+       one target array alone puts 3.3 mA on each of             and its per-strap currents
+       its three straps, over the 3.1 mA average
+R45    An array within 20 ps of every launching        medium    The window is against the launching registers'    Tree stage report of each array at SS and FF
+       register needs them within 40 ps of each                  mean, at SS and FF (section 8)
+       other, and they spread over 48 ps
+R46    The two 90 ps windows and 10 ps between copies  medium    None: the check measures launch and capture       Hierarchy skew check at SS and FF
+       fill the 100 ps limit, with nothing for the               pairs at each corner with OCV, and a miss is
+       corners                                                   listed as pending
+R47    The far-leaf buffer has no tolerance, is        low       Selection rule and corners stated (section 8)     Tree stage report of each group at SS and FF
+       reported at SS only, and stands 90 um from its
+       group
+R48    The 800 ps maximum lies 64.6 ps under the       medium    None: the loop is judged whole by flat timing,    Flat loop setup at SS, every pair
+       top's measured arrival, so a partition can                and the split says so (section 10.2)
+       pass its own check and fail flat
+R49    Hold buffers sized at SS give about 20 ps at    medium    FF hold equation with the array's clock offset    Flat loop hold at SS and FF, every launching
+       FF, 3.6 ps over route-3's need, and an array              (section 10.2)                                    copy
+       late in its window could fail
+R50    rst_n counts from the clock source while every  low       Reference stated in the integration notes         Top setup on rst_n at SS
+       other input counts from the register mean
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

@@ -124,7 +124,9 @@ before it. Each input is timed as driven by a BUFx2_ASAP7_75t_R and each
 output with a 10 fF load.
 
 ``rst_n`` is asynchronous in func mode and needs no timing against
-``clk`` (section 5). Each mode's constraints hold ``test_mode`` and
+``clk`` (section 5). The top's constraints bound its path to the
+synchronizer to one period after a 500 ps input delay, both counted from
+the clock source rather than from the registers' mean arrival. Each mode's constraints hold ``test_mode`` and
 ``scan_enable`` constant, and the func constraints hold ``scan_in`` at 0,
 so none of them carries a functional path. In capture and shift mode every
 input and output has a budget of 5 ns, with a minimum of 0, against the

@@ -195,9 +195,9 @@ Port                         Dir  Width  Stage   Budget (ps)  Meaning
 clk                          in   1      --      --           Clock, before the partition's gate
 rst_n                        in   1      --      300          Synchronous reset, asserted low
 clock_enable                 in   1      --      300          Enable of the partition's clock gate
-lookup_enable                in   1      A       848          Read both banks
-lookup_even_index            in   8      A       848          Even bank set index
-lookup_odd_index             in   8      A       848          Odd bank set index
+lookup_enable                in   1      A       800          Read both banks
+lookup_even_index            in   8      A       800          Even bank set index
+lookup_odd_index             in   8      A       800          Odd bank set index
 update_write_even            in   1      A       625          Write the even bank at its index
 update_write_odd             in   1      A       570          Write the odd bank at its index
 update_clear_all             in   1      A       675          Clear every valid bit of the way
@@ -254,10 +254,10 @@ The following rules complete the partition's behaviour.
   those of the target window, whose start is target bits 4:0.
 * Every result is forced to 0 when ``lookup_way_enable`` is low.
 * ``lookup_enable``, ``lookup_even_index`` and ``lookup_odd_index`` run
-  straight to the array pins and carry the redirect loop, so the partition
-  puts no hold buffer on them. The top must hold them for at least 70 ps
-  after the mean clock arrival at the partition's registers, at every
-  corner and in every mode. Their budget is therefore 70 ps minimum and
-  848 ps maximum. Every other input has a minimum of 0.
+  to the array pins and carry the redirect loop. The top must hold them for
+  at least 90 ps at SS and 40 ps at TT and FF after the mean clock arrival
+  at the partition's registers, in every mode, and the partition's hold
+  buffers on them make up the rest of the arrays' hold time. Their maximum
+  is 800 ps. Every other input has a minimum of 0.
 * ``update_snoop_byte`` and ``lookup_kind`` 3 are used by the final
   revision only.

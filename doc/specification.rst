@@ -452,7 +452,11 @@ nothing reads what the first stage captures from ``rst_n`` in those modes.
 Its hold check from ``rst_n`` is not made in capture and shift mode, and
 sign-off lists the bypass as a crossing of the test modes of its own. In
 func mode both edges of ``rst_n`` pass the synchronizer, which needs no
-hold check either.
+hold check either. Its path to the first stage is bounded to one period
+after a 500 ps input delay, both counted from the clock source, since the
+bound leaves the first stage's clock latency out. Counted from the
+registers' mean arrival, as the synchronous inputs are, the bound left the
+wire 26 ps and missed by 3.6 ps in run route-3.
 
 8 Clocking and test
 ===================
@@ -484,16 +488,34 @@ the whole block, must stay within 100 ps at every corner. It is budgeted by
 level against one reference, the mean clock arrival ``M`` at the
 registers of all four partitions (arrays left out), as the following table
 gives. The top's trunk keeps the four partitions' clock pins within 10 ps
-of each other at SS and FF. The
+of each other at SS and FF. Each arm of the trunk, from the root under the
+clock pin to the branch buffer of a pair of partitions, has a repeater at
+its middle. Driven from the root alone, the 111 um arms saw 249 and 274 ps
+of slew at SS, and the east pair's pins came 14.7 ps after the west
+pair's (run route-3). The
 union of both windows is 90 ps, which leaves 10 ps for the four copies'
 differences and the corners. The partition writes ``M`` less its clock
 pin's arrival beside each timing view, and the top's tree brings the mean
 of its own registers to ``M`` within 10 ps at SS and FF. Register pairs on
 the redirect loop keep their 30 ps allowance of section 10.2. The arrays
 are left out of ``M`` and have a window of their own: each array's clock
-stays within 20 ps of the registers that launch into it, and its hold
-from the loop's lookup inputs, which takes no hold buffer, is met with the
-minimum delay that the top keeps to at those inputs.
+stays within 20 ps of the mean clock arrival of the registers that launch
+into it, at SS and FF, and its hold
+from the loop's lookup inputs is met with the top's minimum delay at those
+inputs and the partition's hold buffers (section 10.2).
+
+The tree builder drove the leaves at the foot of each channel straight
+from a branch buffer above the arrays, about 90 um away, and their
+registers came up to 53 ps after the partition's mean at the tree stage
+and 67 ps once routed (run route-3). Each group of leaves further than
+40 um from its driver therefore gets a buffer of its own in the tree
+stage, which stands beside the tree buffer that feeds it and drives the
+long wire itself. Its tap and size are the ones, among the three nearest
+taps in arrival and six buffer sizes, that bring the group's mean closest
+to the partition's mean at the worse of SS and FF, as estimated at the
+tree stage. On the route-3
+tree this brought the latest register from 52.8 to 35.0 ps after the mean
+at SS.
 
 =========================  =====================  ======================================
 Level                      Registers within       Held by
@@ -636,13 +658,25 @@ M6     0.288 um   5.16 um   Top, a VSS and VDD pair straddling the partition row
 M7     0.544 um   10.8 um   Top, its supply pins
 =====  =========  ========  ==========================================
 
+The partition's M5 straps start 4.104 um into its core, so that each
+channel holds two straps of each rail. The channels' rows run from x
+20.898 to 31.0 um and from 68.526 to 78.624 um on the partition's die,
+with VDD straps at 22.656, 28.056, 71.256 and 76.656 um and a VSS strap
+0.192 um west of each, so no row end in a channel lies more than 3.2 um
+from a strap of either rail. At the former offset of 1.35 um the odd
+channel held a single VDD strap, 4.7 um from the rows' ends beside the odd
+target array, where the tree's leaves and the port buffers dropped 1.04%
+on VDD (run route-3). The core's outer row ends now lie up to 4.6 um from
+the nearest strap, where the drop was under 0.1% in run route-3. The
+partition has 17 straps of each rail instead of 18.
+
 Every percentage is of the typical supply, 0.7 V, at which the drop
 analysis runs. A hardened partition draws its current at the middle of
 each of its M5 straps in the drop analysis, and each partition draws
 52.7 mA per rail (36.9 mW at 0.7 V, run route-2, of which 22 mW are the
-arrays at the figures above) over 18 straps, or 2.9 mA a strap. The path
+arrays at the figures above) over 17 straps, or 3.1 mA a strap. The path
 from the top's M7 pins to a strap's middle may then have at most
-12.6 mV / 2.9 mA = 4.3 ohm. The M5 length from the middle to the M6 pair,
+12.6 mV / 3.1 mA = 4.1 ohm. The M5 length from the middle to the M6 pair,
 0.19 um at 3.86 ohm/um, takes 0.74 ohm and a V5 bar via about 1.5 ohm.
 An M6 run alone, 5.4 um at 1.32 ohm/um, would take 7.1 ohm, so the
 budget holds only because the current also spreads along M5 to the
@@ -685,13 +719,39 @@ Segment                                                 Budget (ps)
 Result register to result pin, in the partition         150
 Select, next-fetch mux and about 275 um of top wire     560
 Lookup pin to array address pin, with 55 ps setup       230
-Margin                                                  60
+Hold buffers on the lookup inputs                       45
+Margin                                                  15
 ======================================================  =============
 
 The partition's port budgets in func mode follow from that split. The
 result outputs get 928 ps (1111 less 33 less 150) and the loop's lookup
-inputs 848 ps. ``clock_enable`` and ``rst_n`` come from top registers and
+inputs 800 ps. ``clock_enable`` and ``rst_n`` come from top registers and
 get 300 ps.
+
+The lookup inputs run to the array pins, and the arrays need 55 ps of hold
+with their derate. Their minimum delay was first 70 ps with no hold buffer
+on them, which the top does not deliver at FF. In run route-3 the earliest
+arrival at FF was 46.2 ps after the copy's register mean (101.9 ps at SS),
+and the flat timing of both levels missed hold at FF by 10.6 ps, from the
+result registers of ``u_way0`` into the even target array of ``u_way2``.
+The minimum now follows the corner, 90 ps at SS and 40 ps at TT and FF,
+each below what the top delivers with at least 6 ps to spare, and the
+partition buffers the lookup inputs for hold at FF. At FF the array needs
+its lookup inputs at least 55 ps plus 8 ps of uncertainty after its own
+clock, so with the array's clock ``d`` ps after the register mean the
+buffers must add 23 ps plus ``d`` at FF, less the wire from the pin. Flat
+timing checks this hold at FF and SS from every partition's result
+registers to every array. The tree and route stages buffer the inputs,
+which the tag and target arrays of a bank share. Once routed, six address
+pins of the odd target array missed at FF by up to 8.3 ps (run route-4), so
+the ECO stage puts a hold buffer of its own in front of each array pin that
+misses at FF and has at least 30 ps of setup to spare at SS. The buffers
+take about 45 ps at SS from the margin. The top's latest arrival at these
+inputs, measured as for the staged inputs below (864.6 ps at SS in run
+route-3), counts no credit for the clock path that the launching and
+capturing registers share, and lies above the 800 ps maximum. The loop is
+therefore judged whole by the flat timing of both levels, where it passed
+setup by 78.9 ps at SS in run route-3.
 
 The compare-stage lookup inputs and the update inputs also come from top
 registers. They first had 400 ps each, which was not what the top

@@ -101,7 +101,9 @@ eco-test            ``final_snoop_tb.sv`` on the patched RTL, which must pass,
                     and on a copy without the clear bypass, which must fail
 eco-synth           ORFS synthesis of both levels from the patched copy, with
                     the settings of ``flow/*/config.mk`` (``*_config.mk``
-                    includes them and changes only the source paths)
+                    includes them and changes only the source paths). The
+                    partition's parameters are stripped from the top's
+                    netlist, as the base's synthesis rule does
 eco-synth-base      The same synthesis of an unpatched copy of ``rtl/``
 eco-area            Cells and area of both levels, base and final, written to
                     ``build/eco/area.txt``
@@ -121,10 +123,11 @@ the chained slot valid (R12).
 
 The sign-off configurations ``signoff/btb_top_final.toml`` and
 ``signoff/btb_way_final.toml`` include the same limits files as the base
-revision's and give only the function checks (lock, design, bench,
-coverage and mutants), on the design files that ``eco-designs`` writes.
-Their layout files are added once the final revision has been through the
-flow. They are run as follows.
+revision's, and take their design files from ``eco-designs``. Their
+layout part (section 5.4) names the results of the layout targets, which
+exist only once the final revision has been through the flow. Until then
+they are run for the function checks (lock, design, bench, coverage and
+mutants) as follows.
 
 .. code-block:: text
 
@@ -149,3 +152,166 @@ btb_top      10,686  11,062  2,073.3      2,119.8      +46.5 (+3.4%)
 
 The partition's outline allows 8% of standard-cell area for the final
 revision (specification, section 9.1), of which the change uses 0.9%.
+
+5 Layout on the base database
+=============================
+
+5.1 Method
+----------
+
+The final revision is laid out as an ECO on the base revision's frozen
+database. The base's RTL, scripts and build stay as they are, and the
+final revision's outline, pins, macro places and power grid are read from
+a base database, never made again. The make fragment ``layout.mk``,
+included at the end of ``eco.mk``, runs one stage of its own at each
+level, ``floorplan_from_base.tcl``, and then the base's stage scripts,
+unchanged, with ``BUILD_DIR`` at the final revision's folder.
+
+The first stage links the final netlist from ``eco-synth`` and reads the
+base database into a second database, in memory only. The steps are
+given in the following table.
+
+====  ====================================================================
+Step  Work
+====  ====================================================================
+1     The base's own cells are dropped from the in-memory copy, which
+      keeps its macros and taps, and the copy is written as DEF. Its
+      ``NETS`` section is cut from the text, so that the floorplan connects
+      nothing of the final netlist, and so is its ``SPECIALNETS`` section
+      (step 4).
+2     Under the base's names, the taps are made, the supply nets VDD and
+      VSS with their ports, and the base's global connection rules.
+3     ``read_def -floorplan_initialize`` of that DEF gives the die, rows,
+      tracks, the grid's block vias, every pin with its shapes (the
+      supply pins too), the macro and tap places and orientations, and the
+      blockages. The reader places only instances, pins and nets that
+      exist, which is why step 2 comes first. The core area and each
+      instance's placement status are then set from the base database:
+      the DEF has no core area, and it writes the taps' LOCKED as FIXED.
+4     Every special wire of VDD and VSS is copied from the base by odb,
+      shape by shape and in the base's order. Read from DEF, the wires
+      took a direction that the grid generator had left undefined.
+5     ``global_connect`` with the base's rules joins the final netlist's
+      cells to the supplies, and the result is saved as ``3_pdn.odb``,
+      the input of the base's place stage.
+====  ====================================================================
+
+The base databases are make variables. ``ECO_WAY_BASE_DB`` is
+``build/btb_way/3_pdn.odb``: the partition's pins, macros, taps and grid
+are all made by its floorplan and pdn stages, and none of its later
+stages moves them. ``ECO_TOP_BASE_DB`` is ``build/btb_top/4_place.odb``,
+because the top places its pins again in its place stage, after a first
+global placement, so they are first final there. Its floorplan and grid
+are those of its ``3_pdn.odb``. Run ``eco-trial-1`` (section 5.5)
+compared these databases with the check of section 5.3.
+
+The top's place stage would place the pins again (``place.tcl`` sources
+``pins.tcl``). Every stage of the top therefore runs through
+``hold_pins.tcl``, which replaces ``place_pins`` for that session with a
+step that only requires every pin to have its place already, and then
+sources ``flow/btb_top/run_stage.tcl``. The pin placer itself cannot be
+told to leave the pins: with every pin FIRM, OpenROAD 26Q2 stops on an
+assertion in ``IOPlacer::initConstraints``.
+
+The base's databases, views and streams are never make prerequisites
+here, since make would then rebuild the base. Each is taken through a
+stamp of its content, which changes only with the file and then restarts
+the level.
+
+5.2 Targets
+-----------
+
+The layout targets are listed in the following table. The partition is
+built in ``ECO_WAY_BUILD`` (``build/eco/btb_way``), the top in
+``ECO_TOP_BUILD`` (``build/eco/btb_top``), and the stages run on the
+base's thread counts, which ``BTB_WAY_THREADS`` and ``BTB_TOP_THREADS``
+on make's command line change.
+
+==========================  ==================================================
+Target                      Result
+==========================  ==================================================
+eco-btb_way-floorplan       ``3_pdn.odb`` from the final netlist and
+                            ``ECO_WAY_BASE_DB``, and the check's report
+                            ``reports/eco_floorplan.rpt``, which is kept
+                            only when the check passes
+eco-btb_way-check           The check of ``3_pdn.odb`` again
+eco-btb_way-check-fault     The check on a copy with ``clk`` moved by one M5
+                            track, which must fail on its pins alone
+eco-btb_way-check-stage     The check of ``ECO_CHECK_SOURCE.odb`` (by default
+                            ``6_final``) against the base
+eco-btb_way-STAGE           The base's stages from the first stage's result,
+                            for STAGE place, scan, cts, route, eco, final,
+                            report and views (the views for the top)
+eco-btb_top-floorplan       ``3_pdn.odb`` from the final top netlist,
+                            ``ECO_TOP_BASE_DB`` and the final partition's
+                            views (``ECO_TOP_VIEWS``), and its check
+eco-btb_top-check*          The three checks, as for the partition
+eco-btb_top-STAGE           The base's stages through ``hold_pins.tcl``, for
+                            STAGE place, scan, cts, route, eco, final and
+                            final-report, with the final partition's stream
+                            (``ECO_TOP_WAY_GDS``)
+==========================  ==================================================
+
+``make eco-btb_top-final`` builds the partition first, since the top's
+first stage needs its views.
+
+5.3 Check
+---------
+
+``check_floorplan.tcl`` compares a database of the final revision
+(``ECO_DB``) with the base database (``ECO_BASE_DB``). Each item is
+a list of text lines, one for each object, which must be the same in
+both as sorted lists. A database that cannot be read fails. The items are
+given in the following table.
+
+====================  ====================================================
+Item                  Lines
+====================  ====================================================
+outline               Die, core, database units
+rows                  Name, site, origin, orientation, direction, sites,
+                      step
+tracks                Every track of every layer, both directions
+vias                  Block vias with their shapes
+pins                  Every port's name, direction and use, and each pin
+                      shape's status, layer and box, the supply pins too
+macros                Name, master, place, orientation, status, halo
+taps                  The same for taps and end caps
+blockages             Placement blockages with softness and density, and
+                      obstructions
+supply_nets           Special nets with their use, wire type, ports and
+                      number of wires
+wires_VDD, wires_VSS  Every special shape: wire type, layer or via, box,
+                      shape type and direction
+connect_rules         Global connection rules
+supply_pins           Every supply pin of every cell is on its supply net
+cells_unplaced        At the first stage only: none of the final netlist's
+                      own cells is placed yet
+====================  ====================================================
+
+5.4 Sign-off configurations
+---------------------------
+
+The layout part of ``signoff/btb_way_final.toml`` and
+``signoff/btb_top_final.toml`` mirrors the base's configurations: the
+files of ``build/eco``, power in the functional mode with the base's feed
+points (the grid is the base's), the final partition's views, stream and
+Liberty at the top, and the base's modes, port budgets and crossings. The
+partition's unread-input entry keeps only ``test_mode``, and the top has
+none, since the final revision reads ``update_snoop_byte``,
+``snoop_line`` and ``snoop_mask``.
+
+Each has a ``[frozen]`` table against its base database (``start``) that
+keeps ports, pins, pin order and outline. The reasons for the items left
+out are given in the configurations: the snoop change alters the netlist,
+its logic and the clock tree, the base's place stage places every cell
+afresh, and the grid's layers carry signal wires too, so the grid is held
+by ``check_floorplan.tcl`` (``eco-btb_*-check-stage``) rather than by
+``layers``.
+
+5.5 Trial
+---------
+
+Run ``eco-trial-1`` took the first stage, the check and its fault case
+at both levels, and the partition's place, scan and tree stages, on the
+route-3 databases of the base. Its figures are in
+``runs/eco_trial_1.rst``.

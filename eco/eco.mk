@@ -176,6 +176,11 @@ ECO_ORFS_ARGS = -C $(FLOW_HOME) \
                 ECO_RTL=$(4) \
                 'DONT_USE_CELLS=$(2)'
 
+# OpenSTA reads no parameters, and Yosys writes the partition's defaults onto
+# each black box, so they are stripped from the top's netlist as the base's
+# synthesis rule does (flow/btb_top/stages.mk)
+ECO_STRIP_WAY_PARAMETERS := perl -0pi -e 's/\bbtb_way\s+\#\((?:[^()]|\([^()]*\))*\)\s*/btb_way /g'
+
 ECO_SYNTH = mkdir -p $(3)/$(1)/logs && \
             $(MAKE) $(call ECO_ORFS_ARGS,$(1),$(2),$(3),$(4)) clean_synth > $(3)/$(1)/logs/clean_synth.log 2>&1 && \
             TMPDIR=/tmp /usr/bin/time -f "Stage synth: %e s on $(ECO_THREADS) threads" \
@@ -183,6 +188,7 @@ ECO_SYNTH = mkdir -p $(3)/$(1)/logs && \
               > $(3)/$(1)/logs/1_synth.log 2>&1 || { tail -30 $(3)/$(1)/logs/1_synth.log; exit 1; }; \
             tail -1 $(3)/$(1)/logs/1_synth.log && \
             cp $(3)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(3)/$(1)/1_synth.v && \
+            $(if $(filter btb_top,$(1)),$(ECO_STRIP_WAY_PARAMETERS) $(3)/$(1)/1_synth.v &&) \
             cp $(3)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(3)/$(1)/1_synth_stat.txt
 
 ECO_STAGES_INCLUDED = test -n "$(BTB_WAY_DONT_USE)" -a -n "$(BTB_TOP_DONT_USE)" \
@@ -237,3 +243,9 @@ eco-area:
 	      btb_way $(ECO_BASE)/btb_way/1_synth_stat.txt $(ECO_BUILD)/btb_way/1_synth_stat.txt \
 	      btb_top $(ECO_BASE)/btb_top/1_synth_stat.txt $(ECO_BUILD)/btb_top/1_synth_stat.txt; \
 	  fi; } | tee $(ECO_BUILD)/area.txt
+
+# -----------------------------------------------------------------------------
+# Layout of the final revision on the base database
+# -----------------------------------------------------------------------------
+
+include $(ECO_DIR)/layout.mk

@@ -218,6 +218,43 @@ set status [catch {
     puts [format "loop  worst pair slack %+.1f ps" $loop_worst]
   }
 
+  # Hold on the loop, at both corners. The lookup inputs take the
+  # partition's hold buffers, and the top delivers them earliest at FF.
+  if {$mode eq "func"} {
+    set registers {}
+    foreach cell [all_registers -cells] {
+      dict set registers [get_full_name $cell] 1
+    }
+    set address_pins {}
+    foreach capture $way_copies {
+      foreach cell [get_cells $capture/*] {
+        if {[get_property $cell ref_name] in {fakeram_256x64 fakeram_256x128}} {
+          lappend address_pins {*}[get_pins [get_full_name $cell]/addr_in*]
+        }
+      }
+    }
+    if {[llength $address_pins] != 32 * [llength $way_copies]} {
+      error "[llength $address_pins] tag and target array address pins, not [expr {32 * [llength $way_copies]}]"
+    }
+    foreach launch $way_copies {
+      set results {}
+      foreach cell [get_cells $launch/result_*] {
+        if {[dict exists $registers [get_full_name $cell]]} {
+          lappend results $cell
+        }
+      }
+      set ends [find_timing_paths -from $results -to $address_pins -path_delay min -sort_by_slack]
+      if {[llength $ends] == 0} {
+        verdict flat/loop_hold/$launch/$corner 0 "no path from the result registers to the array addresses"
+        continue
+      }
+      set path_end [lindex $ends 0]
+      set slack    [sta::time_sta_ui [$path_end slack]]
+      verdict flat/loop_hold/$launch/$corner [expr {$slack >= 0}] \
+        [format "slack %+.1f ps to %s" $slack [get_full_name [[$path_end vertex] pin]]]
+    }
+  }
+
 } message]
 
 if {$status} {

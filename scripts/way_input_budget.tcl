@@ -15,6 +15,7 @@ set ports {
   update_write_even update_write_odd update_clear_all update_start update_branch_valid
   update_branch_end update_branch_split update_branch_type update_snoop_byte
   update_branch_region update_branch_target
+  lookup_enable lookup_even_index lookup_odd_index
 }
 
 # Mean register clock arrival of each copy, arrays left out as the

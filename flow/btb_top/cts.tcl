@@ -94,7 +94,10 @@ puts "Clock sinks: [llength $ways] partitions, [llength $arrays] region arrays, 
 # The root buffer stands under the clock pin. Two branch buffers sit just
 # above the partition row, each midway between the clock pins of its pair of
 # partitions, so every partition pin is reached over the same length of
-# wire: root to branch, then half the pair's spacing.
+# wire: root to branch, then half the pair's spacing. Each arm from the
+# root to a branch has a repeater at its middle. With the root driving both
+# 111 um arms, the routed branches saw 249 and 274 ps of slew at SS and the
+# east pair came 14.7 ps after the west (run route-3).
 lassign [box_centre [$clock_port getBBox]] clock_x clock_y
 set core      [$block getCoreArea]
 set row_step  [expr {round(0.27 * $dbu)}]
@@ -114,20 +117,21 @@ set trunk_net   [clock_net clock_trunk]
 [$root_buffer findITerm A] connect $port_net
 [$root_buffer findITerm Y] connect $trunk_net
 
-set trunk_insts [list $root_buffer]
-set trunk_nets  [list $trunk_net]
 foreach side {west east} pair {{0 1} {2 3}} {
   lassign $pair first second
   set branch_x [expr {([lindex $way_pins $first 0] + [lindex $way_pins $second 0]) / 2}]
+  set repeater [place_buffer clock_trunk_${side}_repeater BUFx12_ASAP7_75t_R \
+                  [expr {($clock_x + $branch_x) / 2}] [expr {($root_y + $branch_y) / 2}]]
+  set arm      [clock_net clock_trunk_arm_$side]
+  [$repeater findITerm A] connect $trunk_net
+  [$repeater findITerm Y] connect $arm
   set branch   [place_buffer clock_trunk_$side BUFx12_ASAP7_75t_R $branch_x $branch_y]
   set net      [clock_net clock_trunk_net_$side]
-  [$branch findITerm A] connect $trunk_net
+  [$branch findITerm A] connect $arm
   [$branch findITerm Y] connect $net
   foreach index $pair {
     [[lindex $ways $index] findITerm clk] connect $net
   }
-  lappend trunk_insts $branch
-  lappend trunk_nets $net
 }
 
 # -----------------------------------------------------------------------------
@@ -154,14 +158,11 @@ foreach iterm $ungated {
   $iterm connect $ungated_net
 }
 
-# Registers lie in both strips, with the root gate in the channel between.
-# As one tree, the gated registers of the south strip hung from buffers
+# The gated registers lie in both strips, with the root gate in the
+# channel between. As one tree, those of the south strip hung from buffers
 # left in the channel up to 112 um from their leaves, and were clocked
-# 40 ps after the rest. Each strip of each group now gets a tree of its
-# own, from a branch buffer that the tree builder moves to the middle of
-# its registers. Both groups are split alike: once routed, a tree that
-# spans the partition row came out 22 ps (FF) to 36 ps (SS) earlier
-# against its estimate here than a compact one.
+# 40 ps after the rest. Each strip therefore gets a tree of its own, from a
+# branch buffer that the tree builder moves to the middle of its registers.
 set way_middle [expr {([[[lindex $ways 0] getBBox] yMin] + $way_top) / 2}]
 set branches   {}
 set strip_of   {}
@@ -203,7 +204,6 @@ foreach iterm [$gated_net getITerms] {
 [$gated_root findITerm A] connect $gated_net
 
 split_strips gated $gated_trunk
-split_strips ungated $ungated_net
 
 # Buffers named prefix_0 to prefix_(count-1) from source_net to the input of
 # sink, stacked at one place; detailed placement spreads them later
@@ -240,7 +240,7 @@ set_chain clock_ungated_delay  0 $register_net $ungated_root $gate_x $gate_y
 # -----------------------------------------------------------------------------
 
 clock_tree_synthesis \
-  -clk_nets               {clock_gated_net_north clock_gated_net_south clock_ungated_net_north clock_ungated_net_south} \
+  -clk_nets               [list [$ungated_net getName] clock_gated_net_north clock_gated_net_south] \
   -root_buf               BUFx12_ASAP7_75t_R \
   -buf_list               {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable
@@ -337,10 +337,11 @@ proc print_arrivals {title result} {
 
 # Chain settings: prefix, source net, sink, place, the groups whose means it
 # brings together, and the lead in s that the moved group keeps. The
-# ungated registers hold the input and output registers, and arriving a
-# little ahead of the mean spares hold buffers on every input path at FF.
+# ungated registers, which hold the input and output registers, keep no
+# lead: once routed, their tree came out 22 ps (FF) to 36 ps (SS) ahead of
+# the gated strips against this estimate (trial top-1).
 set chains [dict create \
-  ungated  [list clock_ungated_delay $register_net $ungated_root $gate_x $gate_y ungated gated 12e-12] \
+  ungated  [list clock_ungated_delay $register_net $ungated_root $gate_x $gate_y ungated gated 0] \
   register [list clock_register_delay $trunk_net $register_root $clock_x [expr {$root_y - 8 * $row_step}] gated partition 0]]
 set counts [dict create ungated 0 register 0]
 
@@ -414,25 +415,21 @@ proc trim_chain {chain} {
     $chain $count [$buffer getName] $size [expr {$gap * 1e12}]]
 }
 
-# In each group the earlier strip is matched to the later one first, the
-# ungated registers then to the gated ones, and all move together to the
-# partitions' registers
+# The earlier strip is matched to the later one first, the ungated
+# registers then to both, and all move together to the partitions'
+# registers
 set start_time [clock seconds]
 set result     [arrivals]
 print_arrivals "Arrivals before balancing (ps)" $result
 
-foreach {group net} [list gated $gated_trunk ungated $ungated_net] {
-  set early  [expr {[group_gap $result ${group}_south ${group}_north 0] > 0 ? "south" : "north"}]
-  set late   [expr {$early eq "south" ? "north" : "south"}]
-  set branch [dict get $branches ${group}_$early]
-  lassign [box_centre [$branch getBBox]] branch_x branch_y
-  dict set chains $group-strip \
-    [list clock_${group}_strip_delay $net $branch $branch_x $branch_y ${group}_$early ${group}_$late 0]
-  dict set counts $group-strip 0
-  tune_chain $group-strip
-  trim_chain $group-strip
-  set result [arrivals]
-}
+set early  [expr {[group_gap $result gated_south gated_north 0] > 0 ? "south" : "north"}]
+set late   [expr {$early eq "south" ? "north" : "south"}]
+set branch [dict get $branches gated_$early]
+lassign [box_centre [$branch getBBox]] branch_x branch_y
+dict set chains strip [list clock_gated_strip_delay $gated_trunk $branch $branch_x $branch_y gated_$early gated_$late 0]
+dict set counts strip 0
+tune_chain strip
+trim_chain strip
 
 tune_chain ungated
 trim_chain ungated
@@ -569,6 +566,12 @@ foreach array $arrays {
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
+
+# The func SDC gives scan_in no input delay, so the paths into the chains'
+# first flops would get no hold repair. The test modes' minimum of 0 from
+# the mean arrival is set for the pass that lifts the test straps, with no
+# maximum for setup to judge.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
 
 repair_design
 repair_timing -setup -setup_margin 10

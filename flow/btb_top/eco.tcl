@@ -117,6 +117,38 @@ for {set round 0} {$round < 20 && [slack min fast] < $margin} {incr round} {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Slew: faster flavours on drivers near the limit
+# -----------------------------------------------------------------------------
+
+# A driver a few percent under the 320 ps limit on the flow's extraction
+# can end over it in sign-off's (an INVx4 at 325.8 ps at SS in run
+# route-4). Every driver above 90% of the limit takes a faster flavour
+# where hold at FF stays met.
+set slew_limit 320.0
+set slewed     0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[flavour [[$inst getMaster] getName]] eq ""} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin  [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 0.9 * $slew_limit} {
+      foreach to {L SL} {
+        incr slewed [try_swap $inst $to min fast]
+      }
+    }
+  }
+}
+puts "Slew: $slewed faster flavours on drivers above [expr {0.9 * $slew_limit}] ps"
+
 puts [format "After: setup %.1f ps at SS, hold %.1f ps at FF" [slack max slow] [slack min fast]]
 foreach swap $swaps {
   puts [format "Swapped %-40s %-28s to %s" {*}$swap]

@@ -106,19 +106,34 @@ set last_flops [lmap item [lrange $by_port 0 [expr {$chains - 1}]] {lindex $item
 set flops      [lmap item [lrange $by_port $chains end] {lindex $item 1}]
 
 # The other flops split into vertical strips of equal count, one strip a
-# chain. Each chain climbs the west half of its strip, south strip first,
-# and comes down the east half, so it crosses the partition row twice and
-# ends near the south edge.
-set by_x      [lsort -real -index 0 [lmap flop $flops {list [lindex [centre $flop] 0] $flop}]]
-set per_chain [expr {int(ceil([llength $by_x] / double($chains)))}]
-set orders    {}
+# chain. Each chain takes the gated flops of its strip first and then the
+# ungated ones. Each group climbs the west half of the strip, south strip
+# first, and comes down the east half, so the chain crosses the partition
+# row four times and ends near the south edge. In plain location order
+# the chains passed between the two clock trees 87 times, and their 43
+# hops from an ungated to a gated flop held most of the hold misses at FF
+# once routed, since each sees the whole skew between the trees.
+set gated_clock [[[$block findInst u_clock.u_root_gate.u_icg] findITerm GCLK] getNet]
+set by_x        [lsort -real -index 0 [lmap flop $flops {list [lindex [centre $flop] 0] $flop}]]
+set per_chain   [expr {int(ceil([llength $by_x] / double($chains)))}]
+set orders      {}
 
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set half  [expr {[llength $strip] / 2}]
-  set west  [lmap item [lrange $strip 0 [expr {$half - 1}]] {lindex $item 1}]
-  set east  [lmap item [lrange $strip $half end] {lindex $item 1}]
-  lappend orders [concat [serpentine $west up] [serpentine $east down] [lindex $last_flops $chain]]
+  set order {}
+  foreach gated {1 0} {
+    set members {}
+    foreach item $strip {
+      set flop [lindex $item 1]
+      if {([[$flop findITerm CLK] getNet] eq $gated_clock) == $gated} {
+        lappend members $flop
+      }
+    }
+    set half [expr {[llength $members] / 2}]
+    lappend order {*}[serpentine [lrange $members 0 [expr {$half - 1}]] up] \
+                  {*}[serpentine [lrange $members $half end] down]
+  }
+  lappend orders [concat $order [lindex $last_flops $chain]]
 }
 
 # -----------------------------------------------------------------------------

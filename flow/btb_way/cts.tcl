@@ -116,6 +116,12 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Far leaves
+# -----------------------------------------------------------------------------
+
+source $flow_dir/far_leaves.tcl
+
+# -----------------------------------------------------------------------------
 # Arrays onto the register tree
 # -----------------------------------------------------------------------------
 
@@ -307,27 +313,9 @@ if {[info commands at_mean_arrival] eq ""} {
 }
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
 
-# The lookup inputs run straight to the array address pins on the redirect
-# loop. Their hold is met by the minimum input delay that the top
-# guarantees, so hold repair must leave their nets alone. Setup repair
-# stops with ODB-0372 on a dont_touch net, so the mark is set around hold
-# repair only.
-set loop_nets {}
-foreach port [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
-  lappend loop_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loop_nets [[[[$iterm getInst] findITerm Y] getNet] getName]
-    }
-  }
-}
-
 repair_design
 repair_timing -setup -setup_margin 10
-set_dont_touch [get_nets $loop_nets]
 repair_timing -hold -hold_margin 8
-unset_dont_touch [get_nets $loop_nets]
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 detailed_placement
 check_placement

@@ -93,8 +93,8 @@ puts [format "Array clocks: worst %.1f ps from their launching registers before,
 # Path swaps
 # -----------------------------------------------------------------------------
 
-# Hold swaps leave the redirect loop alone: its lookup inputs run straight
-# to the arrays, and their hold rests on the top's minimum delay
+# Hold swaps leave the redirect loop's lookup inputs alone, since setup is
+# the tighter side of their paths
 set loop_ports [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}]
 set loop_names {}
 foreach port $loop_ports {
@@ -345,15 +345,129 @@ puts [format "Clock leaves: worst register %.1f ps from the mean before, %.1f ps
   [expr {$worst_before * 1e12}] \
   [expr {[tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]] * 1e12}]]
 
-# The sized cells go back to their old masters until incremental routing
-# has started
+# -----------------------------------------------------------------------------
+# Hold buffers
+# -----------------------------------------------------------------------------
+
+# The lookup inputs share an input buffer between the tag and target arrays
+# of a bank, and in run route-4 six address pins of the odd target array
+# missed hold at FF by up to 8.3 ps while their setup at SS had 56 ps to
+# spare. A few update inputs into the merge registers were short at FF as
+# well, with every cell on their paths already in the slowest flavour. Each
+# such pin gets a hold buffer of its own beside it, once, where its setup
+# at SS has room for the buffer and the new nets' wire, so the other loads
+# of the same net keep their timing.
+set hold_setup  40.0
+set hold_master [$db findMaster BUFx2_ASAP7_75t_R]
+set hold_pins   {}
+foreach array_name [dict keys $array_buffers] {
+  lappend hold_pins {*}[get_pins $array_name/addr_in*] [get_pins $array_name/ce_in]
+}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1] {
+  if {[get_property $path slack] < $margin} {
+    lappend hold_pins [get_property $path endpoint]
+  }
+}
+set unique {}
+foreach pin $hold_pins {
+  dict set unique [get_full_name $pin] $pin
+}
+set hold_pins [dict values $unique]
+
+# Buffer in front of one pin, beside an array on its channel side or on the
+# cell itself
+proc add_hold {name iterm} {
+  global block hold_master
+  set inst [$iterm getInst]
+  set old  [$iterm getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box  [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set step [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+    set x    [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $step : [$box xMax] + $step}]
+  } else {
+    set x $pin_x
+  }
+  set buffer [odb::dbInst_create $block $hold_master $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $old
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net $old $iterm]
+}
+
+proc remove_hold {added} {
+  lassign $added buffer net old iterm
+  $iterm disconnect
+  $iterm connect $old
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# A buffer takes its pin's load off the shared net, which makes the other
+# loads earlier, so the search runs again until no pin is short. No pin
+# takes a second buffer.
+set hold_buffers {}
+set added        {}
+set buffered     {}
+set setup_before [slack max slow]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set found {}
+  foreach pin $hold_pins {
+    set pin_name [get_full_name $pin]
+    if {[dict exists $buffered $pin_name]} {
+      continue
+    }
+    # A path end lasts only until the next search, so each slack is read at once
+    set path [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set hold [get_property $path slack]
+    set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+    if {$path eq ""} {
+      continue
+    }
+    if {$hold < $margin && [get_property $path slack] >= $hold_setup} {
+      lappend found [list $pin_name [sta::sta_to_db_pin $pin] $hold $pin]
+    }
+  }
+  foreach item $found {
+    lassign $item pin_name iterm hold pin
+    set name hold_buffer_[llength $hold_buffers]
+    lappend hold_buffers [list $name $iterm $pin_name $hold $pin]
+    lappend added [add_hold $name $iterm]
+    dict set buffered $pin_name 1
+  }
+  if {[llength $found] == 0} {
+    break
+  }
+}
+if {[llength $added] > 0 && [slack max slow] < min($setup_before, $margin)} {
+  puts [format "Hold buffers: setup fell to %.1f ps at SS, none kept" [slack max slow]]
+  set hold_buffers {}
+}
+foreach hold $hold_buffers {
+  lassign $hold name iterm pin_name before pin
+  set path [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
+  puts [format "Hold buffer %-16s before %-34s hold at FF %+6.1f ps, then %+6.1f ps" $name $pin_name $before [get_property $path slack]]
+}
+puts [format "Hold buffers: %d, setup %.1f ps at SS, hold %.1f ps at FF" [llength $hold_buffers] [slack max slow] [slack min fast]]
+
+# The sized cells go back to their old masters, and the hold buffers come
+# out, until incremental routing has started
 foreach change $resized {
   lassign $change inst master old
   $inst swapMaster $old
 }
+foreach hold [lreverse $added] {
+  remove_hold $hold
+}
 
-
-if {[llength $resized] > 0} {
+if {[llength $resized] > 0 || [llength $hold_buffers] > 0} {
   source $platform_dir/setRC.tcl
   set_routing_layers -signal M2-M5 -clock M4-M5
   global_route -start_incremental
@@ -377,6 +491,14 @@ if {[llength $resized] > 0} {
       }
     }
   }
+  foreach hold $hold_buffers {
+    lassign [add_hold {*}[lrange $hold 0 1]] buffer net old
+    foreach net [list $net $old] {
+      if {$net ni $rerouted} {
+        lappend rerouted $net
+      }
+    }
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -388,7 +510,7 @@ if {[llength $resized] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "Sizing: [llength $rerouted] nets routed again"
+  puts "Sizing and hold buffers: [llength $rerouted] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -droute_end_iter 10 -verbose 1
 }

@@ -18,9 +18,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M3 straps lie midway between the M5 pairs, clear of the M2 to M5 via stacks
-add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.09  -pitch 10.8 -offset 4.05
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 1.35
+# The M5 offset puts two VDD and two VSS straps inside each channel, each
+# within 3 um of its rows' ends. With one strap of each rail 5.4 um from
+# the rows' ends beside the target arrays, the clock leaves and port
+# buffers there dropped 1.04%. M3 straps lie midway between the M5 pairs,
+# clear of the M2 to M5 via stacks.
+add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.09  -pitch 10.8 -offset 6.804
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 4.104
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}

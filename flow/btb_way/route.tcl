@@ -58,28 +58,13 @@ if {[info commands at_mean_arrival] eq ""} {
 }
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
 
-# Hold repair leaves the lookup nets on the redirect loop alone, as in the
-# tree stage
-set loop_nets {}
-foreach port [get_ports {lookup_enable lookup_even_index* lookup_odd_index*}] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
-  lappend loop_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loop_nets [[[[$iterm getInst] findITerm Y] getNet] getName]
-    }
-  }
-}
-
 global_route -start_incremental
 # The global routes came out short on some nets: 102 pins broke the 320 ps
 # slew limit once extracted in run route-1 (412 ps at worst), so the
 # repair aims 25% below the limits
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 15
-set_dont_touch [get_nets $loop_nets]
 repair_timing -hold -hold_margin 5
-unset_dont_touch [get_nets $loop_nets]
 detailed_placement
 check_placement
 global_connect

@@ -78,7 +78,8 @@ $(BTB_WAY_BUILD)/4_place.odb: $(BTB_WAY_BUILD)/3_pdn.odb $(BTB_WAY_FLOW)/place.t
 $(BTB_WAY_BUILD)/4_scan.odb: $(BTB_WAY_BUILD)/4_place.odb $(BTB_WAY_FLOW)/scan.tcl
 	$(call BTB_WAY_STAGE,scan,4_scan)
 
-$(BTB_WAY_BUILD)/5_cts.odb: $(BTB_WAY_BUILD)/4_scan.odb $(BTB_WAY_FLOW)/cts.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
+$(BTB_WAY_BUILD)/5_cts.odb: $(BTB_WAY_BUILD)/4_scan.odb $(BTB_WAY_FLOW)/cts.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl \
+                            $(BTB_WAY_FLOW)/far_leaves.tcl
 	$(call BTB_WAY_STAGE,cts,5_cts)
 
 $(BTB_WAY_BUILD)/5_route.odb: $(BTB_WAY_BUILD)/5_cts.odb $(BTB_WAY_FLOW)/route.tcl
