@@ -188,7 +188,10 @@ $(ECO_WAY_BUILD)/5_route.spef: $(ECO_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/extr
 $(ECO_WAY_BUILD)/5_eco.odb: $(ECO_WAY_BUILD)/5_route.spef $(BTB_WAY_FLOW)/eco.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
 	$(call ECO_WAY_STAGE,eco,5_eco)
 
-$(ECO_WAY_BUILD)/6_final.gds: $(ECO_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/final.tcl
+$(ECO_WAY_BUILD)/5_trim.odb: $(ECO_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/trim.tcl
+	$(call ECO_WAY_STAGE,trim,5_trim)
+
+$(ECO_WAY_BUILD)/6_final.gds: $(ECO_WAY_BUILD)/5_trim.odb $(BTB_WAY_FLOW)/final.tcl
 	$(call ECO_WAY_STAGE,final,6_final)
 
 # The final stage writes the database together with the stream

@@ -31,7 +31,7 @@ BTB_WAY_STAGE = cd $(BTB_WAY_ROOT) && mkdir -p $(BTB_WAY_BUILD)/logs && \
                 grep '^Stage' $(BTB_WAY_BUILD)/logs/$(2).log
 
 .PHONY: btb_way-synth btb_way-floorplan btb_way-pdn btb_way-place btb_way-scan btb_way-cts \
-        btb_way-route btb_way-eco btb_way-ir-sources btb_way-repair btb_way-final btb_way-report btb_way-views btb_way-clean
+        btb_way-route btb_way-eco btb_way-trim btb_way-ir-sources btb_way-repair btb_way-final btb_way-report btb_way-views btb_way-clean
 
 btb_way-synth:     $(BTB_WAY_BUILD)/1_synth.v
 btb_way-floorplan: $(BTB_WAY_BUILD)/2_floorplan.odb
@@ -41,6 +41,7 @@ btb_way-scan:      $(BTB_WAY_BUILD)/4_scan.odb
 btb_way-cts:       $(BTB_WAY_BUILD)/5_cts.odb
 btb_way-route:     $(BTB_WAY_BUILD)/5_route.odb
 btb_way-eco:       $(BTB_WAY_BUILD)/5_eco.odb
+btb_way-trim:      $(BTB_WAY_BUILD)/5_trim.odb
 btb_way-repair:    $(BTB_WAY_BUILD)/5_repair.odb
 btb_way-final:     $(BTB_WAY_BUILD)/6_final.gds $(BTB_WAY_BUILD)/6_final.png
 btb_way-report:    $(BTB_WAY_BUILD)/reports/6_final.rpt
@@ -98,8 +99,12 @@ $(BTB_WAY_BUILD)/5_route.spef: $(BTB_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/extr
 $(BTB_WAY_BUILD)/5_eco.odb: $(BTB_WAY_BUILD)/5_route.spef $(BTB_WAY_FLOW)/eco.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
 	$(call BTB_WAY_STAGE,eco,5_eco)
 
+# Flavour swaps on the ECO stage's result, extracted afresh
+$(BTB_WAY_BUILD)/5_trim.odb: $(BTB_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/trim.tcl
+	$(call BTB_WAY_STAGE,trim,5_trim)
+
 # The final stage writes the database, the DEF and the GDS together
-$(BTB_WAY_BUILD)/6_final.gds: $(BTB_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/final.tcl
+$(BTB_WAY_BUILD)/6_final.gds: $(BTB_WAY_BUILD)/5_trim.odb $(BTB_WAY_FLOW)/final.tcl
 	$(call BTB_WAY_STAGE,final,6_final)
 
 $(BTB_WAY_BUILD)/reports/6_final.rpt: $(BTB_WAY_BUILD)/6_final.gds $(BTB_WAY_FLOW)/report.tcl
