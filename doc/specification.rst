@@ -745,8 +745,9 @@ registers to every array. The tree and route stages buffer the inputs,
 which the tag and target arrays of a bank share. Once routed, six address
 pins of the odd target array missed at FF by up to 8.3 ps (run route-4), so
 the ECO stage puts a hold buffer of its own in front of each array pin that
-misses at FF and has at least 30 ps of setup to spare at SS. The buffers
-take about 45 ps at SS from the margin. The top's latest arrival at these
+misses at FF and has at least 40 ps of setup to spare at SS, and a trim
+stage swaps flavours on the freshly extracted result. The buffers take
+about 45 ps at SS from the margin. The top's latest arrival at these
 inputs, measured as for the staged inputs below (864.6 ps at SS in run
 route-3), counts no credit for the clock path that the launching and
 capturing registers share, and lies above the 800 ps maximum. The loop is

@@ -188,8 +188,9 @@ $(ECO_WAY_BUILD)/5_route.spef: $(ECO_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/extr
 $(ECO_WAY_BUILD)/5_eco.odb: $(ECO_WAY_BUILD)/5_route.spef $(BTB_WAY_FLOW)/eco.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
 	$(call ECO_WAY_STAGE,eco,5_eco)
 
-$(ECO_WAY_BUILD)/5_trim.odb: $(ECO_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/trim.tcl
+$(ECO_WAY_BUILD)/5_trim.odb: $(ECO_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/trim.tcl $(BTB_WAY_FLOW)/trim_apply.tcl
 	$(call ECO_WAY_STAGE,trim,5_trim)
+	$(call ECO_WAY_STAGE,trim_apply,5_trim_apply)
 
 $(ECO_WAY_BUILD)/6_final.gds: $(ECO_WAY_BUILD)/5_trim.odb $(BTB_WAY_FLOW)/final.tcl
 	$(call ECO_WAY_STAGE,final,6_final)

@@ -25,7 +25,8 @@ set stages {
   repair    {input 5_route.odb     scripts {repair.tcl}                      output 5_repair.odb    corners {slow}}
   extract   {input 5_route.odb     scripts {extract.tcl}                     output {}              corners {slow}}
   eco       {input 5_route.odb     scripts {eco.tcl}                         output 5_eco.odb       corners {slow fast}}
-  trim      {input 5_eco.odb       scripts {trim.tcl}                        output 5_trim.odb      corners {slow fast}}
+  trim      {input 5_eco.odb       scripts {trim.tcl}                        output {}              corners {slow fast}}
+  trim_apply {input 5_eco.odb      scripts {trim_apply.tcl}                  output 5_trim.odb      corners {slow}}
   final     {input 5_trim.odb      scripts {final.tcl}                       output 6_final.odb     corners {slow fast}}
   report    {input 6_final.odb     scripts {report.tcl}                      output {}              corners {slow fast}}
 }

@@ -100,8 +100,9 @@ $(BTB_WAY_BUILD)/5_eco.odb: $(BTB_WAY_BUILD)/5_route.spef $(BTB_WAY_FLOW)/eco.tc
 	$(call BTB_WAY_STAGE,eco,5_eco)
 
 # Flavour swaps on the ECO stage's result, extracted afresh
-$(BTB_WAY_BUILD)/5_trim.odb: $(BTB_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/trim.tcl
+$(BTB_WAY_BUILD)/5_trim.odb: $(BTB_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/trim.tcl $(BTB_WAY_FLOW)/trim_apply.tcl
 	$(call BTB_WAY_STAGE,trim,5_trim)
+	$(call BTB_WAY_STAGE,trim_apply,5_trim_apply)
 
 # The final stage writes the database, the DEF and the GDS together
 $(BTB_WAY_BUILD)/6_final.gds: $(BTB_WAY_BUILD)/5_trim.odb $(BTB_WAY_FLOW)/final.tcl

@@ -7,7 +7,9 @@
 # buffers, behind a shared input buffer with 100 to 120 ps of slew, took 85
 # to 94 ps at SS once extracted and broke setup by up to 9.5 ps. The routed
 # database is extracted again here, and the failing paths take other
-# flavours, which keep every footprint and route.
+# flavours, which keep every footprint and route. Extraction drops the
+# router's patches from the database, so the swaps are written out here
+# and made on the routed database by trim_apply.tcl.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_trim.spef
@@ -107,8 +109,11 @@ for {set round 0} {$round < 10 && [slack min fast] < $margin} {incr round} {
 }
 
 puts [format "After: setup %.1f ps at SS, hold %.1f ps at FF" [slack max slow] [slack min fast]]
+set file [open $build_dir/5_trim_swaps.tcl w]
 foreach change $swaps {
   puts [format "Swapped %-40s %-28s to %s" {*}$change]
+  puts $file [list trim_swap [lindex $change 0] [lindex $change 2]]
 }
+close $file
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
