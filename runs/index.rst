@@ -28,6 +28,7 @@ route-2      btb_way    GDS          -49.3    -103.7    -2.8 (FF)    0         6
 route-2      btb_top    GDS          +5.9     0.0       -11.5 (FF)   0         0      1,719.8      Top Level on the Routed Partition
 route-3      btb_way    GDS          +2.4     0.0       -14.1 (SS)   0         0      2,220.6      Closure Run of the Partition
 route-3      btb_top    GDS          -3.6     -3.6      -17.8 (FF)   0         0      1,737.6      Closure Run of the Top Level
+eco-trial-1  btb_way    clock tree   +6.0     0.0       -23.6 (FF)   --        --     2,210.5      Final Revision on the Base Database, Trial
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -66,7 +67,9 @@ runs`` give the results of the project's own scripts on the routed data of
 ``route-1``: flat timing, skew across the hierarchy, SLVT share,
 utilization and idle power, and the scan shift and reset simulations.
 The final revision's patch and its synthesized area are described in
-``eco/README.rst``.
+``eco/README.rst``. Run ``eco-trial-1`` laid its netlists onto the base
+databases of ``route-3`` and took the partition through its tree stage;
+its row gives the tree stage's figures.
 
 4 Sign-off record
 =================

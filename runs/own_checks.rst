@@ -536,12 +536,60 @@ Idle power, TT                       1.272 of 26.130 mW, 4.9%                   
 ===================================  ==========================================  =======
 
 Register to register, hold at FF misses on the top's scan-data paths in
-``u_fetch`` (the top's own miss, runs/btb_top_route3.rst). The loop's
-lookup inputs, whose hold the partition's own run misses at SS against
-its assumed minimum delay, pass in flat timing at both corners (inputs
-group +41.2 ps at SS and +27.7 ps at FF in func mode). The skew grew
+``u_fetch`` (the top's own miss, runs/btb_top_route3.rst). The inputs
+group figures (+41.2 ps at SS and +27.7 ps at FF in func mode) are the
+top's own input ports, not the loop: the loop starts at the partitions'
+result registers and falls in the register group. The loop-hold check
+added since (section 3.6) gives -10.6 ps at FF on this data, from
+``u_way0``'s result registers into the even target array of ``u_way2``,
+so the loop's hold at FF failed in run ``route-3``. The skew grew
 because the partition's registers spread over 109 ps in its timing views
 and the partition pins differ by 20 ps between the copies.
+
+
+3.6 Flow data of run route-4
+----------------------------
+
+The checks were run with ``make check-own CHECKS_DATA=flow`` at 04:12 UTC
+on the final databases of run ``route-4`` (partition 14,107 cells, top
+12,387 cells). The partition's database was the one of its first trim
+stage, which lacks one M2 patch of the router (runs/btb_way_route4.rst,
+section 2.3) and has the same cells and flavours as the final one. The
+loop-hold check (``flat/loop_hold``) is new: from every partition's result
+registers to every array's address pins, at SS and FF. On the route-3 data
+it failed at FF with -10.6 ps, from ``u_way0`` into the even target array
+of ``u_way2``. The results are given in the following table.
+
+===================================  ==========================================  =======
+Item                                 Figure                                      Verdict
+===================================  ==========================================  =======
+Setup, func, SS                      WNS +11.5 ps                                PASS
+Hold, func, SS / FF                  WNS +17.2 / -13.3 ps                        FAIL
+Hold, capture, SS / FF               WNS +12.1 / -13.3 ps                        FAIL
+Hold, shift, SS / FF                 WNS +16.5 / -2.1 ps, fetch_address[7]       FAIL
+Redirect loop, worst of 16 pairs     +31.4 ps, u_way0 to u_way3                  PASS
+Loop hold, worst copy, SS / FF       +132.3 / +29.4 ps                           PASS
+Port reference, every mode           within 1.0 ps of the top's mean             PASS
+Launch-to-capture skew, SS / FF      123.8 / 55.0 ps                             FAIL
+Loop skew, worst pair, SS            -36.4 ps, u_way2 and u_way3 to the odd      FAIL
+                                     tag arrays of u_way0 and u_way1
+SLVT share, partition / top / block  8.726% / 9.098% / 8.793%                    PASS
+Utilization                          46.60%, 47.03% with final cells             PASS
+Idle power, TT                       1.272 of 25.915 mW, 4.9%                    PASS
+===================================  ==========================================  =======
+
+Hold at FF misses from the result registers of ``u_way0`` and ``u_way1``
+into the top's region array ``u_fetch.g_region[1]`` (-13.3 and -8.5 ps)
+and into ``u_fetch.t_target`` (-3.9 ps at worst). The top's own sign-off,
+which times these paths through the partition's timing views, passes
+them. The shift mode misses by 2.1 ps from ``fetch_address[7]`` into
+``u_fetch.staged_address[7]``. The skew across the hierarchy stays over its
+limit at SS, between early top registers (``u_arbiter.slot_line[4]`` at
+384.5 ps) and late registers of the east pair (``u_way2`` up to 506.2 ps).
+The east pair's clock pins come 16.8 ps after the west pair's
+(runs/btb_top_route4.rst, section 2.3), which also gives the four loop
+pairs from the east pair into the west pair's odd tag arrays their
+-36.4 ps.
 
 
 4 Fault runs
