@@ -29,6 +29,9 @@ route-2      btb_top    GDS          +5.9     0.0       -11.5 (FF)   0         0
 route-3      btb_way    GDS          +2.4     0.0       -14.1 (SS)   0         0      2,220.6      Closure Run of the Partition
 route-3      btb_top    GDS          -3.6     -3.6      -17.8 (FF)   0         0      1,737.6      Closure Run of the Top Level
 eco-trial-1  btb_way    clock tree   +6.0     0.0       -23.6 (FF)   --        --     2,210.5      Final Revision on the Base Database, Trial
+route-4a     btb_way    GDS          +4.5     0.0       -7.3 (FF)    0         0      2,205.6      Second Closure Run of the Partition
+route-4c     btb_way    GDS          -9.5     -14.6     -0.2 (FF)    0         --     --           Second Closure Run of the Partition
+route-4      btb_way    GDS          +2.6     0.0       -0.2 (FF)    0         0      2,207.3      Second Closure Run of the Partition
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
