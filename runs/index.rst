@@ -32,6 +32,7 @@ eco-trial-1  btb_way    clock tree   +6.0     0.0       -23.6 (FF)   --        -
 route-4a     btb_way    GDS          +4.5     0.0       -7.3 (FF)    0         0      2,205.6      Second Closure Run of the Partition
 route-4c     btb_way    GDS          -9.5     -14.6     -0.2 (FF)    0         --     --           Second Closure Run of the Partition
 route-4      btb_way    GDS          +2.6     0.0       -0.2 (FF)    0         0      2,207.3      Second Closure Run of the Partition
+route-4      btb_top    GDS          +10.8    0.0       +6.0 (FF)    0         --     --           Second Closure Run of the Top Level
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -91,3 +92,8 @@ build/signoff/btb_top_full`` and ``signoff run signoff/btb_way.toml -j 5
 index come from those runs; the partition's hold is its loop-input miss at
 SS against its assumed minimum delay, and the top's setup is its miss on
 ``rst_n`` into the synchronizer.
+
+Run ``route-4`` rewrote the partition's row from its full run with
+``--record`` (``signoff run signoff/btb_way.toml -j 5 --record --out
+build/signoff/btb_way_full``). The top's full run of ``route-4`` was
+stopped in its DRC, so its row is still that of ``route-3``.

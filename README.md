@@ -15,26 +15,30 @@ The design is specified in `doc/specification.rst` and its ports in
 
 ## Status and RTL freeze
 
-Both levels were rebuilt from synthesis to GDS in closure run `route-3`
-and each had a full sign-off run in every mode (func, capture, shift) on
-its routed database. Both ended SIGNOFF FAIL, and every miss stands in
-`signoff/pending` with its figure and cause. The design is not signed
-off.
+Both levels were rebuilt in the second closure run, `route-4`, and each
+had a full sign-off run in every mode (func, capture, shift) on its routed
+database. The design is not signed off: the partition ends SIGNOFF FAIL on
+one hold endpoint at FF, 0.2 ps short, and the top on one port register
+clocked 64.1 ps ahead of its mean at SS (limit 55.6 ps) and on its levels
+check, which needs the partition PASS. Every miss stands in
+`signoff/pending` with its figure and cause.
 
-Run `route-3` cleared at the partition its setup miss (-49.3 ps to
-+2.4 ps at SS), its hold miss at FF, every router marker, the LVS short
-and the DRC marker; at the top it cleared the IR drop (5.4% to 1.42%
-against 2%), the test modes' hold miss on `rst_n` and 133 of the 170 slew
-violations. Still open at the partition are hold at SS on the redirect
-loop's lookup inputs against its assumed minimum input delay (-14.1 ps;
-flat timing passes), the port registers' clock skew (63.1 ps against
-55.6 ps) and the IR drop (1.04% against 1%). Still open at the top are
-setup on `rst_n` into the synchronizer (-3.6 ps), hold at FF on scan-data
-paths in `u_fetch` (-17.8 ps), 37 slew pins on buffers into the update
-inputs of `u_way0` and `u_way1`, and the skew across the hierarchy
-(154.2 ps against 100 ps). The top's tree stage of run `route-3` ran an
-earlier version of `flow/btb_top/cts.tcl` than the one committed
-(runs/btb_top_route3.rst, section 1).
+Run `route-4` cleared at the partition its IR drop (1.04% to 0.41%
+against 1%), its port-register skew (63.1 to 28.3 ps against 55.6 ps) and
+the hold miss of its loop inputs, and at the top its setup miss on
+`rst_n`, its hold misses at FF and its slew pins
+(runs/btb_way_route4.rst, runs/btb_top_route4.rst). The loop inputs now
+take hold buffers, with budgets derived from what the top delivers
+(specification, section 10.2). Still open: the partition's one hold
+endpoint at FF; in flat timing across both levels, hold at FF from the
+west partitions' result registers into the top's region array (-13.3 ps)
+and a 2.1 ps hold miss at FF in shift mode; and the skew across the
+hierarchy at SS (123.8 ps against 100 ps, 55.0 ps at FF), where the east
+pair of partitions is clocked 16.8 ps after the west pair
+(runs/own_checks.rst, section 3.6). The top's placement, tree and routing
+of run `route-4` used the views of an earlier database of the same
+partition run, whose loop-input hold arcs differed; its ECO, final and
+sign-off stages used the final ones.
 
 The RTL of the base revision is frozen at commit `a80966d`. The outlines
 are given in the following table (specification, section 9); the
@@ -48,31 +52,35 @@ revision, within the ceilings of RTL freeze.
 
 The final revision's change is the patch `eco/final_snoop.patch`. Its
 synthesis (`make eco-area`) adds 16.6 um2 (0.9%) to the partition and
-46.5 um2 to the top. Its bench and mutant runs pass (runs/final_bench.rst);
-its layout has not been built.
+46.5 um2 to the top. Its bench and mutant runs pass (runs/final_bench.rst).
+Its layout flow lays the final netlists onto the base's databases and then
+runs the base's stages (`eco/layout.mk`); it has taken the partition
+through its tree stage on the route-3 base (runs/eco_trial_1.rst) and has
+not been routed.
 
 ## Targets and results
 
 The partition's and the top's figures come from their full sign-off runs
-of run `route-3` (runs/btb_way_route3.rst, runs/btb_top_route3.rst).
+of run `route-4` (runs/btb_way_route4.rst, runs/btb_top_route4.rst); the
+top's run was stopped in its DRC, before its mutant and levels checks.
 Figures across both levels come from the project's own checks on the
-final databases of that run (runs/own_checks.rst, section 3.5).
+final databases of that run (runs/own_checks.rst, section 3.6).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +2.4 ps; top -3.6 ps (rst_n only); flat -3.6 ps | sign-off runs of both levels; runs/own_checks.rst |
-| Hold at SS and FF | >= 0 | partition -14.1 ps at SS on the loop inputs (assumed minimum delay); top -17.8 ps at FF in func and capture; flat register to register -17.8 ps at FF | as above |
-| Redirect loop, worst pair | 1.111 ns | +78.9 ps, u_way0 to u_way2, flat at SS | runs/own_checks.rst |
-| Skew across the hierarchy | 100 ps | 154.2 ps at SS, 110.8 ps at FF (loop pairs +37.4 ps at SS against 30) | runs/own_checks.rst |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +2.6 ps; top +10.8 ps; flat +11.5 ps | sign-off runs of both levels; runs/own_checks.rst |
+| Hold at SS and FF | >= 0 | partition -0.2 ps at FF on one loop input; top +6.0 ps at FF; flat -13.3 ps at FF (partition results into the top's region array) | as above |
+| Redirect loop, worst pair | 1.111 ns | setup +31.4 ps (u_way0 to u_way3), hold +29.4 ps at FF, flat | runs/own_checks.rst |
+| Skew across the hierarchy | 100 ps | 123.8 ps at SS, 55.0 ps at FF (loop pairs -36.4 ps at SS against 30) | runs/own_checks.rst |
 | Request to prediction | at most 7 cycles | 6 cycles, 7 behind a due refill write | bench run `test=latency` |
 | Throughput | 1 per cycle, 2 bubbles per taken | 15358 cycles, 5120 predictions, 5120 taken: loss -2 | bench run `test=workload` |
-| SLVT share | at most 35% of cells | 8.5% of the block (partition 8.4%, top 9.3%) | runs/own_checks.rst |
-| Partition utilization | 47% final | 46.9% base, 47.3% with the final revision's cells | runs/own_checks.rst |
+| SLVT share | at most 35% of cells | 8.8% of the block (partition 8.7%, top 9.1%) | runs/own_checks.rst |
+| Partition utilization | 47% final | 46.6% base, 47.0% with the final revision's cells | runs/own_checks.rst |
 | Die area | partition 9,894 um2, top 102,877 um2 | 9,786 um2; 102,876 um2 | sign-off runs of both levels |
 | Top outline | 2:1, channels at most 12 um | 453.6 x 226.8 um, channels 11.77 um | runs/btb_top_route.rst |
-| Idle power | at most 15% of full load | 4.9% (1.272 of 26.130 mW at TT), base revision | runs/own_checks.rst |
-| Static IR drop | 1% partition, 2% top | partition 1.04% VDD, 0.82% VSS (miss); top 1.42% VDD, 1.36% VSS | sign-off runs of both levels |
-| DRC | no class beyond a stock block's | partition 0; top see runs/btb_top_route3.rst | sign-off runs of both levels |
+| Idle power | at most 15% of full load | 4.9% (1.272 of 25.915 mW at TT), base revision | runs/own_checks.rst |
+| Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 0.90% VDD, 0.55% VSS | sign-off runs of both levels |
+| DRC | no class beyond a stock block's | partition 0; top not finished in run route-4 (clean in route-3) | sign-off runs of both levels |
 
 ## Verification
 
@@ -120,6 +128,8 @@ built-in slang reader, Verilator, and rumur for the ordering models.
 | `make model` | The two Murphi ordering models (outside CI) |
 | `make btb_way-final btb_way-views` | Partition: synthesis to GDS, then its LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make btb_top-final` | Top: synthesis to GDS on the partition's views |
+| `make signoff` | Release run: both levels to GDS, the sign-off command on each, the project's checks and simulations, the final revision's layout on the base databases with its own sign-off, and the hand-off views |
+| `make eco-btb_way-final eco-btb_top-final` | Final revision: its netlists on the base's floorplan, pins, arrays and grid, then the base's stages |
 | `signoff run signoff/btb_way.toml` | Full sign-off of the partition (then the same for `btb_top.toml`) |
 | `make check-own` | The project's flat timing, hierarchy skew, SLVT, utilization and idle-power checks on the sign-off data (`check-own-faults` runs each on a broken input) |
 | `make scan-shift reset-four-state` | Scan shift through every chain of both final netlists, and the four-state reset simulation |
