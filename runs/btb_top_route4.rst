@@ -106,7 +106,7 @@ so the skew across the hierarchy keeps the east pair's 16.8 ps (section 3).
 The full sign-off run (``signoff run signoff/btb_top.toml -j 6 --record
 --out build/signoff/btb_top_full``), started at 04:31 UTC on the final
 merge, had passed every check but one when the session's time ran out, and
-was stopped in its DRC (52 of 212 windows run), before the mutant and
+was stopped in its DRC (59 of 212 windows run), before the mutant and
 levels checks and before ``--record`` could write the top's row. Its lines
 so far::
 
