@@ -16,15 +16,16 @@ The design is specified in `doc/specification.rst` and its ports in
 ## Status and RTL freeze
 
 Both levels were rebuilt in the second closure run, `route-4`, and each
-had a full sign-off run in every mode (func, capture, shift) on its routed
-database. The design is not signed off: the partition ends SIGNOFF FAIL on
+had a sign-off run in every mode (func, capture, shift) on its routed
+database; the top's was stopped in its DRC, before its mutant and levels
+checks. The design is not signed off: the partition ends SIGNOFF FAIL on
 one hold endpoint at FF, 0.2 ps short, and the top on one port register
 clocked 64.1 ps ahead of its mean at SS (limit 55.6 ps) and on its levels
 check, which needs the partition PASS. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 Run `route-4` cleared at the partition its IR drop (1.04% to 0.41%
-against 1%), its port-register skew (63.1 to 28.3 ps against 55.6 ps) and
+against 1%), its port-register skew (63.1 to 28.2 ps against 55.6 ps) and
 the hold miss of its loop inputs, and at the top its setup miss on
 `rst_n`, its hold misses at FF and its slew pins
 (runs/btb_way_route4.rst, runs/btb_top_route4.rst). The loop inputs now
