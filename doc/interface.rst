@@ -262,8 +262,9 @@ The following rules complete the partition's behaviour.
 * ``update_snoop_byte`` and ``lookup_kind`` 3 are used by the final
   revision only.
 * Every data input of the partition has a transition budget of 150 ps,
-  which its timing views carry as the pin's ``max_transition`` and which
-  the top's repair meets at every corner. The views give inputs scalar
+  which its timing views carry as the pin's ``max_transition``. The top's
+  route stage repairs to it on global routes, and its ECO stage buffers
+  every input above 135 ps on the extracted wires, at every corner. The views give inputs scalar
   setup and hold constraints. The slow view takes them at 150 ps, so
   setup holds for any edge up to the budget, and the typical and fast
   views at ideal edges, the safe side for hold. Long top nets into the

@@ -770,6 +770,14 @@ capturing registers share, and lies above the 800 ps maximum. The loop is
 therefore judged whole by the flat timing of both levels, where it passed
 setup by 78.9 ps at SS in run route-3.
 
+The top's own timing reaches the loop only through the partition views,
+which in run route-5b put the worst pair 25.5 ps later than the flat
+timing does (+5.9 ps at ``u_way0/lookup_odd_index[7]`` against -19.6 ps at
+the odd target array behind it). The top's ECO stage therefore holds every
+path into a partition's lookup inputs to 30 ps of setup at SS, the loop's
+skew allowance, by faster flavours with hold at FF guarded, and the flat
+timing stays the measure of the loop.
+
 The compare-stage lookup inputs and the update inputs also come from top
 registers. They first had 400 ps each, which was not what the top
 delivers: in run route-2 the partition missed setup by 49.3 ps from
