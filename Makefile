@@ -99,9 +99,9 @@ ci: ci-function ci-early check-floorplan check-placed
 
 # Both levels of the base revision from RTL to GDS, the sign-off command on
 # each, the project's own checks and simulations, then the final revision
-# as an ECO on the base's databases with its own sign-off, and the
-# hand-off views. Each step runs on what the steps before it gave, and the
-# target fails at the end if any of them failed.
+# as an ECO on the base's databases with its own sign-off, checks and
+# simulations, and the hand-off views. Each step runs on what the steps
+# before it gave, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS := 5
 SIGNOFF_RUN   = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(2) \
                   > $(BUILD)/signoff/$(2).log 2>&1 || status=1; echo "$(1): $$(tail -1 $(BUILD)/signoff/$(2).log)"
@@ -115,6 +115,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-synth eco-designs eco-btb_way-final eco-btb_way-views eco-btb_top-final || status=1; \
 	$(call SIGNOFF_RUN,btb_way_final,btb_way_final); \
 	$(call SIGNOFF_RUN,btb_top_final,btb_top_final); \
+	$(MAKE) --no-print-directory check-own-final sim-checks-final || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

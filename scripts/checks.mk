@@ -9,8 +9,8 @@ CHECKS_CPUS  ?= 12,13
 CHECKS_STA   := taskset -c $(CHECKS_CPUS) sta -no_init -no_splash -threads 1 -exit
 CHECKS_ROAD  := taskset -c $(CHECKS_CPUS) openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: check-own check-own-faults check-flat-timing check-skew check-vt check-utilization check-idle-power \
-        checks-inputs
+.PHONY: check-own check-own-final check-own-faults check-flat-timing check-skew check-vt check-utilization \
+        check-idle-power checks-inputs
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -21,21 +21,38 @@ CHECKS_ROAD  := taskset -c $(CHECKS_CPUS) openroad -no_init -no_splash -threads 
 # the latest placed ones with estimated parasitics. CORNER in a SPEF path is
 # replaced by each corner's name.
 CHECKS_DATA ?= signoff
-CHECKS_OUT  := $(CHECKS_BUILD)/$(CHECKS_DATA)
+
+# The revision checked. The base's data are those of build/signoff/btb_*_full
+# and build/btb_*. CHECKS_REVISION=final (check-own-final) takes the final
+# revision's: build/signoff/btb_*_final and its flow in build/eco/btb_*
+# (eco/layout.mk), with every result in a folder of its own.
+CHECKS_REVISION ?= base
+
+ifeq ($(CHECKS_REVISION),base)
+CHECKS_SIGNOFF := full
+CHECKS_FLOW    := build
+CHECKS_OUT     := $(CHECKS_BUILD)/$(CHECKS_DATA)
+else ifeq ($(CHECKS_REVISION),final)
+CHECKS_SIGNOFF := final
+CHECKS_FLOW    := build/eco
+CHECKS_OUT     := $(CHECKS_BUILD)/$(CHECKS_DATA)_final
+else
+$(error CHECKS_REVISION is base or final, not $(CHECKS_REVISION))
+endif
 
 ifeq ($(CHECKS_DATA),signoff)
-CHECKS_TOP_NETLIST ?= build/signoff/btb_top_full/layout/final.v
-CHECKS_WAY_NETLIST ?= build/signoff/btb_way_full/layout/final.v
-CHECKS_TOP_SPEF    ?= build/signoff/btb_top_full/parasitics/CORNER.spef
-CHECKS_WAY_SPEF    ?= build/signoff/btb_way_full/parasitics/CORNER.spef
-CHECKS_WAY_DB      ?= build/signoff/btb_way_full/layout/final.odb
+CHECKS_TOP_NETLIST ?= build/signoff/btb_top_$(CHECKS_SIGNOFF)/layout/final.v
+CHECKS_WAY_NETLIST ?= build/signoff/btb_way_$(CHECKS_SIGNOFF)/layout/final.v
+CHECKS_TOP_SPEF    ?= build/signoff/btb_top_$(CHECKS_SIGNOFF)/parasitics/CORNER.spef
+CHECKS_WAY_SPEF    ?= build/signoff/btb_way_$(CHECKS_SIGNOFF)/parasitics/CORNER.spef
+CHECKS_WAY_DB      ?= build/signoff/btb_way_$(CHECKS_SIGNOFF)/layout/final.odb
 else
 ifeq ($(CHECKS_DATA),flow)
-CHECKS_TOP_DB      ?= build/btb_top/6_final.odb
-CHECKS_WAY_DB      ?= build/btb_way/6_final.odb
+CHECKS_TOP_DB      ?= $(CHECKS_FLOW)/btb_top/6_final.odb
+CHECKS_WAY_DB      ?= $(CHECKS_FLOW)/btb_way/6_final.odb
 else
-CHECKS_TOP_DB      ?= $(lastword $(wildcard $(addprefix build/btb_top/,4_place.odb 4_scan.odb 5_cts.odb)))
-CHECKS_WAY_DB      ?= $(lastword $(wildcard $(addprefix build/btb_way/,4_place.odb 4_scan.odb 5_cts.odb)))
+CHECKS_TOP_DB      ?= $(lastword $(wildcard $(addprefix $(CHECKS_FLOW)/btb_top/,4_place.odb 4_scan.odb 5_cts.odb)))
+CHECKS_WAY_DB      ?= $(lastword $(wildcard $(addprefix $(CHECKS_FLOW)/btb_way/,4_place.odb 4_scan.odb 5_cts.odb)))
 endif
 CHECKS_TOP_NETLIST := $(CHECKS_OUT)/btb_top.v
 CHECKS_WAY_NETLIST := $(CHECKS_OUT)/btb_way.v
@@ -112,9 +129,14 @@ check-vt: checks-inputs
 	$(call CHECKS_VERDICT,$(CHECKS_OUT)/vt_share.log); \
 	exit $$status
 
+# The base's figure is grown by the final revision's synthesized share of
+# cells. The final revision's database holds its own cells, so its figure is
+# taken as it is (CHECK_REVISION, scripts/utilization.tcl).
+CHECKS_UTILIZATION_ENV = $(if $(filter final,$(CHECKS_REVISION)),CHECK_REVISION=final )CHECK_DB=$(CHECKS_WAY_DB)
+
 check-utilization: checks-inputs
 	@status=0; \
-	CHECK_DB=$(CHECKS_WAY_DB) $(CHECKS_ROAD) scripts/utilization.tcl > $(CHECKS_OUT)/utilization.log 2>&1 < /dev/null; \
+	$(CHECKS_UTILIZATION_ENV) $(CHECKS_ROAD) scripts/utilization.tcl > $(CHECKS_OUT)/utilization.log 2>&1 < /dev/null; \
 	grep -E '^(core|arrays|logic|taps|decap|fill|with) ' $(CHECKS_OUT)/utilization.log; \
 	$(call CHECKS_VERDICT,$(CHECKS_OUT)/utilization.log); \
 	exit $$status
@@ -126,16 +148,34 @@ check-utilization: checks-inputs
 # The bench's workload run, built with a wrapper that dumps one window as
 # SAIF. The windows come from the run's own FIGURE lines, shifted by a
 # quarter period off the clock edges.
-CHECKS_POWER   := $(CHECKS_BUILD)/power
 CHECKS_PERIOD  := 1.111
 CHECKS_QUARTER := 0.278
 CHECKS_BENCH   := $(shell python3 -c "import json;d=json.load(open('$(CHECKS_ROOT)/design.json'));print(' '.join(d['files']+d['bench']['files']))")
-CHECKS_SIM      = taskset -c $(CHECKS_CPUS) $(CHECKS_POWER)/obj/Vidle_power_window +test=workload +period_ns=$(CHECKS_PERIOD)
 
-$(CHECKS_POWER)/obj/Vidle_power_window: $(CHECKS_BENCH) tb/models/btb_macro_models.sv scripts/idle_power_window.sv
+# The final revision's bench is built on the patched copy of the RTL that
+# eco-rtl makes (eco/eco.mk, included before this file), and its reference
+# model takes the final snoop rule from +revision=final, as in eco-bench
+ifeq ($(CHECKS_REVISION),final)
+$(if $(ECO_RTL),,$(error the final revision's idle power needs eco/eco.mk included before scripts/checks.mk))
+CHECKS_POWER     := $(CHECKS_BUILD)/power_final
+CHECKS_RTL       := $(ECO_RTL)
+CHECKS_BENCH     := $(patsubst rtl/%,$(ECO_RTL)/%,$(CHECKS_BENCH))
+CHECKS_BENCH_RTL := $(ECO_RTL)/.applied
+CHECKS_PLUSARGS  := +test=workload +revision=final +period_ns=$(CHECKS_PERIOD)
+else
+CHECKS_POWER     := $(CHECKS_BUILD)/power
+CHECKS_RTL       := rtl
+CHECKS_BENCH_RTL :=
+CHECKS_PLUSARGS  := +test=workload +period_ns=$(CHECKS_PERIOD)
+endif
+
+CHECKS_SIM = taskset -c $(CHECKS_CPUS) $(CHECKS_POWER)/obj/Vidle_power_window $(CHECKS_PLUSARGS)
+
+$(CHECKS_POWER)/obj/Vidle_power_window: $(CHECKS_BENCH) tb/models/btb_macro_models.sv scripts/idle_power_window.sv \
+                                        $(CHECKS_BENCH_RTL)
 	mkdir -p $(CHECKS_POWER)
 	taskset -c $(CHECKS_CPUS) verilator --binary --timing --trace-saif --timescale 1ns/1ps -j 2 \
-	  -Wno-fatal -Wno-lint -Wno-style --top-module idle_power_window --Mdir $(CHECKS_POWER)/obj -Irtl \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module idle_power_window --Mdir $(CHECKS_POWER)/obj -I$(CHECKS_RTL) \
 	  tb/models/btb_macro_models.sv $(CHECKS_BENCH) scripts/idle_power_window.sv \
 	  > $(CHECKS_POWER)/build.log 2>&1 || { tail -20 $(CHECKS_POWER)/build.log; echo "FAIL  power/bench  no build"; exit 1; }
 
@@ -190,6 +230,14 @@ check-own:
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# The same checks on the final revision (CHECKS_REVISION above): its sign-off
+# data, results in build/checks/signoff_final, and its idle-power bench on the
+# patched RTL in build/checks/power_final. The fault cases below are not run
+# again for it, since they test the checks, which are the same for both
+# revisions.
+check-own-final:
+	@$(MAKE) --no-print-directory check-own CHECKS_REVISION=final
 
 # -----------------------------------------------------------------------------
 # Deliberate faults

@@ -10,6 +10,7 @@ SIM_CHECK_PIN     := taskset -c $(SIM_CHECK_CORES)
 
 .PHONY: sim-checks scan-shift scan-shift-way scan-shift-top scan-shift-fault
 .PHONY: reset-four-state reset-four-state-rtl reset-four-state-fault
+.PHONY: sim-checks-final scan-shift-final scan-shift-way-final scan-shift-top-final reset-four-state-final
 
 sim-checks: scan-shift reset-four-state
 
@@ -61,3 +62,29 @@ reset-four-state-fault:
 	  $(SIM_CHECK_PIN) scripts/reset_four_state.sh > $(SIM_CHECK_DIR)/reset_fault.log 2>&1
 	grep -m 3 '^FAIL' $(SIM_CHECK_DIR)/reset_fault.log
 	grep -q '^RESET FAIL' $(SIM_CHECK_DIR)/reset_fault.log
+
+# -----------------------------------------------------------------------------
+# Final revision
+# -----------------------------------------------------------------------------
+
+# Scan shift on the final revision's netlists, from its sign-off runs, else
+# from its flow (eco/layout.mk), and the four-state reset on the patched copy
+# of the RTL that eco-rtl makes (eco/eco.mk). The fault cases test the checks,
+# which are the same for both revisions, and are not run again here.
+SIM_CHECK_FINAL_DIR    := $(SIM_CHECK_DIR)/final
+SCAN_FINAL_WAY_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/btb_way_final/layout/final.v $(BUILD)/eco/btb_way/6_final.v) $(BUILD)/eco/btb_way/6_final.v)
+SCAN_FINAL_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/btb_top_final/layout/final.v $(BUILD)/eco/btb_top/6_final.v) $(BUILD)/eco/btb_top/6_final.v)
+
+sim-checks-final: scan-shift-final reset-four-state-final
+
+scan-shift-final: scan-shift-way-final scan-shift-top-final
+
+scan-shift-way-final:
+	$(SCAN_SHIFT) --level btb_way --netlist $(SCAN_FINAL_WAY_NETLIST) --out $(SIM_CHECK_FINAL_DIR)/scan_way
+
+scan-shift-top-final:
+	$(SCAN_SHIFT) --level btb_top --netlist $(SCAN_FINAL_TOP_NETLIST) --block-netlist $(SCAN_FINAL_WAY_NETLIST) \
+	  --out $(SIM_CHECK_FINAL_DIR)/scan_top
+
+reset-four-state-final: eco-rtl
+	RESET_RTL=$(ECO_RTL) RESET_OUT=$(SIM_CHECK_FINAL_DIR)/reset $(SIM_CHECK_PIN) scripts/reset_four_state.sh

@@ -4,10 +4,13 @@
 
 # The outline is sized for 47% on the final revision, met within 1 point.
 # Its synthesized change adds 16.6 um2 to the base's 1,798.9 um2 (0.92%),
-# so the base passes when its figure grown by that share stays within 48%
+# so the base passes when its figure grown by that share stays within 48%.
+# A database of the final revision (CHECK_REVISION=final) holds its own
+# cells already, so its figure is held to the limit as it is.
 set final_limit  48.0
 set final_growth 1.0092
 set failures     0
+set revision     [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
 
 proc verdict {name ok figure} {
   global failures
@@ -19,6 +22,11 @@ proc verdict {name ok figure} {
 
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+if {$revision ni {base final}} {
+  verdict utilization 0 "could not run: CHECK_REVISION is base or final, not $revision"
+  exit 1
 }
 
 if {[catch {read_db $::env(CHECK_DB)} message]} {
@@ -75,13 +83,19 @@ set status [catch {
   set logic       [dict get $area logic]
   set with_taps   [expr {$logic + [dict get $area taps]}]
   set with_all    [expr {$with_taps + [dict get $area decap] + [dict get $area fill]}]
-  set base        [expr {100.0 * $logic / $free_area}]
-  set final       [expr {$base * $final_growth}]
+  set measured    [expr {100.0 * $logic / $free_area}]
   puts [format "%-24s %10.2f %%" "with taps" [expr {100.0 * $with_taps / $free_area}]]
   puts [format "%-24s %10.2f %%" "with taps, decap, fill" [expr {100.0 * $with_all / $free_area}]]
-  verdict utilization [expr {$final <= $final_limit}] \
-    [format "%.2f%% of %.1f um2 free core, %.3f%% with the final revision's cells, target 47%%, limit %.0f%%" \
-       $base $free_area $final $final_limit]
+  if {$revision eq "final"} {
+    verdict utilization [expr {$measured <= $final_limit}] \
+      [format "%.2f%% of %.1f um2 free core with the final revision's own cells, target 47%%, limit %.0f%%" \
+         $measured $free_area $final_limit]
+  } else {
+    set final [expr {$measured * $final_growth}]
+    verdict utilization [expr {$final <= $final_limit}] \
+      [format "%.2f%% of %.1f um2 free core, %.3f%% with the final revision's cells, target 47%%, limit %.0f%%" \
+         $measured $free_area $final $final_limit]
+  }
 
 } message]
 

@@ -133,11 +133,13 @@ built-in slang reader, Verilator, and rumur for the ordering models.
 | `make model` | The two Murphi ordering models (outside CI) |
 | `make btb_way-final btb_way-views` | Partition: synthesis to GDS, then its LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make btb_top-final` | Top: synthesis to GDS on the partition's views |
-| `make signoff` | Release run: both levels to GDS, the sign-off command on each, the project's checks and simulations, the final revision's layout on the base databases with its own sign-off, and the hand-off views |
+| `make signoff` | Release run: both levels to GDS, the sign-off command on each, the project's checks and simulations, the final revision's layout on the base databases with its own sign-off, checks and simulations, and the hand-off views |
 | `make eco-btb_way-final eco-btb_top-final` | Final revision: its netlists on the base's floorplan, pins, arrays and grid, then the base's stages |
 | `signoff run signoff/btb_way.toml` | Full sign-off of the partition (then the same for `btb_top.toml`) |
 | `make check-own` | The project's flat timing, hierarchy skew, SLVT, utilization and idle-power checks on the sign-off data (`check-own-faults` runs each on a broken input) |
+| `make check-own-final` | The same checks on the final revision's sign-off data, into `build/checks/signoff_final`, with its idle-power windows from the bench on the patched RTL (`build/checks/power_final`) |
 | `make scan-shift reset-four-state` | Scan shift through every chain of both final netlists, and the four-state reset simulation |
+| `make sim-checks-final` | The same scan shift on the final revision's netlists and the four-state reset on its patched RTL, into `build/sims/final` |
 | `make eco-area` | The final revision's patch applied to a copy of the RTL, synthesized at both levels and compared with the base |
 
 The project's own checks are `scripts/check_floorplan.tcl` (outline,
