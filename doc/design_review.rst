@@ -38,6 +38,12 @@ the partition's clock pin at the centre of its outline, where it stands
 at the centre of its north edge (section 9), and R53 is written for the
 actual site.
 
+Findings R57 to R61 come from one review, made in the same way against the
+requirements, the specification and the interface notes, of the top's ECO
+rules of run route-5c (a 30 ps setup margin into the partitions' lookup
+inputs, buffers for partition inputs over 135 ps and for scan inputs near
+their hold limit). R58 is not yet fixed.
+
 Findings R12 to R17 come from a second reading of the plan, made once the
 RTL existed. Each was given a directed bench phase, run on the RTL as it
 stood and again after any fix. R15 and R17 failed and were fixed in the
@@ -233,6 +239,20 @@ R55    Twice the spacing halves the trunk's coupling   medium    The rule covers
 R56    The 320 ps slew limit, the BUFx2 driving cell,  low       State them once in section 10.2 and in the        Top slew check against every partition input's
        the clock pin's edge and the list of budgeted             interface's port section (not yet done)           max_transition
        inputs are not given where the budget is
+R57    The loop swaps guard hold at FF only, while     high      None in the stage: flat hold at SS and FF from    Run route-5c: flat loop hold at least +176.3 ps
+       the arrays need their lookup inputs 90 ps                 every copy's result registers to every array is   at SS and +63.0 ps at FF, func hold +17.3 ps at
+       after the register mean at SS, which the top's            part of every run's own checks                    SS
+       views cannot show
+R58    The 30 ps loop margin rests on one pin of one   medium    The flat loop check stays the measure of the      Run route-5c: worst loop pair +21.1 ps flat;
+       run; a view error over 30 ps would pass the               loop (section 10.2); the margin is not derived    the final revision's own flat check
+       top and fail flat                                         per run (open)
+R59    The swaps add fast cells with no bound on the   medium    SLVT share and idle power are measured on each    Run route-5c: top SLVT 9.80% (8.86% before),
+       SLVT share or idle power                                  run's final data                                  idle power 5.0% of full load
+R60    The 135 ps slew buffers take a cell delay with  medium    Buffers between 135 and 150 ps only where the     Run route-5c: top setup at SS after the ECO
+       no setup check, after the swaps have passed               path keeps 30 ps of setup at SS (interface,
+       the path                                                  section 6)
+R61    The scan-input hold rule is not written down    low       Stated in section 8 of the specification          Run route-5c: flat hold in capture mode +17.3 ps
+                                                                                                                   at SS
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

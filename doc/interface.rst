@@ -263,8 +263,12 @@ The following rules complete the partition's behaviour.
   revision only.
 * Every data input of the partition has a transition budget of 150 ps,
   which its timing views carry as the pin's ``max_transition``. The top's
-  route stage repairs to it on global routes, and its ECO stage buffers
-  every input above 135 ps on the extracted wires, at every corner. The views give inputs scalar
+  route stage repairs to it on global routes. Its ECO stage, after the
+  flavour swaps, buffers every input above 150 ps on the extracted wires,
+  and every input above 135 ps whose path keeps 30 ps of setup at SS,
+  because sign-off's extraction can come out a few percent above the
+  flow's. The buffer stands halfway to the driver and drives that pin
+  alone. The views give inputs scalar
   setup and hold constraints. The slow view takes them at 150 ps, so
   setup holds for any edge up to the budget, and the typical and fast
   views at ideal edges, the safe side for hold. Long top nets into the

@@ -553,6 +553,12 @@ partition has 4 chains and the top 4, each at its own ``scan_in`` and
 ``scan_out`` port, so the top has 20. ASAP7 scan flip-flops have only an
 inverted output, so the chains invert.
 
+The tester drives ``scan_in`` with a minimum delay of 0 from the mean clock
+arrival at the top's registers. The top's route stage repairs hold on those
+paths, and its ECO stage puts a BUFx2 in front of every scan input of a top
+flip-flop that is within 4 ps of its hold limit at SS or FF on the
+extracted wires. A partition's own scan inputs are closed by the partition.
+
 9 Floorplan
 ===========
 
