@@ -36,6 +36,7 @@ route-4      btb_top    GDS          +10.8    0.0       +6.0 (FF)    0         -
 route-5      btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0      2,207.8      Third Closure Run of the Partition
 route-5      btb_top    GDS          +5.5     0.0       -1.3 (SS)    0         0      1,744.6      Third Closure Run of the Top Level
 route-5b     btb_top    GDS          +5.9     0.0       -0.7 (SS)    0         0      2,016.1      Top Level on the Input Edge Budget
+route-5c     btb_top    GDS          +10.3    0.0       +4.9 (FF)    0         --     --           Top Level ECO Stage with a Routing Step
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -111,3 +112,7 @@ which ended SIGNOFF FAIL on one scan-input hold endpoint at SS. Its run
 14 --record --out build/signoff/btb_top_full``), which ended SIGNOFF FAIL
 on one partition input over its transition budget, with the scan-input
 hold miss open under its pending row.
+
+Run ``route-5c`` has no row in the file: its full sign-off run was cut
+off by a shutdown of the machine after its routing item, and its figures
+in the table above are those of the flow's extraction after its ECO stage.
