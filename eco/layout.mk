@@ -185,7 +185,7 @@ $(ECO_WAY_BUILD)/5_route.odb: $(ECO_WAY_BUILD)/5_cts.odb $(BTB_WAY_FLOW)/route.t
 $(ECO_WAY_BUILD)/5_route.spef: $(ECO_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/extract.tcl
 	$(call ECO_WAY_STAGE,extract,5_extract)
 
-$(ECO_WAY_BUILD)/5_eco.odb: $(ECO_WAY_BUILD)/5_route.spef $(BTB_WAY_FLOW)/eco.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
+$(ECO_WAY_BUILD)/5_eco.odb: $(ECO_WAY_BUILD)/5_route.spef $(BTB_WAY_FLOW)/eco.tcl $(BTB_WAY_FLOW)/../eco_route.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
 	$(call ECO_WAY_STAGE,eco,5_eco)
 
 $(ECO_WAY_BUILD)/5_trim.odb: $(ECO_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/trim.tcl $(BTB_WAY_FLOW)/trim_apply.tcl
@@ -260,7 +260,7 @@ $(ECO_TOP_BUILD)/5_route.odb: $(ECO_TOP_BUILD)/5_cts.odb $(BTB_TOP_FLOW)/route.t
 $(ECO_TOP_BUILD)/5_route.spef: $(ECO_TOP_BUILD)/5_route.odb $(BTB_TOP_FLOW)/extract.tcl
 	$(call ECO_TOP_STAGE,extract,5_route_extract)
 
-$(ECO_TOP_BUILD)/5_eco.odb: $(ECO_TOP_BUILD)/5_route.odb $(ECO_TOP_BUILD)/5_route.spef $(BTB_TOP_FLOW)/eco.tcl
+$(ECO_TOP_BUILD)/5_eco.odb: $(ECO_TOP_BUILD)/5_route.odb $(ECO_TOP_BUILD)/5_route.spef $(BTB_TOP_FLOW)/eco.tcl $(BTB_TOP_FLOW)/../eco_route.tcl
 	$(call ECO_TOP_STAGE,eco,5_eco)
 
 $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/5_eco.odb $(BTB_TOP_FLOW)/final.tcl $(ECO_TOP_BUILD)/way_gds.stamp

@@ -2,6 +2,8 @@
 # eco.tcl : btb_top threshold swaps on the routed database
 # =============================================================================
 
+source [file dirname $flow_dir]/eco_route.tcl
+
 set func_sdc $project_root/constraints/btb_top_func.sdc
 
 # The three flavours of a cell share one layout, so a swap needs no new
@@ -335,7 +337,7 @@ if {[llength $slew_pins] > 0 || [dict size $scan_pins] > 0} {
   }
   puts "Slew and scan hold buffers: [llength $added], [llength $rerouted] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -droute_end_iter 10 -verbose 1
+  eco_detailed_route $block $build_dir/reports/5_eco_drc.rpt
 }
 
 puts [format "After: setup %.1f ps at SS, hold %.1f ps at FF" [slack max slow] [slack min fast]]

@@ -128,7 +128,7 @@ $(BTB_TOP_BUILD)/5_route.spef: $(BTB_TOP_BUILD)/5_route.odb $(BTB_TOP_FLOW)/extr
 	$(call BTB_TOP_STAGE,extract,5_route_extract)
 
 # Threshold swaps on the extracted routing, for the last few ps
-$(BTB_TOP_BUILD)/5_eco.odb: $(BTB_TOP_BUILD)/5_route.odb $(BTB_TOP_BUILD)/5_route.spef $(BTB_TOP_FLOW)/eco.tcl
+$(BTB_TOP_BUILD)/5_eco.odb: $(BTB_TOP_BUILD)/5_route.odb $(BTB_TOP_BUILD)/5_route.spef $(BTB_TOP_FLOW)/eco.tcl $(BTB_TOP_FLOW)/../eco_route.tcl
 	$(call BTB_TOP_STAGE,eco,5_eco)
 
 # The final stage writes the database, the DEF, the netlist and the GDS

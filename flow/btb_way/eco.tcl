@@ -2,6 +2,8 @@
 # eco.tcl : btb_way threshold swaps on the routed database
 # =============================================================================
 
+source [file dirname $flow_dir]/eco_route.tcl
+
 set func_sdc $project_root/constraints/btb_way_func.sdc
 
 # The three flavours of a cell share one layout, so a swap needs no new
@@ -456,9 +458,42 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
 }
-if {[llength $added] > 0 && [slack max slow] < min($setup_before, $margin)} {
-  puts [format "Hold buffers: setup fell to %.1f ps at SS, none kept" [slack max slow]]
-  set hold_buffers {}
+# Where the buffers together take setup at SS below its bar, those on the
+# worst setup path (the buffer itself, or its input net) come out one at a
+# time, and the rest stay. With none on that path, none is kept.
+set setup_bar [expr {min($setup_before, $margin)}]
+while {[llength $added] > 0 && [slack max slow] < $setup_bar} {
+  set path   [lindex [find_timing_paths -path_delay max -corner slow] 0]
+  set on_path {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_full_name [$pin instance]] eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend on_path [$iterm getInst]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend on_path [$iterm getNet]
+    }
+  }
+  set index -1
+  for {set k 0} {$k < [llength $added]} {incr k} {
+    lassign [lindex $added $k] buffer net old
+    if {$buffer in $on_path || $old in $on_path} {
+      set index $k
+      break
+    }
+  }
+  if {$index < 0} {
+    puts [format "Hold buffers: setup fell to %.1f ps at SS, none on its worst path, none kept" [slack max slow]]
+    set hold_buffers {}
+    break
+  }
+  set name [lindex $hold_buffers $index 0]
+  remove_hold [lindex $added $index]
+  set added        [lreplace $added $index $index]
+  set hold_buffers [lreplace $hold_buffers $index $index]
+  puts [format "Hold buffers: %s taken out from the worst setup path, setup now %.1f ps at SS" $name [slack max slow]]
 }
 foreach hold $hold_buffers {
   lassign $hold name iterm pin_name before pin
@@ -522,7 +557,7 @@ if {[llength $resized] > 0 || [llength $hold_buffers] > 0} {
   }
   puts "Sizing and hold buffers: [llength $rerouted] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -droute_end_iter 10 -verbose 1
+  eco_detailed_route $block $build_dir/reports/5_eco_drc.rpt
 }
 
 # -----------------------------------------------------------------------------

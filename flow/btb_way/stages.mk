@@ -96,7 +96,7 @@ $(BTB_WAY_BUILD)/5_repair.odb: $(BTB_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/repa
 $(BTB_WAY_BUILD)/5_route.spef: $(BTB_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/extract.tcl
 	$(call BTB_WAY_STAGE,extract,5_extract)
 
-$(BTB_WAY_BUILD)/5_eco.odb: $(BTB_WAY_BUILD)/5_route.spef $(BTB_WAY_FLOW)/eco.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
+$(BTB_WAY_BUILD)/5_eco.odb: $(BTB_WAY_BUILD)/5_route.spef $(BTB_WAY_FLOW)/eco.tcl $(BTB_WAY_FLOW)/../eco_route.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
 	$(call BTB_WAY_STAGE,eco,5_eco)
 
 # Flavour swaps on the ECO stage's result, extracted afresh

@@ -1,0 +1,91 @@
+# =============================================================================
+# eco_route.tcl : detailed route of an ECO on a routed database
+# =============================================================================
+
+# Sourced by the ECO stages of both levels once the changed nets' wires are
+# destroyed and the incremental global route has ended.
+#
+# On a routed database, detailed_route can stop with DRT-1231 (a pin without
+# an access point) on a net that the stage did not change. The message
+# names the pin; the wires of that pin's net are then destroyed too, so that
+# the router connects it afresh from its guide, and the route runs again.
+# A route that ends with markers left in its report is treated the same
+# way: the wires of every net that a marker names are destroyed and the
+# route runs again. The stage fails after five attempts on DRT-1231, or on
+# any other error; markers left after the fifth attempt are reported and
+# left to sign-off's routing check.
+
+proc eco_detailed_route {block drc_report} {
+  set attempts 5
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      set nets [eco_marker_nets $block $drc_report]
+      set count [eco_marker_count $drc_report]
+      puts "ECO route: attempt $attempt completed with $count markers"
+      if {$count == 0 || [llength $nets] == 0 || $attempt == $attempts} {
+        return
+      }
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "ECO route: wires of [llength $nets] nets named by the markers destroyed: [lmap net $nets {$net getName}]"
+      continue
+    }
+    set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0 || $attempt == $attempts} {
+      error "ECO route: attempt $attempt stopped with $message"
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO route: no instance for pin $pin of $message"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO route: no net on pin $pin of $message"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO route: attempt $attempt stopped with DRT-1231 on $pin, wires of net [$net getName] destroyed"
+    }
+  }
+}
+
+# Markers in a router report
+proc eco_marker_count {drc_report} {
+  set file [open $drc_report]
+  set count [regexp -all -line -- {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Signal nets that the markers of a router report name, each once
+proc eco_marker_nets {block drc_report} {
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {line sources} [regexp -all -inline -line -- {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline -- {\S+} $sources] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL"} {
+        error "ECO route: marker names $source, which is no net"
+      }
+      if {[$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
