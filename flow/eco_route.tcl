@@ -10,8 +10,10 @@
 # names the pin; the wires of that pin's net are then destroyed too, so that
 # the router connects it afresh from its guide, and the route runs again.
 # A route that ends with markers left in its report is treated the same
-# way: the wires of every net that a marker names are destroyed and the
-# route runs again. The stage fails after five attempts on DRT-1231, or on
+# way: the wires of every net that a marker names, and of every net on a
+# cell within 0.5 um of a marker, are destroyed and the route runs again.
+# Rerouting the named nets alone gave the same 12 markers again on the
+# final revision's partition, where they sit at pins of cells that abut. The stage fails after five attempts on DRT-1231, or on
 # any other error; markers left after the fifth attempt are reported and
 # left to sign-off's routing check.
 
@@ -33,7 +35,7 @@ proc eco_detailed_route {block drc_report} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      puts "ECO route: wires of [llength $nets] nets named by the markers destroyed: [lmap net $nets {$net getName}]"
+      puts "ECO route: wires of [llength $nets] nets at the markers destroyed"
       continue
     }
     set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text]
@@ -67,7 +69,8 @@ proc eco_marker_count {drc_report} {
   return $count
 }
 
-# Signal nets that the markers of a router report name, each once
+# Signal and clock nets that the markers of a router report name, and
+# those on the cells within 0.5 um of a marker, each once
 proc eco_marker_nets {block drc_report} {
   set file [open $drc_report]
   set text [read $file]
@@ -82,10 +85,37 @@ proc eco_marker_nets {block drc_report} {
       if {$net eq "NULL"} {
         error "ECO route: marker names $source, which is no net"
       }
-      if {[$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
-        lappend nets $net
+      lappend nets $net
+    }
+  }
+  set unit  [$block getDbUnitsPerMicron]
+  set boxes {}
+  set number {-?[0-9.]+}
+  foreach {line x1 y1 x2 y2} [regexp -all -inline -- "bbox = \\(($number), ($number)\\) - \\(($number), ($number)\\)" $text] {
+    lappend boxes [list [expr {round(($x1 - 0.5) * $unit)}] [expr {round(($y1 - 0.5) * $unit)}] \
+                        [expr {round(($x2 + 0.5) * $unit)}] [expr {round(($y2 + 0.5) * $unit)}]]
+  }
+  if {[llength $boxes] > 0} {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach near $boxes {
+        lassign $near x1 y1 x2 y2
+        if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+              lappend nets [$iterm getNet]
+            }
+          }
+          break
+        }
       }
     }
   }
-  return $nets
+  set unique {}
+  foreach net $nets {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && $net ni $unique} {
+      lappend unique $net
+    }
+  }
+  return $unique
 }
