@@ -60,6 +60,46 @@ sta::redirect_file_end
 
 # Vectorless, at the SDC's period; sign-off's figure comes from the
 # workload run
+# Worst setup and hold slack at each port bus, inputs from the port and
+# outputs to it, for the integration notes. A bus with no timed path is
+# listed as untimed, never as met.
+set ports_report $out_dir/${level}_ports_${mode}_[string tolower $corner].rpt
+set buses {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name eq "clk"} {
+    continue
+  }
+  regsub {\[[0-9]+\]$} $name {} bus
+  set direction [get_property $port direction]
+  foreach side {max min} {
+    if {$direction eq "input"} {
+      set path [lindex [find_timing_paths -from $port -path_delay $side] 0]
+    } else {
+      set path [lindex [find_timing_paths -to $port -path_delay $side] 0]
+    }
+    if {$path eq ""} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {![dict exists $buses $bus $side] || $slack < [dict get $buses $bus $side]} {
+      dict set buses $bus $side $slack
+    }
+  }
+  dict set buses $bus direction $direction
+}
+set file [open $ports_report w]
+puts $file "$level, mode $mode, corner $corner: worst slack at each port bus (ps)"
+puts $file [format "%-28s %-6s %10s %10s" Bus Dir Setup Hold]
+foreach bus [lsort [dict keys $buses]] {
+  set row {}
+  foreach side {max min} {
+    lappend row [expr {[dict exists $buses $bus $side] ? [format %+.1f [dict get $buses $bus $side]] : "untimed"}]
+  }
+  puts $file [format "%-28s %-6s %10s %10s" $bus [dict get $buses $bus direction] {*}$row]
+}
+close $file
+
 if {$mode eq "func"} {
   sta::redirect_file_begin $out_dir/${level}_power_[string tolower $corner].rpt
   report_power
