@@ -724,6 +724,42 @@ Utilization                          46.61%, 47.039% with the final revision's  
 Idle power                           1.3259 of 26.2668 mW, 5.0%                  PASS
 ===================================  ==========================================  =======
 
+3.10 Sign-off data of run release-1
+-----------------------------------
+
+The checks were run with ``make check-own`` (``CHECKS_DATA=signoff``) on
+the sign-off runs' netlists and parasitics of run ``release-1``
+(runs/release_1.rst), the base revision rebuilt into an empty build
+folder, and the simulations with ``make sim-checks`` on its sign-off
+netlists. No check printed a FAIL line. The results are given in the
+following table.
+
+===================================  ==========================================  =======
+Item                                 Run release-1                               Verdict
+===================================  ==========================================  =======
+Setup, func, SS                      WNS +4.6 ps                                 PASS
+Hold, func, SS / FF                  +17.3 / +2.0 ps                             PASS
+Setup, capture / shift, SS           +4,045.0 / +4,055.3 ps                      PASS
+Hold, capture, SS / FF               +17.3 / +2.0 ps                             PASS
+Hold, shift, SS / FF                 +13.5 / +0.3 ps                             PASS
+Port reference, func, SS / FF        midpoint 482.5 / 277.1 ps against the top   PASS
+                                     mean 482.4 / 277.0 ps
+Redirect loop, worst pair            +21.1 ps (u_way0 to u_way3)                 PASS
+Loop hold, worst copy, SS / FF       +176.3 / +63.0 ps                           PASS
+Launch-to-capture skew, SS / FF      96.4 / 56.1 ps                              PASS
+Loop skew, worst pair, SS            -23.0 ps (u_way3 to u_way2)                 PASS
+SLVT share, partition / top / block  8.771% / 9.801% / 8.973%                    PASS
+Utilization                          46.61%, 47.039% with the final revision's   PASS
+                                     cells
+Idle power                           1.3259 of 26.2668 mW, 5.0%                  PASS
+Scan shift                           4 partition chains and 20 top chains, 975   PASS
+                                     edges at 10 ns; the fault copy fails
+Four-state reset                     RESET PASS; the fault copy fails            PASS
+===================================  ==========================================  =======
+
+The figures equal those of run ``route-5c`` (section 3.9), whose
+databases the rebuild repeats.
+
 4 Fault runs
 ============
 

@@ -6,20 +6,20 @@ btb_top,bench_idle_start_ns,36941.8
 btb_top,bench_workload_cycles,15358
 btb_top,bench_workload_predictions,5120
 btb_top,bench_workload_taken,5120
-btb_top,cell_area_um2,2016.09
+btb_top,cell_area_um2,2017.1
 btb_top,core_area_um2,99955.8
 btb_top,die_area_um2,102876
 btb_top,excepted_endpoints,6
 btb_top,exceptions,7
-btb_top,hold_slack_ns,-0.000733
+btb_top,hold_slack_ns,0.004984
 btb_top,max_delays_ns,1.111
 btb_top,period_ns,1.111
-btb_top,power_mw,164.774
-btb_top,setup_slack_ns,0.005884
+btb_top,power_mw,164.788
+btb_top,setup_slack_ns,0.009705
 btb_top,synth_cells,10680
 btb_top,throughput_loss_cycles,-2
 btb_top,timed_endpoints,15524
-btb_top,wire_length_um,214041
+btb_top,wire_length_um,214013
 btb_way,bench_full_end_ns,34571
 btb_way,bench_full_start_ns,17487.3
 btb_way,bench_idle_end_ns,37275.4

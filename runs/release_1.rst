@@ -1,0 +1,128 @@
+.. ============================================================================
+.. release_1.rst : both revisions rebuilt from an empty build folder
+.. ============================================================================
+
+==========================================
+Release Run 1.0 from an Empty Build Folder
+==========================================
+
+1 Design
+========
+
+Run ``release-1`` rebuilt both levels of both revisions from the
+committed sources into an empty build folder, with the make targets that
+``make signoff`` calls, on 8 threads a flow. They were started as separate
+make runs side by side rather than as one ``make signoff``, so that the
+final revision's partition could begin once the base partition's grid
+existed: base partition (``make btb_way-final btb_way-views
+btb_way-report``), base top (``make btb_top-final btb_top-final-report``),
+final revision's synthesis (``make eco-synth eco-designs``), final
+partition (``make eco-btb_way-final eco-btb_way-views eco-btb_way-report``)
+and final top (``make eco-btb_top-final eco-btb_top-final-report``). Each
+flow runs at a fixed thread count, so the results are those that one
+``make signoff`` gives; that one command was not run end to end.
+
+Each level's sign-off was run with ``--record`` (``signoff run
+signoff/NAME.toml -j 6 --record --out build/signoff/NAME``), and then
+again with ``--release`` into a folder of its own, since the tool does not
+take both in one run.
+
+2 Base Partition
+================
+
+The base partition repeats run ``route-5`` (runs/btb_way_route5.rst)
+figure for figure: 7 groups of far leaves in the tree stage, 11 router
+markers after the route stage and none after the ECO stage, 31 hold
+buffers, 19 flavour swaps in the trim stage. The stage run times are
+given in the following table.
+
+===========  ==========  ==================================================
+Stage        Time (s)    Result
+===========  ==========  ==================================================
+synth        57          1_synth.v
+place        73          4_place.odb
+scan         20          4_scan.odb
+cts          383         5_cts.odb, 7 groups of far leaves
+route        3,431       5_route.odb, 11 router markers
+eco          1,154       5_eco.odb, 5 cells sized, 31 hold buffers, setup
+                         +3.2 ps at SS and hold +1.3 ps at FF, 0 markers
+trim         56          19 flavour swaps, setup +3.0 ps at SS
+final        26          6_final.odb, .def, .v and .gds
+views        109         three timing views, one session a corner
+===========  ==========  ==================================================
+
+Its sign-off run ended::
+
+  PASS  slack        54 of 54 items passed, 306 s
+  PASS  ir           2 of 2 items passed, 1080 s
+  PASS  drc          3 of 3 items passed, 1121 s
+  PASS  mutants      2 of 2 items passed, 1313 s
+  SIGNOFF PASS btb_way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +3.0 ps at SS (``lookup_odd_index[1]`` to the odd target
+array), hold +0.07 ps at FF (``lookup_odd_index[1]`` to the odd tag
+array), IR drop 0.41% on VDD and 0.46% on VSS, 0 router and DRC markers
+and 29 of 30 mutants caught. It wrote the same 19 figures into
+``runs/signoff.csv`` as run ``route-5``. The release run
+(``--release``) ended::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS btb_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+3 Base Top
+==========
+
+The base top repeats run ``route-5c`` (runs/btb_top_route5c.rst): the same
+eight slew buffers and scan-hold buffer, 111 faster flavours on the loop
+inputs and the same slacks. The stage run times are given in the following
+table.
+
+============  ==========  ==================================================
+Stage         Time (s)    Result
+============  ==========  ==================================================
+synth         46          1_synth.v
+place         110         4_place.odb
+scan          20          4_scan.odb
+cts           534         5_cts.odb
+route         2,675       5_route.odb, 0 router markers
+eco           1,650       5_eco.odb, setup -4.8 to +10.3 ps at SS, hold
+                          +4.9 ps at FF; 9 buffers routed with 0 markers
+final         99          6_final.odb and the merged GDS
+final_report  114         reports/6_final.rpt
+============  ==========  ==================================================
+
+Its sign-off run ended::
+
+  PASS  slack        54 of 54 items passed, 738 s
+  PASS  ir           2 of 2 items passed, 1496 s
+  PASS  mutants      2 of 2 items passed, 2828 s
+  PASS  drc          3 of 3 items passed, 4000 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS btb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures against run ``route-5b``, the last top with a sign-off run,
+are given in the following table.
+
+================================  ==================  ======================
+Item                              Run route-5b        Run release-1
+================================  ==================  ======================
+Setup at SS, func                 +5.9 ps             +9.7 ps
+Hold at FF, func                  +4.8 ps             +5.0 ps
+Hold at SS, capture and shift     -0.7 ps, 1 endpoint +18.4 ps
+Partition inputs over 150 ps      1                   0
+Port registers within 5%          18.4 ps at SS       17.9 ps at SS
+IR drop, VDD and VSS              1.46%, 1.50%        1.46%, 1.50%
+LVS, routing, DRC                 clean               clean
+Levels                            pass                pass
+Mutants caught                    27 of 30            27 of 30
+Cell area                         2,016.1 um2         2,017.1 um2
+Power                             164.77 mW           164.79 mW
+================================  ==================  ======================
+
+The run rewrote the top's row of ``runs/signoff.csv`` with ``--record``.
+The DRC deck found no marker outside the 15 rules that stock blocks
+break too, on 212 of the die's 1,058 windows. The layout picture is
+``runs/btb_top_final.png``, the same bytes as run ``route-5c``'s.
+
+The project's own checks on both levels' sign-off data all pass
+(runs/own_checks.rst, section 3.10).
