@@ -28,8 +28,9 @@ line-precise snoop invalidation of ``eco/final_snoop.patch`` and differs
 from the base only in snoop handling (section 8). Outline, pins, macro
 placement and power grid freeze at base sign-off and are the same in both
 revisions. Every figure below names the run that made it. Figures of run
-route-2 are of the base revision. Those of the final revision are given by
-its own sign-off run and are marked "see run record".
+release-1 are of the base revision, which is signed off at both levels in
+that run (runs/release_1.rst). The final revision is not yet signed off;
+its figures are marked "see run record".
 
 2 Clock
 =======
@@ -53,65 +54,71 @@ paths through them are estimates.
 ----------------------------
 
 The clock arrivals from the ``clk`` pin, in ps, are given in the following
-table. The top's own registers are taken from the top sign-off of run
-route-2 and the partitions from the top's final flow report of the same
-run, where a partition register's arrival is the arrival at the
+table for the base revision. They come from the top's final flow report
+of run release-1 (runs/release_1.rst), on the extracted wires of both
+levels, where a partition register's arrival is the arrival at the
 partition's clock pin plus the latency of the partition's routed timing
 view.
 
-=============================================  ===============  ===============  ===============
-Figure (run route-2)                           SS               TT               FF
-=============================================  ===============  ===============  ===============
-Top registers, mean arrival                    507.0            358.9            275.9
-Top registers, earliest to latest              487.5 to 562.3   341.9 to 408.7   260.8 to 320.6
-Top registers, spread                          74.7             66.8             59.9
-Top port registers, worst offset from mean     14.7             11.2             9.8
-Partition clock pins                           201.7 to 206.9   --               132.9 to 138.0
-Partition registers                            464.7 to 553.6   --               268.5 to 328.6
-Spread over both levels                        97.5             --               67.8
-Worst clock slew at a top register             --               25.6             --
-=============================================  ===============  ===============  ===============
+=============================================  ===============  ===============
+Figure (run release-1, base)                   SS               FF
+=============================================  ===============  ===============
+Top registers, mean arrival                    482.4            277.0
+Top registers, earliest to latest              464.6 to 494.5   257.8 to 286.7
+Top registers, spread                          30.0             29.0
+Partition clock pins                           197.7 to 201.0   113.0 to 116.0
+Partition registers                            459.2 to 540.8   243.3 to 293.4
+Spread over both levels                        81.6             50.1
+Region arrays against their launching          +10.8 to +11.2   +21.0 to +21.4
+registers
+=============================================  ===============  ===============
 
 The skew target is 100 ps across the hierarchy. The project's skew check
-on run route-2 measured 117.8 ps at SS and 72.3 ps at FF between launching
-and capturing registers over both levels, so the target is missed at SS in
-that run.
+measures it between launching and capturing registers over both levels
+on the sign-off data (runs/release_1.rst, project checks).
 
 The port budgets of section 3 count from the mean arrival at the top's own
 registers. The chip's tree should therefore present ``clk`` at the pin
 ahead of the clock at the neighbouring units' registers by the block's
-mean insertion delay (507.0 ps at SS and 275.9 ps at FF in run route-2),
-or take any difference from the port budgets. The final revision's
-insertion delay is given by its own run (see run record).
+mean insertion delay (482.4 ps at SS and 277.0 ps at FF in run
+release-1), or take any difference from the port budgets. The final
+revision's layout keeps the base's tree stages and settings; its arrivals
+are given by its own run record.
 
 3 Ports
 =======
 
 Every signal pin is on M5, with at least 0.144 um between pins. The pins
 of each interface lie within a span along their edge, measured from the
-west die edge in the database of run route-2. The pins freeze at base
-sign-off, so both revisions use the same positions. The ports, their
-edges, spans and budgets, and the slacks at the ports in the top sign-off
-of run route-2 are given in the following table.
+west die edge in the base database of run release-1. The pins freeze at
+base sign-off, so both revisions use the same positions. The ports, their
+edges, spans and budgets, and the worst slacks at the ports in func mode
+are given in the following table. The slacks come from the hand-off
+timing of run release-1 (``make handoff``, one session a corner, on the
+flow's final database and extraction), setup at SS and hold at FF.
 
 =================================  ===  =====  ==================  ======  ========  ========
 Ports                              Dir  Edge   Span (um)           Budget  Setup SS  Hold FF
                                                                    (ps)    (ps)      (ps)
 =================================  ===  =====  ==================  ======  ========  ========
 clk                                in   north  227.244             --      --        --
-rst_n                              in   north  202.620             --      --        --
-fetch_valid, fetch_address         in   north  203.916 to 225.084  500     +68.2     +7.2
-fetch_ready                        out  north  216.156             450     +374.8    +107.0
-predict_ready                      in   north  183.756             500     +138.5    +25.7
-predict_* outputs                  out  north  176.844 to 228.252  450     +392.6    +57.5
-refill_* inputs                    in   south  216.732 to 256.764  610     +9.9      +4.2
-refill_ready                       out  south  235.020             450     +308.4    +104.3
-snoop_* inputs                     in   south  256.908 to 267.852  560     +234.3    +31.6
-snoop_ready                        out  south  257.052             450     +226.6    +120.1
+rst_n                              in   north  198.876             --      +550.4    --
+fetch_valid, fetch_address         in   north  198.444 to 221.772  500     +48.7     +8.8
+fetch_ready                        out  north  205.932             450     +375.3    +99.0
+predict_ready                      in   north  187.644             500     +10.8     +19.4
+predict_* outputs                  out  north  176.844 to 266.124  450     +333.7    +56.4
+refill_* inputs                    in   south  199.452 to 256.764  610     +9.7      +5.0
+refill_ready                       out  south  224.796             450     +255.4    +100.5
+snoop_valid                        in   south  256.908             560     +88.4     +33.4
+snoop_line, snoop_mask             in   south  257.196 to 267.852  560     --        --
+snoop_ready                        out  south  257.052             450     +173.9    +124.6
 test_mode, scan_enable             in   south  287.436 to 288.156  --      --        --
 scan_in                            in   south  section 6           --      --        --
-scan_out                           out  south  section 6           450     +365.5    +93.0
+scan_out                           out  south  section 6           450     +366.0    +69.5
 =================================  ===  =====  ==================  ======  ========  ========
+
+In the base revision ``snoop_line`` and ``snoop_mask`` are unread, so no
+path starts at them; the final revision reads them (section 8).
 
 The budgets are for func mode and count from the mean clock arrival at the
 top's own registers, with the partitions' registers left out. An input
@@ -228,14 +235,14 @@ synchronizer's two stages. The arrays are on no chain.
 
 There are 20 chains, each with its own ``scan_in`` and ``scan_out`` bit on
 the south edge. Bit ``4i+j`` is chain ``j`` of partition ``u_way<i>``, and
-bits 19 to 16 are the top's own chains. The chains of run route-2, traced
-through the final netlists of both sign-off runs, are given in the
-following table.
+bits 19 to 16 are the top's own chains. The chains of the base revision
+in run release-1, traced through the final netlists of both sign-off
+runs, are given in the following table.
 
 =======  ======================  ==============  ==============  ==================
 Bits     Chains                  Flip-flops      Output          Span (um)
 =======  ======================  ==============  ==============  ==================
-3:0      u_way0, chains 0 to 3   719 each        inverted        39.036 to 39.900
+3:0      u_way0, chains 0 to 3   719 each        inverted        38.892 to 39.900
 7:4      u_way1, chains 0 to 3   719 each        inverted        150.204 to 151.212
 11:8     u_way2, chains 0 to 3   719 each        inverted        302.268 to 303.276
 15:12    u_way3, chains 0 to 3   719 each        inverted        413.724 to 414.732
@@ -244,16 +251,16 @@ Bits     Chains                  Flip-flops      Output          Span (um)
 =======  ======================  ==============  ==============  ==================
 
 ASAP7 scan flip-flops have only an inverted output, and every chain of run
-route-2 holds an odd number of them, so each chain inverts. ``scan_out``
+release-1 holds an odd number of them, so each chain inverts. ``scan_out``
 gives the complement of the bit shifted into ``scan_in`` 719, 489 or 487
 edges earlier, and a full load takes 719 shift cycles (7.19 us at 10 ns).
-The project's scan shift simulation on the run route-2 netlists matched
+The project's scan shift simulation on the base netlists of run release-1 matched
 every chain at its traced length and polarity over 975 edges at 10 ns. The
 final revision adds flip-flops at both levels, so its chain lengths and
 polarities are given by its own run (see run record).
 
-In the top sign-off of run route-2, setup in capture and shift mode passed
-with +4,163.6 ps at SS.
+In the top sign-off of run release-1, setup in capture and shift mode
+passed with +4,045.4 ps at SS, and hold with +18.4 ps at SS.
 
 7 Supply and power
 ==================
@@ -267,8 +274,7 @@ the height of the core and are 0.544 um wide. The frozen grid
 at a pitch of 10.8 um for each net. Below them, M6 straps 0.288 um wide
 at a 5.4 um pitch, one pair straddling the partition row's centre line,
 land on each partition's M5 straps, which are the partition's supply
-pins. The database of run route-2 predates this grid. It had 21 M7 straps
-for each net at a 21.6 um pitch, over M6 at 10.8 um.
+pins. Run release-1 is built on this grid.
 
 The chip grid must connect to every M7 strap of the top, from M8 or above,
 because the block's drop analysis feeds every strap as a source.
@@ -292,17 +298,17 @@ The measured drops are given in the following table.
 =========================================  =====  ==============  ==============  ===========================
 Level                                      Limit  VDD             VSS             Run
 =========================================  =====  ==============  ==============  ===========================
-Partition, inside                          1%     0.41%           0.33%           route-2, partition sign-off
-Top, to the partitions' pins (old grid)    2%     5.37%           5.54%           route-2, top sign-off
-Top, frozen grid, partitions' current      2%     1.42%           1.37%           trial grid-1
+Partition, inside                          1%     0.41%           0.46%           release-1, partition sign-off
+Top, to the partitions' pins               2%     1.46%           1.50%           release-1, top sign-off
 Final revision, both levels                as     see run record  see run record  final revision's sign-off
                                            above
 =========================================  =====  ==============  ==============  ===========================
 
-The partition of run route-2 was fed over its whole M5 straps. The frozen
-method feeds it only where the top's M6 straps cross them (block
-specification, section 10.1). Trial grid-1 was an analysis of the frozen
-grid on the floorplan of run route-2 with the partitions' current alone.
+Both levels use the frozen method: the partition is fed only where the
+top's M6 straps cross its M5 straps (block specification, section 10.1),
+and the top from every M7 strap. The top's 1.50% is within the 1.8% that
+the base may use, so 0.5 points of the 2% remain for the final revision's
+extra current.
 
 7.3 Power
 ---------
@@ -316,18 +322,19 @@ in the following table.
 ===========================================  ================  ===================================
 Item                                         Power (mW)        Run
 ===========================================  ================  ===================================
-Each partition (btb_way)                     36.9              route-2, partition sign-off
-Arrays of one partition                      32.1              route-2, partition sign-off
-Block total (btb_top with four partitions)   163.8             route-2, top sign-off
-Top standard cells                           5.3               route-2, top sign-off
-Region arrays, both                          11.1              route-2, top sign-off
-Idle standard-cell power, whole block        1.27 of 25.22     route-2, project checks
+Each partition (btb_way)                     37.0              release-1, partition sign-off
+Arrays of one partition                      32.1              release-1, partition sign-off
+Block total (btb_top with four partitions)   164.8             release-1, top sign-off
+Top standard cells                           5.7               release-1, top sign-off
+Region arrays, both                          11.1              release-1, top sign-off
+Idle standard-cell power, whole block        1.33 of 26.27     release-1, project checks
 Final revision, each level                   see run record    final revision's sign-off
 ===========================================  ================  ===================================
 
 The idle figure is 5.0% of full-load standard-cell power, against 15%. At
-0.7 V the block's 163.8 mW is about 234 mA on each rail, and each partition
-draws 52.7 mA (run route-2).
+0.7 V the block's 164.8 mW is about 235 mA on each rail, and each partition
+draws 52.9 mA (run release-1). The top's standard cells and region arrays
+are the top's total less four times the partition's figure.
 
 The arrays and the power that the drop analysis takes for each are given
 in the following table (estimates, block specification, section 10.1).
@@ -379,7 +386,7 @@ Refill granted before a snoop        Completes, then every valid bit    Complete
 Cell area (run eco-synth)            Base                               +16.6 um2 (0.9%) of standard
                                                                         cells in each partition, +46.5
                                                                         um2 (3.4%) in the top
-Timing, power, IR drop, chains       Run route-2 (sections 2 to 7)      See run record
+Timing, power, IR drop, chains       Run release-1 (sections 2 to 7)    See run record
 ===================================  =================================  =================================
 
 The following holds in both revisions. Every lookup and refill probe
@@ -426,20 +433,9 @@ Power reports               both        func, each corner       Vectorless power
 The kit has one set of RC rules for the slow and the fast corner, so the
 SPEF of every corner comes from the same extraction.
 
-Run route-2 is not signed off at either level. The items of its sign-off
-runs that matter to integration are given in the following table.
-
-==========================================  ================================================
-Item (run route-2)                          Figure
-==========================================  ================================================
-Partition setup at SS                       -49.3 ps into the result registers
-Partition routing and LVS                   Six router markers at the odd bank's channel
-                                            mouth, one of them a short that LVS also
-                                            reports, carried into the top's GDS
-Top hold at FF, func mode                   -11.5 ps into ``u_arbiter.region_upper``
-Top hold in capture and shift mode          -56.0 ps at SS, ``rst_n`` into the first
-                                            synchronizer stage
-Top slew                                    170 pins over 320 ps at SS, most on the
-                                            scan-enable tree
-Top static IR drop                          5.37% on VDD and 5.54% on VSS, on the old grid
-==========================================  ================================================
+The base revision's views of run release-1 are built by ``make
+handoff-base`` from the signed-off databases (both levels SIGNOFF PASS,
+runs/release_1.rst). The ports report of each mode and corner gives the
+worst setup and hold slack at each port bus (section 3). The final
+revision's views (``make handoff-final``) need its top, which run
+release-1 did not build, so they are not yet delivered.

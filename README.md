@@ -8,42 +8,44 @@ itself. The block is four identical way partitions (`btb_way`, hardened once
 and placed four times) under one top (`btb_top`), with 16 tag and target
 arrays in the partitions and 2 region arrays in the top.
 
-![Routed top level, run route-5b](runs/btb_top_final.png)
+![Routed top level, run release-1](runs/btb_top_final.png)
 
-![Routed partition, run route-5](runs/btb_way_final.png)
+![Routed partition, run release-1](runs/btb_way_final.png)
 
 The design is specified in `doc/specification.rst` and its ports in
 `doc/interface.rst`.
 
 ## Status and RTL freeze
 
-The design is not signed off. The partition's third closure run,
-`route-5`, ends SIGNOFF PASS in its full sign-off run in every mode (func,
-capture, shift), with setup +3.0 ps at SS and hold +0.07 ps at FF
-(runs/btb_way_route5.rst). The top's run `route-5` on that partition ended
-SIGNOFF FAIL on one scan-input hold endpoint, 1.3 ps short at SS in
-capture and shift mode (runs/btb_top_route5.rst). The top on main, run
-`route-5b`, ends SIGNOFF FAIL on one partition input at 209.7 ps against
-its 150 ps transition budget, with the same scan-input hold, 0.7 ps short,
-open under its pending row; its DRC, LVS, routing, IR drop, port-register
-skew, mutant and levels checks pass (runs/btb_top_route5b.rst). Every miss
-stands in `signoff/pending` with its figure and cause.
+The base revision is signed off at both levels. Run `release-1` rebuilt
+both levels from the committed sources into an empty build folder with
+the make targets that `make signoff` calls (runs/release_1.rst). The
+partition's sign-off run ends SIGNOFF PASS with setup +3.0 ps at SS and
+hold +0.07 ps at FF, and its release run (`--release`) ends SIGNOFF PASS.
+The top's sign-off run on those partitions ends SIGNOFF PASS with setup
++9.7 ps at SS, hold +5.0 ps at FF and +18.4 ps at SS in capture and shift
+mode, IR drop 1.46% on VDD and 1.50% on VSS, and no router, LVS or DRC
+marker; its levels check reads the partition's release run. The top's
+release run is given in runs/release_1.rst. The
+project's own checks pass on both levels' sign-off data: flat timing
+across both levels in every mode (setup +4.6 ps at SS, hold +2.0 ps at
+FF, the worst redirect-loop pair +21.1 ps), skew across the hierarchy
+(96.4 ps at SS, 56.1 ps at FF), SLVT share, utilization and idle power
+(5.0% of full load), and the scan shift through all 20 chains and the
+four-state reset simulation (runs/own_checks.rst, section 3.10).
+`signoff/pending` is empty.
 
-The project's flat checks across both levels now count both halves of
-every net through a partition pin; before, the top's half was dropped and
-those nets were timed with no wire (runs/own_checks.rst, section 3.7).
-They showed the partition's timing views hiding slow edges at the
-partitions' inputs and clock pins. Main therefore carries run `route-5b`:
-the views take their input constraints at a 150 ps transition budget that
-the top's repair meets, and each partition's clock pin has a trunk buffer
-of its own (runs/btb_top_route5b.rst). On that top the skew across the
-hierarchy passes at 96.4 ps at SS (118.4 ps in `route-5`), and flat setup
-at SS misses by 19.6 ps on one redirect-loop pair (-76.4 ps, five pairs,
-in `route-5`), with one scan-input hold endpoint 0.9 ps short at SS in
-capture mode (runs/own_checks.rst, section 3.8). Two faults found in
-review of that change are open: the slow view's hold constraints are
-taken at the 150 ps edge, and the partition's own constraints still drive
-its inputs with a BUFx2 (doc/design_review.rst, R51 and R54).
+Base sign-off is declared at commit `463e8af`, whose scripts rebuild run
+`release-1`. The outlines, pins, macro placement and power grid of both
+levels are frozen from there on, and the final revision is built on them.
+
+The final revision is not signed off. Its partition was built on the
+base's frozen floorplan and grid in run `release-1` (runs/release_1.rst)
+and routed, but its ECO stage ends with 12 router markers (spacing and
+shorts at pins of abutting cells) that rerouting the nets at them does not
+clear, so it has no sign-off run. Its top was not built in this run, so
+the final revision's sign-off at both levels, its own checks and
+simulations, its hand-off views and release 1.0 are still open.
 
 The RTL of the base revision is frozen at commit `a80966d`. The outlines
 are given in the following table (specification, section 9); the
@@ -59,33 +61,33 @@ The final revision's change is the patch `eco/final_snoop.patch`. Its
 synthesis (`make eco-area`) adds 16.6 um2 (0.9%) to the partition and
 46.5 um2 to the top. Its bench and mutant runs pass (runs/final_bench.rst).
 Its layout flow lays the final netlists onto the base's databases and then
-runs the base's stages (`eco/layout.mk`); it has taken the partition
-through its tree stage on the route-3 base (runs/eco_trial_1.rst) and has
-not been routed.
+runs the base's stages (`eco/layout.mk`).
 
 ## Targets and results
 
-The partition's figures come from its full sign-off run of run `route-5`
-(runs/btb_way_route5.rst), and the top's from its full sign-off run of run
-`route-5b` (runs/btb_top_route5b.rst). Figures across both levels come from
-the project's own checks on the final databases of runs `route-5` and
-`route-5b` (runs/own_checks.rst, section 3.8).
+Figures of the base revision come from run `release-1`: the partition's
+and the top's full sign-off runs, and the project's own checks on their
+data (runs/release_1.rst, runs/own_checks.rst, section 3.10).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (base, run release-1) | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.0 ps; top +5.9 ps; flat -76.4 ps (route-5), -19.6 ps (route-5b) | sign-off runs of both levels; runs/own_checks.rst |
-| Hold at SS and FF | >= 0 | partition +0.07 ps at FF; top +4.8 ps at FF in func, -0.7 ps at SS in capture and shift (one scan input); flat +2.0 ps at FF, capture mode -1.2 ps (route-5) and -0.9 ps (route-5b) at SS | as above |
-| Redirect loop, worst pair | 1.111 ns | setup -76.4 ps, 5 of 16 pairs fail (route-5); -19.6 ps, 1 pair (route-5b); hold +62.9 ps at FF, flat | runs/own_checks.rst |
-| Skew across the hierarchy | 100 ps | 118.4 ps at SS, 56.0 ps at FF (route-5); 96.4 ps at SS, 56.1 ps at FF (route-5b); loop pairs within 30 ps | runs/own_checks.rst |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.0 ps; top +9.7 ps; flat +4.6 ps | sign-off runs of both levels; project checks |
+| Hold at SS and FF | >= 0 | partition +0.07 ps at FF; top +5.0 ps at FF in func, +18.4 ps at SS in capture and shift; flat +2.0 ps at FF, +13.5 ps at SS in shift mode, +0.3 ps at FF in shift mode | as above |
+| Redirect loop, worst pair | 1.111 ns | setup +21.1 ps (u_way0 to u_way3), hold +63.0 ps at FF, flat | project checks |
+| Skew across the hierarchy | 100 ps | 96.4 ps at SS, 56.1 ps at FF; loop pairs within 23.0 ps (limit 30) | project checks |
 | Request to prediction | at most 7 cycles | 6 cycles, 7 behind a due refill write | bench run `test=latency` |
 | Throughput | 1 per cycle, 2 bubbles per taken | 15358 cycles, 5120 predictions, 5120 taken: loss -2 | bench run `test=workload` |
-| SLVT share | at most 35% of cells | 8.79% of the block (partition 8.77%, top 8.86%) (route-5) | runs/own_checks.rst |
-| Partition utilization | 47% final | 46.61% base, 47.04% with the final revision's cells (route-5) | runs/own_checks.rst |
+| SLVT share | at most 35% of cells | 8.97% of the block (partition 8.77%, top 9.80%) | project checks |
+| Partition utilization | 47% final | 46.61% base, 47.04% with the final revision's cells | project checks |
 | Die area | partition 9,894 um2, top 102,877 um2 | 9,786 um2; 102,876 um2 | sign-off runs of both levels |
 | Top outline | 2:1, channels at most 12 um | 453.6 x 226.8 um, channels 11.77 um | runs/btb_top_route.rst |
-| Idle power | at most 15% of full load | 4.9% (1.272 of 25.915 mW at TT), base revision (route-4, not run since) | runs/own_checks.rst |
+| Idle power | at most 15% of full load | 5.0% (1.326 of 26.267 mW at TT) | project checks |
 | Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.46% VDD, 1.50% VSS | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
+
+The final revision has no signed-off figure yet: its partition's flow
+figures are in runs/release_1.rst, and its top and its own checks were
+not run.
 
 ## Verification
 
