@@ -42,7 +42,9 @@ Findings R57 to R61 come from one review, made in the same way against the
 requirements, the specification and the interface notes, of the top's ECO
 rules of run route-5c (a 30 ps setup margin into the partitions' lookup
 inputs, buffers for partition inputs over 135 ps and for scan inputs near
-their hold limit). R58 is not yet fixed.
+their hold limit). R58 is not yet fixed. Run release-1 rebuilt that top
+from an empty build folder and repeated every figure of run route-5c that
+these rows cite (runs/own_checks.rst, section 3.10).
 
 Findings R12 to R17 come from a second reading of the plan, made once the
 RTL existed. Each was given a directed bench phase, run on the RTL as it

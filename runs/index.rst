@@ -37,6 +37,9 @@ route-5      btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0
 route-5      btb_top    GDS          +5.5     0.0       -1.3 (SS)    0         0      1,744.6      Third Closure Run of the Top Level
 route-5b     btb_top    GDS          +5.9     0.0       -0.7 (SS)    0         0      2,016.1      Top Level on the Input Edge Budget
 route-5c     btb_top    GDS          +10.3    0.0       +4.9 (FF)    0         --     --           Top Level ECO Stage with a Routing Step
+release-1    btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0      2,207.8      Release Run 1.0 from an Empty Build Folder
+release-1    btb_top    GDS          +9.7     0.0       +5.0 (FF)    0         0      2,017.1      Release Run 1.0 from an Empty Build Folder
+release-1    way final  ECO route    +1.3     --        -9.3 (FF)    --        12     --           Release Run 1.0 from an Empty Build Folder
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -116,3 +119,13 @@ hold miss open under its pending row.
 Run ``route-5c`` has no row in the file: its full sign-off run was cut
 off by a shutdown of the machine after its routing item, and its figures
 in the table above are those of the flow's extraction after its ECO stage.
+
+Run ``release-1`` rebuilt both levels into an empty build folder and
+rewrote both rows from full runs with ``--record`` (``signoff run
+signoff/btb_way.toml -j 6 --record --out build/signoff/btb_way_full``, the
+same for the top). Both ended SIGNOFF PASS; the partition's row did not
+change, and the top's changed in its slacks, area, power and wire length.
+Its release runs (``--release``, into ``build/signoff/btb_*_release``)
+compared their figures with those rows. The final revision's partition
+row gives its ECO stage's figures on the route stage's extraction, with
+the 12 router markers that it ended with; it has no sign-off run.

@@ -126,3 +126,63 @@ break too, on 212 of the die's 1,058 windows. The layout picture is
 
 The project's own checks on both levels' sign-off data all pass
 (runs/own_checks.rst, section 3.10).
+
+4 Final Revision's Partition
+============================
+
+The final revision's partition was laid onto the base partition's
+``3_pdn.odb`` of this run. The project's floorplan check found outline,
+rows, tracks, pins, macros, taps, blockages and both supply grids
+identical to the base (``floorplan pass: identical to the base``), and
+the stages ran up to the route stage as in the base: placement 74 s, tree
+538 s, route 3,176 s, ending with 2 router markers (M3 spacing to the
+supply straps).
+
+Its ECO stage read, on the route stage's extraction::
+
+  Before: setup -14.7 ps at SS, hold -8.7 ps at FF
+  Sizing: setup 1.3 ps at SS, hold -8.7 ps at FF on the extracted wires
+  Hold buffers: 19, setup 1.3 ps at SS, hold -9.3 ps at FF
+
+The worst setup path runs from ``lookup_start`` to ``result_type[0]``.
+Of 22 hold buffers, three before the odd target array's address pins lay
+on the worst setup path and came out one at a time; the all-or-none rule
+of the base would have dropped all 22. Its detailed route then stopped
+with DRT-1231 on a scan input that the stage had not changed
+(``u_odd_valid.g_set[138].stored[0]``); the stage now destroys that net's
+wires and routes again (``flow/eco_route.tcl``), which completed. The
+route then ended with 12 markers, six of them between the clock gate's
+two non-default-rule clock nets and the far-leaf buffers beside it
+(57.2 to 58.5 um, 48.7 to 49.0 um), three between a hold buffer's output
+and a neighbour on M2, and three shorts between ``merge_targets[12]``
+and the hold buffer before the odd tag array's ``ce_in``. Rerouting the
+nets that the markers name, and then every net on a cell within 0.5 um of
+a marker, gave the same 12 markers in each later attempt. On a fresh
+extraction, the trim stage of the earlier attempt of this run (before
+the marker rip-up was written) read setup -11.6 ps and hold +2.4 ps at
+FF, and its three flavour swaps took setup to +0.4 ps.
+
+The partition therefore has no sign-off run, and the final revision's top
+was not built. The markers' cause is not known: none of the six at the
+clock gate lies on a cell that the ECO stage placed or sized, and the
+route stage left none there.
+
+5 Hand-off Views
+================
+
+``make handoff-base`` wrote the base revision's views under
+``build/handoff/base`` from the signed-off databases: 18 timing sessions,
+one for each level, mode and corner, each printing its slacks, for
+example::
+
+  Handoff btb_way func FF: 75.2 ps setup, 0.1 ps hold
+  Handoff btb_top func SS: 9.7 ps setup, 19.5 ps hold
+  Handoff btb_top shift FF: 4439.2 ps setup, 0.3 ps hold
+
+The ECO script and the route helper had changed after the base databases
+were built, in steps that act only where a route stops or ends with
+markers, or where hold buffers break setup, none of which happened in
+the base. The run was therefore made with ``make handoff-base -o
+build/btb_way/5_eco.odb -o build/btb_top/5_eco.odb`` (and the two view
+stamps), so that make did not rebuild the signed-off databases.
+``make handoff-final`` needs the final revision's top and was not run.
