@@ -157,10 +157,15 @@ two non-default-rule clock nets and the far-leaf buffers beside it
 and a neighbour on M2, and three shorts between ``merge_targets[12]``
 and the hold buffer before the odd tag array's ``ce_in``. Rerouting the
 nets that the markers name, and then every net on a cell within 0.5 um of
-a marker, gave the same 12 markers in each later attempt. On a fresh
-extraction, the trim stage of the earlier attempt of this run (before
-the marker rip-up was written) read setup -11.6 ps and hold +2.4 ps at
-FF, and its three flavour swaps took setup to +0.4 ps.
+a marker, gave the same 12 markers in each of the five attempts. On a
+fresh extraction the trim stage then read::
+
+  Before: setup -11.2 ps at SS, hold 2.0 ps at FF
+  After: setup -0.0 ps at SS, hold 2.0 ps at FF
+
+after three flavour swaps, and the final report gave 2,240.3 um2 of
+standard cells, 14,381 cells and 47.3% utilization. The stage took
+5,361 s, most of it in the five detailed routes.
 
 The partition therefore has no sign-off run, and the final revision's top
 was not built. The markers' cause is not known: none of the six at the
