@@ -19,7 +19,9 @@ The design is specified in `doc/specification.rst` and its ports in
 
 The base revision is signed off at both levels. Run `release-1` rebuilt
 both levels from the committed sources into an empty build folder with
-the make targets that `make signoff` calls (runs/release_1.rst). The
+the make targets that `make signoff` calls, run side by side
+(runs/release_1.rst); the single `make signoff` was not run end to end,
+and it ends with an error while the final revision is open. The
 partition's sign-off run ends SIGNOFF PASS with setup +3.0 ps at SS and
 hold +0.07 ps at FF, and its release run (`--release`) ends SIGNOFF PASS.
 The top's sign-off run on those partitions ends SIGNOFF PASS with setup
@@ -41,9 +43,10 @@ levels are frozen from there on, and the final revision is built on them.
 
 The final revision is not signed off. Its partition was built on the
 base's frozen floorplan and grid in run `release-1` (runs/release_1.rst)
-and routed, but its ECO stage ends with 12 router markers (spacing and
-shorts at pins of abutting cells) that rerouting the nets at them does not
-clear, so it has no sign-off run. Its top was not built in this run, so
+and routed, but its ECO stage ends with 12 router markers (spacing at the
+clock gate's clock nets and shorts at two hold buffers, cause not yet
+known) that rerouting the nets at them does not clear, so it has no
+sign-off run. Its top was not built in this run, so
 the final revision's sign-off at both levels, its own checks and
 simulations, its hand-off views and release 1.0 are still open.
 
