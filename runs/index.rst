@@ -39,7 +39,7 @@ route-5b     btb_top    GDS          +5.9     0.0       -0.7 (SS)    0         0
 route-5c     btb_top    GDS          +10.3    0.0       +4.9 (FF)    0         --     --           Top Level ECO Stage with a Routing Step
 release-1    btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0      2,207.8      Release Run 1.0 from an Empty Build Folder
 release-1    btb_top    GDS          +9.7     0.0       +5.0 (FF)    0         0      2,017.1      Release Run 1.0 from an Empty Build Folder
-release-1    way final  ECO route    +1.3     --        -9.3 (FF)    --        12     --           Release Run 1.0 from an Empty Build Folder
+release-1    way final  GDS          -0.0     --        +2.0 (FF)    --        12     2,240.3      Release Run 1.0 from an Empty Build Folder
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -127,5 +127,6 @@ same for the top). Both ended SIGNOFF PASS; the partition's row did not
 change, and the top's changed in its slacks, area, power and wire length.
 Its release runs (``--release``, into ``build/signoff/btb_*_release``)
 compared their figures with those rows. The final revision's partition
-row gives its ECO stage's figures on the route stage's extraction, with
-the 12 router markers that it ended with; it has no sign-off run.
+row gives its trim stage's figures on a fresh extraction and its final
+report's cell area, with the 12 router markers that its ECO stage ended
+with; it has no sign-off run.
