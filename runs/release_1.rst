@@ -168,7 +168,12 @@ standard cells, 14,381 cells and 47.3% utilization. The stage took
 5,361 s, most of it in the five detailed routes.
 
 The partition therefore has no sign-off run, and the final revision's top
-was not built. The markers' cause is not known: none of the six at the
+was not built. A trial outside the flow then destroyed every signal and
+clock wire of the ECO stage's database (14,933 nets, guides kept) and ran
+``detailed_route -droute_end_iter 10`` on 8 threads from the guides; it
+ended with 0 markers after 31 minutes of detailed routing, about 38 in
+all (``Trial: 0 markers``). Its
+timing was not read. The ECO stage does not yet take that step. The markers' cause is not known: none of the six at the
 clock gate lies on a cell that the ECO stage placed or sized, and the
 route stage left none there.
 
@@ -191,3 +196,30 @@ the base. The run was therefore made with ``make handoff-base -o
 build/btb_way/5_eco.odb -o build/btb_top/5_eco.odb`` (and the two view
 stamps), so that make did not rebuild the signed-off databases.
 ``make handoff-final`` needs the final revision's top and was not run.
+
+6 Release Runs
+==============
+
+The release runs (``signoff run signoff/NAME.toml -j 5 --release --out
+build/signoff/NAME_release`` for the partition, ``-j 6`` for the top)
+compared their figures with the rows that the ``--record`` runs had
+written. They ended::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS btb_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS btb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The final revision's configurations (``signoff/btb_way_final.toml`` and
+``signoff/btb_top_final.toml``) were not run, so release 1.0, which needs
+both revisions, is not reached.
+
+7 Open Points
+=============
+
+* The final partition's 12 router markers (section 4); the trial's full
+  reroute from the guides is the step to add to the ECO stage.
+* The final revision's top, both final sign-off runs, its own checks and
+  simulations, and ``make handoff-final``.
+* One ``make signoff`` from a clean checkout was not run end to end.

@@ -27,8 +27,9 @@ hold +0.07 ps at FF, and its release run (`--release`) ends SIGNOFF PASS.
 The top's sign-off run on those partitions ends SIGNOFF PASS with setup
 +9.7 ps at SS, hold +5.0 ps at FF and +18.4 ps at SS in capture and shift
 mode, IR drop 1.46% on VDD and 1.50% on VSS, and no router, LVS or DRC
-marker; its levels check reads the partition's release run. The top's
-release run is given in runs/release_1.rst. The
+marker; its levels check reads the partition's release run, and its
+release run (`--release`) ends SIGNOFF PASS with its figures within the
+record. The
 project's own checks pass on both levels' sign-off data: flat timing
 across both levels in every mode (setup +4.6 ps at SS, hold +2.0 ps at
 FF, the worst redirect-loop pair +21.1 ps), skew across the hierarchy
@@ -48,7 +49,9 @@ clock gate's clock nets and shorts at two hold buffers, cause not yet
 known) that rerouting the nets at them does not clear, so it has no
 sign-off run. Its top was not built in this run, so
 the final revision's sign-off at both levels, its own checks and
-simulations, its hand-off views and release 1.0 are still open.
+simulations, its hand-off views and release 1.0 are still open. A trial
+outside the flow that rerouted the whole partition from its guides ended
+with 0 markers; the ECO stage does not yet take that step.
 
 The RTL of the base revision is frozen at commit `a80966d`. The outlines
 are given in the following table (specification, section 9); the
