@@ -94,7 +94,7 @@ west die edge in the base database of run release-1. The pins freeze at
 base sign-off, so both revisions use the same positions. The ports, their
 edges, spans and budgets, and the worst slacks at the ports in func mode
 are given in the following table. The slacks come from the hand-off
-timing of run release-1 (``make handoff``, one session a corner, on the
+timing of run release-1 (``make handoff-base``, one session a corner, on the
 flow's final database and extraction), setup at SS and hold at FF.
 
 =================================  ===  =====  ==================  ======  ========  ========

@@ -189,7 +189,7 @@ example::
   Handoff btb_top func SS: 9.7 ps setup, 19.5 ps hold
   Handoff btb_top shift FF: 4439.2 ps setup, 0.3 ps hold
 
-The ECO script and the route helper had changed after the base databases
+The ECO stage scripts (eco.tcl and flow/eco_route.tcl) had changed after the base databases
 were built, in steps that act only where a route stops or ends with
 markers, or where hold buffers break setup, none of which happened in
 the base. The run was therefore made with ``make handoff-base -o
