@@ -188,9 +188,37 @@ $(ECO_WAY_BUILD)/5_route.spef: $(ECO_WAY_BUILD)/5_route.odb $(BTB_WAY_FLOW)/extr
 $(ECO_WAY_BUILD)/5_eco.odb: $(ECO_WAY_BUILD)/5_route.spef $(BTB_WAY_FLOW)/eco.tcl $(BTB_WAY_FLOW)/../eco_route.tcl $(BTB_WAY_FLOW)/clock_arrivals.tcl
 	$(call ECO_WAY_STAGE,eco,5_eco)
 
-$(ECO_WAY_BUILD)/5_trim.odb: $(ECO_WAY_BUILD)/5_eco.odb $(BTB_WAY_FLOW)/trim.tcl $(BTB_WAY_FLOW)/trim_apply.tcl
+# The final revision adds a step after the base's ECO stage at each level:
+# where that stage's route left markers, the database is rerouted in full
+# from its guides in a session of its own (reroute.tcl), in place; the
+# stage's own database is kept as 5_eco_markers.odb. The step's report is
+# written last, so that it stands newer than the database.
+ECO_REROUTE = cd $(ECO_ROOT) && \
+              REROUTE_DB=$(1)/5_eco.odb REROUTE_REPORT=$(1)/reports/5_eco_drc.rpt \
+              REROUTE_OUTPUT=$(1)/reports/5_eco_reroute_drc.rpt THREADS=$(2) \
+                openroad -threads $(2) -no_init -exit $(ECO_DIR)/reroute.tcl \
+                > $(1)/logs/5_eco_reroute.log 2>&1 < /dev/null || { tail -30 $(1)/logs/5_eco_reroute.log; exit 1; }; \
+              grep -E '^(Reroute|Stage)' $(1)/logs/5_eco_reroute.log
+# The final revision also adds one step to the base's trim: repeaters on the
+# paths still short of setup once trimmed (eco/way_repeaters.tcl), whose
+# database then stands as 5_trim.odb for the final stage. The trimmed
+# database before it is kept as 5_trim_swapped.odb.
+ECO_WAY_REPEATERS = cd $(ECO_ROOT) && \
+                    REPEATER_STEP=$(1) THREADS=$(ECO_WAY_THREADS) BUILD_DIR=$(ECO_WAY_BUILD) \
+                      openroad -threads $(ECO_WAY_THREADS) -no_init -exit $(ECO_DIR)/way_repeaters.tcl \
+                      > $(ECO_WAY_BUILD)/logs/5_repeaters_$(1).log 2>&1 < /dev/null \
+                      || { tail -30 $(ECO_WAY_BUILD)/logs/5_repeaters_$(1).log; exit 1; }; \
+                    grep -E '^(Before|After|Path|Repeater|Stage|ECO route)' $(ECO_WAY_BUILD)/logs/5_repeaters_$(1).log
+$(ECO_WAY_BUILD)/reports/5_eco_reroute_drc.rpt: $(ECO_WAY_BUILD)/5_eco.odb $(ECO_DIR)/reroute.tcl
+	$(call ECO_REROUTE,$(ECO_WAY_BUILD),$(ECO_WAY_THREADS))
+$(ECO_WAY_BUILD)/5_trim.odb: $(ECO_WAY_BUILD)/5_eco.odb $(ECO_WAY_BUILD)/reports/5_eco_reroute_drc.rpt $(BTB_WAY_FLOW)/trim.tcl $(BTB_WAY_FLOW)/trim_apply.tcl \
+                             $(ECO_DIR)/way_repeaters.tcl $(BTB_WAY_FLOW)/../eco_route.tcl
 	$(call ECO_WAY_STAGE,trim,5_trim)
 	$(call ECO_WAY_STAGE,trim_apply,5_trim_apply)
+	$(call ECO_WAY_REPEATERS,choose)
+	$(call ECO_WAY_REPEATERS,apply)
+	cp $(ECO_WAY_BUILD)/5_trim.odb $(ECO_WAY_BUILD)/5_trim_swapped.odb
+	mv $(ECO_WAY_BUILD)/5_repeaters.odb $(ECO_WAY_BUILD)/5_trim.odb
 
 $(ECO_WAY_BUILD)/6_final.gds: $(ECO_WAY_BUILD)/5_trim.odb $(BTB_WAY_FLOW)/final.tcl
 	$(call ECO_WAY_STAGE,final,6_final)
@@ -263,7 +291,9 @@ $(ECO_TOP_BUILD)/5_route.spef: $(ECO_TOP_BUILD)/5_route.odb $(BTB_TOP_FLOW)/extr
 $(ECO_TOP_BUILD)/5_eco.odb: $(ECO_TOP_BUILD)/5_route.odb $(ECO_TOP_BUILD)/5_route.spef $(BTB_TOP_FLOW)/eco.tcl $(BTB_TOP_FLOW)/../eco_route.tcl
 	$(call ECO_TOP_STAGE,eco,5_eco)
 
-$(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/5_eco.odb $(BTB_TOP_FLOW)/final.tcl $(ECO_TOP_BUILD)/way_gds.stamp
+$(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt: $(ECO_TOP_BUILD)/5_eco.odb $(ECO_DIR)/reroute.tcl
+	$(call ECO_REROUTE,$(ECO_TOP_BUILD),$(ECO_TOP_THREADS))
+$(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/5_eco.odb $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt $(BTB_TOP_FLOW)/final.tcl $(ECO_TOP_BUILD)/way_gds.stamp
 	$(call ECO_TOP_STAGE,final,6_final)
 
 $(ECO_TOP_BUILD)/6_final.odb: $(ECO_TOP_BUILD)/6_final.gds ;
