@@ -315,3 +315,59 @@ Run ``eco-trial-1`` took the first stage, the check and its fault case
 at both levels, and the partition's place, scan and tree stages, on the
 route-3 databases of the base. Its figures are in
 ``runs/eco_trial_1.rst``.
+
+5.6 Steps of the final revision's own
+-------------------------------------
+
+The base's stage scripts stay unchanged, so that make still rebuilds the
+base as it was signed off. Two steps that the final revision's partition
+needed are therefore steps of ``layout.mk`` alone, and neither acts on a
+database that does not need it. They are given in the following table.
+
+=====================  ======================================================
+Step                   Work
+=====================  ======================================================
+``reroute.tcl``        After the ECO stage at either level. Where the
+                       stage's router report holds markers, the stage's
+                       database is read in a session of its own, the wires
+                       of every signal and clock net are destroyed, the
+                       guides of the stage's incremental global route are
+                       kept, and ``detailed_route`` runs from them. The
+                       database is written back in place, the stage's own
+                       database is kept as ``5_eco_markers.odb``, and the
+                       step's report is ``reports/5_eco_reroute_drc.rpt``.
+                       With no marker, the database is left as it is.
+``way_repeaters.tcl``  After the base's trim stage at the partition, in two
+                       sessions. The first extracts the trimmed database
+                       and, on each of the five worst paths that are short
+                       of 3 ps of setup at SS, chooses the single-load net
+                       of at least 15 um whose wire takes the most delay.
+                       The second puts a BUFx12f right after that net's
+                       driver, legalizes it with every other cell locked,
+                       routes the two nets again through
+                       ``flow/eco_route.tcl``, and extracts the result for
+                       its report. Its database then stands as
+                       ``5_trim.odb`` for the final stage, and the trimmed
+                       one is kept as ``5_trim_swapped.odb``.
+=====================  ======================================================
+
+On the final partition the ECO stage's route ended with 12 markers at pins
+of abutting cells: at the clock gate's clock nets beside two far-leaf
+buffers, and at two hold buffers. Rerouting the nets at the markers gave
+the same 12 markers in four attempts, and a reroute of every net from the
+guides inside the stage's session gave them again. The same reroute in a
+session of its own, on a copy of the stage's database, ended with none
+(runs/release_2.rst).
+
+The partition's slowest path runs from ``lookup_start`` to
+``result_type[0]``, with every cell on it in the fastest flavour. Its last
+two gates drive 38 um and 63 um of wire from the channel west of the even
+tag array to the result register at the north edge, and the first of
+them, an AO221x2, has no larger size. On the rerouted copy it took
+67 ps, its wire another 30 ps, and it left a 105 ps slew at the OR3x4
+behind it, which then took 107 ps; the path missed setup at SS by 3.8 ps
+after the trim stage. A repeater halfway along the wire would stand over
+the tag arrays, and the legalizer moved a first one to the far end, where
+the path gained nothing (-4.4 ps). A BUFx12f right after the AO221x2 took
+the same copy to +3.4 ps at SS, with hold at FF at +3.1 ps and 0 router
+markers.

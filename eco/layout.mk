@@ -208,7 +208,7 @@ ECO_WAY_REPEATERS = cd $(ECO_ROOT) && \
                       openroad -threads $(ECO_WAY_THREADS) -no_init -exit $(ECO_DIR)/way_repeaters.tcl \
                       > $(ECO_WAY_BUILD)/logs/5_repeaters_$(1).log 2>&1 < /dev/null \
                       || { tail -30 $(ECO_WAY_BUILD)/logs/5_repeaters_$(1).log; exit 1; }; \
-                    grep -E '^(Before|After|Path|Repeater|Stage|ECO route)' $(ECO_WAY_BUILD)/logs/5_repeaters_$(1).log
+                    grep -E '^(Before|After|Path to|Repeater|Stage|ECO route)' $(ECO_WAY_BUILD)/logs/5_repeaters_$(1).log
 $(ECO_WAY_BUILD)/reports/5_eco_reroute_drc.rpt: $(ECO_WAY_BUILD)/5_eco.odb $(ECO_DIR)/reroute.tcl
 	$(call ECO_REROUTE,$(ECO_WAY_BUILD),$(ECO_WAY_THREADS))
 $(ECO_WAY_BUILD)/5_trim.odb: $(ECO_WAY_BUILD)/5_eco.odb $(ECO_WAY_BUILD)/reports/5_eco_reroute_drc.rpt $(BTB_WAY_FLOW)/trim.tcl $(BTB_WAY_FLOW)/trim_apply.tcl \
