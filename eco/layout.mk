@@ -40,7 +40,8 @@ ECO_ROAD = openroad -no_init -no_splash -exit
 .PHONY: eco-btb_way-floorplan eco-btb_way-check eco-btb_way-check-stage eco-btb_way-check-fault eco-btb_way-place eco-btb_way-scan \
         eco-btb_way-cts eco-btb_way-route eco-btb_way-eco eco-btb_way-final eco-btb_way-report eco-btb_way-views \
         eco-btb_top-floorplan eco-btb_top-check eco-btb_top-check-stage eco-btb_top-check-fault eco-btb_top-place eco-btb_top-scan \
-        eco-btb_top-cts eco-btb_top-route eco-btb_top-eco eco-btb_top-final eco-btb_top-final-report
+        eco-btb_top-cts eco-btb_top-route eco-btb_top-eco eco-btb_top-final eco-btb_top-final-report \
+        eco-btb_way-picture eco-btb_top-picture
 
 eco-btb_way-floorplan:   $(ECO_WAY_BUILD)/reports/eco_floorplan.rpt
 eco-btb_way-place:       $(ECO_WAY_BUILD)/4_place.odb
@@ -59,6 +60,8 @@ eco-btb_top-route:       $(ECO_TOP_BUILD)/5_route.odb
 eco-btb_top-eco:         $(ECO_TOP_BUILD)/5_eco.odb
 eco-btb_top-final:       $(ECO_TOP_BUILD)/6_final.gds
 eco-btb_top-final-report: $(ECO_TOP_BUILD)/reports/6_final.rpt
+eco-btb_way-picture:     $(ECO_ROOT)/runs/final_btb_way.png
+eco-btb_top-picture:     $(ECO_ROOT)/runs/final_btb_top.png
 
 # eco-synth writes each netlist together with its cell report
 $(ECO_BUILD)/btb_way/1_synth.v: $(ECO_BUILD)/btb_way/1_synth_stat.txt ;
@@ -301,3 +304,21 @@ $(ECO_TOP_BUILD)/6_final.odb: $(ECO_TOP_BUILD)/6_final.gds ;
 $(ECO_TOP_BUILD)/reports/6_final.rpt: $(ECO_TOP_BUILD)/6_final.gds $(BTB_TOP_FLOW)/final_report.tcl
 	$(call ECO_TOP_STAGE,final_report,6_final_report)
 	cat $@
+
+# -----------------------------------------------------------------------------
+# Pictures for the run records
+# -----------------------------------------------------------------------------
+
+# Drawn by the base's picture scripts, off screen, at the base's sizes (the
+# top's kept under 400 kB)
+$(ECO_ROOT)/runs/final_btb_way.png: $(ECO_WAY_BUILD)/6_final.gds $(BTB_WAY_FLOW)/image.tcl
+	cd $(ECO_ROOT) && BUILD_DIR=$(ECO_WAY_BUILD) IMAGE_STAGE=6_final IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -threads $(ECO_WAY_THREADS) $(BTB_WAY_FLOW)/image.tcl \
+	  > $(ECO_WAY_BUILD)/logs/6_final_image.log 2>&1
+	test -s $(ECO_WAY_BUILD)/6_final.png
+	cp $(ECO_WAY_BUILD)/6_final.png $@
+
+$(ECO_ROOT)/runs/final_btb_top.png: $(ECO_TOP_BUILD)/6_final.gds $(BTB_TOP_FLOW)/image.tcl
+	export QT_QPA_PLATFORM=offscreen; $(call ECO_TOP_STAGE,picture,6_final_image)
+	test $$(stat -c %s $(ECO_TOP_BUILD)/reports/6_final.png) -lt 400000
+	cp $(ECO_TOP_BUILD)/reports/6_final.png $@
