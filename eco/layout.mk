@@ -223,7 +223,23 @@ $(ECO_WAY_BUILD)/5_trim.odb: $(ECO_WAY_BUILD)/5_eco.odb $(ECO_WAY_BUILD)/reports
 	cp $(ECO_WAY_BUILD)/5_trim.odb $(ECO_WAY_BUILD)/5_trim_swapped.odb
 	mv $(ECO_WAY_BUILD)/5_repeaters.odb $(ECO_WAY_BUILD)/5_trim.odb
 
-$(ECO_WAY_BUILD)/6_final.gds: $(ECO_WAY_BUILD)/5_trim.odb $(BTB_WAY_FLOW)/final.tcl
+# Then slew and scan-input hold, which the base's closure stages after
+# routing do not judge (way_fixes.tcl), on 5_trim.odb in place; the
+# database before it is kept as 5_trim_repeated.odb, and the step's report
+# is written last, so that it stands newer than the database.
+ECO_WAY_FIXES = cd $(ECO_ROOT) && \
+                FIX_STEP=$(1) THREADS=$(ECO_WAY_THREADS) BUILD_DIR=$(ECO_WAY_BUILD) \
+                  openroad -threads $(ECO_WAY_THREADS) -no_init -exit $(ECO_DIR)/way_fixes.tcl \
+                  > $(ECO_WAY_BUILD)/logs/5_fixes_$(1).log 2>&1 < /dev/null \
+                  || { tail -30 $(ECO_WAY_BUILD)/logs/5_fixes_$(1).log; exit 1; }; \
+                grep -E '^(Before|After|Slew|Scan|Fix|Stage|ECO route)' $(ECO_WAY_BUILD)/logs/5_fixes_$(1).log
+$(ECO_WAY_BUILD)/reports/5_fixes.rpt: $(ECO_WAY_BUILD)/5_trim.odb $(ECO_DIR)/way_fixes.tcl $(BTB_WAY_FLOW)/../eco_route.tcl
+	$(call ECO_WAY_FIXES,choose)
+	$(call ECO_WAY_FIXES,apply)
+	cp $(ECO_WAY_BUILD)/5_trim.odb $(ECO_WAY_BUILD)/5_trim_repeated.odb
+	mv $(ECO_WAY_BUILD)/5_fixes.odb $(ECO_WAY_BUILD)/5_trim.odb
+	grep -E '^(Before|After|Slew|Scan|Fix)' $(ECO_WAY_BUILD)/logs/5_fixes_choose.log $(ECO_WAY_BUILD)/logs/5_fixes_apply.log > $@
+$(ECO_WAY_BUILD)/6_final.gds: $(ECO_WAY_BUILD)/5_trim.odb $(ECO_WAY_BUILD)/reports/5_fixes.rpt $(BTB_WAY_FLOW)/final.tcl
 	$(call ECO_WAY_STAGE,final,6_final)
 
 # The final stage writes the database together with the stream
