@@ -320,8 +320,8 @@ route-3 databases of the base. Its figures are in
 -------------------------------------
 
 The base's stage scripts stay unchanged, so that make still rebuilds the
-base as it was signed off. Two steps that the final revision's partition
-needed are therefore steps of ``layout.mk`` alone, and neither acts on a
+base as it was signed off. Three steps that the final revision's partition
+needed are therefore steps of ``layout.mk`` alone, and none acts on a
 database that does not need it. They are given in the following table.
 
 =====================  ======================================================
@@ -347,8 +347,24 @@ Step                   Work
                        routes the two nets again through
                        ``flow/eco_route.tcl``, and extracts the result for
                        its report. Its database then stands as
-                       ``5_trim.odb`` for the final stage, and the trimmed
-                       one is kept as ``5_trim_swapped.odb``.
+                       ``5_trim.odb``, and the trimmed one is kept as
+                       ``5_trim_swapped.odb``.
+``way_fixes.tcl``      After ``way_repeaters.tcl``, in two sessions. The
+                       first extracts ``5_trim.odb`` and times it in the
+                       functional mode, then with the scan straps free and
+                       the test modes' minimum of 0 at ``scan_in``, as the
+                       route stage does. The driver of each net with a load
+                       over its slew limit takes the fast flavour or the
+                       smallest larger size that brings every load 20 ps
+                       under the limit with hold at FF kept at 2 ps or
+                       more, and each pin on a path from a scan input with
+                       less than 3 ps of hold at FF gets a BUFx2 before it.
+                       The second session makes the changes, legalizes and
+                       routes them as ``way_repeaters.tcl`` does, and writes
+                       the result as ``5_trim.odb`` for the final stage
+                       (the one before it is kept as
+                       ``5_trim_repeated.odb``), with its summary in
+                       ``reports/5_fixes.rpt``.
 =====================  ======================================================
 
 On the final partition the ECO stage's route ended with 12 markers at pins
@@ -371,3 +387,13 @@ the tag arrays, and the legalizer moved a first one to the far end, where
 the path gained nothing (-4.4 ps). A BUFx12f right after the AO221x2 took
 the same copy to +3.4 ps at SS, with hold at FF at +3.1 ps and 0 router
 markers.
+
+The base's closure stages after routing (ECO and trim) judge setup and
+hold in the functional mode and do not look at slew, and the full reroute
+changed every wire after the route stage had repaired both. The first
+sign-off run of the final partition (runs/release_2.rst) then failed only
+on slew, at 4 loads of one BUFx2 in the L flavour with 20 loads (354 ps at
+SS against 320 ps), and on hold at FF in capture and shift mode, -0.7 ps
+from ``scan_in[0]`` to the scan input of the first flop of its chain.
+``way_fixes.tcl`` sized that buffer to a BUFx3 in SL (worst load 280 ps)
+and put a BUFx2 before that scan input.
