@@ -39,3 +39,22 @@ btb_way,setup_slack_ns,0.003033
 btb_way,synth_cells,12531
 btb_way,timed_endpoints,20267
 btb_way,wire_length_um,118338
+btb_way_final,bench_full_end_ns,34571
+btb_way_final,bench_full_start_ns,17487.3
+btb_way_final,bench_idle_end_ns,37275.4
+btb_way_final,bench_idle_start_ns,36941.8
+btb_way_final,bench_workload_cycles,15358
+btb_way_final,bench_workload_predictions,5120
+btb_way_final,bench_workload_taken,5120
+btb_way_final,cell_area_um2,2240.65
+btb_way_final,core_area_um2,8950.25
+btb_way_final,die_area_um2,9786.33
+btb_way_final,excepted_endpoints,0
+btb_way_final,exceptions,7
+btb_way_final,hold_slack_ns,0.002015
+btb_way_final,period_ns,1.111
+btb_way_final,power_mw,37.1312
+btb_way_final,setup_slack_ns,0.003386
+btb_way_final,synth_cells,12682
+btb_way_final,timed_endpoints,20363
+btb_way_final,wire_length_um,124309
