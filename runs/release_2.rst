@@ -149,3 +149,15 @@ hold +2.0 ps at FF (``even_targets[74]`` to ``hold_targets[123]``), IR drop
 survivor is the base's: it inverts a bit of the even bank's set index,
 which only renames sets. It wrote 19 figures for ``btb_way_final`` into
 ``runs/signoff.csv``. The picture is ``runs/final_btb_way.png``.
+
+The release run (``--release``, into ``build/signoff/btb_way_final_release``)
+ended::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS btb_way_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The scan shift simulation (``make scan-shift-way-final``) on the signed-off
+netlist matched all 4 chains at 723 flops each, inverting, over 979 edges
+at 10 ns, and the four-state reset simulation on the patched RTL
+(``make reset-four-state-final``) passed with no control output unknown
+after reset.
