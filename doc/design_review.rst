@@ -46,6 +46,10 @@ their hold limit). R58 is not yet fixed. Run release-1 rebuilt that top
 from an empty build folder and repeated every figure of run route-5c that
 these rows cite (runs/own_checks.rst, section 3.10).
 
+Findings R62 to R64 were found in run release-2, while the final
+revision's partition was closed on the frozen base, from its stage logs
+and its first sign-off run (runs/release_2.rst).
+
 Findings R12 to R17 come from a second reading of the plan, made once the
 RTL existed. Each was given a directed bench phase, run on the RTL as it
 stood and again after any fix. R15 and R17 failed and were fixed in the
@@ -255,6 +259,16 @@ R60    The 135 ps slew buffers take a cell delay with  medium    Buffers between
        the path                                                  section 6)
 R61    The scan-input hold rule is not written down    low       Stated in section 8 of the specification          Run route-5c: flat hold in capture mode +17.3 ps
                                                                                                                    at SS
+R62    Closure after routing judges setup and hold in  high      A last step of the final revision judges slew     Run release-2: first final partition sign-off
+       the functional mode only, so a change of every            and hold with the scan inputs timed on the        failed on 4 slew pins (354 ps) and -0.7 ps scan
+       wire after the route stage can leave slew and             extracted database and mends them                 hold; after the step SIGNOFF PASS
+       test-mode hold misses that no stage sees                  (eco/way_fixes.tcl)
+R63    Rerouting at markers inside the ECO stage's     medium    Reroute every net from the guides in a session    Run release-2: 12 markers before, 0 after the
+       session left the same markers on the final                of its own (eco/reroute.tcl); the cause in the    session of its own
+       partition, and so did a full reroute there                router is not known
+R64    A weak gate with no larger size drives a long   medium    A BUFx12f after the driver of the longest-delay   Run release-2: -3.8 ps to +3.4 ps at SS on
+       wire across the partition to a result register            single-load net of each short path                lookup_start to result_type[0]
+       at the north edge; sizing cannot mend it                  (eco/way_repeaters.tcl)
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

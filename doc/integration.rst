@@ -29,8 +29,9 @@ from the base only in snoop handling (section 8). Outline, pins, macro
 placement and power grid freeze at base sign-off and are the same in both
 revisions. Every figure below names the run that made it. Figures of run
 release-1 are of the base revision, which is signed off at both levels in
-that run (runs/release_1.rst). The final revision is not yet signed off;
-its figures are marked "see run record".
+that run (runs/release_1.rst). The final revision's partition is signed
+off in run release-2 (runs/release_2.rst); its top is not yet, so the
+figures that need it are marked "not yet measured" or "see run record".
 
 2 Clock
 =======
@@ -256,8 +257,12 @@ gives the complement of the bit shifted into ``scan_in`` 719, 489 or 487
 edges earlier, and a full load takes 719 shift cycles (7.19 us at 10 ns).
 The project's scan shift simulation on the base netlists of run release-1 matched
 every chain at its traced length and polarity over 975 edges at 10 ns. The
-final revision adds flip-flops at both levels, so its chain lengths and
-polarities are given by its own run (see run record).
+final revision adds flip-flops at both levels. Its partition's 4 chains
+hold 723 flip-flops each and invert (the scan shift simulation on the
+signed-off netlist of run release-2 matched them over 979 edges at 10 ns),
+so a full load of the final revision takes at least 723 shift cycles. Its
+top's chains are given by its own run, which run release-2 did not finish
+(see run record).
 
 In the top sign-off of run release-1, setup in capture and shift mode
 passed with +4,045.4 ps at SS, and hold with +18.4 ps at SS.
@@ -300,8 +305,9 @@ Level                                      Limit  VDD             VSS           
 =========================================  =====  ==============  ==============  ===========================
 Partition, inside                          1%     0.41%           0.46%           release-1, partition sign-off
 Top, to the partitions' pins               2%     1.46%           1.50%           release-1, top sign-off
-Final revision, both levels                as     see run record  see run record  final revision's sign-off
-                                           above
+Final revision, partition                  1%     0.39%           0.35%           release-2, partition sign-off
+Final revision, top                        2%     not yet         not yet         final top not yet signed off
+                                                  measured        measured
 =========================================  =====  ==============  ==============  ===========================
 
 Both levels use the frozen method: the partition is fed only where the
@@ -328,7 +334,8 @@ Block total (btb_top with four partitions)   164.8             release-1, top si
 Top standard cells                           5.7               release-1, top sign-off
 Region arrays, both                          11.1              release-1, top sign-off
 Idle standard-cell power, whole block        1.33 of 26.27     release-1, project checks
-Final revision, each level                   see run record    final revision's sign-off
+Final revision, each partition               37.1              release-2, partition sign-off
+Final revision, block total                  not yet measured  final top not yet signed off
 ===========================================  ================  ===================================
 
 The idle figure is 5.0% of full-load standard-cell power, against 15%. At
@@ -437,5 +444,5 @@ The base revision's views of run release-1 are built by ``make
 handoff-base`` from the signed-off databases (both levels SIGNOFF PASS,
 runs/release_1.rst). The ports report of each mode and corner gives the
 worst setup and hold slack at each port bus (section 3). The final
-revision's views (``make handoff-final``) need its top, which run
-release-1 did not build, so they are not yet delivered.
+revision's views (``make handoff-final``) need its signed-off top, which
+run release-2 did not finish, so they are not yet delivered.

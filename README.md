@@ -42,16 +42,29 @@ Base sign-off is declared at commit `463e8af`, whose scripts rebuild run
 `release-1`. The outlines, pins, macro placement and power grid of both
 levels are frozen from there on, and the final revision is built on them.
 
-The final revision is not signed off. Its partition was built on the
-base's frozen floorplan and grid in run `release-1` (runs/release_1.rst)
-and routed, but its ECO stage ends with 12 router markers (spacing at the
-clock gate's clock nets and shorts at two hold buffers, cause not yet
-known) that rerouting the nets at them does not clear, so it has no
-sign-off run. Its top was not built in this run, so
-the final revision's sign-off at both levels, its own checks and
-simulations, its hand-off views and release 1.0 are still open. A trial
-outside the flow that rerouted the whole partition from its guides ended
-with 0 markers; the ECO stage does not yet take that step.
+The final revision's partition is signed off. Run `release-2`
+(runs/release_2.rst) finished it on the base's frozen floorplan and grid
+with three steps of the final revision's own (eco/README.rst, section
+5.6): a full reroute from the guides in a session of its own, which
+cleared the 12 router markers that the ECO stage left; a repeater on the
+last path short of setup; and a slew and scan-input hold step, added
+after its first sign-off run failed on both. Its sign-off run ends SIGNOFF
+PASS with setup +3.4 ps at SS, hold +2.0 ps at FF, IR drop 0.39% on VDD
+and 0.35% on VSS and 29 of 30 mutants caught, and its release run
+(`--release`) ends SIGNOFF PASS with its figures within the record. Its
+scan shift through all 4 chains and the four-state reset of the final RTL
+pass.
+
+The final revision's top is not signed off. Run `release-2` built it on
+the base's frozen top database with the signed-off final partition's
+views (floorplan check identical to the base), through placement, tree
+and route (0 router markers), but the detailed route of its ECO stage
+left 177 router markers after its first complete attempt, most of them
+shorts between the new slew buffers' nets and the nets that they split.
+The final top's sign-off, its release run, the final revision's own
+checks (`make check-own-final`), its top scan shift and its hand-off views
+(`make handoff-final`) are therefore still open, and release 1.0 is not
+declared.
 
 The RTL of the base revision is frozen at commit `a80966d`. The outlines
 are given in the following table (specification, section 9); the
@@ -91,9 +104,20 @@ data (runs/release_1.rst, runs/own_checks.rst, section 3.10).
 | Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.46% VDD, 1.50% VSS | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
 
-The final revision has no signed-off figure yet: its partition's flow
-figures are in runs/release_1.rst, and its top and its own checks were
-not run.
+Figures of the final revision's partition come from run `release-2`
+(runs/release_2.rst), from its sign-off run; its top and the project's
+own checks on its data are not yet run.
+
+| Target | Limit | Measured (final partition, run release-2) | Source |
+|---|---|---|---|
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.4 ps | partition sign-off |
+| Hold at SS and FF | >= 0 | partition +2.0 ps at FF, in every mode | partition sign-off |
+| Partition utilization | 47% final | 47.3% (flow report) | final partition's report stage |
+| Die area | partition 9,894 um2 | 9,786 um2 | partition sign-off |
+| Static IR drop | 1% partition | 0.39% VDD, 0.35% VSS | partition sign-off |
+| DRC | no class beyond a stock block's | 0 | partition sign-off |
+| Scan shift | every chain | 4 chains of 723, inverting, pass | `make scan-shift-way-final` |
+| Four-state reset | no unknown control after reset | pass on the final RTL | `make reset-four-state-final` |
 
 ## Verification
 
