@@ -60,7 +60,8 @@ the base's frozen top database with the signed-off final partition's
 views (floorplan check identical to the base), through placement, tree
 and route (0 router markers), but the detailed route of its ECO stage
 left 177 router markers after its first complete attempt, most of them
-shorts between the new slew buffers' nets and the nets that they split.
+shorts on M4 between the nets of the slew buffers that the stage adds
+and other signal nets.
 The final top's sign-off, its release run, the final revision's own
 checks (`make check-own-final`), its top scan shift and its hand-off views
 (`make handoff-final`) are therefore still open, and release 1.0 is not
