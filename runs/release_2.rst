@@ -161,3 +161,41 @@ netlist matched all 4 chains at 723 flops each, inverting, over 979 edges
 at 10 ns, and the four-state reset simulation on the patched RTL
 (``make reset-four-state-final``) passed with no control output unknown
 after reset.
+
+3 Final Top
+===========
+
+The final top was started once the fixed partition's views existed
+(``make eco-btb_top-final eco-btb_top-final-report``). An earlier start on
+the views of the partition before its fix step was stopped in its route
+stage, since its views changed. A trial top on the views of the
+partition's marker-laden ECO database of run ``release-1``, in a folder of
+its own and on 7 threads, was stopped in its ECO stage once the real top
+had begun; its ECO route had left 22 markers after its first complete
+attempt. The stages of the final top are given in the following table.
+
+==============  ==========  ===============================================
+Stage           Time (s)    Result
+==============  ==========  ===============================================
+eco_floorplan   18          3_pdn.odb from build/btb_top/4_place.odb, the
+                            check identical to the base in every item
+                            (outline, 2,670 rows, 640 pins, 6 macros, 7,171
+                            taps, 105,558 grid shapes)
+place           210         4_place.odb, pins held where the base has them
+scan            24          4_scan.odb
+cts             478         5_cts.odb
+route           2,239       5_route.odb, 0 router markers
+eco             ECO_TIME    before: setup -1.1 ps at SS, hold -2.2 ps at
+                            FF; 68 faster flavours on the loop inputs
+                            (worst input 15.2 ps, then 31.1 ps at SS); 8
+                            slew buffers and 3 scan-hold buffers; one
+                            DRT-1231 stop met by rerouting its net; 177
+                            router markers after the first complete attempt
+                            and again after the second, rerouting the 1,166
+                            nets at them
+==============  ==========  ===============================================
+
+Of the 177 markers, 141 are shorts and 30 metal spacing, 102 on M4 and 53
+on M2; the nets that they name most often are the output nets of the slew
+buffers that the ECO stage adds before partition inputs, and VDD and VSS
+beside the top's clock nets.
