@@ -185,14 +185,16 @@ place           210         4_place.odb, pins held where the base has them
 scan            24          4_scan.odb
 cts             478         5_cts.odb
 route           2,239       5_route.odb, 0 router markers
-eco             ECO_TIME    before: setup -1.1 ps at SS, hold -2.2 ps at
+eco             7,465       before: setup -1.1 ps at SS, hold -2.2 ps at
                             FF; 68 faster flavours on the loop inputs
                             (worst input 15.2 ps, then 31.1 ps at SS); 8
                             slew buffers and 3 scan-hold buffers; one
                             DRT-1231 stop met by rerouting its net; 177
                             router markers after the first complete attempt
-                            and again after the second, rerouting the 1,166
-                            nets at them
+                            and after each of the three that rerouted the
+                            1,166 nets at them; after: setup +19.8 ps at SS,
+                            hold -0.2 ps at FF on the route stage's
+                            extraction
 ==============  ==========  ===============================================
 
 Of the 177 markers, 141 are shorts and 30 metal spacing, 102 on M4 and 53
