@@ -261,8 +261,8 @@ final revision adds flip-flops at both levels. Its partition's 4 chains
 hold 723 flip-flops each and invert (the scan shift simulation on the
 signed-off netlist of run release-2 matched them over 979 edges at 10 ns),
 so a full load of the final revision takes at least 723 shift cycles. Its
-top's chains are given by its own run, which run release-2 did not finish
-(see run record).
+top's chains are given by its own sign-off data, which run release-2 did
+not produce (see run record).
 
 In the top sign-off of run release-1, setup in capture and shift mode
 passed with +4,045.4 ps at SS, and hold with +18.4 ps at SS.
@@ -445,4 +445,4 @@ handoff-base`` from the signed-off databases (both levels SIGNOFF PASS,
 runs/release_1.rst). The ports report of each mode and corner gives the
 worst setup and hold slack at each port bus (section 3). The final
 revision's views (``make handoff-final``) need its signed-off top, which
-run release-2 did not finish, so they are not yet delivered.
+run release-2 built but did not sign off, so they are not yet delivered.

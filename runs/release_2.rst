@@ -201,3 +201,38 @@ Of the 177 markers, 141 are shorts and 30 metal spacing, 102 on M4 and 53
 on M2; the nets that they name most often are the output nets of the slew
 buffers that the ECO stage adds before partition inputs, and VDD and VSS
 beside the top's clock nets.
+
+The steps after the ECO stage are given in the following table.
+
+==============  ==========  ===============================================
+Stage           Time (s)    Result
+==============  ==========  ===============================================
+reroute         2,538       177 markers before; wires of 15,026 signal and
+                            clock nets destroyed, guides kept; 0 markers
+                            after
+final           105         6_final.odb and the stream with the final
+                            partition's merged in
+final_report    129         setup +16.7 ps at SS, hold +0.2 ps at FF;
+                            2,129.3 um2 of standard cells, 14,480 cells,
+                            954 hold buffers, 1,199 SLVT cells; top
+                            registers 487.6 ps mean at SS (skew 43.8 ps),
+                            partition pins 196.2 to 201.6 ps, skew across
+                            the levels 88.5 ps at SS and 60.2 ps at FF
+==============  ==========  ===============================================
+
+The picture is ``runs/final_btb_top.png``. These are the flow's figures on
+its own extraction; the final top has no sign-off run in this run.
+
+4 Open Points
+=============
+
+* The final top's sign-off run (``--record``) and release run, on the
+  database above. The flow's hold of +0.2 ps at FF leaves almost no
+  margin against sign-off's extraction.
+* The final revision's own checks (``make check-own-final``; the idle-power
+  windows of the final bench, ``build/checks/power_final``, are built), the
+  scan shift through the final top's chains (``make scan-shift-top-final``)
+  and its hand-off views (``make handoff-final``).
+* The release 1.0 statement, and one ``make signoff`` from a clean checkout
+  run end to end.
+* Open design items R51, R54 and R58 (doc/design_review.rst).

@@ -55,17 +55,18 @@ and 0.35% on VSS and 29 of 30 mutants caught, and its release run
 scan shift through all 4 chains and the four-state reset of the final RTL
 pass.
 
-The final revision's top is not signed off. Run `release-2` built it on
-the base's frozen top database with the signed-off final partition's
-views (floorplan check identical to the base), through placement, tree
-and route (0 router markers), but the detailed route of its ECO stage
-left 177 router markers after its first complete attempt, most of them
-shorts on M4 between the nets of the slew buffers that the stage adds
-and other signal nets.
-The final top's sign-off, its release run, the final revision's own
-checks (`make check-own-final`), its top scan shift and its hand-off views
-(`make handoff-final`) are therefore still open, and release 1.0 is not
-declared.
+The final revision's top is built to GDS but not signed off. Run
+`release-2` built it on the base's frozen top database with the
+signed-off final partition's views (floorplan check identical to the base
+in every item): placement, tree and route with 0 router markers; its ECO
+stage's detailed route left 177 markers in every attempt, and the full
+reroute in a session of its own (`eco/reroute.tcl`) ended with 0. Its
+flow report gives setup +16.7 ps at SS, hold +0.2 ps at FF and skew
+across the levels 88.5 ps at SS (runs/release_2.rst, section 3). No
+sign-off run of the final top was made in this run, so its sign-off and
+release runs, the final revision's own checks (`make check-own-final`),
+its top scan shift and its hand-off views (`make handoff-final`) are still
+open, and release 1.0 is not declared.
 
 The RTL of the base revision is frozen at commit `a80966d`. The outlines
 are given in the following table (specification, section 9); the
