@@ -50,6 +50,10 @@ Findings R62 to R64 were found in run release-2, while the final
 revision's partition was closed on the frozen base, from its stage logs
 and its first sign-off run (runs/release_2.rst).
 
+Findings R65 to R67 were found in run release-2 from the final top's
+first sign-off run and the project's own checks on its data
+(runs/release_2.rst). R67 is not yet fixed.
+
 Findings R12 to R17 come from a second reading of the plan, made once the
 RTL existed. Each was given a directed bench phase, run on the RTL as it
 stood and again after any fix. R15 and R17 failed and were fixed in the
@@ -269,6 +273,17 @@ R63    Rerouting at markers inside the ECO stage's     medium    Reroute every n
 R64    A weak gate with no larger size drives a long   medium    A BUFx12f after the driver of the longest-delay   Run release-2: -3.8 ps to +3.4 ps at SS on
        wire across the partition to a result register            single-load net of each short path                lookup_start to result_type[0]
        at the north edge; sizing cannot mend it                  (eco/way_repeaters.tcl)
+R65    The top's full reroute changes every wire       high      A last slew step of the final top on the          Run release-2: the final top's first sign-off
+       after its ECO stage mended slew, as R62 found             rerouted database (eco/top_slew.tcl)              failed on 2 slew pins (328.9 ps); its second
+       at the partition                                                                                            sign-off run
+R66    The top's closure times the loop through the    high      Flavour swaps on the top's cells, chosen on the   Run release-2: flat loop u_way0 to u_way3 at
+       partitions' views, which leave out the skew               flat design of both levels (eco/top_loop.tcl)     -7.1 ps before the step; the project's flat
+       inside a partition between result registers                                                                 check after it
+       and arrays, so R58's view error arises there
+R67    The final partition clocks its arrays 28.5 ps   medium    None in this run (open). The partition is signed  Project skew check on the final revision: 5
+       ahead of its result registers at SS, so with              off, and a change to its clock would rebuild the  loop pairs over 30 ps at SS, worst 33.9 ps
+       its pins 5.4 ps apart the loop pairs exceed               top from its floorplan
+       the 30 ps of section 10.2
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

@@ -320,9 +320,9 @@ route-3 databases of the base. Its figures are in
 -------------------------------------
 
 The base's stage scripts stay unchanged, so that make still rebuilds the
-base as it was signed off. Three steps that the final revision's partition
-needed are therefore steps of ``layout.mk`` alone, and none acts on a
-database that does not need it. They are given in the following table.
+base as it was signed off. The steps that the final revision needed are
+therefore steps of ``layout.mk`` alone, and none acts on a database that
+does not need it. They are given in the following table.
 
 =====================  ======================================================
 Step                   Work
@@ -365,6 +365,29 @@ Step                   Work
                        (the one before it is kept as
                        ``5_trim_repeated.odb``), with its summary in
                        ``reports/5_fixes.rpt``.
+``top_slew.tcl``       After ``reroute.tcl`` at the top, on the rerouted
+                       database (kept as ``5_eco_rerouted.odb``), in two
+                       sessions. The first writes its netlist, extracts it
+                       and chooses, for the driver of each net with a load
+                       within 20 ps of its slew limit at SS or FF, the fast
+                       flavour, where that brings every load 4 ps under
+                       the limit, or else the smallest larger size that
+                       brings them 20 ps under it, with hold at FF kept as
+                       in ``way_fixes.tcl``. Nets that a partition
+                       drives are left as they are. The second makes these
+                       changes and the swaps of ``top_loop.tcl``, legalizes
+                       and routes resized cells, and writes the result as
+                       ``5_eco.odb`` for the final stage, with its summary
+                       in ``reports/5_slew.rpt``.
+``top_loop.tcl``       Between the two sessions of ``top_slew.tcl``, in
+                       ``sta`` with both levels linked flat
+                       (``scripts/flat_design.tcl``) on the first session's
+                       netlist and extraction and the final partition's.
+                       At SS, while a flat setup path is less than 5 ps
+                       from failing, every top cell on the worst one that
+                       has a faster flavour is swapped to SL. At FF, a swap
+                       is dropped where a hold path through its cell has
+                       less than 5 ps.
 =====================  ======================================================
 
 On the final partition the ECO stage's route ended with 12 markers at pins
@@ -397,3 +420,25 @@ SS against 320 ps), and on hold at FF in capture and shift mode, -0.7 ps
 from ``scan_in[0]`` to the scan input of the first flop of its chain.
 ``way_fixes.tcl`` sized that buffer to a BUFx3 in SL (worst load 280 ps)
 and put a BUFx2 before that scan input.
+
+At the top, the full reroute likewise left three nets whose single load
+was over or near the slew limit at SS (328.9, 320.8 and 319.1 ps), each
+driven by a BUFx3 in the L flavour at the end of a long wire. A BUFx4 in
+SL would bring them to 297.7 ps at most, but a new size must be legalized
+and routed again, and at the top that detailed route went over the whole
+die at more than 20 minutes an attempt, with a DRT-1231 stop in its first
+and about 100 markers through its first two passes in a trial, which was
+stopped. The fast flavour in the same footprint leaves every wire as it is,
+so the step's extraction is the one that sign-off reads, and it had given
+the same 328.9 and 320.8 ps. ``top_slew.tcl`` therefore takes a swap when it
+brings every load 4 ps under the limit, and here it gave 315.5, 307.7 and
+308.8 ps. The top's
+stages time the partitions through their views, which hold the
+partition's input and output arcs but not the skew inside it between the
+result registers and the arrays. In the final partition the arrays are
+clocked 28.5 ps ahead of the result registers at SS, and the flat check of
+the final top's first sign-off data found the loop from ``u_way0`` to
+``u_way3`` 7.1 ps short at SS, while the top's own timing through the
+views passed by 17.2 ps. ``top_loop.tcl`` therefore chooses its swaps on
+the flat design, where on that data 17 swaps took flat setup to +17.2 ps
+and left flat hold at FF at +0.2 ps.

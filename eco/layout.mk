@@ -312,7 +312,41 @@ $(ECO_TOP_BUILD)/5_eco.odb: $(ECO_TOP_BUILD)/5_route.odb $(ECO_TOP_BUILD)/5_rout
 
 $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt: $(ECO_TOP_BUILD)/5_eco.odb $(ECO_DIR)/reroute.tcl
 	$(call ECO_REROUTE,$(ECO_TOP_BUILD),$(ECO_TOP_THREADS))
-$(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/5_eco.odb $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt $(BTB_TOP_FLOW)/final.tcl $(ECO_TOP_BUILD)/way_gds.stamp
+	cp $(ECO_TOP_BUILD)/5_eco.odb $(ECO_TOP_BUILD)/5_eco_rerouted.odb
+
+# The final top adds a slew step on the rerouted database (top_slew.tcl),
+# with flavour swaps on the redirect loop chosen flat (top_loop.tcl),
+# which starts from 5_eco_rerouted.odb, so that it runs again from the same
+# database whenever it runs, and whose result then stands as 5_eco.odb for
+# the final stage. The reroute report is then dated after that database
+# again, which it leads to, so that make does not reroute it once more.
+ECO_TOP_SLEW = cd $(ECO_ROOT) && \
+               SLEW_STEP=$(1) THREADS=$(ECO_TOP_THREADS) BUILD_DIR=$(ECO_TOP_BUILD) WAY_VIEWS=$(ECO_TOP_VIEWS) \
+                 openroad -threads $(ECO_TOP_THREADS) -no_init -exit $(ECO_DIR)/top_slew.tcl \
+                 > $(ECO_TOP_BUILD)/logs/5_slew_$(1).log 2>&1 < /dev/null \
+                 || { tail -30 $(ECO_TOP_BUILD)/logs/5_slew_$(1).log; exit 1; }; \
+               grep -E '^(Before|After|Slew|Chosen|Fix|Stage|ECO route)' $(ECO_TOP_BUILD)/logs/5_slew_$(1).log
+ECO_TOP_LOOP = cd $(ECO_ROOT) && \
+               LOOP_STEP=$(1) CHECK_CORNER=$(2) CHECK_MODE=func CHECK_SDC=constraints/btb_top_func.sdc BUILD_DIR=$(ECO_TOP_BUILD) \
+               CHECK_TOP_NETLIST=$(ECO_TOP_BUILD)/5_slew_before.v CHECK_TOP_SPEF=$(ECO_TOP_BUILD)/5_slew_before.spef \
+               CHECK_WAY_NETLIST=$(ECO_WAY_BUILD)/6_final.v CHECK_WAY_SPEF=$(ECO_WAY_BUILD)/6_final.spef \
+                 sta -no_init -no_splash -threads 1 -exit $(ECO_DIR)/top_loop.tcl \
+                 > $(ECO_TOP_BUILD)/logs/5_loop_$(1).log 2>&1 < /dev/null \
+                 || { tail -30 $(ECO_TOP_BUILD)/logs/5_loop_$(1).log; exit 1; }; \
+               grep -E '^(Loop|Stage)' $(ECO_TOP_BUILD)/logs/5_loop_$(1).log
+$(ECO_TOP_BUILD)/reports/5_slew.rpt: $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt $(ECO_TOP_BUILD)/views.stamp $(ECO_TOP_BUILD)/way_gds.stamp \
+                                     $(ECO_DIR)/top_slew.tcl $(ECO_DIR)/top_loop.tcl $(ECO_ROOT)/scripts/flat_design.tcl \
+                                     $(BTB_TOP_FLOW)/../eco_route.tcl
+	$(call ECO_TOP_SLEW,choose)
+	$(call ECO_TOP_LOOP,setup,SS)
+	$(call ECO_TOP_LOOP,hold,FF)
+	$(call ECO_TOP_SLEW,apply)
+	mv $(ECO_TOP_BUILD)/5_slew.odb $(ECO_TOP_BUILD)/5_eco.odb
+	touch $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt
+	grep -E '^(Before|After|Slew|Chosen|Fix|ECO route|Loop)' $(ECO_TOP_BUILD)/logs/5_slew_choose.log $(ECO_TOP_BUILD)/logs/5_loop_setup.log \
+	  $(ECO_TOP_BUILD)/logs/5_loop_hold.log $(ECO_TOP_BUILD)/logs/5_slew_apply.log > $@
+$(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/5_eco.odb $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt $(ECO_TOP_BUILD)/reports/5_slew.rpt \
+                              $(BTB_TOP_FLOW)/final.tcl $(ECO_TOP_BUILD)/way_gds.stamp
 	$(call ECO_TOP_STAGE,final,6_final)
 
 $(ECO_TOP_BUILD)/6_final.odb: $(ECO_TOP_BUILD)/6_final.gds ;
