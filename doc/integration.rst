@@ -29,9 +29,8 @@ from the base only in snoop handling (section 8). Outline, pins, macro
 placement and power grid freeze at base sign-off and are the same in both
 revisions. Every figure below names the run that made it. Figures of run
 release-1 are of the base revision, which is signed off at both levels in
-that run (runs/release_1.rst). The final revision's partition is signed
-off in run release-2 (runs/release_2.rst); its top is not yet, so the
-figures that need it are marked "not yet measured" or "see run record".
+that run (runs/release_1.rst). Figures of run release-2 are of the final
+revision (runs/release_2.rst).
 
 2 Clock
 =======
@@ -82,9 +81,32 @@ The port budgets of section 3 count from the mean arrival at the top's own
 registers. The chip's tree should therefore present ``clk`` at the pin
 ahead of the clock at the neighbouring units' registers by the block's
 mean insertion delay (482.4 ps at SS and 277.0 ps at FF in run
-release-1), or take any difference from the port budgets. The final
-revision's layout keeps the base's tree stages and settings; its arrivals
-are given by its own run record.
+release-1), or take any difference from the port budgets.
+
+The final revision's layout keeps the base's tree stages and settings. Its
+arrivals, from the final top's flow report of run release-2 on the
+extracted wires of both levels, are given in the following table.
+
+=============================================  ===============  ===============
+Figure (run release-2, final)                  SS               FF
+=============================================  ===============  ===============
+Top registers, mean arrival                    487.6            274.5
+Top registers, earliest to latest              473.4 to 517.1   267.5 to 283.5
+Partition clock pins                           196.2 to 201.6   113.4 to 117.0
+Partition registers                            476.2 to 561.9   249.0 to 309.2
+Spread over both levels                        88.5             60.2
+Region arrays against their launching          -13.4 to -12.5   +4.6 to +4.8
+registers
+=============================================  ===============  ===============
+
+The chip's tree should therefore present ``clk`` 487.6 ps (SS) and 274.5
+ps (FF) ahead for the final revision, 5.2 ps later at SS and 2.5 ps
+earlier at FF than for the base. In the final partition the arrays are
+clocked 28.5 ps ahead of the result registers at SS, and the redirect
+loop's pairs of partitions then differ by up to 33.9 ps at SS, over the
+30 ps that the block specification allows in section 10.2. The loop itself
+meets setup in the flat timing of both levels (runs/release_2.rst,
+section 3).
 
 3 Ports
 =======
@@ -120,6 +142,28 @@ scan_out                           out  south  section 6           450     +366.
 
 In the base revision ``snoop_line`` and ``snoop_mask`` are unread, so no
 path starts at them; the final revision reads them (section 8).
+
+The final revision has the same ports, edges, spans and budgets. Its worst
+slacks in func mode, from the hand-off timing of run release-2 (``make
+handoff-final``, on the final top's flow database and extraction), are
+given in the following table.
+
+=================================  ========  ========
+Ports (final revision)             Setup SS  Hold FF
+                                   (ps)      (ps)
+=================================  ========  ========
+rst_n                              +542.3    --
+fetch_valid, fetch_address         +29.6     +0.3
+fetch_ready                        +352.3    +110.6
+predict_ready                      +79.2     +31.6
+predict_* outputs                  +329.8    +57.8
+refill_* inputs                    +17.2     +1.1
+refill_ready                       +237.1    +112.2
+snoop_valid                        +25.7     +9.5
+snoop_line, snoop_mask             +19.0     +5.5
+snoop_ready                        +214.8    +112.8
+scan_out                           +373.9    +71.6
+=================================  ========  ========
 
 The budgets are for func mode and count from the mean clock arrival at the
 top's own registers, with the partitions' registers left out. An input
@@ -260,9 +304,12 @@ every chain at its traced length and polarity over 975 edges at 10 ns. The
 final revision adds flip-flops at both levels. Its partition's 4 chains
 hold 723 flip-flops each and invert (the scan shift simulation on the
 signed-off netlist of run release-2 matched them over 979 edges at 10 ns),
-so a full load of the final revision takes at least 723 shift cycles. Its
-top's chains are given by its own sign-off data, which run release-2 did
-not produce (see run record).
+and the final top's own chains hold 503 flip-flops each on bits 18 to 16,
+inverting, and 500 on bit 19, which does not invert. A full load of the
+final revision takes 723 shift cycles. The scan shift simulation on the
+final netlists of both sign-off runs of run release-2 matched all 20
+chains at their traced lengths and polarities over 979 edges at 10 ns. Note
+that bit 19 changes polarity between the revisions.
 
 In the top sign-off of run release-1, setup in capture and shift mode
 passed with +4,045.4 ps at SS, and hold with +18.4 ps at SS.
@@ -442,7 +489,7 @@ SPEF of every corner comes from the same extraction.
 
 The base revision's views of run release-1 are built by ``make
 handoff-base`` from the signed-off databases (both levels SIGNOFF PASS,
-runs/release_1.rst). The ports report of each mode and corner gives the
-worst setup and hold slack at each port bus (section 3). The final
-revision's views (``make handoff-final``) need its signed-off top, which
-run release-2 built but did not sign off, so they are not yet delivered.
+runs/release_1.rst). The final revision's views of run release-2 are built
+by ``make handoff-final`` from its databases (runs/release_2.rst). The
+ports report of each mode and corner gives the worst setup and hold slack
+at each port bus (section 3).

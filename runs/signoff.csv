@@ -20,6 +20,27 @@ btb_top,synth_cells,10680
 btb_top,throughput_loss_cycles,-2
 btb_top,timed_endpoints,15524
 btb_top,wire_length_um,214013
+btb_top_final,bench_full_end_ns,34571
+btb_top_final,bench_full_start_ns,17487.3
+btb_top_final,bench_idle_end_ns,37275.4
+btb_top_final,bench_idle_start_ns,36941.8
+btb_top_final,bench_workload_cycles,15358
+btb_top_final,bench_workload_predictions,5120
+btb_top_final,bench_workload_taken,5120
+btb_top_final,cell_area_um2,2129.26
+btb_top_final,core_area_um2,99955.8
+btb_top_final,die_area_um2,102876
+btb_top_final,excepted_endpoints,6
+btb_top_final,exceptions,7
+btb_top_final,hold_slack_ns,0.000268
+btb_top_final,max_delays_ns,1.111
+btb_top_final,period_ns,1.111
+btb_top_final,power_mw,165.286
+btb_top_final,setup_slack_ns,0.017225
+btb_top_final,synth_cells,11056
+btb_top_final,throughput_loss_cycles,-2
+btb_top_final,timed_endpoints,15914
+btb_top_final,wire_length_um,224124
 btb_way,bench_full_end_ns,34571
 btb_way,bench_full_start_ns,17487.3
 btb_way,bench_idle_end_ns,37275.4
