@@ -353,15 +353,14 @@ Level                                      Limit  VDD             VSS           
 Partition, inside                          1%     0.41%           0.46%           release-1, partition sign-off
 Top, to the partitions' pins               2%     1.46%           1.50%           release-1, top sign-off
 Final revision, partition                  1%     0.39%           0.35%           release-2, partition sign-off
-Final revision, top                        2%     not yet         not yet         final top not yet signed off
-                                                  measured        measured
+Final revision, top                        2%     1.46%           1.51%           release-2, top sign-off
 =========================================  =====  ==============  ==============  ===========================
 
 Both levels use the frozen method: the partition is fed only where the
 top's M6 straps cross its M5 straps (block specification, section 10.1),
 and the top from every M7 strap. The top's 1.50% is within the 1.8% that
 the base may use, so 0.5 points of the 2% remain for the final revision's
-extra current.
+extra current. The final revision's top drops 1.51% on VSS, within both.
 
 7.3 Power
 ---------
@@ -382,10 +381,13 @@ Top standard cells                           5.7               release-1, top si
 Region arrays, both                          11.1              release-1, top sign-off
 Idle standard-cell power, whole block        1.33 of 26.27     release-1, project checks
 Final revision, each partition               37.1              release-2, partition sign-off
-Final revision, block total                  not yet measured  final top not yet signed off
+Final revision, block total                  165.3             release-2, top sign-off
+Final revision, top standard cells           5.7               release-2, top sign-off
+Final revision, idle standard-cell power     1.42 of 26.19     release-2, project checks
 ===========================================  ================  ===================================
 
-The idle figure is 5.0% of full-load standard-cell power, against 15%. At
+The idle figure is 5.0% of full-load standard-cell power in the base and
+5.4% in the final revision, against 15%. At
 0.7 V the block's 164.8 mW is about 235 mA on each rail, and each partition
 draws 52.9 mA (run release-1). The top's standard cells and region arrays
 are the top's total less four times the partition's figure.

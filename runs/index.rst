@@ -41,7 +41,7 @@ release-1    btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0
 release-1    btb_top    GDS          +9.7     0.0       +5.0 (FF)    0         0      2,017.1      Release Run 1.0 from an Empty Build Folder
 release-1    way final  GDS          -0.0     --        +2.0 (FF)    --        12     2,240.3      Release Run 1.0 from an Empty Build Folder
 release-2    way final  GDS          +3.4     0.0       +2.0 (FF)    0         0      2,240.7      Release Run 2: Final Revision on the Frozen Base
-release-2    top final  GDS          +16.7    0.0       +0.2 (FF)    0         0      2,129.3      Release Run 2: Final Revision on the Frozen Base
+release-2    top final  GDS          +17.2    0.0       +0.3 (FF)    0         0      2,129.3      Release Run 2: Final Revision on the Frozen Base
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -139,5 +139,7 @@ run signoff/btb_way_final.toml -j 6 --record --out
 build/signoff/btb_way_final``), which ended SIGNOFF PASS; its first such
 run, before the slew and scan-input hold step, ended SIGNOFF FAIL and its
 row was written over. Its release run compared its figures with that row.
-The final top has no row: its line in the table above gives its flow's
-final report, and run ``release-2`` made no sign-off run of it.
+It wrote the final top's row (``btb_top_final``) in the same way, from its
+second sign-off run after the slew and loop step, which ended SIGNOFF PASS;
+the rows of its first run, which failed on slew, were taken out. The final
+top's line in the table above gives that second run's slacks.

@@ -13,15 +13,18 @@ Run ``release-2`` finished the final revision on the base databases of run
 ``release-1`` (runs/release_1.rst), which were left as they were signed
 off. It used the build folder of run ``release-1``: the base's databases,
 the final revision's synthesis, and the final partition's stages up to
-its ECO stage. Every stage ran on 8 threads a flow, and every sign-off run
-on 6 cores.
+its ECO stage. Every stage ran on 8 threads a flow. The partition's
+sign-off runs used 6 cores and the final top's 8.
 
-Two steps of the final revision's own were added to ``eco/layout.mk``
+Steps of the final revision's own were added to ``eco/layout.mk``
 (eco/README.rst, section 5.6): a full reroute from the guides, in a
 session of its own, after an ECO stage whose route left markers
 (``eco/reroute.tcl``), and a repeater after the weak driver of each
 partition path still short of setup once trimmed
-(``eco/way_repeaters.tcl``). The base's stage scripts were not changed.
+(``eco/way_repeaters.tcl``). A slew and scan-input hold step of the
+partition (``eco/way_fixes.tcl``) and a slew and loop step of the top
+(``eco/top_slew.tcl`` with ``eco/top_loop.tcl``) followed the first
+sign-off run of each level. The base's stage scripts were not changed.
 
 Each level's sign-off was run with ``--record`` (``signoff run
 signoff/NAME.toml -j 6 --record --out build/signoff/NAME``) and then with
@@ -220,19 +223,153 @@ final_report    129         setup +16.7 ps at SS, hold +0.2 ps at FF;
                             the levels 88.5 ps at SS and 60.2 ps at FF
 ==============  ==========  ===============================================
 
-The picture is ``runs/final_btb_top.png``. These are the flow's figures on
-its own extraction; the final top has no sign-off run in this run.
+The picture is ``runs/final_btb_top.png``, drawn again after the slew and
+loop step below.
 
-4 Open Points
+3.1 First Sign-Off Run
+----------------------
+
+The first sign-off run of the final top (``signoff run
+signoff/btb_top_final.toml -j 8 --record``, its DRC ending at 3,441 s, log kept as
+``build/signoff/btb_top_final_attempt1.log``) failed on slew only::
+
+  FAIL  electrical   16 of 19 items passed, 717 s
+          fail slew/func/SS: 2 pins over; worst _11713_/A2 0.3289 ns (at most 0.32), _11656_/A2 0.3208 ns (at most 0.32)
+  PASS  slack        54 of 54 items passed, 719 s
+  SIGNOFF FAIL btb_top_final (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+
+Every other check passed, DRC (3,441 s) and the mutants included. Its
+slack was +17.2 ps of setup at SS and +0.3 ps of hold at FF. The rows that
+it wrote to ``runs/signoff.csv`` were taken out again, since that run is
+not the record.
+
+The project's own checks (``make check-own-final``) were run on that
+run's data at once, and found two more misses: the flat loop from
+``u_way0`` to ``u_way3`` at -7.1 ps of setup at SS, and 5 of the 16 loop
+pairs over the 30 ps of skew at SS (worst -33.9 ps, ``u_way1`` to
+``u_way3``). Idle power (5.4%), SLVT share, utilization, flat hold in
+every mode and the skew across the levels (98.4 ps at SS) passed.
+
+3.2 Slew and Loop Step
+----------------------
+
+Both slew pins and a third at 319.1 ps are the single loads of BUFx3
+drivers in the L flavour, at the end of long wires that the full reroute
+laid. The failing loop path runs from ``u_way0/result_position[2]``
+through top cells in the R and L flavours into the lookup input of
+``u_way3``. The top's own timing reads that path through the partitions'
+views, which leave out the 28.5 ps by which the final partition clocks
+its arrays ahead of its result registers at SS. The step added after the
+reroute (``eco/top_slew.tcl`` with ``eco/top_loop.tcl``, eco/README.rst,
+section 5.6) mends both by flavour swaps in the same footprint, which
+change no wire.
+
+A first version sized the three drivers to BUFx4 in SL. Its detailed
+route went over the whole die at more than 20 minutes an attempt, stopped
+once on DRT-1231 and still had about 100 markers in its second pass after
+50 minutes, and it was stopped. The swaps alone give the following table,
+on the flow's extraction (``reports/5_slew.rpt``).
+
+==============================  ==================  ==================
+Item                            Before              After
+==============================  ==================  ==================
+Worst slew, net4098 (SS)        328.9 ps            315.5 ps
+Worst slew, net4100 / net4099   320.8 / 319.1 ps    307.7 / 308.8 ps
+Flat loop setup, SS             -7.1 ps             +17.2 ps
+Flat hold, FF                   +0.2 ps             +0.2 ps
+Top setup / hold (views)        +16.7 / +0.2 ps     +16.7 / +0.2 ps
+SLVT cells in the top           1,199               1,219
+==============================  ==================  ==================
+
+The step took 64 s (choose), 129 s and 123 s (flat setup and hold) and
+59 s (apply), and the final and report stages 99 s and 113 s.
+
+3.3 Second Sign-Off Run
+-----------------------
+
+The second sign-off run (``signoff run signoff/btb_top_final.toml -j 8
+--record --out build/signoff/btb_top_final``, from 04:31 to 05:29 UTC) ended::
+
+  PASS  electrical   19 of 19 items passed, 646 s
+  PASS  slack        54 of 54 items passed, 650 s
+  PASS  drc          3 of 3 items passed, 3130 s
+  SIGNOFF PASS btb_top_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures are given in the following table.
+
+==============================  ===============================================
+Item                            Figure
+==============================  ===============================================
+Setup, func, SS                 +17.2 ps
+Hold, func, SS / FF             +21.9 / +0.3 ps
+Hold, capture and shift, SS/FF  +17.2 / +0.3 ps
+Static IR drop                  1.46% VDD, 1.51% VSS (limit 2%)
+Power at TT, workload           165.3 mW (each partition at its own 37.13 mW)
+Mutants                         26 of 30, 20 of 20 in control logic
+Frozen items                    ports, pins, pin_order and outline as the
+                                base's placed database
+Levels                          the final partition's sign-off run
+DRC, LVS, routing               pass; 0 router markers
+==============================  ===============================================
+
+It wrote 21 figures for ``btb_top_final`` into ``runs/signoff.csv``. The
+release run (``--release``, into ``build/signoff/btb_top_final_release``)
+is given in section 4.
+
+3.4 Own Checks, Scan and Views
+------------------------------
+
+The project's own checks on this run's data (``make check-own-final``)
+passed in every item but the loop skew: 5 of the 16 pairs of partitions
+are over the 30 ps that the block specification allows in section 10.2
+(worst -33.9 ps at SS, ``u_way1`` to ``u_way3``), while the loop itself
+has +29.9 ps of flat setup at worst. Flat setup is +17.2 ps at SS, flat
+hold +0.2 ps at FF, idle power 5.4% of full load (runs/own_checks.rst,
+section 3.11). The row stands in ``signoff/pending``.
+
+``make scan-shift-top-final`` on the sign-off netlists matched all 20
+chains (16 partition chains of 723, top chains of 503, 503, 503 and 500,
+the last not inverting) over 979 edges at 10 ns. ``make handoff-final``
+built every view of both levels from the final databases: setup +17.2 ps
+at SS and hold +0.3 ps at FF at the top in func mode, and the port slacks
+given in the integration notes, section 3.
+
+4 Release
+=========
+
+Both levels of the final revision were signed off with ``--record`` and
+then run with ``--release`` into folders of their own. Their verdicts are
+given in the following table.
+
+==================  ===========================  ===========================
+Configuration       Sign-off run (``--record``)  Release run (``--release``)
+==================  ===========================  ===========================
+``btb_way_final``   SIGNOFF PASS, 29 passed      SIGNOFF PASS, record 21 of
+                                                 21
+``btb_top_final``   SIGNOFF PASS, 30 passed      TOP_RELEASE
+==================  ===========================  ===========================
+
+Together with run ``release-1`` for the base, both revisions are signed off
+at both levels, and ``make handoff`` has built every view of both. The
+README states release 1.0 on these runs. Its figures were not made by one
+``make signoff`` from a clean checkout: runs ``release-1`` and
+``release-2`` ran the same targets stage by stage, and this run reused the
+build folder of run ``release-1``.
+
+5 Open Points
 =============
 
-* The final top's sign-off run (``--record``) and release run, on the
-  database above. The flow's hold of +0.2 ps at FF leaves almost no
-  margin against sign-off's extraction.
-* The final revision's own checks (``make check-own-final``; the idle-power
-  windows of the final bench, ``build/checks/power_final``, are built), the
-  scan shift through the final top's chains (``make scan-shift-top-final``)
-  and its hand-off views (``make handoff-final``).
-* The release 1.0 statement, and one ``make signoff`` from a clean checkout
-  run end to end.
-* Open design items R51, R54 and R58 (doc/design_review.rst).
+* The loop skew between partitions on the final revision, 33.9 ps at SS
+  against 30 ps (``signoff/pending``, design review R67). No attempt at
+  the clock was made, since a change to the signed-off partition's clock
+  would rebuild the final top from its floorplan.
+* One ``make signoff`` from a clean checkout, end to end, has not been
+  run. With the loop-skew miss, its final own checks would end with an
+  error.
+* ``eco/top_slew.tcl`` repeats the slew rule of ``eco/way_fixes.tcl``.
+  Merging them would change the partition's stage script, and with it the
+  signed-off partition's build, so they stay apart until the partition is
+  built again.
+* The final top's hold at FF is +0.3 ps at sign-off and +0.2 ps flat,
+  with no margin left.
+* Open design items R51, R54, R58 and R67 (doc/design_review.rst).

@@ -8,7 +8,9 @@ itself. The block is four identical way partitions (`btb_way`, hardened once
 and placed four times) under one top (`btb_top`), with 16 tag and target
 arrays in the partitions and 2 region arrays in the top.
 
-![Routed top level, run release-1](runs/btb_top_final.png)
+![Routed top level, base revision, run release-1](runs/btb_top_final.png)
+
+![Routed top level, final revision, run release-2](runs/final_btb_top.png)
 
 ![Routed partition, run release-1](runs/btb_way_final.png)
 
@@ -20,8 +22,7 @@ The design is specified in `doc/specification.rst` and its ports in
 The base revision is signed off at both levels. Run `release-1` rebuilt
 both levels from the committed sources into an empty build folder with
 the make targets that `make signoff` calls, run side by side
-(runs/release_1.rst); the single `make signoff` was not run end to end,
-and it ends with an error while the final revision is open. The
+(runs/release_1.rst); the single `make signoff` was not run end to end. The
 partition's sign-off run ends SIGNOFF PASS with setup +3.0 ps at SS and
 hold +0.07 ps at FF, and its release run (`--release`) ends SIGNOFF PASS.
 The top's sign-off run on those partitions ends SIGNOFF PASS with setup
@@ -55,18 +56,37 @@ and 0.35% on VSS and 29 of 30 mutants caught, and its release run
 scan shift through all 4 chains and the four-state reset of the final RTL
 pass.
 
-The final revision's top is built to GDS but not signed off. Run
-`release-2` built it on the base's frozen top database with the
-signed-off final partition's views (floorplan check identical to the base
-in every item): placement, tree and route with 0 router markers; its ECO
-stage's detailed route left 177 markers in every attempt, and the full
-reroute in a session of its own (`eco/reroute.tcl`) ended with 0. Its
-flow report gives setup +16.7 ps at SS, hold +0.2 ps at FF and skew
-across the levels 88.5 ps at SS (runs/release_2.rst, section 3). No
-sign-off run of the final top was made in this run, so its sign-off and
-release runs, the final revision's own checks (`make check-own-final`),
-its top scan shift and its hand-off views (`make handoff-final`) are still
-open, and release 1.0 is not declared.
+The final revision's top is signed off. Run `release-2` built it on the
+base's frozen top database with the signed-off final partition's views
+(floorplan check identical to the base in every item). The full reroute
+cleared the 177 markers of its ECO stage, and its first sign-off run then
+failed on 2 slew pins only (328.9 ps against 320 ps), while the project's
+flat check of that data found the loop from `u_way0` to `u_way3` 7.1 ps
+short. A last step of the final top (`eco/top_slew.tcl` with
+`eco/top_loop.tcl`) swapped 3 slew drivers and 17 loop cells to the fast
+flavour in their own footprints, with no wire changed. The second
+sign-off run ends SIGNOFF PASS with setup +17.2 ps at SS, hold +0.3 ps at
+FF, IR drop 1.46% on VDD and 1.51% on VSS, 165.3 mW and 26 of 30 mutants
+caught; its release run is given in runs/release_2.rst, section 4. The
+project's own checks on the final revision pass in every item but one:
+flat timing (setup +17.2 ps at SS, hold +0.2 ps at FF, the worst loop pair
++29.9 ps), skew across the levels (98.4 ps at SS), SLVT share,
+utilization, idle power (5.4% of full load), the scan shift through all
+20 chains and the four-state reset. The miss is the loop skew, where 5 of
+the 16 pairs of partitions exceed the 30 ps of the specification, section
+10.2 (worst 33.9 ps at SS), because the final partition clocks its arrays
+28.5 ps ahead of its result registers. It stands in `signoff/pending`
+(design review R67). `make handoff` has built every view of both
+revisions.
+
+Release 1.0 is stated on these runs, with the open points that follow. Both
+revisions are signed off at both levels, but the figures come from runs
+`release-1` and `release-2`, which ran the targets of `make signoff` stage
+by stage and reused each other's databases; one `make signoff` from a clean
+checkout has not been run end to end. Every database of the final
+revision was built by the scripts of commit `88d8236`, and the base's by
+those of `463e8af`, which `88d8236` leaves unchanged. The final
+revision's loop skew misses its target, as above.
 
 The RTL of the base revision is frozen at commit `a80966d`. The outlines
 are given in the following table (specification, section 9); the
@@ -106,19 +126,25 @@ data (runs/release_1.rst, runs/own_checks.rst, section 3.10).
 | Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.46% VDD, 1.50% VSS | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
 
-Figures of the final revision's partition come from run `release-2`
-(runs/release_2.rst), from its sign-off run; its top and the project's
-own checks on its data are not yet run.
+Figures of the final revision come from run `release-2`: the final
+partition's and the final top's sign-off runs, and the project's own checks
+on their data (runs/release_2.rst, runs/own_checks.rst, section 3.11).
 
-| Target | Limit | Measured (final partition, run release-2) | Source |
+| Target | Limit | Measured (final, run release-2) | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.4 ps | partition sign-off |
-| Hold at SS and FF | >= 0 | partition +2.0 ps at FF, in every mode | partition sign-off |
-| Partition utilization | 47% final | 47.3% (flow report) | final partition's report stage |
-| Die area | partition 9,894 um2 | 9,786 um2 | partition sign-off |
-| Static IR drop | 1% partition | 0.39% VDD, 0.35% VSS | partition sign-off |
-| DRC | no class beyond a stock block's | 0 | partition sign-off |
-| Scan shift | every chain | 4 chains of 723, inverting, pass | `make scan-shift-way-final` |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.4 ps; top +17.2 ps; flat +17.2 ps | sign-off runs of both levels; project checks |
+| Hold at SS and FF | >= 0 | partition +2.0 ps at FF in every mode; top +0.3 ps at FF in every mode; flat +0.2 ps at FF in func and capture, +3.1 ps at FF in shift | as above |
+| Redirect loop, worst pair | 1.111 ns | setup +29.9 ps (u_way0 to u_way3), hold +70.4 ps at FF, flat | project checks |
+| Skew across the hierarchy | 100 ps | 98.4 ps at SS, 63.6 ps at FF | project checks |
+| Loop skew between partitions | 30 ps (specification, section 10.2) | **missed**: 33.9 ps at SS (5 of 16 pairs over 30), 19.0 ps at FF | project checks; `signoff/pending` |
+| Throughput | 1 per cycle, 2 bubbles per taken | 15358 cycles, 5120 predictions, 5120 taken: loss -2 | top sign-off bench, `revision=final` |
+| SLVT share | at most 35% of cells | 8.77% of the block (partition 8.86%, top 8.42%) | project checks |
+| Partition utilization | 47% final | 47.30% | project checks |
+| Die area | partition 9,894 um2, top 102,877 um2 | 9,786 um2; 102,876 um2 | sign-off runs of both levels |
+| Idle power | at most 15% of full load | 5.4% (1.423 of 26.192 mW at TT) | project checks |
+| Static IR drop | 1% partition, 2% top | partition 0.39% VDD, 0.35% VSS; top 1.46% VDD, 1.51% VSS | sign-off runs of both levels |
+| DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
+| Scan shift | every chain | 16 partition chains of 723, top chains of 503, 503, 503 and 500: pass | `make scan-shift-final` |
 | Four-state reset | no unknown control after reset | pass on the final RTL | `make reset-four-state-final` |
 
 ## Verification
@@ -168,7 +194,8 @@ built-in slang reader, Verilator, and rumur for the ordering models.
 | `make btb_way-final btb_way-views` | Partition: synthesis to GDS, then its LEF and its Liberty at SS, TT and FF, one corner a session |
 | `make btb_top-final` | Top: synthesis to GDS on the partition's views |
 | `make signoff` | Release run: both levels to GDS, the sign-off command on each, the project's checks and simulations, the final revision's layout on the base databases with its own sign-off, checks and simulations, and the hand-off views |
-| `make eco-btb_way-final eco-btb_top-final` | Final revision: its netlists on the base's floorplan, pins, arrays and grid, then the base's stages |
+| `make eco-btb_way-final eco-btb_top-final` | Final revision: its netlists on the base's floorplan, pins, arrays and grid, then the base's stages and the final revision's own last steps (eco/README.rst, section 5.6) |
+| `make handoff` | Hand-off views of both revisions and levels into `build/handoff` (`handoff-base`, `handoff-final`) |
 | `signoff run signoff/btb_way.toml` | Full sign-off of the partition (then the same for `btb_top.toml`) |
 | `make check-own` | The project's flat timing, hierarchy skew, SLVT, utilization and idle-power checks on the sign-off data (`check-own-faults` runs each on a broken input) |
 | `make check-own-final` | The same checks on the final revision's sign-off data, into `build/checks/signoff_final`, with its idle-power windows from the bench on the patched RTL (`build/checks/power_final`) |
@@ -197,7 +224,7 @@ test input is held at 1.
 | flow/ | ORFS synthesis settings and the Tcl stages of each level |
 | murphi/ | Ordering models of refill, snoop and lookup |
 | scripts/ | The project's own checks and simulations |
-| eco/ | The final revision's RTL change as a patch, with its test and synthesis |
+| eco/ | The final revision's RTL change as a patch, with its test, synthesis and layout steps |
 | signoff/ | Sign-off configuration and the specification's locked limits |
 | doc/ | Specification, interface, integration notes and design review |
 | runs/ | Run table, run records and layout pictures |
