@@ -334,7 +334,9 @@ ECO_TOP_LOOP = cd $(ECO_ROOT) && \
                  > $(ECO_TOP_BUILD)/logs/5_loop_$(1).log 2>&1 < /dev/null \
                  || { tail -30 $(ECO_TOP_BUILD)/logs/5_loop_$(1).log; exit 1; }; \
                grep -E '^(Loop|Stage)' $(ECO_TOP_BUILD)/logs/5_loop_$(1).log
+# The partition's report stage writes the extraction that the flat step reads
 $(ECO_TOP_BUILD)/reports/5_slew.rpt: $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt $(ECO_TOP_BUILD)/views.stamp $(ECO_TOP_BUILD)/way_gds.stamp \
+                                     $(ECO_WAY_BUILD)/reports/6_final.rpt \
                                      $(ECO_DIR)/top_slew.tcl $(ECO_DIR)/top_loop.tcl $(ECO_ROOT)/scripts/flat_design.tcl \
                                      $(BTB_TOP_FLOW)/../eco_route.tcl
 	$(call ECO_TOP_SLEW,choose)
