@@ -313,8 +313,11 @@ DRC, LVS, routing               pass; 0 router markers
 ==============================  ===============================================
 
 It wrote 21 figures for ``btb_top_final`` into ``runs/signoff.csv``. The
-release run (``--release``, into ``build/signoff/btb_top_final_release``)
-is given in section 4.
+release run (``--release``, into ``build/signoff/btb_top_final_release``,
+from 05:29 to 06:30 UTC) ended::
+
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS btb_top_final: 31 passed; not applicable: antenna, rebuilt, faults
 
 3.4 Own Checks, Scan and Views
 ------------------------------
@@ -346,7 +349,8 @@ Configuration       Sign-off run (``--record``)  Release run (``--release``)
 ==================  ===========================  ===========================
 ``btb_way_final``   SIGNOFF PASS, 29 passed      SIGNOFF PASS, record 21 of
                                                  21
-``btb_top_final``   SIGNOFF PASS, 30 passed      TOP_RELEASE
+``btb_top_final``   SIGNOFF PASS, 30 passed      SIGNOFF PASS, 31 passed,
+                                                 record 23 of 23
 ==================  ===========================  ===========================
 
 Together with run ``release-1`` for the base, both revisions are signed off

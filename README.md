@@ -67,7 +67,8 @@ short. A last step of the final top (`eco/top_slew.tcl` with
 flavour in their own footprints, with no wire changed. The second
 sign-off run ends SIGNOFF PASS with setup +17.2 ps at SS, hold +0.3 ps at
 FF, IR drop 1.46% on VDD and 1.51% on VSS, 165.3 mW and 26 of 30 mutants
-caught; its release run is given in runs/release_2.rst, section 4. The
+caught, and its release run (`--release`) ends SIGNOFF PASS with its
+figures within the record. The
 project's own checks on the final revision pass in every item but one:
 flat timing (setup +17.2 ps at SS, hold +0.2 ps at FF, the worst loop pair
 +29.9 ps), skew across the levels (98.4 ps at SS), SLVT share,
