@@ -388,6 +388,18 @@ Step                   Work
                        has a faster flavour is swapped to SL. At FF, a swap
                        is dropped where a hold path through its cell has
                        less than 5 ps.
+``top_pins.tcl``       After ``top_loop.tcl``, in the same flat session at
+                       SS, with derates and uncertainty removed as in the
+                       project's skew check. For the four partition clock
+                       buffers (``clock_trunk_u_wayN``, BUFx12 R), chooses
+                       sizes of the same flavour between BUFx6f and BUFx12,
+                       each inside the BUFx12's footprint, that make the
+                       worst loop skew pair (section 10.2 of the
+                       specification) smallest; the apply session of
+                       ``top_slew.tcl`` makes them and routes their nets.
+                       Where that route leaves markers, ``reroute.tcl``
+                       reroutes the whole database from its guides in a
+                       session of its own, as after the ECO stage.
 =====================  ======================================================
 
 On the final partition the ECO stage's route ended with 12 markers at pins
@@ -442,3 +454,27 @@ the final top's first sign-off data found the loop from ``u_way0`` to
 views passed by 17.2 ps. ``top_loop.tcl`` therefore chooses its swaps on
 the flat design, where on that data 17 swaps took flat setup to +17.2 ps
 and left flat hold at FF at +0.2 ps.
+
+The final partition clocks its arrays 28.5 ps ahead of its result
+registers at SS, so the redirect loop's skew across partitions stays
+within the 30 ps of section 10.2 only where the four partition clock pins
+lie within 1.5 ps of each other. After the top's full reroute they lay
+5.4 ps apart, and five pairs were over (worst -33.9 ps). Flavour swaps of
+the pins' own buffers move a pin by about 9.6 ps at SS, too coarse for
+that, while smaller sizes of the same buffer move it by 0.5 to 5 ps; a
+smaller size leaves the neighbouring cells where they are. Sizes below
+BUFx6f raise the partition's input clock slew to 35-43 ps, and with it the
+skew inside the partition, whose worst launch-to-capture pair is 98.4 ps at
+SS against 100 ps, so they are not offered. ``top_pins.tcl`` times each
+single change on the flat design, ranks every combination by the sum of
+its changes and times the best eight in full; the sum came within 0.1 ps
+of the full figure on the release-2 data. The route of the three resized
+buffers' nets went over the whole die, as in the slew trial above: a
+DRT-1231 stop on an unrelated scan input, then 31 markers of metal spacing
+in M1 and M2 spread over the die, which the second, third and fourth
+attempts each ended with again; the fifth was stopped with the machine
+before it ended. The step therefore reroutes the database in full from
+its guides afterwards, as after the ECO stage. That reroute, and the
+final top's sign-off with the chosen sizes, have not been run yet; the
+final top's figures in the README come from run ``release-2``, before
+this step.

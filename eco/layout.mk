@@ -334,19 +334,47 @@ ECO_TOP_LOOP = cd $(ECO_ROOT) && \
                  > $(ECO_TOP_BUILD)/logs/5_loop_$(1).log 2>&1 < /dev/null \
                  || { tail -30 $(ECO_TOP_BUILD)/logs/5_loop_$(1).log; exit 1; }; \
                grep -E '^(Loop|Stage)' $(ECO_TOP_BUILD)/logs/5_loop_$(1).log
-# The partition's report stage writes the extraction that the flat step reads
+ECO_TOP_PINS = cd $(ECO_ROOT) && \
+               CHECK_CORNER=SS CHECK_MODE=func CHECK_SDC=constraints/btb_top_func.sdc BUILD_DIR=$(ECO_TOP_BUILD) \
+               CHECK_TOP_NETLIST=$(ECO_TOP_BUILD)/5_slew_before.v CHECK_TOP_SPEF=$(ECO_TOP_BUILD)/5_slew_before.spef \
+               CHECK_WAY_NETLIST=$(ECO_WAY_BUILD)/6_final.v CHECK_WAY_SPEF=$(ECO_WAY_BUILD)/6_final.spef \
+                 sta -no_init -no_splash -threads 1 -exit $(ECO_DIR)/top_pins.tcl \
+                 > $(ECO_TOP_BUILD)/logs/5_pins.log 2>&1 < /dev/null \
+                 || { tail -30 $(ECO_TOP_BUILD)/logs/5_pins.log; exit 1; }; \
+               grep -E '^(Pins: (worst|chosen|no)|Stage)' $(ECO_TOP_BUILD)/logs/5_pins.log
+# A resized cell is routed by the ECO route in the apply session, which on
+# this die goes over the whole die and can leave markers, as the ECO stage
+# did; its database is then rerouted in full from its guides in a session of
+# its own, as after the ECO stage (reroute.tcl; with no marker it is kept).
+ECO_TOP_SLEW_REROUTE = cd $(ECO_ROOT) && \
+               if [ -f $(ECO_TOP_BUILD)/reports/5_slew_drc.rpt ]; then \
+                 REROUTE_DB=$(ECO_TOP_BUILD)/5_slew.odb REROUTE_REPORT=$(ECO_TOP_BUILD)/reports/5_slew_drc.rpt \
+                 REROUTE_OUTPUT=$(ECO_TOP_BUILD)/reports/5_slew_reroute_drc.rpt THREADS=$(ECO_TOP_THREADS) \
+                   openroad -threads $(ECO_TOP_THREADS) -no_init -exit $(ECO_DIR)/reroute.tcl \
+                   > $(ECO_TOP_BUILD)/logs/5_slew_reroute.log 2>&1 < /dev/null \
+                   || { tail -30 $(ECO_TOP_BUILD)/logs/5_slew_reroute.log; exit 1; }; \
+               else \
+                 echo "Reroute: no cell resized, no route in the slew step" > $(ECO_TOP_BUILD)/logs/5_slew_reroute.log; \
+               fi; \
+               grep -E '^(Reroute|Stage)' $(ECO_TOP_BUILD)/logs/5_slew_reroute.log
+# The partition's report stage writes the extraction that the flat step reads.
+# The partition clock buffers' sizes (top_pins.tcl) are chosen on the same
+# netlist and extraction as the loop swaps, and made with them.
 $(ECO_TOP_BUILD)/reports/5_slew.rpt: $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt $(ECO_TOP_BUILD)/views.stamp $(ECO_TOP_BUILD)/way_gds.stamp \
                                      $(ECO_WAY_BUILD)/reports/6_final.rpt \
-                                     $(ECO_DIR)/top_slew.tcl $(ECO_DIR)/top_loop.tcl $(ECO_ROOT)/scripts/flat_design.tcl \
-                                     $(BTB_TOP_FLOW)/../eco_route.tcl
+                                     $(ECO_DIR)/top_slew.tcl $(ECO_DIR)/top_loop.tcl $(ECO_DIR)/top_pins.tcl \
+                                     $(ECO_ROOT)/scripts/flat_design.tcl $(BTB_TOP_FLOW)/../eco_route.tcl $(ECO_DIR)/reroute.tcl
 	$(call ECO_TOP_SLEW,choose)
 	$(call ECO_TOP_LOOP,setup,SS)
 	$(call ECO_TOP_LOOP,hold,FF)
+	$(call ECO_TOP_PINS)
 	$(call ECO_TOP_SLEW,apply)
+	$(call ECO_TOP_SLEW_REROUTE)
 	mv $(ECO_TOP_BUILD)/5_slew.odb $(ECO_TOP_BUILD)/5_eco.odb
 	touch $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt
-	grep -E '^(Before|After|Slew|Chosen|Fix|ECO route|Loop)' $(ECO_TOP_BUILD)/logs/5_slew_choose.log $(ECO_TOP_BUILD)/logs/5_loop_setup.log \
-	  $(ECO_TOP_BUILD)/logs/5_loop_hold.log $(ECO_TOP_BUILD)/logs/5_slew_apply.log > $@
+	grep -E '^(Before|After|Slew|Chosen|Fix|ECO route|Loop|Pins|Reroute)' $(ECO_TOP_BUILD)/logs/5_slew_choose.log $(ECO_TOP_BUILD)/logs/5_loop_setup.log \
+	  $(ECO_TOP_BUILD)/logs/5_loop_hold.log $(ECO_TOP_BUILD)/logs/5_pins.log $(ECO_TOP_BUILD)/logs/5_slew_apply.log \
+	  $(ECO_TOP_BUILD)/logs/5_slew_reroute.log > $@
 $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/5_eco.odb $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt $(ECO_TOP_BUILD)/reports/5_slew.rpt \
                               $(BTB_TOP_FLOW)/final.tcl $(ECO_TOP_BUILD)/way_gds.stamp
 	$(call ECO_TOP_STAGE,final,6_final)

@@ -24,10 +24,12 @@
 #   SLEW_STEP=choose  writes the netlist, extracts, and writes
 #                     BUILD_DIR/5_slew.tcl
 #   SLEW_STEP=apply   reads the database, makes the changes, together with
-#                     the flavour swaps that top_loop.tcl chose on the
-#                     netlist and extraction written by the first; a resized cell
-#                     is legalized with every other cell locked and its
-#                     nets are routed again (flow/eco_route.tcl); writes
+#                     the flavour swaps that top_loop.tcl chose and the
+#                     partition clock buffer sizes that top_pins.tcl chose
+#                     on the netlist and extraction written by the first; a
+#                     resized cell is legalized with every other cell locked
+#                     and its signal and clock nets are routed again
+#                     (flow/eco_route.tcl); writes
 #                     BUILD_DIR/5_slew.odb, then extracts that database and
 #                     reports slew, setup and hold again
 # A net that no flavour or size mends is reported and left to sign-off.
@@ -210,6 +212,9 @@ if {$step eq "choose"} {
   puts "Slew fixes chosen: [llength $edits]"
 } elseif {$step eq "apply"} {
   source [file dirname $flow_dir]/eco_route.tcl
+  # The router report is written only where a cell was resized, and its
+  # presence tells make to reroute (eco/layout.mk)
+  file delete -force $build_dir/reports/5_slew_drc.rpt
   read_db $build_dir/5_eco_rerouted.odb
   set block [ord::get_db_block]
   set edits {}
@@ -219,6 +224,7 @@ if {$step eq "choose"} {
   }
   source $build_dir/5_slew.tcl
   source $build_dir/5_loop.tcl
+  source $build_dir/5_pins.tcl
 
   # Names from a Verilog netlist carry no escapes, the database's do
   proc find_instance {name} {
@@ -268,7 +274,7 @@ if {$step eq "choose"} {
     foreach inst $resized {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $rerouted} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $rerouted} {
           lappend rerouted $net
           if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
