@@ -52,7 +52,8 @@ and its first sign-off run (runs/release_2.rst).
 
 Findings R65 to R67 were found in run release-2 from the final top's
 first sign-off run and the project's own checks on its data
-(runs/release_2.rst). R67 is not yet fixed.
+(runs/release_2.rst). R67 is not yet fixed; its fix is written but has
+not been run through routing (runs/release_3.rst).
 
 Findings R12 to R17 come from a second reading of the plan, made once the
 RTL existed. Each was given a directed bench phase, run on the RTL as it
@@ -280,10 +281,10 @@ R66    The top's closure times the loop through the    high      Flavour swaps o
        partitions' views, which leave out the skew               flat design of both levels (eco/top_loop.tcl)     -7.1 ps before the step; the project's flat
        inside a partition between result registers                                                                 check after it
        and arrays, so R58's view error arises there
-R67    The final partition clocks its arrays 28.5 ps   medium    None in this run (open). The partition is signed  Project skew check on the final revision: 5
-       ahead of its result registers at SS, so with              off, and a change to its clock would rebuild the  loop pairs over 30 ps at SS, worst 33.9 ps
-       its pins 5.4 ps apart the loop pairs exceed               top from its floorplan
-       the 30 ps of section 10.2
+R67    The final partition clocks its arrays 28.5 ps   medium    Open. The partition's clock is left as signed     Project skew check on the final revision: 5
+       ahead of its result registers at SS, so with              off. The top sizes the four partition clock       loop pairs over 30 ps at SS, worst 33.9 ps;
+       its pins 5.4 ps apart the loop pairs exceed               buffers so that the pins lie within 1.5 ps        with the sizes on the sign-off data, -29.3 ps
+       the 30 ps of section 10.2                                 (eco/top_pins.tcl); not yet run through routing   (trial, runs/release_3.rst)
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

@@ -77,8 +77,8 @@ utilization, idle power (5.4% of full load), the scan shift through all
 the 16 pairs of partitions exceed the 30 ps of the specification, section
 10.2 (worst 33.9 ps at SS), because the final partition clocks its arrays
 28.5 ps ahead of its result registers. It stands in `signoff/pending`
-(design review R67). `make handoff` has built every view of both
-revisions.
+(design review R67). `make handoff` built every view of both
+revisions in run `release-2`; those views were lost with its machine.
 
 Release 1.0 is stated on these runs, with the open points that follow. Both
 revisions are signed off at both levels, but the figures come from runs
@@ -88,6 +88,23 @@ checkout has not been run end to end. Every database of the final
 revision was built by the scripts of commit `88d8236`, and the base's by
 those of `463e8af`, which `88d8236` leaves unchanged. The final
 revision's loop skew misses its target, as above.
+
+Since then, commit `e2190ad` added a step to the final top's flow that
+sizes the four partition clock buffers for the loop skew
+(`eco/top_pins.tcl`). On the sign-off data of run `release-2`, with no
+wire changed, its sizes took the worst loop-skew pair to 29.3 ps at SS
+(trial `pins-trial-1`); its routed run did not end, and the final top
+with the step has not been built, so the final top's figures above are
+those of run `release-2`, before the step (runs/release_3.rst). The build
+folder of runs `release-1` and `release-2`, with the hand-off views, was
+lost with the machine that held it. Run `release-3` rebuilt the base
+partition, the final partition and the base top from the committed
+sources into an empty build folder on a new machine (runs/release_3.rst,
+section 3): every stage gave the figures of runs `release-1` and
+`release-2`, and the release runs (`--release`) of both partitions end
+SIGNOFF PASS with their figures within the record. The base top's
+sign-off and everything after it (final top, own checks, hand-off views)
+were not reached in that run.
 
 The RTL of the base revision is frozen at commit `a80966d`. The outlines
 are given in the following table (specification, section 9); the
