@@ -44,7 +44,7 @@ release-2    way final  GDS          +3.4     0.0       +2.0 (FF)    0         0
 release-2    top final  GDS          +17.2    0.0       +0.3 (FF)    0         0      2,129.3      Release Run 2: Final Revision on the Frozen Base
 release-3    btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0      2,207.8      Release Run 3: Partition Clock Pins and a Rebuild
 release-3    way final  GDS          +3.4     0.0       +2.0 (FF)    0         0      2,240.7      Release Run 3: Partition Clock Pins and a Rebuild
-release-3    btb_top    GDS          +9.7     0.0       +5.3 (FF)    --        --     2,017.1      Release Run 3: Partition Clock Pins and a Rebuild
+release-3    btb_top    GDS          +9.7     0.0       +5.0 (FF)    0         0      2,017.1      Release Run 3: Partition Clock Pins and a Rebuild
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The

@@ -202,14 +202,22 @@ final_report  50          setup +9.7 ps at SS, hold +5.3 ps at FF in the
 
 Setup and standard-cell area are those of run ``release-1``. Its release
 run (``signoff run signoff/btb_top.toml -j 12 --release --out
-build/signoff/btb_top_release3``) was started and had not ended when this
-record was written; at that point it had passed the checks up to
-placement.
+build/signoff/btb_top_release3``, 912 s), whose levels check reads the
+partition's release run of section 3.1, ended::
+
+  PASS  drc          3 of 3 items passed, 912 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS btb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +9.7 ps at SS (0.009705 ns), hold +5.0 ps at FF (0.004984 ns),
+IR drop 1.46% on VDD and 1.50% on VSS, 164.79 mW and 27 of 30 mutants
+caught: the figures of run ``release-1``.
 
 3.4 Not reached
 ---------------
 
-The final top, which needs the base top's signed-off database and the
+The final top, which needs the base top's database and the
 final partition's views and ran about four hours in run ``release-2`` on
 the former machine, was not started, and with it neither the partition
 clock step of section 2, the final top's sign-off, the project's own

@@ -101,10 +101,10 @@ lost with the machine that held it. Run `release-3` rebuilt the base
 partition, the final partition and the base top from the committed
 sources into an empty build folder on a new machine (runs/release_3.rst,
 section 3): every stage gave the figures of runs `release-1` and
-`release-2`, and the release runs (`--release`) of both partitions end
-SIGNOFF PASS with their figures within the record. The base top's
-sign-off and everything after it (final top, own checks, hand-off views)
-were not reached in that run.
+`release-2`, and the release runs (`--release`) of both partitions and
+of the base top end SIGNOFF PASS with their figures within the record.
+The final top and everything after it (its sign-off, the own checks,
+the hand-off views) were not reached in that run.
 
 The RTL of the base revision is frozen at commit `a80966d`. The outlines
 are given in the following table (specification, section 9); the
