@@ -102,21 +102,46 @@ ci: ci-function ci-early check-floorplan check-placed
 # as an ECO on the base's databases with its own sign-off, checks and
 # simulations, and the hand-off views. Each step runs on what the steps
 # before it gave, and the target fails at the end if any of them failed.
+#
+# Steps that do not depend on each other run as two branches side by side,
+# each flow at its own fixed thread count: the base layout beside the final
+# partition (which needs only the base partition's grid), then the final
+# top beside the base's sign-off, checks and views, then the final
+# revision's sign-off and checks beside its views. A partition's sign-off
+# runs before its top's, whose levels check reads it. Each branch writes
+# its log and exit code to build/signoff/logs.
 SIGNOFF_JOBS := 5
+SIGNOFF_LOG  := $(BUILD)/signoff/logs
 SIGNOFF_RUN   = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(2) \
                   > $(BUILD)/signoff/$(2).log 2>&1 || status=1; echo "$(1): $$(tail -1 $(BUILD)/signoff/$(2).log)"
+# $(1) branch name, $(2) make targets: run in the background
+SIGNOFF_BRANCH = { $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOG)/$(1).rc; } &
+# $(1) branch name: true if the branch ended with exit code 0
+SIGNOFF_RC     = rc=$$(cat $(SIGNOFF_LOG)/$(1).rc 2>/dev/null || echo missing); \
+                 echo "branch $(1): exit $$rc, log $(SIGNOFF_LOG)/$(1).log"; test "$$rc" = 0
 
 signoff:
-	@mkdir -p $(BUILD)/signoff; status=0; \
-	$(MAKE) --no-print-directory btb_way-final btb_way-views btb_way-report btb_top-final btb_top-final-report || exit 1; \
+	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/*.rc; status=0; final=1; \
+	$(MAKE) --no-print-directory btb_way-pdn eco-synth eco-designs || exit 1; \
+	$(call SIGNOFF_BRANCH,base_layout,btb_way-final btb_way-views btb_way-report btb_top-final btb_top-final-report) \
+	$(call SIGNOFF_BRANCH,final_way,eco-btb_way-final eco-btb_way-views eco-btb_way-report) \
+	wait; \
+	$(call SIGNOFF_RC,base_layout) || { tail -30 $(SIGNOFF_LOG)/base_layout.log; exit 1; }; \
+	$(call SIGNOFF_RC,final_way) || { tail -30 $(SIGNOFF_LOG)/final_way.log; status=1; final=0; }; \
+	if [ $$final = 1 ]; then $(call SIGNOFF_BRANCH,final_top,eco-btb_top-final eco-btb_top-final-report) fi; \
 	$(call SIGNOFF_RUN,btb_way,btb_way_full); \
 	$(call SIGNOFF_RUN,btb_top,btb_top_full); \
-	$(MAKE) --no-print-directory check-own sim-checks || status=1; \
-	$(MAKE) --no-print-directory eco-synth eco-designs eco-btb_way-final eco-btb_way-views eco-btb_top-final || status=1; \
-	$(call SIGNOFF_RUN,btb_way_final,btb_way_final); \
-	$(call SIGNOFF_RUN,btb_top_final,btb_top_final); \
-	$(MAKE) --no-print-directory check-own-final sim-checks-final || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-own sim-checks handoff-base || status=1; \
+	wait; \
+	if [ $$final = 1 ]; then $(call SIGNOFF_RC,final_top) || { tail -30 $(SIGNOFF_LOG)/final_top.log; status=1; final=0; }; fi; \
+	if [ $$final = 1 ]; then \
+	  $(call SIGNOFF_BRANCH,handoff_final,handoff-final) \
+	  $(call SIGNOFF_RUN,btb_way_final,btb_way_final); \
+	  $(call SIGNOFF_RUN,btb_top_final,btb_top_final); \
+	  $(MAKE) --no-print-directory check-own-final sim-checks-final || status=1; \
+	  wait; \
+	  $(call SIGNOFF_RC,handoff_final) || status=1; \
+	fi; \
 	exit $$status
 
 clean:
