@@ -52,8 +52,10 @@ and its first sign-off run (runs/release_2.rst).
 
 Findings R65 to R67 were found in run release-2 from the final top's
 first sign-off run and the project's own checks on its data
-(runs/release_2.rst). R67 is not yet fixed; its fix is written but has
-not been run through routing (runs/release_3.rst).
+(runs/release_2.rst). R67 is fixed since run release-4
+(runs/release_4.rst). R68 and R69 were found in that run, from the
+final top's stage logs and the project's own checks on its data; both
+are open.
 
 Findings R12 to R17 come from a second reading of the plan, made once the
 RTL existed. Each was given a directed bench phase, run on the RTL as it
@@ -281,10 +283,19 @@ R66    The top's closure times the loop through the    high      Flavour swaps o
        partitions' views, which leave out the skew               flat design of both levels (eco/top_loop.tcl)     -7.1 ps before the step; the project's flat
        inside a partition between result registers                                                                 check after it
        and arrays, so R58's view error arises there
-R67    The final partition clocks its arrays 28.5 ps   medium    Open. The partition's clock is left as signed     Project skew check on the final revision: 5
-       ahead of its result registers at SS, so with              off. The top sizes the four partition clock       loop pairs over 30 ps at SS, worst 33.9 ps;
-       its pins 5.4 ps apart the loop pairs exceed               buffers so that the pins lie within 1.5 ps        with the sizes on the sign-off data, -29.3 ps
-       the 30 ps of section 10.2                                 (eco/top_pins.tcl); not yet run through routing   (trial, runs/release_3.rst)
+R67    The final partition clocks its arrays 28.5 ps   medium    The partition's clock is left as signed off. The  Run release-4: pins at 196.2 to 197.1 ps at SS;
+       ahead of its result registers at SS, so with              top sizes the four partition clock buffers so     project skew check on the final revision, worst
+       its pins 5.4 ps apart the loop pairs exceed               that the pins lie within 1.5 ps                   pair -29.3 ps at SS, 16 of 16 pairs within 30
+       the 30 ps of section 10.2                                 (eco/top_pins.tcl)                                ps (runs/release_4.rst)
+R68    R67's fix leaves 0.7 ps of the 30 ps, since     medium    Open. A change inside the partition's clock       Project skew check on each final top (make
+       the partition's own 28.5 ps is the floor; a               (array clock taps later, or the result registers  check-own-final)
+       later change to the top's clock (a reroute, a             earlier) would lower the floor, but rebuilds the
+       resize) can take a pair over again                        final top from its floorplan
+R69    The ECO route's attempts repeat while the       low       Open. Stop the attempts when a count repeats and  Stage logs of each run (ECO route lines)
+       marker count stays the same (177 four times in            go to the full reroute, which clears the markers
+       the final top's ECO stage, 31 four times in               and already follows in both places
+       its slew step), about 50 minutes of each final
+       top
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

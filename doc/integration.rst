@@ -30,7 +30,14 @@ placement and power grid freeze at base sign-off and are the same in both
 revisions. Every figure below names the run that made it. Figures of run
 release-1 are of the base revision, which is signed off at both levels in
 that run (runs/release_1.rst). Figures of run release-2 are of the final
-revision (runs/release_2.rst).
+revision (runs/release_2.rst). Run release-4, one ``make signoff`` from an
+empty build folder (runs/release_4.rst), rebuilt both revisions: it
+repeated every figure of run release-1 and the final partition's figures
+of run release-2, and its figures of the final top, whose partition clock
+buffers are sized for the loop skew, replace those of run release-2 where
+this document names run release-4. The IR drop and power figures of the
+final revision below are the same in run release-4 (top 1.46% and 1.51%,
+165.3 mW, idle 1.42 of 26.19 mW).
 
 2 Clock
 =======
@@ -84,29 +91,32 @@ mean insertion delay (482.4 ps at SS and 277.0 ps at FF in run
 release-1), or take any difference from the port budgets.
 
 The final revision's layout keeps the base's tree stages and settings. Its
-arrivals, from the final top's flow report of run release-2 on the
-extracted wires of both levels, are given in the following table.
+arrivals, from the final top's flow report of run release-4 on the
+extracted wires of both levels, are given in the following table. That
+run's final top is the first with the partition clock buffers sized for
+the loop skew (runs/release_4.rst, section 3.2).
 
 =============================================  ===============  ===============
-Figure (run release-2, final)                  SS               FF
+Figure (run release-4, final)                  SS               FF
 =============================================  ===============  ===============
-Top registers, mean arrival                    487.6            274.5
-Top registers, earliest to latest              473.4 to 517.1   267.5 to 283.5
-Partition clock pins                           196.2 to 201.6   113.4 to 117.0
-Partition registers                            476.2 to 561.9   249.0 to 309.2
-Spread over both levels                        88.5             60.2
-Region arrays against their launching          -13.4 to -12.5   +4.6 to +4.8
+Top registers, mean arrival                    487.9            274.8
+Top registers, earliest to latest              473.7 to 517.5   267.8 to 283.9
+Partition clock pins                           196.2 to 197.1   113.0 to 113.7
+Partition registers                            476.2 to 557.3   248.6 to 305.8
+Spread over both levels                        83.7             57.2
+Region arrays against their launching          -13.4 to -12.6   +4.5 to +4.8
 registers
 =============================================  ===============  ===============
 
-The chip's tree should therefore present ``clk`` 487.6 ps (SS) and 274.5
-ps (FF) ahead for the final revision, 5.2 ps later at SS and 2.5 ps
+The chip's tree should therefore present ``clk`` 487.9 ps (SS) and 274.8
+ps (FF) ahead for the final revision, 5.5 ps later at SS and 2.2 ps
 earlier at FF than for the base. In the final partition the arrays are
-clocked 28.5 ps ahead of the result registers at SS, and the redirect
-loop's pairs of partitions then differ by up to 33.9 ps at SS, over the
-30 ps that the block specification allows in section 10.2. The loop itself
-meets setup in the flat timing of both levels (runs/release_2.rst,
-section 3).
+clocked 28.5 ps ahead of the result registers at SS; with the partition
+clock pins within 0.9 ps, the redirect loop's pairs of partitions differ
+by at most 29.3 ps at SS, within the 30 ps that the block specification
+allows in section 10.2, with 0.7 ps to spare. The loop itself meets setup
+in the flat timing of both levels, by 31.8 ps at worst
+(runs/release_4.rst, section 3.4).
 
 3 Ports
 =======
@@ -144,7 +154,7 @@ In the base revision ``snoop_line`` and ``snoop_mask`` are unread, so no
 path starts at them; the final revision reads them (section 8).
 
 The final revision has the same ports, edges, spans and budgets. Its worst
-slacks in func mode, from the hand-off timing of run release-2 (``make
+slacks in func mode, from the hand-off timing of run release-4 (``make
 handoff-final``, on the final top's flow database and extraction), are
 given in the following table.
 
@@ -153,16 +163,16 @@ Ports (final revision)             Setup SS  Hold FF
                                    (ps)      (ps)
 =================================  ========  ========
 rst_n                              +542.3    --
-fetch_valid, fetch_address         +29.6     +0.3
-fetch_ready                        +352.3    +110.6
-predict_ready                      +79.2     +31.6
-predict_* outputs                  +329.8    +57.8
-refill_* inputs                    +17.2     +1.1
-refill_ready                       +237.1    +112.2
-snoop_valid                        +25.7     +9.5
-snoop_line, snoop_mask             +19.0     +5.5
-snoop_ready                        +214.8    +112.8
-scan_out                           +373.9    +71.6
+fetch_valid, fetch_address         +29.1     +1.3
+fetch_ready                        +352.3    +109.5
+predict_ready                      +78.3     +32.6
+predict_* outputs                  +329.8    +56.8
+refill_* inputs                    +17.3     +2.1
+refill_ready                       +237.1    +111.3
+snoop_valid                        +24.9     +10.5
+snoop_line, snoop_mask             +19.0     +6.5
+snoop_ready                        +214.8    +111.8
+scan_out                           +374.3    +70.6
 =================================  ========  ========
 
 The budgets are for func mode and count from the mean clock arrival at the
@@ -492,6 +502,8 @@ SPEF of every corner comes from the same extraction.
 The base revision's views of run release-1 are built by ``make
 handoff-base`` from the signed-off databases (both levels SIGNOFF PASS,
 runs/release_1.rst). The final revision's views of run release-2 are built
-by ``make handoff-final`` from its databases (runs/release_2.rst). The
+by ``make handoff-final`` from its databases (runs/release_2.rst). Run
+release-4 built the views of both revisions with the same targets inside
+``make signoff`` (runs/release_4.rst, section 5). The
 ports report of each mode and corner gives the worst setup and hold slack
 at each port bus (section 3).

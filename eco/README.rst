@@ -474,7 +474,11 @@ DRT-1231 stop on an unrelated scan input, then 31 markers of metal spacing
 in M1 and M2 spread over the die, which the second, third and fourth
 attempts each ended with again; the fifth was stopped with the machine
 before it ended. The step therefore reroutes the database in full from
-its guides afterwards, as after the ECO stage. That reroute, and the
-final top's sign-off with the chosen sizes, have not been run yet; the
-final top's figures in the README come from run ``release-2``, before
-this step.
+its guides afterwards, as after the ECO stage. In run ``release-4``
+(runs/release_4.rst, section 3.2) the step chose the same sizes (BUFx10,
+BUFx6f, BUFx10 and BUFx12 for ``u_way0`` to ``u_way3``), its ECO route
+ended with the same 31 markers in each of its four later attempts, and
+the full reroute cleared them. The pins then lay at 196.2 to 197.1 ps at
+SS, and the project's skew check on the sign-off data gave -29.3 ps for
+the worst loop pair at SS, all 16 pairs within 30 ps, with setup +17.3
+ps at SS and hold +1.3 ps at FF in the final top's sign-off run.

@@ -45,6 +45,10 @@ release-2    top final  GDS          +17.2    0.0       +0.3 (FF)    0         0
 release-3    btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0      2,207.8      Release Run 3: Partition Clock Pins and a Rebuild
 release-3    way final  GDS          +3.4     0.0       +2.0 (FF)    0         0      2,240.7      Release Run 3: Partition Clock Pins and a Rebuild
 release-3    btb_top    GDS          +9.7     0.0       +5.0 (FF)    0         0      2,017.1      Release Run 3: Partition Clock Pins and a Rebuild
+release-4    btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0      2,207.8      Release Run 4: One make signoff
+release-4    btb_top    GDS          +9.7     0.0       +5.0 (FF)    0         0      2,017.1      Release Run 4: One make signoff
+release-4    way final  GDS          +3.4     0.0       +2.0 (FF)    0         0      2,240.7      Release Run 4: One make signoff
+release-4    top final  GDS          +17.3    0.0       +1.3 (FF)    0         0      2,129.1      Release Run 4: One make signoff
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -146,3 +150,8 @@ It wrote the final top's row (``btb_top_final``) in the same way, from its
 second sign-off run after the slew and loop step, which ended SIGNOFF PASS;
 the rows of its first run, which failed on slew, were taken out. The final
 top's line in the table above gives that second run's slacks.
+
+Run ``release-4`` is one ``make signoff`` from an empty build folder. Its
+sign-off runs were made without ``--record`` and compared their figures
+with the rows above: each record check passed, and the file was left as
+it is. Its lines in the table above give the sign-off runs' slacks.

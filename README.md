@@ -10,7 +10,7 @@ arrays in the partitions and 2 region arrays in the top.
 
 ![Routed top level, base revision, run release-1](runs/btb_top_final.png)
 
-![Routed top level, final revision, run release-2](runs/final_btb_top.png)
+![Routed top level, final revision, run release-4](runs/final_btb_top.png)
 
 ![Routed partition, run release-1](runs/btb_way_final.png)
 
@@ -19,92 +19,42 @@ The design is specified in `doc/specification.rst` and its ports in
 
 ## Status and RTL freeze
 
-The base revision is signed off at both levels. Run `release-1` rebuilt
-both levels from the committed sources into an empty build folder with
-the make targets that `make signoff` calls, run side by side
-(runs/release_1.rst); the single `make signoff` was not run end to end. The
-partition's sign-off run ends SIGNOFF PASS with setup +3.0 ps at SS and
-hold +0.07 ps at FF, and its release run (`--release`) ends SIGNOFF PASS.
-The top's sign-off run on those partitions ends SIGNOFF PASS with setup
-+9.7 ps at SS, hold +5.0 ps at FF and +18.4 ps at SS in capture and shift
-mode, IR drop 1.46% on VDD and 1.50% on VSS, and no router, LVS or DRC
-marker; its levels check reads the partition's release run, and its
-release run (`--release`) ends SIGNOFF PASS with its figures within the
-record. The
-project's own checks pass on both levels' sign-off data: flat timing
-across both levels in every mode (setup +4.6 ps at SS, hold +2.0 ps at
-FF, the worst redirect-loop pair +21.1 ps), skew across the hierarchy
-(96.4 ps at SS, 56.1 ps at FF), SLVT share, utilization and idle power
-(5.0% of full load), and the scan shift through all 20 chains and the
-four-state reset simulation (runs/own_checks.rst, section 3.10).
-`signoff/pending` is empty.
+Release 1.0: both revisions are signed off at both levels from one
+`make signoff` on a clean checkout. Run `release-4` (runs/release_4.rst)
+ran that target at commit `e4f73e0` into an empty build folder, in 4 h 51
+min on 15 cores: both levels of the base revision from RTL to GDS, the
+final revision as an ECO on the base's databases, the sign-off command on
+all four configurations, the project's own checks and simulations on both
+revisions, and the hand-off views of both revisions and levels. Every
+sign-off run of the target ended SIGNOFF PASS, every branch of it ended
+with exit code 0, and make reported no error. The release runs
+(`signoff run --release`) on the same data, started by hand after the
+target's runs, ended SIGNOFF PASS for `btb_way`, `btb_top` and
+`btb_way_final`; the result for `btb_top_final` is given in
+runs/release_4.rst, section 4. `signoff/pending` is empty.
 
-Base sign-off is declared at commit `463e8af`, whose scripts rebuild run
-`release-1`. The outlines, pins, macro placement and power grid of both
-levels are frozen from there on, and the final revision is built on them.
+The base revision's figures in run `release-4` are those of run
+`release-1` in every item (partition setup +3.0 ps at SS, top +9.7 ps,
+flat +4.6 ps; the same cells, wire length, power and IR drop), and so are
+the final partition's figures those of run `release-2`. The final top is
+the first built with the partition clock step of commit `e2190ad`
+(`eco/top_pins.tcl`), which sizes the four partition clock buffers: the
+partition clock pins lie within 0.9 ps at SS (5.4 ps apart in run
+`release-2`), and the loop skew between partitions, missed in run
+`release-2` at 33.9 ps, is 29.3 ps at SS in all 16 pairs against the 30 ps
+of the specification, section 10.2 (design review R67). Its margin is
+0.7 ps, since the partition itself clocks its arrays 28.5 ps ahead of its
+result registers (design review R68, open). The final top's sign-off run
+ends SIGNOFF PASS with setup +17.3 ps at SS, hold +1.3 ps at FF, IR drop
+1.46% on VDD and 1.51% on VSS, 165.28 mW and 26 of 30 mutants caught.
 
-The final revision's partition is signed off. Run `release-2`
-(runs/release_2.rst) finished it on the base's frozen floorplan and grid
-with three steps of the final revision's own (eco/README.rst, section
-5.6): a full reroute from the guides in a session of its own, which
-cleared the 12 router markers that the ECO stage left; a repeater on the
-last path short of setup; and a slew and scan-input hold step, added
-after its first sign-off run failed on both. Its sign-off run ends SIGNOFF
-PASS with setup +3.4 ps at SS, hold +2.0 ps at FF, IR drop 0.39% on VDD
-and 0.35% on VSS and 29 of 30 mutants caught, and its release run
-(`--release`) ends SIGNOFF PASS with its figures within the record. Its
-scan shift through all 4 chains and the four-state reset of the final RTL
-pass.
+Open points: design review R51, R54, R58, R68 and R69. The final top's
+flat hold at FF in func and capture mode is +0.2 ps.
 
-The final revision's top is signed off. Run `release-2` built it on the
-base's frozen top database with the signed-off final partition's views
-(floorplan check identical to the base in every item). The full reroute
-cleared the 177 markers of its ECO stage, and its first sign-off run then
-failed on 2 slew pins only (328.9 ps against 320 ps), while the project's
-flat check of that data found the loop from `u_way0` to `u_way3` 7.1 ps
-short. A last step of the final top (`eco/top_slew.tcl` with
-`eco/top_loop.tcl`) swapped 3 slew drivers and 17 loop cells to the fast
-flavour in their own footprints, with no wire changed. The second
-sign-off run ends SIGNOFF PASS with setup +17.2 ps at SS, hold +0.3 ps at
-FF, IR drop 1.46% on VDD and 1.51% on VSS, 165.3 mW and 26 of 30 mutants
-caught, and its release run (`--release`) ends SIGNOFF PASS with its
-figures within the record. The
-project's own checks on the final revision pass in every item but one:
-flat timing (setup +17.2 ps at SS, hold +0.2 ps at FF, the worst loop pair
-+29.9 ps), skew across the levels (98.4 ps at SS), SLVT share,
-utilization, idle power (5.4% of full load), the scan shift through all
-20 chains and the four-state reset. The miss is the loop skew, where 5 of
-the 16 pairs of partitions exceed the 30 ps of the specification, section
-10.2 (worst 33.9 ps at SS), because the final partition clocks its arrays
-28.5 ps ahead of its result registers. It stands in `signoff/pending`
-(design review R67). `make handoff` built every view of both
-revisions in run `release-2`; those views were lost with its machine.
-
-Release 1.0 is stated on these runs, with the open points that follow. Both
-revisions are signed off at both levels, but the figures come from runs
-`release-1` and `release-2`, which ran the targets of `make signoff` stage
-by stage and reused each other's databases; one `make signoff` from a clean
-checkout has not been run end to end. Every database of the final
-revision was built by the scripts of commit `88d8236`, and the base's by
-those of `463e8af`, which `88d8236` leaves unchanged. The final
-revision's loop skew misses its target, as above.
-
-Since then, commit `e2190ad` added a step to the final top's flow that
-sizes the four partition clock buffers for the loop skew
-(`eco/top_pins.tcl`). On the sign-off data of run `release-2`, with no
-wire changed, its sizes took the worst loop-skew pair to 29.3 ps at SS
-(trial `pins-trial-1`); its routed run did not end, and the final top
-with the step has not been built, so the final top's figures above are
-those of run `release-2`, before the step (runs/release_3.rst). The build
-folder of runs `release-1` and `release-2`, with the hand-off views, was
-lost with the machine that held it. Run `release-3` rebuilt the base
-partition, the final partition and the base top from the committed
-sources into an empty build folder on a new machine (runs/release_3.rst,
-section 3): every stage gave the figures of runs `release-1` and
-`release-2`, and the release runs (`--release`) of both partitions and
-of the base top end SIGNOFF PASS with their figures within the record.
-The final top and everything after it (its sign-off, the own checks,
-the hand-off views) were not reached in that run.
+Base sign-off is declared at commit `463e8af`. The outlines, pins, macro
+placement and power grid of both levels are frozen from there on, and the
+final revision is built on them; the final revision's floorplan check
+finds both levels identical to the base in every item in run `release-4`.
 
 The RTL of the base revision is frozen at commit `a80966d`. The outlines
 are given in the following table (specification, section 9); the
@@ -124,11 +74,13 @@ runs the base's stages (`eco/layout.mk`).
 
 ## Targets and results
 
-Figures of the base revision come from run `release-1`: the partition's
-and the top's full sign-off runs, and the project's own checks on their
-data (runs/release_1.rst, runs/own_checks.rst, section 3.10).
+Figures of the base revision come from run `release-4` at commit
+`e4f73e0` (one `make signoff`): the partition's and the top's sign-off
+runs, and the project's own checks on their data (runs/release_4.rst,
+section 2). Each equals the figure of run `release-1` (runs/release_1.rst,
+runs/own_checks.rst, section 3.10).
 
-| Target | Limit | Measured (base, run release-1) | Source |
+| Target | Limit | Measured (base, run release-4) | Source |
 |---|---|---|---|
 | Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.0 ps; top +9.7 ps; flat +4.6 ps | sign-off runs of both levels; project checks |
 | Hold at SS and FF | >= 0 | partition +0.07 ps at FF; top +5.0 ps at FF in func, +18.4 ps at SS in capture and shift; flat +2.0 ps at FF, +13.5 ps at SS in shift mode, +0.3 ps at FF in shift mode | as above |
@@ -144,26 +96,27 @@ data (runs/release_1.rst, runs/own_checks.rst, section 3.10).
 | Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.46% VDD, 1.50% VSS | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
 
-Figures of the final revision come from run `release-2`: the final
-partition's and the final top's sign-off runs, and the project's own checks
-on their data (runs/release_2.rst, runs/own_checks.rst, section 3.11).
+Figures of the final revision come from run `release-4` at commit
+`e4f73e0` (one `make signoff`): the final partition's and the final top's
+sign-off runs, and the project's own checks on their data
+(runs/release_4.rst, section 3, runs/own_checks.rst, section 3.12).
 
-| Target | Limit | Measured (final, run release-2) | Source |
+| Target | Limit | Measured (final, run release-4) | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.4 ps; top +17.2 ps; flat +17.2 ps | sign-off runs of both levels; project checks |
-| Hold at SS and FF | >= 0 | partition +2.0 ps at FF in every mode; top +0.3 ps at FF in every mode; flat +0.2 ps at FF in func and capture, +3.1 ps at FF in shift | as above |
-| Redirect loop, worst pair | 1.111 ns | setup +29.9 ps (u_way0 to u_way3), hold +70.4 ps at FF, flat | project checks |
-| Skew across the hierarchy | 100 ps | 98.4 ps at SS, 63.6 ps at FF | project checks |
-| Loop skew between partitions | 30 ps (specification, section 10.2) | **missed**: 33.9 ps at SS (5 of 16 pairs over 30), 19.0 ps at FF | project checks; `signoff/pending` |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.4 ps; top +17.3 ps; flat +16.7 ps | sign-off runs of both levels; project checks |
+| Hold at SS and FF | >= 0 | partition +2.0 ps at FF in every mode; top +1.3 ps at FF; flat +0.2 ps at FF in func and capture, +3.1 ps at FF in shift | as above |
+| Redirect loop, worst pair | 1.111 ns | setup +31.8 ps (u_way0 to u_way3), hold +71.4 ps at FF, flat | project checks |
+| Skew across the hierarchy | 100 ps | 98.7 ps at SS, 63.6 ps at FF | project checks |
+| Loop skew between partitions | 30 ps (specification, section 10.2) | 29.3 ps at SS (16 of 16 pairs within 30), 16.2 ps at FF | project checks |
 | Throughput | 1 per cycle, 2 bubbles per taken | 15358 cycles, 5120 predictions, 5120 taken: loss -2 | top sign-off bench, `revision=final` |
 | SLVT share | at most 35% of cells | 8.77% of the block (partition 8.86%, top 8.42%) | project checks |
 | Partition utilization | 47% final | 47.30% | project checks |
 | Die area | partition 9,894 um2, top 102,877 um2 | 9,786 um2; 102,876 um2 | sign-off runs of both levels |
-| Idle power | at most 15% of full load | 5.4% (1.423 of 26.192 mW at TT) | project checks |
+| Idle power | at most 15% of full load | 5.4% (1.420 of 26.189 mW at TT) | project checks |
 | Static IR drop | 1% partition, 2% top | partition 0.39% VDD, 0.35% VSS; top 1.46% VDD, 1.51% VSS | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
-| Scan shift | every chain | 16 partition chains of 723, top chains of 503, 503, 503 and 500: pass | `make scan-shift-final` |
-| Four-state reset | no unknown control after reset | pass on the final RTL | `make reset-four-state-final` |
+| Scan shift | every chain | 16 partition chains of 723, top chains of 503, 503, 503 and 500: pass | `make sim-checks-final` |
+| Four-state reset | no unknown control after reset | pass on the final RTL | `make sim-checks-final` |
 
 ## Verification
 
