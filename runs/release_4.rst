@@ -71,8 +71,8 @@ the final top's flow), each with its record check passing (21 of 21 and
 setup +3.0 ps at SS (0.003033 ns), hold +0.07 ps at FF, 37.015 mW, IR drop
 0.41% on VDD and 0.46% on VSS; top setup +9.7 ps (0.009705 ns), hold
 +5.0 ps at FF (0.004984 ns), 164.79 mW, wire length 214,010 um, IR drop
-1.45% on VDD and 1.50% on VSS in its report (``Percentage drop``), 27 of 30
-mutants caught.
+1.45% on VDD and 1.50% on VSS in its report (``Percentage drop``; run
+``release-1`` gives 1.46% on VDD), 27 of 30 mutants caught.
 
 The release runs, started by hand on the same data after the target's
 runs (``signoff run signoff/btb_way.toml --release -j 4 --out
@@ -236,7 +236,7 @@ Configuration      Output folder                         Verdict
 btb_way            build/signoff/btb_way_release4        SIGNOFF PASS, 29 passed, record 21 of 21
 btb_top            build/signoff/btb_top_release4        SIGNOFF PASS, 30 passed, record 23 of 23
 btb_way_final      build/signoff/btb_way_final_release4  SIGNOFF PASS, 30 passed, record 21 of 21
-btb_top_final      build/signoff/btb_top_final_release4  not ended when this record was written
+btb_top_final      build/signoff/btb_top_final_release4  SIGNOFF PASS, 31 passed, record 23 of 23
 =================  ====================================  ====================================================
 
 5 Hand-off Views

@@ -29,13 +29,13 @@ revisions, and the hand-off views of both revisions and levels. Every
 sign-off run of the target ended SIGNOFF PASS, every branch of it ended
 with exit code 0, and make reported no error. The release runs
 (`signoff run --release`) on the same data, started by hand after the
-target's runs, ended SIGNOFF PASS for `btb_way`, `btb_top` and
-`btb_way_final`; the result for `btb_top_final` is given in
-runs/release_4.rst, section 4. `signoff/pending` is empty.
+target's runs, ended SIGNOFF PASS on all four configurations (`btb_way`, `btb_top`,
+`btb_way_final`, `btb_top_final`), each with its record check passing
+(runs/release_4.rst, section 4). `signoff/pending` is empty.
 
 The base revision's figures in run `release-4` are those of run
 `release-1` in every item (partition setup +3.0 ps at SS, top +9.7 ps,
-flat +4.6 ps; the same cells, wire length, power and IR drop), and so are
+flat +4.6 ps; the same cells, wire length and power), and so are
 the final partition's figures those of run `release-2`. The final top is
 the first built with the partition clock step of commit `e2190ad`
 (`eco/top_pins.tcl`), which sizes the four partition clock buffers: the
@@ -78,7 +78,8 @@ Figures of the base revision come from run `release-4` at commit
 `e4f73e0` (one `make signoff`): the partition's and the top's sign-off
 runs, and the project's own checks on their data (runs/release_4.rst,
 section 2). Each equals the figure of run `release-1` (runs/release_1.rst,
-runs/own_checks.rst, section 3.10).
+runs/own_checks.rst, section 3.10), except the top's IR drop on VDD,
+which its report now rounds to 1.45%.
 
 | Target | Limit | Measured (base, run release-4) | Source |
 |---|---|---|---|
@@ -93,7 +94,7 @@ runs/own_checks.rst, section 3.10).
 | Die area | partition 9,894 um2, top 102,877 um2 | 9,786 um2; 102,876 um2 | sign-off runs of both levels |
 | Top outline | 2:1, channels at most 12 um | 453.6 x 226.8 um, channels 11.77 um | runs/btb_top_route.rst |
 | Idle power | at most 15% of full load | 5.0% (1.326 of 26.267 mW at TT) | project checks |
-| Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.46% VDD, 1.50% VSS | sign-off runs of both levels |
+| Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.45% VDD, 1.50% VSS (1.46% VDD in run release-1's record) | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
 
 Figures of the final revision come from run `release-4` at commit
