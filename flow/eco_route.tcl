@@ -13,12 +13,18 @@
 # way: the wires of every net that a marker names, and of every net on a
 # cell within 0.5 um of a marker, are destroyed and the route runs again.
 # Rerouting the named nets alone gave the same 12 markers again on the
-# final revision's partition, where they sit at pins of cells that abut. The stage fails after five attempts on DRT-1231, or on
-# any other error; markers left after the fifth attempt are reported and
-# left to sign-off's routing check.
+# final revision's partition, where they sit at pins of cells that abut.
+# Where an attempt ends with as many markers as the attempt before it,
+# no further attempt is made: in the final revision both levels then kept
+# the same count in every later attempt (12 on the partition, 177 and 31 on
+# the top), and the full reroute from the guides that follows there
+# (eco/reroute.tcl) clears them. The stage fails after five attempts on
+# DRT-1231, or on any other error; markers left after the last attempt are
+# reported and left to sign-off's routing check.
 
 proc eco_detailed_route {block drc_report} {
   set attempts 5
+  set previous -1
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
@@ -30,6 +36,11 @@ proc eco_detailed_route {block drc_report} {
       if {$count == 0 || [llength $nets] == 0 || $attempt == $attempts} {
         return
       }
+      if {$count == $previous} {
+        puts "ECO route: attempt $attempt left as many markers as attempt [expr {$attempt - 1}], no further attempt"
+        return
+      }
+      set previous $count
       foreach net $nets {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
