@@ -6,6 +6,8 @@ HANDOFF_DIR     := $(abspath build/handoff)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func capture shift
 
+include scripts/handoff_abstract.mk
+
 .PHONY: handoff handoff-base handoff-final
 
 handoff: handoff-base handoff-final
@@ -14,9 +16,9 @@ handoff: handoff-base handoff-final
 define HANDOFF_LEVEL
 	mkdir -p $(3)
 	cp $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.v $(3)/
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(2)/6_final.spef $(3)/$(1)_$$(echo $$corner | tr A-Z a-z).spef; \
-	done
+	# One extraction serves every corner, as the kit has one set of RC rules
+	rm -f $(3)/$(1)_ss.spef $(3)/$(1)_tt.spef $(3)/$(1)_ff.spef
+	cp $(2)/6_final.spef $(3)/$(1)_nominal_rc.spef
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(3) \
 	  HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef \
@@ -34,9 +36,12 @@ handoff-base: $(BTB_WAY_BUILD)/reports/6_final.rpt $(BTB_WAY_BUILD)/views/btb_wa
 	$(call HANDOFF_LEVEL,btb_way,$(BTB_WAY_BUILD),$(HANDOFF_DIR)/base/btb_way,$(BTB_WAY_BUILD)/views)
 	cp $(BTB_WAY_BUILD)/views/btb_way.lef $(BTB_WAY_BUILD)/views/btb_way_*.lib $(HANDOFF_DIR)/base/btb_way/
 	$(call HANDOFF_LEVEL,btb_top,$(BTB_TOP_BUILD),$(HANDOFF_DIR)/base/btb_top,$(BTB_WAY_BUILD)/views)
+	$(call HANDOFF_ABSTRACT,$(BTB_TOP_BUILD),$(HANDOFF_DIR)/base/btb_top)
+	$(HANDOFF_ABSTRACT_FAULT)
 
 # The final revision, from its layout on the base's databases
 handoff-final: $(ECO_WAY_BUILD)/reports/6_final.rpt $(ECO_WAY_BUILD)/views/btb_way.lef $(ECO_TOP_BUILD)/reports/6_final.rpt
 	$(call HANDOFF_LEVEL,btb_way,$(ECO_WAY_BUILD),$(HANDOFF_DIR)/final/btb_way,$(ECO_WAY_BUILD)/views)
 	cp $(ECO_WAY_BUILD)/views/btb_way.lef $(ECO_WAY_BUILD)/views/btb_way_*.lib $(HANDOFF_DIR)/final/btb_way/
 	$(call HANDOFF_LEVEL,btb_top,$(ECO_TOP_BUILD),$(HANDOFF_DIR)/final/btb_top,$(ECO_WAY_BUILD)/views)
+	$(call HANDOFF_ABSTRACT,$(ECO_TOP_BUILD),$(HANDOFF_DIR)/final/btb_top)
