@@ -74,22 +74,125 @@ read_sdc $project_root/constraints/btb_way_views.sdc
 # Input transition budget
 #
 # write_timing_model gives each input scalar setup and hold constraints,
-# taken at the transition set here. The slow view takes them at the
-# budget that the top must meet at every data input, so that setup holds
-# for any edge up to it; the typical and fast views keep ideal edges, which
-# is the safe side for hold. Every view carries the budget as the inputs'
-# max_transition, which the top's repair then meets.
+# taken at the transition in force when it runs. The slow view takes its
+# setup at the budget that the top must meet at every data input, so that
+# setup holds for any edge up to it. Its hold is taken at ideal edges, as
+# in the typical and fast views, because a slow edge lowers the hold
+# constraint by up to about 48 ps and would pass a short top path that
+# misses hold at a sharp edge. The slow session therefore writes the model
+# twice and takes each input's hold groups from the sharp model. Every view
+# carries the budget as the inputs' max_transition, which the top's repair
+# then meets.
 set input_budget 150
 set data_inputs  [lsearch -all -inline -not -exact [get_ports -filter "direction == input"] [get_ports clk]]
 if {$corner eq "SS"} {
+  set sharp_file $build_dir/${view_name}_sharp.lib
+  write_timing_model -library_name $view_name -cell_name btb_way $sharp_file
   set_input_transition $input_budget $data_inputs
 }
 
-write_timing_model -library_name $view_name -cell_name btb_way $views_dir/$view_name.lib
-
-set file  [open $views_dir/$view_name.lib]
+# The view is written to the views folder only once every check has passed
+set model_file $build_dir/${view_name}_model.lib
+write_timing_model -library_name $view_name -cell_name btb_way $model_file
+set file  [open $model_file]
 set text  [read $file]
 close $file
+file delete $model_file
+
+# Hold groups at ideal edges in the slow view
+if {$corner eq "SS"} {
+  set file  [open $sharp_file]
+  set sharp [read $file]
+  close $file
+  file delete $sharp_file
+
+  # Position of the brace that closes the group opened at or after start
+  proc group_end {text start} {
+    set open  [string first "\{" $text $start]
+    set depth 0
+    set last  [string length $text]
+    for {set at $open} {$at < $last} {incr at} {
+      switch -- [string index $text $at] {
+        "\{" { incr depth }
+        "\}" { if {[incr depth -1] == 0} { return $at } }
+      }
+    }
+    error "unbalanced braces after offset $start"
+  }
+
+  # Hold groups of one input pin, as {key first last} with the values left
+  # out of the key
+  proc hold_groups {text name} {
+    set head  "pin(\"$name\") \{\n      direction : input;\n"
+    set start [string first $head $text]
+    if {$start < 0} {
+      error "no input pin $name in the timing model"
+    }
+    set end    [group_end $text $start]
+    set groups {}
+    set at     $start
+    while {[set at [string first "timing() \{" $text $at]] >= 0 && $at < $end} {
+      set close [group_end $text $at]
+      set group [string range $text $at $close]
+      if {[regexp {timing_type : hold_} $group]} {
+        lappend groups [list [regsub -all {values\("[^"]*"\)} $group {}] $at $close]
+      }
+      set at [expr {$close + 1}]
+    }
+    return $groups
+  }
+
+  set replaced  0
+  set unchecked {}
+  set largest   0.0
+  set largest_at ""
+  foreach port $data_inputs {
+    set name          [get_full_name $port]
+    set budget_groups [hold_groups $text $name]
+    set sharp_groups  [hold_groups $sharp $name]
+    if {[lmap group $budget_groups {lindex $group 0}] ne [lmap group $sharp_groups {lindex $group 0}]} {
+      error "$view_name.lib: hold groups of $name differ between the sharp and the budget model"
+    }
+    if {[llength $budget_groups] == 0} {
+      lappend unchecked $name
+      continue
+    }
+
+    # Last group first, so that the earlier offsets stay valid
+    foreach budget_group [lreverse $budget_groups] sharp_group [lreverse $sharp_groups] {
+      lassign $budget_group key first last
+      lassign $sharp_group  key sharp_first sharp_last
+      set old [string range $text $first $last]
+      set new [string range $sharp $sharp_first $sharp_last]
+      set old_values [regexp -all -inline {[-0-9.]+(?=[",])} $old]
+      set new_values [regexp -all -inline {[-0-9.]+(?=[",])} $new]
+      if {[llength $old_values] == 0 || [llength $old_values] != [llength $new_values]} {
+        error "$view_name.lib: hold values of $name cannot be matched"
+      }
+      foreach before $old_values after $new_values {
+        if {abs($after - $before) > abs($largest)} {
+          set largest    [expr {$after - $before}]
+          set largest_at $name
+        }
+      }
+      set text [string replace $text $first $last $new]
+      incr replaced
+    }
+  }
+  if {$replaced == 0} {
+    error "$view_name.lib: no hold group found on any input"
+  }
+
+  # The two models may differ in their values alone
+  set values_pattern {values\("[^"]*"\)}
+  if {[regsub -all $values_pattern $sharp {}] ne [regsub -all $values_pattern $text {}]} {
+    error "$view_name.lib: the sharp and the budget model differ beyond their values"
+  }
+  puts [format "View %s.lib: hold at ideal edges, %d groups on %d inputs replaced, largest change %+.2f ps (%s), no hold check on %s" \
+    $view_name $replaced [expr {[llength $data_inputs] - [llength $unchecked]}] $largest $largest_at [expr {[llength $unchecked] ? [join $unchecked ", "] : "none"}]]
+}
+
+# Budget as max_transition
 set limited 0
 foreach port $data_inputs {
   set pattern "pin(\"[get_full_name $port]\") \{\n      direction : input;\n"
