@@ -38,6 +38,8 @@ handoff-base: $(BTB_WAY_BUILD)/reports/6_final.rpt $(BTB_WAY_BUILD)/views/btb_wa
 	$(call HANDOFF_LEVEL,btb_top,$(BTB_TOP_BUILD),$(HANDOFF_DIR)/base/btb_top,$(BTB_WAY_BUILD)/views)
 	$(call HANDOFF_ABSTRACT,$(BTB_TOP_BUILD),$(HANDOFF_DIR)/base/btb_top)
 	$(HANDOFF_ABSTRACT_FAULT)
+	$(call HANDOFF_MODEL_LEVEL,base,$(BTB_TOP_BUILD),$(BTB_WAY_BUILD))
+	$(MAKE) --no-print-directory handoff-model-faults
 
 # The final revision, from its layout on the base's databases
 handoff-final: $(ECO_WAY_BUILD)/reports/6_final.rpt $(ECO_WAY_BUILD)/views/btb_way.lef $(ECO_TOP_BUILD)/reports/6_final.rpt
@@ -45,3 +47,6 @@ handoff-final: $(ECO_WAY_BUILD)/reports/6_final.rpt $(ECO_WAY_BUILD)/views/btb_w
 	cp $(ECO_WAY_BUILD)/views/btb_way.lef $(ECO_WAY_BUILD)/views/btb_way_*.lib $(HANDOFF_DIR)/final/btb_way/
 	$(call HANDOFF_LEVEL,btb_top,$(ECO_TOP_BUILD),$(HANDOFF_DIR)/final/btb_top,$(ECO_WAY_BUILD)/views)
 	$(call HANDOFF_ABSTRACT,$(ECO_TOP_BUILD),$(HANDOFF_DIR)/final/btb_top)
+	$(call HANDOFF_MODEL_LEVEL,final,$(ECO_TOP_BUILD),$(ECO_WAY_BUILD))
+
+include scripts/handoff_model.mk
