@@ -230,35 +230,46 @@ R49    Hold buffers sized at SS give about 20 ps at    medium    FF hold equatio
        late in its window could fail
 R50    rst_n counts from the clock source while every  low       Reference stated in the integration notes         Top setup on rst_n at SS
        other input counts from the register mean
-R51    The slow view's hold at a 150 ps edge is up to  high      Write the slow view's hold constraints at ideal   Top hold at SS through the views, and flat hold
-       38 ps later than at a sharp one, so a short               edges and its setup constraints at the budget,    at SS from every launching register in every
-       top net into a lookup index could pass the                in one view (not yet done; run route-5b keeps     mode
-       top's view timing and miss the arrays' hold at            both at 150 ps)
-       SS
+R51    The slow view's hold at a 150 ps edge is up to  high      Closed. The slow view takes its hold constraints  Run views-1: both tops re-timed through the
+       38 ps later than at a sharp one, so a short               at ideal edges and its setup constraints at the   corrected views by sign-off's timing group,
+       top net into a lookup index could pass the                150 ps budget, in one view                        every figure as in run release-4; worst hold at
+       top's view timing and miss the arrays' hold at            (flow/btb_way/views.tcl); its hold requirements   SS into a partition +104.9 ps base, +88.2 ps
+       SS                                                        rise by 11 to 48 ps                               final
 R52    A residual clock edge at the partition pin has  high      A pin buffer per partition (run route-5b gave     Hierarchy skew check at SS and FF with the pin
        no share of the 100 ps skew budget; at 50 ps              20.6 ps of edge at SS); each view's latency       edge and arrival of each copy
        it would move the partitions 13 to 16 ps late             taken at a stated clock edge
 R53    The pin buffer's site and edge are not stated   medium    The buffer stands 0.54 um above the pin on the    Run route-5b: 20.6 to 20.8 ps at SS, pins
                                                                  partition's north edge; size BUFx12 and the SS    within 3.3 ps
                                                                  edge stated in section 8
-R54    The partition closes its inputs behind a BUFx2  medium    Give the partition's SDC the 150 ps input         Partition sign-off with the budget transition,
-       driving cell, about 30 ps at SS, while the                transition and derive the C-stage budgets again   and top timing of every C-stage input
-       slow view is taken at 150 ps, so a view can               (not yet done)
-       fail the top on a C-stage input with under 9
-       ps of margin
+R54    The partition closes its inputs behind a BUFx2  medium    Open. At a 150 ps edge the C-stage inputs miss    Run views-1: C-stage setup at 25 to 150 ps on
+       driving cell, about 30 ps at SS, while the                the partition's budgets at SS by up to 14.5 ps    the partitions' sign-off data; flat setup
+       slow view is taken at 150 ps, so a view can               (base, lookup_start[0]) and 11.2 ps (final,       through the C-stage pins +4.6 ps base and +16.7
+       fail the top on a C-stage input with under 9              lookup_odd_tag[2]), and the top delivers up to    ps final at SS (runs/views_1.rst)
+       ps of margin                                              125.5 ps there, so the edge is not put into the
+                                                                 partition's constraints. The budgets no longer
+                                                                 bound the top either: four of the six C-stage
+                                                                 buses arrive up to 84 ps after them in flat
+                                                                 timing. They must be derived again in the
+                                                                 partition's sign-off frame, whose clock pin is
+                                                                 driven by a BUFx2. The top's timing through the
+                                                                 slow view, whose setup is taken at 150 ps, and
+                                                                 flat timing stay the measures
 R55    Twice the spacing halves the trunk's coupling   medium    The rule covers every trunk net from the root to  Run route-5: branch outputs within 1.5 ps and
        but leaves about 4 fF and 8 ps, and the rule              the branch outputs; the arms' balance is read     partition pins within 6.8 ps at SS
        does not name the branch legs                             from extraction
-R56    The 320 ps slew limit, the BUFx2 driving cell,  low       State them once in section 10.2 and in the        Top slew check against every partition input's
-       the clock pin's edge and the list of budgeted             interface's port section (not yet done)           max_transition
-       inputs are not given where the budget is
+R56    The 320 ps slew limit, the BUFx2 driving cell,  low       Closed. Stated once in the specification's        Top slew check against every partition input's
+       the clock pin's edge and the list of budgeted             boundary table (section 10.2) and in the          max_transition (sign-off electrical, run
+       inputs are not given where the budget is                  interface's partition ports (section 6)           release-4)
 R57    The loop swaps guard hold at FF only, while     high      None in the stage: flat hold at SS and FF from    Run route-5c: flat loop hold at least +176.3 ps
        the arrays need their lookup inputs 90 ps                 every copy's result registers to every array is   at SS and +63.0 ps at FF, func hold +17.3 ps at
        after the register mean at SS, which the top's            part of every run's own checks                    SS
        views cannot show
-R58    The 30 ps loop margin rests on one pin of one   medium    The flat loop check stays the measure of the      Run route-5c: worst loop pair +21.1 ps flat;
-       run; a view error over 30 ps would pass the               loop (section 10.2); the margin is not derived    the final revision's own flat check
-       top and fail flat                                         per run (open)
+R58    The 30 ps loop margin rests on one pin of one   medium    Closed. The margin is not derived per run,        Run release-4: worst loop pair +21.1 ps base
+       run; a view error over 30 ps would pass the               because no run relies on it: the flat loop check  and +31.8 ps final in the flat check (make
+       top and fail flat                                         of both levels times every launching copy         check-own, make check-own-final)
+                                                                 against every array in each run's own checks,
+                                                                 and the final top chooses its loop swaps on flat
+                                                                 timing (eco/top_loop.tcl, R66)
 R59    The swaps add fast cells with no bound on the   medium    SLVT share and idle power are measured on each    Run route-5c: top SLVT 9.80% (8.86% before),
        SLVT share or idle power                                  run's final data                                  idle power 5.0% of full load
 R60    The 135 ps slew buffers take a cell delay with  medium    Buffers between 135 and 150 ps only where the     Run route-5c: top setup at SS after the ECO
@@ -291,11 +302,17 @@ R68    R67's fix leaves 0.7 ps of the 30 ps, since     medium    Open. A change 
        the partition's own 28.5 ps is the floor; a               (array clock taps later, or the result registers  check-own-final)
        later change to the top's clock (a reroute, a             earlier) would lower the floor, but rebuilds the
        resize) can take a pair over again                        final top from its floorplan
-R69    The ECO route's attempts repeat while the       low       Open. Stop the attempts when a count repeats and  Stage logs of each run (ECO route lines)
-       marker count stays the same (177 four times in            go to the full reroute, which clears the markers
-       the final top's ECO stage, 31 four times in               and already follows in both places
-       its slew step), about 50 minutes of each final
+R69    The ECO route's attempts repeat while the       low       Closed. An attempt that ends with the marker      Run views-1: final top rebuilt from its ECO
+       marker count stays the same (177 four times in            count of the attempt before it is the last        stage in 5,261 s against 7,390 s in run
+       the final top's ECO stage, 31 four times in               (flow/eco_route.tcl), and the full reroute from   release-4, with the same netlist, DEF, GDS
+       its slew step), about 50 minutes of each final            the guides follows (eco/reroute.tcl)              geometry and final report (runs/views_1.rst)
        top
+R70    write_timing_model leaves the SDC's derates     medium    Open. The derated flat timing of both levels      Run release-4: flat setup +4.6 ps base and
+       out, so the partition's views are nominal and             stays the measure of every path through a         +16.7 ps final at SS, flat hold +2.0 ps and
+       the top's timing through them takes the                   partition pin, and the top's own hand-off model   +0.2 ps at FF (make check-own, make
+       partition's side of every port path without               takes derated figures from the timing graph       check-own-final)
+       its 5% derate                                             (scripts/handoff_model.tcl). Derated partition
+                                                                 views would change the top's closure
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

@@ -473,9 +473,9 @@ already snooped.
 9 Hand-off views
 ================
 
-``make handoff`` builds the views for chip integration under ``build/``,
-one set for each revision and level. The views are listed by kind in the
-following table.
+``make handoff`` builds the views for chip integration under
+``build/handoff``, one set for each revision and level. The views are
+listed by kind in the following table.
 
 ==========================  ==========  ======================  ===========================================
 View                        Level       Copies                  Content
@@ -483,27 +483,91 @@ View                        Level       Copies                  Content
 Routed database             both        one                     Final OpenROAD database of the level
 GDS                         both        one                     The top's stream with the partitions'
                                                                 streams merged in
+Abstract LEF                btb_top     one                     Outline, signal pins, supply pins and
+                                                                obstructions (section 9.1)
 Abstract LEF                btb_way     one                     Partition abstract, as the top's flow
                                                                 reads it
+Liberty                     btb_top     SS, TT, FF, each late   Functional timing model (section 9.2)
+                                        and early
 Liberty                     btb_way     SS, TT, FF              Timing views written from the routed
-                                                                database
+                                                                database, as the top reads them
 Netlist                     both        one                     Final Verilog netlist, with scan
-SPEF                        both        SS, TT, FF              Extracted parasitics
+SPEF                        both        one                     The level's one extraction,
+                                                                ``LEVEL_nominal_rc.spef``
 SDC                         both        func, capture, shift    Constraints of each mode
 Timing reports              both        each mode and corner    Worst slacks and paths, electrical
-                                                                violations
+                                                                violations, worst slack at each port bus
 Power reports               both        func, each corner       Vectorless power (the figures of
                                                                 section 7.3 come from the workload)
+Comparison reports          btb_top     each corner             Abstract read back, model against the
+                                                                routed database
 ==========================  ==========  ======================  ===========================================
 
-The kit has one set of RC rules for the slow and the fast corner, so the
-SPEF of every corner comes from the same extraction.
+The kit has one set of RC rules for every corner, so each level's SPEF is
+shipped once. The timing of SS, TT and FF in every view and report was
+computed from that extraction.
 
-The base revision's views of run release-1 are built by ``make
-handoff-base`` from the signed-off databases (both levels SIGNOFF PASS,
-runs/release_1.rst). The final revision's views of run release-2 are built
-by ``make handoff-final`` from its databases (runs/release_2.rst). Run
-release-4 built the views of both revisions with the same targets inside
-``make signoff`` (runs/release_4.rst, section 5). The
-ports report of each mode and corner gives the worst setup and hold slack
-at each port bus (section 3).
+9.1 Top abstract
+----------------
+
+``btb_top.lef`` is written from the routed database of each revision.
+Its outline is 453.6 x 226.8 um. The 556 signal pins lie on M5 at the
+edges and positions of section 3, 158 on the north edge and 398 on the
+south edge. ``VDD`` and ``VSS`` are pins on their 42 M7 straps each, 0.544
+um wide from y = 2.151 to 224.649 um, at a pitch of 10.8 um for each net
+and 0.544 um apart in each pair. The chip's grid must connect to every M7
+strap from M8, since the top's IR figure of section 7.2 takes every strap
+as a feed point. M1 to M7 are obstructed over the whole die except for a
+clearance of the layer's spacing around each pin shape, 0.024 um on M5
+and 0.072 um beside each strap on M7, so the pins are reached only from
+the die edge (signal pins) or from M8 (supply pins).
+
+The LEF is read back into an empty database with the technology LEF and
+compared with the routed database: every pin's name, direction, use,
+layer and shapes, the supply pins against the M7 straps, the size against
+the die, and the obstructions against every pin shape. Each revision's
+comparison passed in run views-1, and a copy of the base abstract with
+``refill_ready`` moved by one M5 track failed on that pin alone.
+
+9.2 Top timing model
+--------------------
+
+``btb_top_ss.lib``, ``btb_top_tt.lib`` and ``btb_top_ff.lib`` model the
+functional mode, each written in a session of its own with that corner's
+libraries alone. The partitions are timed through their netlists and
+extraction, flat with the top, because their views leave out the skew
+inside a partition between its result registers and its arrays (28.5 ps
+in the final revision) and carry no derate. The model is written from a
+clock without a driving cell, with 5% OCV and the arrays' 10%, and the
+tool's nominal figures are replaced by the derated ones of the timing
+graph. Setup and hold are tables over the clock and data edges,
+clock-to-output over the clock edge and the load, and ``clk`` carries the
+clock tree's insertion delay. Every pin has ``max_transition`` (320 ps at
+outputs, 320 ps less the port wire's degradation at inputs) and
+``capacitance`` (wire and pins, from the extraction). The model's timer
+keeps one arc between two pins, so the minimum clock-to-output stands in
+``btb_top_CORNER_early.lib``, which is read for minimum delays only.
+
+The model is compared with the routed database of both levels under the
+same boundary at each corner (clock edge 30 ps, data edges 60 ps, 10 fF,
+the SDC's uncertainty). For every port group (fetch, predict, refill,
+snoop, ``rst_n`` and the scan ports) the setup and hold requirements and
+the clock-to-output agree within 2 ps, so no difference needs an
+explanation. In run views-1 (runs/views_1.rst, section 6) setup, hold and
+insertion agreed within 0.1 ps at every port, and the clock-to-output
+within 1.1 ps (``predict_start[30]``, final revision, FF), early in the
+model because its load tables leave out the port wire. A copy of the base
+SS model with the clock-to-output of ``predict_valid`` 10 ps late failed
+the comparison on that output alone.
+
+The test modes are handed over by their SDC and the timing reports of
+each mode and corner, with the netlists and extraction for flat timing,
+and have no model of their own. The timer passes no clock edge through a
+clock gate whose test input is held, so a shift-mode model would lose the
+gated registers. A Liberty file also holds one mode only, and in both
+test modes hold is the binding check (down to +0.3 ps at FF in shift),
+which flat timing judges more closely than a model.
+
+In the partition's slow view, setup constraints are taken at the 150 ps
+input budget and hold constraints at an ideal edge, as in the typical and
+fast views (block specification, section 10.2).

@@ -261,22 +261,24 @@ The following rules complete the partition's behaviour.
   is 800 ps. Every other input has a minimum of 0.
 * ``update_snoop_byte`` and ``lookup_kind`` 3 are used by the final
   revision only.
-* Every data input of the partition has a transition budget of 150 ps,
-  which its timing views carry as the pin's ``max_transition``. The top's
-  route stage repairs to it on global routes. Its ECO stage, after the
-  flavour swaps, buffers every input above 150 ps on the extracted wires,
-  and every input above 135 ps whose path keeps 30 ps of setup at SS,
-  because sign-off's extraction can come out a few percent above the
-  flow's. The buffer stands halfway to the driver and drives that pin
-  alone. The views give inputs scalar
-  setup and hold constraints. The slow view takes them at 150 ps, so
-  setup holds for any edge up to the budget, and the typical and fast
-  views at ideal edges, the safe side for hold. Long top nets into the
-  partitions had reached 275 ps at SS in run route-4 (``lookup_odd_index[1]``
-  of ``u_way3``), and flat timing of both levels missed setup there by
-  67.8 ps, while the top's timing through views taken at ideal edges met
-  it. The slow view's ideal-edge hold is not kept, so hold at SS through
-  the partitions' inputs rests on the flat check.
-* The clock pin takes a sharp edge from a buffer of the top's trunk just
-  above it (specification, section 8), since the views' clock latency is
-  taken with an ideal edge.
+* Every input except ``clk`` is timed as driven by a BUFx2_ASAP7_75t_R,
+  and every output with a 10 fF load. Every data input has a transition
+  budget of 150 ps, which the timing views carry as the pin's
+  ``max_transition``, and no pin of either level may exceed the kit's
+  320 ps. The budgeted inputs are ``rst_n``, ``clock_enable``, the A-stage
+  inputs and the staged inputs of the table above.
+* The views give inputs setup and hold constraints. The slow view takes
+  its setup constraints at 150 ps, so that setup holds for any edge up to
+  the budget, and its hold constraints at an ideal edge, as the typical
+  and fast views do, which is the safe side for hold. A slow edge lowers a
+  hold constraint by up to 48 ps. Long top nets into the partitions had
+  reached 275 ps at SS in run route-4 (``lookup_odd_index[1]`` of
+  ``u_way3``), so the top's route stage repairs to the budget on global
+  routes, and its ECO stage buffers every input above 150 ps on the
+  extracted wires, and every input above 135 ps whose path keeps 30 ps of
+  setup at SS, because sign-off's extraction can come out a few percent
+  above the flow's. The buffer stands halfway to the driver and drives
+  that pin alone.
+* The clock pin takes a sharp edge, about 21 ps at SS, from a buffer
+  0.54 um above it (specification, section 8), since the views' clock
+  latency is taken with an ideal edge.

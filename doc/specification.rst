@@ -818,7 +818,34 @@ update_snoop_byte         unread          400          base revision
 ========================  ==============  ===========  ======================
 
 ``update_snoop_byte`` is unread in the base revision and keeps 400 ps,
-which the final revision must meet.
+which the final revision must meet. The top's arrivals have moved since
+run route-2. In the flat timing of run release-4, four of the six C-stage
+buses arrive up to 84 ps after their budgets (``lookup_even_tag``, 393.8
+ps against 310 ps), while setup through them passes by 4.6 ps in the
+base, so the budgets must be derived again (design review R54).
+
+Every budget of the partition holds under the boundary conditions given in
+the following table, which the partition's sign-off, its timing views and
+the top's timing all take.
+
+========================  ===================================================
+Item                      Condition
+========================  ===================================================
+Budgeted inputs           ``rst_n`` and ``clock_enable``, the loop's A-stage
+                          inputs and the staged inputs of the table above
+Input drive               BUFx2_ASAP7_75t_R at every input except ``clk``
+Output load               10 fF
+Input transition          150 ps at most at every data input, the views'
+                          ``max_transition``; the slow view takes its setup
+                          constraints at 150 ps and its hold constraints at
+                          an ideal edge
+Slew limit                320 ps at every pin of either level, the kit's
+                          ``max_transition``, judged by sign-off
+Clock pin                 Driven by a buffer 0.54 um above the pin on the
+                          north edge (section 8), about 21 ps of transition
+                          at SS; the views' clock latency counts from that
+                          edge
+========================  ===================================================
 
 At the top, fetch inputs get 500 ps, refill inputs 610 ps and snoop inputs
 560 ps, and predictions 450 ps at the output. The ready outputs get 450 ps,

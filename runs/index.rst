@@ -49,6 +49,8 @@ release-4    btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0
 release-4    btb_top    GDS          +9.7     0.0       +5.0 (FF)    0         0      2,017.1      Release Run 4: One make signoff
 release-4    way final  GDS          +3.4     0.0       +2.0 (FF)    0         0      2,240.7      Release Run 4: One make signoff
 release-4    top final  GDS          +17.3    0.0       +1.3 (FF)    0         0      2,129.1      Release Run 4: One make signoff
+views-1      btb_top    timing       +9.7     0.0       +5.0 (FF)    --        --     --           Run views-1: Top Views
+views-1      top final  GDS          +17.3    0.0       +1.3 (FF)    0         --     2,129.1      Run views-1: Top Views
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -155,3 +157,9 @@ Run ``release-4`` is one ``make signoff`` from an empty build folder. Its
 sign-off runs were made without ``--record`` and compared their figures
 with the rows above: each record check passed, and the file was left as
 it is. Its lines in the table above give the sign-off runs' slacks.
+
+Run ``views-1`` timed both tops again through the corrected partition
+views with sign-off's timing group alone, and built the final top again
+from its route database in a copy of its build folder with the new ECO
+route rule, which gave the netlist and DEF of run ``release-4``. Its lines
+give those timing runs' slacks; no full sign-off run was made.

@@ -12,11 +12,11 @@ include scripts/handoff_abstract.mk
 
 handoff: handoff-base handoff-final
 
-# $(1) level, $(2) build folder, $(3) output folder, $(4) partition views
+# $(1) level, $(2) build folder, $(3) output folder, $(4) partition views.
+# One extraction serves every corner, as the kit has one set of RC rules.
 define HANDOFF_LEVEL
 	mkdir -p $(3)
 	cp $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.v $(3)/
-	# One extraction serves every corner, as the kit has one set of RC rules
 	rm -f $(3)/$(1)_ss.spef $(3)/$(1)_tt.spef $(3)/$(1)_ff.spef
 	cp $(2)/6_final.spef $(3)/$(1)_nominal_rc.spef
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \

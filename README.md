@@ -19,6 +19,28 @@ The design is specified in `doc/specification.rst` and its ports in
 
 ## Status and RTL freeze
 
+Release 1.1 is in progress. It adds the top's own abstract
+(`btb_top.lef`) and functional timing models (`btb_top_ss.lib`,
+`btb_top_tt.lib`, `btb_top_ff.lib`, each with an early copy) to
+`make handoff` for both revisions, each checked against the routed
+database, takes the partition's slow view with hold at ideal edges
+(design review R51), ships each level's one extraction once, and stops
+the ECO route's attempts when the marker count repeats (R69). Run
+`views-1` (runs/views_1.rst) built and checked them on the databases of
+run `release-4`: the abstract read back with every pin in place, every
+model within 1.1 ps of the routed database at every port group and corner,
+both tops timed through the corrected views by sign-off's timing group
+with every release-4 figure, the base top and the final top rebuilt with
+the new views and ECO route rule into the same netlist and DEF, the final
+top 35 min faster. One `make signoff` at these commits from an empty build
+folder, and the release runs on its data, have not been run, so the
+figures below are still those of release 1.0. Open: R54 (the partition's
+C-stage inputs miss their budgets by up to 14.5 ps at the 150 ps edge, and
+four of six C-stage buses arrive up to 84 ps after their budgets, while
+flat timing through them passes by +4.6 ps), R68 (0.7 ps of loop skew
+margin) and R70 (the partition views carry no derate; the flat timing of
+both levels stays the measure).
+
 Release 1.0: both revisions are signed off at both levels from one
 `make signoff` on a clean checkout. Run `release-4` (runs/release_4.rst)
 ran that target at commit `e4f73e0` into an empty build folder, in 4 h 51
@@ -48,8 +70,9 @@ result registers (design review R68, open). The final top's sign-off run
 ends SIGNOFF PASS with setup +17.3 ps at SS, hold +1.3 ps at FF, IR drop
 1.46% on VDD and 1.51% on VSS, 165.28 mW and 26 of 30 mutants caught.
 
-Open points: design review R51, R54, R58, R68 and R69. The final top's
-flat hold at FF in func and capture mode is +0.2 ps.
+Open points of release 1.0: design review R51, R54, R58, R68 and R69
+(R51, R58 and R69 are closed for release 1.1). The final top's flat hold
+at FF in func and capture mode is +0.2 ps.
 
 Base sign-off is declared at commit `463e8af`. The outlines, pins, macro
 placement and power grid of both levels are frozen from there on, and the
@@ -167,7 +190,7 @@ built-in slang reader, Verilator, and rumur for the ordering models.
 | `make btb_top-final` | Top: synthesis to GDS on the partition's views |
 | `make signoff` | Release run: both levels to GDS, the sign-off command on each, the project's checks and simulations, the final revision's layout on the base databases with its own sign-off, checks and simulations, and the hand-off views |
 | `make eco-btb_way-final eco-btb_top-final` | Final revision: its netlists on the base's floorplan, pins, arrays and grid, then the base's stages and the final revision's own last steps (eco/README.rst, section 5.6) |
-| `make handoff` | Hand-off views of both revisions and levels into `build/handoff` (`handoff-base`, `handoff-final`) |
+| `make handoff` | Hand-off views of both revisions and levels into `build/handoff` (`handoff-base`, `handoff-final`), with the top's abstract and timing models and their comparisons with the routed database |
 | `signoff run signoff/btb_way.toml` | Full sign-off of the partition (then the same for `btb_top.toml`) |
 | `make check-own` | The project's flat timing, hierarchy skew, SLVT, utilization and idle-power checks on the sign-off data (`check-own-faults` runs each on a broken input) |
 | `make check-own-final` | The same checks on the final revision's sign-off data, into `build/checks/signoff_final`, with its idle-power windows from the bench on the patched RTL (`build/checks/power_final`) |
