@@ -482,3 +482,10 @@ the full reroute cleared them. The pins then lay at 196.2 to 197.1 ps at
 SS, and the project's skew check on the sign-off data gave -29.3 ps for
 the worst loop pair at SS, all 16 pairs within 30 ps, with setup +17.3
 ps at SS and hold +1.3 ps at FF in the final top's sign-off run.
+
+Since every later attempt repeated its count, the ECO route now makes no
+further attempt once one ends with the marker count of the attempt before
+it (``flow/eco_route.tcl``), and the full reroute follows at once. In run
+``views-1`` (runs/views_1.rst) the final top's ECO stage and slew step each
+stopped after attempt 3, and the final top came out with the netlist and
+DEF of run ``release-4`` in 5,261 s instead of 7,390 s.

@@ -205,6 +205,21 @@ rst_n    setup       -384.3    -384.3    +0.0
 scan     c2o max     783.4     784.0     -0.6
 =======  ==========  ========  ========  ======
 
+The largest difference at any one port, for each revision and corner, is
+given in the following table (ps, from the ``Largest`` column of the
+comparison reports).
+
+========  ======  =================  ===============================
+Revision  Corner  Setup and hold     Clock-to-output
+========  ======  =================  ===============================
+base      SS      0.1                0.9 (``predict_start[30]``)
+base      TT      0.1                0.9 (``predict_start[30]``)
+base      FF      0.1                0.9 (``predict_start[30]``)
+final     SS      0.1                1.0 (``predict_start[30]``)
+final     TT      0.1                1.0 (``predict_start[30]``)
+final     FF      0.1                1.1 (``predict_start[30]``)
+========  ======  =================  ===============================
+
 The model's clock-to-output lies 0.4 to 1.1 ps early because its load
 tables are those of the output buffer alone, without the port wire. The
 base SS model with the clock-to-output of ``predict_valid`` 10 ps late
