@@ -52,8 +52,8 @@ differ in their time stamps), and its final report is identical in every
 line (setup +16.9 ps and hold +0.1 ps at FF in the flow's report,
 14,480 cells). The run saved 2,129 s (35 min). The final partition's ECO
 stage repeated 12 markers in attempts 2 to 5 of run ``release-4`` (about 9
-min an attempt), and now stops after attempt 3. Its rebuild from the
-route database was started in this run (section 8).
+min an attempt), and now stops after attempt 3, 13 min earlier, with the
+same result (section 8).
 
 3 Slow View of the Partition
 ============================
@@ -236,14 +236,42 @@ at FF, final top +17.3 ps and +1.3 ps, base partition +3.0 ps and +0.1 ps,
 final partition +3.4 ps and +2.0 ps. Each level's extraction is shipped
 once as ``LEVEL_nominal_rc.spef``.
 
-8 Not Run
+8 One make signoff, Cut Off
+===========================
+
+One ``make signoff`` at commit ``e342633`` was started at 06:10 UTC on a
+new clone, into an empty build folder (``build`` a link to an empty cache
+folder), 8 threads a flow. Phases 1 and 2 ran in full and phase 3 was not
+reached: the machine was shut down while the final top was in its slew
+step (last seen there at 08:43 UTC), which ended the run. It is no
+release run, and its final sign-off, checks and views are missing.
+
+* Phase 1 ended at 07:30 UTC (1 h 20 min, 1 h 31 min in run
+  ``release-4``). Both branches ended with exit code 0. The base
+  partition's and the base top's DEF and final reports are identical to
+  those of run ``release-4``, and so are the base partition's views to
+  those of section 3. The final partition's ECO stage stopped after
+  attempt 3 (12 markers, as after attempt 2) in 1,202 s against 1,996 s
+  in run ``release-4``, the full reroute cleared the markers, and its DEF,
+  final report and views are identical to those of run ``release-4``.
+* Phase 2: ``signoff run signoff/btb_way.toml`` ended SIGNOFF PASS (29
+  passed, setup +3.0 ps at SS, hold +0.07 ps at FF) and ``signoff run
+  signoff/btb_top.toml`` SIGNOFF PASS (30 passed, setup +9.7 ps, hold
+  +5.0 ps at FF), the top through the corrected views. ``make check-own``
+  passed with the figures of run ``release-4`` (flat setup +4.6 ps at SS,
+  flat hold +2.0 ps at FF, worst loop pair +21.1 ps, skew 96.4 ps at SS
+  and 56.1 ps at FF, idle power 5.0%). ``make sim-checks`` passed (20 and
+  4 chains over 975 edges, reset with 0 unknown controls, both faults
+  caught). ``make handoff-base`` wrote every view, the abstract and the
+  models with both comparisons and both fault cases passing.
+* The final top had passed its route stage and was in its slew step when
+  the run ended; none of its figures were read.
+
+9 Not Run
 =========
 
-* One ``make signoff`` at these commits from an empty build folder, and
-  the release runs on its data.
-* The final partition's rebuild from its route database with the new ECO
-  route rule was started near the end of the session and is not recorded
-  here.
+* One ``make signoff`` from an empty build folder to its end at these
+  commits, and the release runs on its data.
 * Hold of the C-stage inputs at slow edges, and the test modes and the TT
   and FF corners of the input measurement.
 * The abstract and the model were read only by OpenROAD and OpenSTA.
