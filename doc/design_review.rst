@@ -32,8 +32,9 @@ made in the same way against the requirements and the specification alone.
 Findings R51 to R56 come from one review, made in the same way, of the
 third closure run's trunk rule and of the two changes of run route-5b (a
 transition budget at the partition's inputs, taken into its views, and a
-buffer at each partition's clock pin). R51 and R54 are not yet fixed and
-stand as open points of that run. The review placed
+buffer at each partition's clock pin). R51 is fixed since run views-1
+(runs/views_1.rst, section 3) and R56 since the same commits; R54 is
+open. The review placed
 the partition's clock pin at the centre of its outline, where it stands
 at the centre of its north edge (section 9), and R53 is written for the
 actual site.
@@ -42,7 +43,7 @@ Findings R57 to R61 come from one review, made in the same way against the
 requirements, the specification and the interface notes, of the top's ECO
 rules of run route-5c (a 30 ps setup margin into the partitions' lookup
 inputs, buffers for partition inputs over 135 ps and for scan inputs near
-their hold limit). R58 is not yet fixed. Run release-1 rebuilt that top
+their hold limit). R58 is closed since run views-1. Run release-1 rebuilt that top
 from an empty build folder and repeated every figure of run route-5c that
 these rows cite (runs/own_checks.rst, section 3.10).
 
@@ -54,8 +55,11 @@ Findings R65 to R67 were found in run release-2 from the final top's
 first sign-off run and the project's own checks on its data
 (runs/release_2.rst). R67 is fixed since run release-4
 (runs/release_4.rst). R68 and R69 were found in that run, from the
-final top's stage logs and the project's own checks on its data; both
-are open.
+final top's stage logs and the project's own checks on its data. R69 is
+fixed since run views-1, and run release-5 (runs/release_5.rst, section
+3.2) gave the final top's figures of run release-4 with its ECO stages
+2,952 s shorter; R68 is open. R70 was found in run views-1 and is
+open.
 
 Findings R12 to R17 come from a second reading of the plan, made once the
 RTL existed. Each was given a directed bench phase, run on the RTL as it
@@ -306,7 +310,10 @@ R69    The ECO route's attempts repeat while the       low       Closed. An atte
        marker count stays the same (177 four times in            count of the attempt before it is the last        stage in 5,261 s against 7,390 s in run
        the final top's ECO stage, 31 four times in               (flow/eco_route.tcl), and the full reroute from   release-4, with the same netlist, DEF, GDS
        its slew step), about 50 minutes of each final            the guides follows (eco/reroute.tcl)              geometry and final report (runs/views_1.rst)
-       top
+       top                                                                                                         Run release-5: the same stages in 4,438 s,
+                                                                                                                   from an empty build folder on a new machine,
+                                                                                                                   with the final report of run release-4
+                                                                                                                   (runs/release_5.rst, section 3.2)
 R70    write_timing_model leaves the SDC's derates     medium    Open. The derated flat timing of both levels      Run release-4: flat setup +4.6 ps base and
        out, so the partition's views are nominal and             stays the measure of every path through a         +16.7 ps final at SS, flat hold +2.0 ps and
        the top's timing through them takes the                   partition pin, and the top's own hand-off model   +0.2 ps at FF (make check-own, make

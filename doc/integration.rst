@@ -37,7 +37,10 @@ of run release-2, and its figures of the final top, whose partition clock
 buffers are sized for the loop skew, replace those of run release-2 where
 this document names run release-4. The IR drop and power figures of the
 final revision below are the same in run release-4 (top 1.46% and 1.51%,
-165.3 mW, idle 1.42 of 26.19 mW).
+165.3 mW, idle 1.42 of 26.19 mW). Run release-5, one ``make signoff`` from
+an empty build folder at release 1.1 (runs/release_5.rst), repeated every
+figure of run release-4 at both levels of both revisions and built the
+views of section 9.
 
 2 Clock
 =======
@@ -526,7 +529,7 @@ The LEF is read back into an empty database with the technology LEF and
 compared with the routed database: every pin's name, direction, use,
 layer and shapes, the supply pins against the M7 straps, the size against
 the die, and the obstructions against every pin shape. Each revision's
-comparison passed in run views-1, and a copy of the base abstract with
+comparison passed in runs views-1 and release-5, and a copy of the base abstract with
 ``refill_ready`` moved by one M5 track failed on that pin alone.
 
 9.2 Top timing model
@@ -553,9 +556,10 @@ same boundary at each corner (clock edge 30 ps, data edges 60 ps, 10 fF,
 the SDC's uncertainty). For every port group (fetch, predict, refill,
 snoop, ``rst_n`` and the scan ports) the setup and hold requirements and
 the clock-to-output agree within 2 ps, so no difference needs an
-explanation. In run views-1 (runs/views_1.rst, section 6) setup, hold and
-insertion agreed within 0.1 ps at every port, and the clock-to-output
-within 1.1 ps (``predict_start[30]``, final revision, FF), early in the
+explanation. In runs views-1 (runs/views_1.rst, section 6) and release-5
+(runs/release_5.rst, section 3.4) setup, hold and insertion agreed within
+0.1 ps at every port, and the clock-to-output within 1.1 ps
+(``predict_start[30]``, final revision, FF), early in the
 model because its load tables leave out the port wire. A copy of the base
 SS model with the clock-to-output of ``predict_valid`` 10 ps late failed
 the comparison on that output alone.

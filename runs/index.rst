@@ -51,6 +51,10 @@ release-4    way final  GDS          +3.4     0.0       +2.0 (FF)    0         0
 release-4    top final  GDS          +17.3    0.0       +1.3 (FF)    0         0      2,129.1      Release Run 4: One make signoff
 views-1      btb_top    timing       +9.7     0.0       +5.0 (FF)    --        --     --           Run views-1: Top Views
 views-1      top final  GDS          +17.3    0.0       +1.3 (FF)    0         --     2,129.1      Run views-1: Top Views
+release-5    btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0      2,207.8      Release Run 5: Release 1.1
+release-5    btb_top    GDS          +9.7     0.0       +5.0 (FF)    0         0      2,017.1      Release Run 5: Release 1.1
+release-5    way final  GDS          +3.4     0.0       +2.0 (FF)    0         0      2,240.7      Release Run 5: Release 1.1
+release-5    top final  GDS          +17.3    0.0       +1.3 (FF)    0         0      2,129.1      Release Run 5: Release 1.1
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -163,3 +167,9 @@ views with sign-off's timing group alone, and built the final top again
 from its route database in a copy of its build folder with the new ECO
 route rule, which gave the netlist and DEF of run ``release-4``. Its lines
 give those timing runs' slacks; no full sign-off run was made.
+
+Run ``release-5`` is one ``make signoff`` from an empty build folder at
+release 1.1, made like run ``release-4``: its sign-off runs were made
+without ``--record``, each record check passed against the rows above,
+and the file was left as it is. Its lines in the table above give the
+sign-off runs' slacks, which equal those of run ``release-4``.

@@ -19,27 +19,44 @@ The design is specified in `doc/specification.rst` and its ports in
 
 ## Status and RTL freeze
 
-Release 1.1 is in progress. It adds the top's own abstract
-(`btb_top.lef`) and functional timing models (`btb_top_ss.lib`,
-`btb_top_tt.lib`, `btb_top_ff.lib`, each with an early copy) to
-`make handoff` for both revisions, each checked against the routed
-database, takes the partition's slow view with hold at ideal edges
+Release 1.1: both revisions are signed off at both levels from one
+`make signoff` on a clean checkout, and `make handoff` gives chip
+integration the top's own abstract (`btb_top.lef`) and functional timing
+models (`btb_top_ss.lib`, `btb_top_tt.lib`, `btb_top_ff.lib`, each with
+an early copy) for both revisions beside the partition's views, each
+checked against the routed database. Run `release-5` (runs/release_5.rst)
+ran that target at commit `16dfa4d` into an empty build folder on a new
+machine, in 3 h 32 min on 15 cores: every sign-off run of the target
+ended SIGNOFF PASS on all four configurations, every branch ended with exit code 0,
+the project's own checks and simulations passed on both revisions, and
+the abstract and model comparisons passed on both revisions, and
+their fault cases were caught. The release runs (`signoff run --release`) on the same data
+ended SIGNOFF PASS on all four configurations (`btb_way`, `btb_top`,
+`btb_way_final`, `btb_top_final`), each with its record check passing
+(runs/release_5.rst, section 4). `signoff/pending` is empty. Every
+figure in the tables below is the same in runs `release-4` and
+`release-5`.
+
+Release 1.1 takes the partition's slow view with hold at ideal edges
 (design review R51), ships each level's one extraction once, and stops
-the ECO route's attempts when the marker count repeats (R69). Run
-`views-1` (runs/views_1.rst) built and checked them on the databases of
-run `release-4`: the abstract read back with every pin in place, every
-model within 1.1 ps of the routed database at every port group and corner,
-both tops timed through the corrected views by sign-off's timing group
-with every release-4 figure, the base top and the final top rebuilt with
-the new views and ECO route rule into the same netlist and DEF, the final
-top 35 min faster. One `make signoff` at these commits from an empty build
-folder, and the release runs on its data, have not been run, so the
-figures below are still those of release 1.0. Open: R54 (the partition's
-C-stage inputs miss their budgets by up to 14.5 ps at the 150 ps edge, and
-four of six C-stage buses arrive up to 84 ps after their budgets, while
-flat timing through them passes by +4.6 ps), R68 (0.7 ps of loop skew
-margin) and R70 (the partition views carry no derate; the flat timing of
-both levels stays the measure).
+the ECO route's attempts when the marker count repeats (R69), which took
+the final top's ECO stages from 7,390 s in run `release-4` to 4,438 s in
+run `release-5` (2,129 s of it by the rule alone, run `views-1` on the
+machine of run `release-4`, runs/views_1.rst, section 2). Open:
+
+- R54: the partition's C-stage inputs, timed at the 150 ps budget edge,
+  miss setup by up to 14.5 ps (base `lookup_start[0]`), so that edge is
+  not in the partition's constraints; four of six C-stage buses arrive up
+  to 84 ps after their budgets, while flat timing through them passes by
+  +4.6 ps (base) and +16.7 ps (final) (runs/views_1.rst, section 4).
+- R68: the final top's loop skew passes with 0.7 ps to spare (29.3 ps
+  at SS against 30 ps), because the partition clocks its arrays 28.5 ps
+  ahead of its result registers.
+- R70: write_timing_model leaves the derates out, so the partition views
+  and the top's timing through them are nominal inside the partitions;
+  the flat timing of both levels stays the measure.
+- The final top's flat hold at FF in func and capture mode is +0.2 ps.
+- `make check-own-faults` was not run on the data of run `release-5`.
 
 Release 1.0: both revisions are signed off at both levels from one
 `make signoff` on a clean checkout. Run `release-4` (runs/release_4.rst)
@@ -97,14 +114,16 @@ runs the base's stages (`eco/layout.mk`).
 
 ## Targets and results
 
-Figures of the base revision come from run `release-4` at commit
-`e4f73e0` (one `make signoff`): the partition's and the top's sign-off
-runs, and the project's own checks on their data (runs/release_4.rst,
-section 2). Each equals the figure of run `release-1` (runs/release_1.rst,
-runs/own_checks.rst, section 3.10), except the top's IR drop on VDD,
-which its report now rounds to 1.45%.
+Figures of the base revision come from run `release-5` at commit
+`16dfa4d` (one `make signoff`): the partition's and the top's sign-off
+runs, and the project's own checks on their data (runs/release_5.rst,
+section 2). Each equals the figure of run `release-4` at commit `e4f73e0`
+(runs/release_4.rst, section 2) and of run `release-1`
+(runs/release_1.rst, runs/own_checks.rst, section 3.10), except the top's
+IR drop on VDD, which the reports of runs `release-4` and `release-5`
+round to 1.45%.
 
-| Target | Limit | Measured (base, run release-4) | Source |
+| Target | Limit | Measured (base, run release-5) | Source |
 |---|---|---|---|
 | Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.0 ps; top +9.7 ps; flat +4.6 ps | sign-off runs of both levels; project checks |
 | Hold at SS and FF | >= 0 | partition +0.07 ps at FF; top +5.0 ps at FF in func, +18.4 ps at SS in capture and shift; flat +2.0 ps at FF, +13.5 ps at SS in shift mode, +0.3 ps at FF in shift mode | as above |
@@ -117,15 +136,17 @@ which its report now rounds to 1.45%.
 | Die area | partition 9,894 um2, top 102,877 um2 | 9,786 um2; 102,876 um2 | sign-off runs of both levels |
 | Top outline | 2:1, channels at most 12 um | 453.6 x 226.8 um, channels 11.77 um | runs/btb_top_route.rst |
 | Idle power | at most 15% of full load | 5.0% (1.326 of 26.267 mW at TT) | project checks |
-| Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.45% VDD, 1.50% VSS (1.46% VDD in run release-1's record) | sign-off runs of both levels |
+| Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.45% VDD, 1.50% VSS (1.46% VDD in run release-1's record, 1.45% in the reports of runs release-4 and release-5) | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
 
-Figures of the final revision come from run `release-4` at commit
-`e4f73e0` (one `make signoff`): the final partition's and the final top's
+Figures of the final revision come from run `release-5` at commit
+`16dfa4d` (one `make signoff`): the final partition's and the final top's
 sign-off runs, and the project's own checks on their data
-(runs/release_4.rst, section 3, runs/own_checks.rst, section 3.12).
+(runs/release_5.rst, section 3). Each equals the figure of run
+`release-4` at commit `e4f73e0` (runs/release_4.rst, section 3,
+runs/own_checks.rst, section 3.12).
 
-| Target | Limit | Measured (final, run release-4) | Source |
+| Target | Limit | Measured (final, run release-5) | Source |
 |---|---|---|---|
 | Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.4 ps; top +17.3 ps; flat +16.7 ps | sign-off runs of both levels; project checks |
 | Hold at SS and FF | >= 0 | partition +2.0 ps at FF in every mode; top +1.3 ps at FF; flat +0.2 ps at FF in func and capture, +3.1 ps at FF in shift | as above |
