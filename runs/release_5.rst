@@ -82,6 +82,15 @@ unknown controls), and both fault cases were caught. ``make handoff-base`` wrote
 the top's abstract and timing models; both comparisons passed and both
 fault cases (a moved pin, a shifted arc) were caught.
 
+``make check-own-faults``, run by hand on the base sign-off data after
+the target (12:42 to 12:46 UTC), caught each of its faults: a fast clock
+(flat setup -306.4 ps, loop pair ``u_way1`` to ``u_way1`` -77.8 ps), a
+clock detour (loop skew +96.1 ps), a missing SPEF, an unknown cell, a
+wrong partition reference, a SPEF without boundary nets, an SLVT share
+over the limit (35.005%), a crowded floorplan (48.008%) and traffic in
+the idle window (103.0% of full load), and passed the SLVT share and
+the floorplan at their limits.
+
 3 Final Revision
 ================
 
@@ -228,4 +237,3 @@ btb_top_final      build/signoff/btb_top_final_release5  SIGNOFF PASS, 31 passed
   them is nominal inside the partitions; the flat timing of both levels
   stays the measure.
 * The final top's flat hold at FF in func and capture mode is +0.2 ps.
-* ``make check-own-faults`` was not run on this run's data.

@@ -30,7 +30,9 @@ machine, in 3 h 32 min on 15 cores: every sign-off run of the target
 ended SIGNOFF PASS on all four configurations, every branch ended with exit code 0,
 the project's own checks and simulations passed on both revisions, and
 the abstract and model comparisons passed on both revisions, and
-their fault cases were caught. The release runs (`signoff run --release`) on the same data
+their fault cases were caught. `make check-own-faults`, run by hand on
+the base sign-off data, caught each of its 9 faults and passed both
+at-the-limit inputs. The release runs (`signoff run --release`) on the same data
 ended SIGNOFF PASS on all four configurations (`btb_way`, `btb_top`,
 `btb_way_final`, `btb_top_final`), each with its record check passing
 (runs/release_5.rst, section 4). `signoff/pending` is empty. Every
@@ -56,7 +58,6 @@ machine of run `release-4`, runs/views_1.rst, section 2). Open:
   and the top's timing through them are nominal inside the partitions;
   the flat timing of both levels stays the measure.
 - The final top's flat hold at FF in func and capture mode is +0.2 ps.
-- `make check-own-faults` was not run on the data of run `release-5`.
 
 Release 1.0: both revisions are signed off at both levels from one
 `make signoff` on a clean checkout. Run `release-4` (runs/release_4.rst)
