@@ -22,7 +22,7 @@ measured in run ``views-1`` (runs/views_1.rst).
 
 The target ran in the three phases of run ``release-4``
 (runs/release_4.rst, section 1). It started at 09:07 UTC; phase 1 ended
-at 10:17 UTC (1 h 10 min; 1 h 31 min in run ``release-4``), phase 2 at
+at 10:17 UTC (1 h 10 min), phase 2 at
 11:50 UTC and phase 3 at 12:39 UTC, 3 h 32 min in all (4 h 51 min in
 run ``release-4``, on another machine). Every branch ended with exit code
 0, every sign-off run of the target ended SIGNOFF PASS, and make ended
