@@ -31,9 +31,13 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The region arrays have a typical view only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+# The region arrays have a typical view only, so their delays and their
+# setup and hold times carry 10% (specification, section 10.2)
+set region_arrays [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early -cell_delay 0.90 $region_arrays
+set_timing_derate -late  -cell_delay 1.10 $region_arrays
+set_timing_derate -early -cell_check 1.10 $region_arrays
+set_timing_derate -late  -cell_check 1.10 $region_arrays
 
 # -----------------------------------------------------------------------------
 # Port budgets, from the mean clock arrival at the registers

@@ -35,11 +35,14 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The arrays have a typical view only. The partition's arrays take 10% on
-# their checks too, as in the partition's own constraints.
+# The arrays have a typical view only, so their delays and their setup and
+# hold times carry 10% (specification, section 10.2), the partition's
+# arrays as in the partition's own constraints.
 set region_arrays [get_lib_cells */fakeram7_256x32]
 set_timing_derate -early -cell_delay 0.90 $region_arrays
 set_timing_derate -late  -cell_delay 1.10 $region_arrays
+set_timing_derate -early -cell_check 1.10 $region_arrays
+set_timing_derate -late  -cell_check 1.10 $region_arrays
 
 set way_arrays [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $way_arrays

@@ -333,14 +333,16 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 unset_disable_timing $way_gate_pins
 
-# The partition's arrays carry a 10% derate in the partition's own
-# constraints, which the top's do not repeat. It is set again here so that
-# the flat paths through them are derated as the partition's are.
-set way_arrays [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -early -cell_delay 0.90 $way_arrays
-set_timing_derate -late  -cell_delay 1.10 $way_arrays
-set_timing_derate -early -cell_check 1.10 $way_arrays
-set_timing_derate -late  -cell_check 1.10 $way_arrays
+# Every array has a typical view only, so its delays and its setup and hold
+# times carry 10% (specification, section 10.2). The partition's arrays
+# take it from the partition's own constraints, which the top's do not
+# repeat, and the region arrays from the top's. Both are set here so that
+# the flat paths through them are derated as at each level.
+set typical_arrays [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $typical_arrays
+set_timing_derate -late  -cell_delay 1.10 $typical_arrays
+set_timing_derate -early -cell_check 1.10 $typical_arrays
+set_timing_derate -late  -cell_check 1.10 $typical_arrays
 
 if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
   read_sdc $::env(CHECK_EXTRA_SDC)
