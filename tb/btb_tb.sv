@@ -1777,11 +1777,12 @@ module btb_tb;
   localparam int PACKET_WAIT = 2;
   localparam int RECORD_WAIT = 6;
 
-  // Under restarts a staged record or packet waits at most 5 cycles for its slot, a snoop at
-  // most 7, and a write issues at most 5 cycles after its probe (specification, section 12.3).
+  // Under restarts a staged packet waits at most 5 cycles for its slot, a staged record at
+  // most 7 (its probe also waits for the previous record's region writes), a snoop at most 7,
+  // and a write issues at most 5 cycles after its probe (specification, section 12.3).
   // Counted from acceptance to the slot that releases the port, as below, that gives these.
   localparam int PACKET_RESTART_WAIT = 6;
-  localparam int RECORD_RESTART_WAIT = 11;
+  localparam int RECORD_RESTART_WAIT = 13;
   localparam int SNOOP_RESTART_WAIT  = 8;
 
   bit streaming = 1'b0;
