@@ -249,7 +249,15 @@ Top logic reset from                     edge a+3        edge a+1
 Partition logic reset from               edge a+4        edge a+2
 Ready outputs rise after                 edge r+3        edge r+1
 First transfer possible at               edge r+4        edge r+2
+Ready rise with a new reset at r+2, r+3  after edge r+3  after edge r+1
+Ready fall after that rise               new edge a+2    new edge a
 =======================================  ==============  ==============
+
+Once ``rst_n`` is sampled high at edges ``r`` and ``r+1``, the ready
+outputs rise after edge ``r+3`` even when a new reset starts at edge
+``r+2`` or ``r+3``. They then fall at that reset's edge ``a+2``. In test
+mode the ready outputs rise after edge ``r+1`` and fall at the new reset's
+edge ``a``, as in every other case.
 
 The ready outputs and ``predict_valid`` fall from registers, so no port
 accepts a transfer while the logic behind it is in reset. A transfer that

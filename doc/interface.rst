@@ -11,7 +11,8 @@ Hawser-BTB Interface
 
 Every interface of the top is valid/ready. A transfer happens at a rising
 edge of ``clk`` at which both valid and ready are high. A valid output holds
-its value until it transfers. All ports are sampled or driven on the rising
+its value until it transfers. An input request may be withdrawn or changed
+until it transfers. All ports are sampled or driven on the rising
 edge of ``clk``; there is no other clock. Widths are for ``SLOTS`` = 4 and
 are fixed.
 
@@ -103,8 +104,10 @@ The fields of a prediction are given in section 3.4 of the specification.
 ``refill_ready`` is high when no refill record or configuration packet is
 staged and the block is out of reset. A record is staged until its write
 slot issues, or for a configuration packet until its slot issues.
-``snoop_ready`` is high when no snoop is staged and the block is out of
-reset. A snoop is staged until its slot issues.
+``refill_ready`` rises in the cycle after that slot, and ``snoop_ready`` in
+the cycle after the snoop slot. ``snoop_ready`` is high when no snoop is
+staged and the block is out of reset. A snoop is staged until its slot
+issues.
 
 4 Configuration registers
 =========================
@@ -154,7 +157,7 @@ Restart during a refill                          The refill is not affected. The
 Two restarts in consecutive cycles               The second discards the first's stream
 Restarts back to back against a staged record    The record or snoop waits while restarts keep
 or snoop                                         arriving; with at most two restarts in any five
-                                                 cycles it is granted within 5 (record) or 7
+                                                 cycles it is granted within 7 (record) or 7
                                                  (snoop) cycles
 Configuration packet among records               Applied in arrival order, at its own issue
                                                  slot; lookups and probes issued after it see
@@ -169,7 +172,9 @@ Reset against every interface                    The ready outputs and ``predict
                                                  the restart are discarded
 Snoops back to back against a waiting record     The record is granted the slot after each
                                                  snoop slot, unless a restart or due write
-                                                 takes it
+                                                 takes it, or the probe still waits for the
+                                                 previous record's region writes (section 6.2
+                                                 of the specification)
 Way disabled in WAY_ENABLE                       Every valid bit of the way is cleared at the
                                                  end of the configuration slot
 ===============================================  ===============================================

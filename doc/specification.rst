@@ -297,13 +297,14 @@ together, the snoop is granted first. ``snoop_ready`` is low while a snoop
 is staged, so the next snoop is staged two cycles after the previous snoop
 slot at the earliest. A record that waited with a snoop is therefore
 granted the slot after the snoop slot, unless a restart or a due refill
-write takes it, and a steady stream of snoops can't hold refills or
+write takes it, or the probe still waits for the previous record's region
+writes (section 6.2), and a steady stream of snoops can't hold refills or
 configuration packets off.
 
 Restarts outrank every slot but a due refill write, so a staged record or
 snoop waits for as long as restarts arrive back to back. With at most two
 restarts in any five cycles, a staged snoop is granted within 7 cycles and
-a staged record within 5 (section 12).
+a staged record within 7 (section 12.3).
 
 6.2 Refill
 ----------
@@ -328,8 +329,9 @@ Otherwise it takes these issue slots.
   existing valid slots whose key is below ``refill_start``, in slot order.
   On an empty or victim way it keeps none. It then appends the record's
   valid branches in order and keeps the first ``SLOTS`` slots.
-* The write slot issues four or more cycles after the probe. It writes the
-  chosen way's tag word (the line's tag and the merged slots) and target
+* The write slot is due four cycles after the probe, or in the cycle after
+  the record's last region slot when that is later. It writes the chosen
+  way's tag word (the line's tag and the merged slots) and target
   word, sets the valid bits of the merged slots and clears the rest.
 
 Each valid branch writes the region entry at its pointer. The writes are
@@ -340,11 +342,12 @@ slot give two such cycles. A record that needs more (more than two branches
 with pointers in one array) takes one region slot for each extra cycle,
 between its probe and its write. Region slots rank with refill probes
 (rank 4), below restarts, and the write slot becomes due only when every
-region slot of its record has issued. The next record's probe waits until
-the region writes of the record before it have landed, up to three cycles
-after that record's write slot, and a snoop staged meanwhile goes first. All region writes of a record
-therefore land before its new slots can be read, and a restart still waits
-at most one cycle.
+region slot of its record has issued. The next record's probe issues no
+earlier than four cycles after the last of the previous record's slots that
+made a region write, and a snoop staged meanwhile goes first. A
+configuration slot does not wait for the previous record's region writes.
+All region writes of a record therefore land before its new slots can be
+read, and a restart still waits at most one cycle.
 
 Lookups issued between the probe and the write see the line as it was. A
 lookup issued after the write sees the new line.
@@ -438,7 +441,11 @@ every output changes only at rising edges.
 
 The ready outputs rise after the fourth rising edge at which ``rst_n`` is
 sampled high, once every partition has seen its reset released for one
-cycle. A transfer can then be made at the fifth edge.
+cycle. A transfer can then be made at the fifth edge. Let edge ``r`` be the
+first rising edge at which ``rst_n`` is sampled high. Once ``rst_n`` is
+sampled high at edges ``r`` and ``r+1``, the ready outputs rise after edge
+``r+3`` even when a new reset starts at edge ``r+2`` or ``r+3``. They then
+fall at that reset's edge ``a+2``.
 
 In ``test_mode`` the synchronized reset is replaced by ``rst_n``. The
 ports then close at edge ``a``, the top's logic is reset from edge ``a+1``
@@ -1003,9 +1010,9 @@ fetch sends at most two restarts in any five consecutive cycles. Two
 restarts in consecutive cycles remain allowed.
 
 A wait is counted in cycles in which the request was staged and not
-granted. The bounds are given in the following table. Each is the
-smallest value that passes, and the next lower value fails with the worst
-case described.
+granted. The bounds are given in the following table. Each but the staged
+record's is the smallest value that passes in the arbiter model, and the
+next lower value fails with the worst case described.
 
 ==========================  =====  ==============================================
 Wait                        Bound  Worst case
@@ -1014,12 +1021,21 @@ Restart                     1      A refill write is due in the restart's first
                                    cycle
 Refill write after probe    5      Restarts take probe+1 and probe+2, two region
                                    slots take probe+3 and probe+4
-Staged record               5      Snoops and restarts alternate for 5 cycles
+Staged record               7      Record accepted in the cycle after the
+                                   previous record's write slot, which made a
+                                   region write. It waits for that write, then
+                                   snoops and restarts alternate for 5 cycles
 Staged snoop                7      The write above at probe+5, then two restarts
 ==========================  =====  ==============================================
 
+The staged record's bound includes the probe's wait for the previous
+record's region writes (section 6.2), which the arbiter model leaves out
+(section 12.5). Without that wait the model passes the staged record at 5
+and fails it at 4 (sequence A4), so the model does not check the bound of
+7.
+
 At the ports, counted from the transfer edge to the slot that releases the
-port, these bounds give at most 6 cycles for a configuration packet, 11
+port, these bounds give at most 6 cycles for a configuration packet, 13
 for a refill record (to its write slot) and 8 for a snoop. The bench
 asserts them in the final revision's phase ``snoop_fairness``.
 
@@ -1048,7 +1064,9 @@ end of its first staged cycle, without an issue slot.
 The following are not modelled:
 
 * Prediction contents, region aliasing and the region writes themselves
-  (the arbiter model counts region slots only).
+  (the arbiter model counts region slots only). The arbiter model therefore
+  leaves out the probe's wait for the previous record's region writes
+  (section 6.2), and the record's bounds in section 12.3 include it.
 * In the window runs, the bypass's index compare (the model has one set,
   so every read at the clear edge takes the bypass), a way holding both
   lines (``L`` and ``L+1`` are folded into the one set), and refill
@@ -1080,7 +1098,7 @@ in the following table. Line ``L`` is any line, and way choice is free.
 Edge   Ports and internal events
 =====  ====================================================================
 0      Record A accepted: line ``L``, ``refill_start`` 0, plain branches
-       ending at bytes 3 and 20
+       ending at bytes 3 and 20, with region pointers in different arrays
 1      Snoop accepted: line ``L``, ``snoop_mask`` lowest set bit 2. A is
        between probe (cycle 1) and write, so the snoop waits
 5      A's write slot. ``L`` holds slots ending at 3 and 20
