@@ -57,8 +57,10 @@ clock from the chip.
 
 The block is timed with 33 ps of setup and 8 ps of hold uncertainty on
 ``clk`` and a 5% OCV derate, at SS for setup and at SS and FF for hold.
-The arrays have a typical timing view only and carry a 10% derate, so
-paths through them are estimates.
+The arrays have a typical timing view only and carry a 10% derate on
+their delays and on their setup and hold checks (55 ps where the view
+gives 50), the partition's in the partition's constraints and the top's
+region arrays in the top's, so paths through them are estimates.
 
 2.2 Insertion delay and skew
 ----------------------------

@@ -1,9 +1,12 @@
 # =============================================================================
-# top_slew.tcl : slew on the final top's rerouted database, last step
+# top_slew.tcl : slew on a top's routed database, last step before the final stage
 # =============================================================================
 
-# Final revision only (eco/layout.mk), after reroute.tcl, on the rerouted
-# database, which make keeps as BUILD_DIR/5_eco_rerouted.odb. The top's ECO stage mends slew on the route stage's
+# The final revision (eco/layout.mk) runs it after reroute.tcl, on the
+# rerouted database, which make keeps as BUILD_DIR/5_eco_rerouted.odb, and
+# the base revision's top (flow/btb_top/stages.mk) on its ECO stage's
+# database, BUILD_DIR/5_eco.odb (SLEW_SOURCE=5_eco), without the loop swaps
+# and partition clock buffer sizes (SLEW_EDIT_FILES empty). The top's ECO stage mends slew on the route stage's
 # extraction, but the full reroute after it lays every wire again, and the
 # final top's first sign-off run (run release-2) then found 2 input pins
 # over the 320 ps slew limit at SS (328.9 and 320.8 ps), each the single
@@ -40,6 +43,10 @@ set build_dir    $::env(BUILD_DIR)
 set views_dir    $::env(WAY_VIEWS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set step         $::env(SLEW_STEP)
+# The database the step starts from, and the files of edits chosen by other
+# steps that the apply session makes together with its own
+set source       [expr {[info exists ::env(SLEW_SOURCE)] ? $::env(SLEW_SOURCE) : "5_eco_rerouted"}]
+set edit_files   [expr {[info exists ::env(SLEW_EDIT_FILES)] ? $::env(SLEW_EDIT_FILES) : "5_loop.tcl 5_pins.tcl"}]
 set_thread_count $::env(THREADS)
 set start        [clock milliseconds]
 
@@ -121,7 +128,7 @@ proc net_slew {sta_net} {
 }
 
 if {$step eq "choose"} {
-  read_db $build_dir/5_eco_rerouted.odb
+  read_db $build_dir/$source.odb
   write_verilog $build_dir/5_slew_before.v
   time_extracted $build_dir/5_slew_before.spef
   set hold_before [worst_slack -min -corner fast]
@@ -215,7 +222,7 @@ if {$step eq "choose"} {
   # The router report is written only where a cell was resized, and its
   # presence tells make to reroute (eco/layout.mk)
   file delete -force $build_dir/reports/5_slew_drc.rpt
-  read_db $build_dir/5_eco_rerouted.odb
+  read_db $build_dir/$source.odb
   set block [ord::get_db_block]
   set edits {}
   proc fix {args} {
@@ -223,8 +230,9 @@ if {$step eq "choose"} {
     lappend edits $args
   }
   source $build_dir/5_slew.tcl
-  source $build_dir/5_loop.tcl
-  source $build_dir/5_pins.tcl
+  foreach edit_file $edit_files {
+    source $build_dir/$edit_file
+  }
 
   # Names from a Verilog netlist carry no escapes, the database's do
   proc find_instance {name} {

@@ -9,7 +9,7 @@ CHECKS_CPUS  ?= 12,13
 CHECKS_STA   := taskset -c $(CHECKS_CPUS) sta -no_init -no_splash -threads 1 -exit
 CHECKS_ROAD  := taskset -c $(CHECKS_CPUS) openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: check-own check-own-final check-own-faults check-flat-timing check-skew check-vt check-utilization \
+.PHONY: check-own check-own-final check-own-faults region-pins check-flat-timing check-skew check-vt check-utilization \
         check-idle-power checks-inputs
 
 # -----------------------------------------------------------------------------
@@ -224,6 +224,38 @@ check-idle-power: checks-inputs $(CHECKS_POWER)/full.saif $(CHECKS_POWER)/idle.s
 # -----------------------------------------------------------------------------
 
 # Every check runs even when an earlier one has a miss
+# -----------------------------------------------------------------------------
+# Region-array pins (a report for the run records, no check)
+# -----------------------------------------------------------------------------
+
+# Setup and hold at the region arrays' input pins in every mode at SS and FF,
+# at the top with the partition's views (top_*) and flat (flat_*), into
+# CHECKS_OUT/region_pins. REGION_CHECK_DERATE=1.0 replaces the arrays'
+# check derate of the constraints, into CHECKS_OUT/region_pins_derate1.0.
+REGION_CHECK_DERATE ?=
+REGION_OUT       = $(CHECKS_OUT)/region_pins$(if $(REGION_CHECK_DERATE),_derate$(REGION_CHECK_DERATE))
+REGION_WAY_VIEWS = $(CHECKS_FLOW)/btb_way/views
+
+region-pins: checks-inputs
+	@mkdir -p $(REGION_OUT); status=0; \
+	for mode in func capture shift; do \
+	  for corner in SS FF; do \
+	    for level in top flat; do \
+	      $(call CHECKS_FLAT,$$corner) CHECK_MODE=$$mode CHECK_SDC=constraints/btb_top_$$mode.sdc \
+	        REGION_LEVEL=$$level REGION_CHECK_DERATE=$(REGION_CHECK_DERATE) \
+	        REGION_TOP_NETLIST=$(CHECKS_TOP_NETLIST) REGION_TOP_SPEF=$(subst CORNER,$$corner,$(CHECKS_TOP_SPEF)) \
+	        REGION_WAY_VIEWS=$(REGION_WAY_VIEWS) \
+	        $(CHECKS_STA) scripts/region_pins.tcl > $(REGION_OUT)/$${level}_$${mode}_$$corner.log 2>&1 < /dev/null & \
+	    done; \
+	  done; \
+	  wait; \
+	done; \
+	for log in $(REGION_OUT)/*.log; do \
+	  grep -q '^Region pins: done' $$log || { echo "region pins: $$log did not complete"; status=1; }; \
+	done; \
+	grep -H '^Region ' $(REGION_OUT)/*.log | sed 's|^$(REGION_OUT)/||'; \
+	exit $$status
+
 check-own:
 	@status=0; \
 	for check in check-vt check-utilization check-skew check-flat-timing check-idle-power; do \

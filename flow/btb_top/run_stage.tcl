@@ -34,6 +34,11 @@ set stages {
   picture   {input 6_final.odb       scripts image.tcl     output {}                corners {slow}}
 }
 set input   [dict get $stages $stage input]
+# The base revision's final stage reads the slew step's database
+# (stages.mk); the final revision's reads 5_eco.odb (eco/layout.mk)
+if {[info exists ::env(STAGE_INPUT)] && $::env(STAGE_INPUT) ne ""} {
+  set input $::env(STAGE_INPUT)
+}
 set output  [dict get $stages $stage output]
 set corners [dict get $stages $stage corners]
 

@@ -131,10 +131,31 @@ $(BTB_TOP_BUILD)/5_route.spef: $(BTB_TOP_BUILD)/5_route.odb $(BTB_TOP_FLOW)/extr
 $(BTB_TOP_BUILD)/5_eco.odb: $(BTB_TOP_BUILD)/5_route.odb $(BTB_TOP_BUILD)/5_route.spef $(BTB_TOP_FLOW)/eco.tcl $(BTB_TOP_FLOW)/../eco_route.tcl
 	$(call BTB_TOP_STAGE,eco,5_eco)
 
+# Slew on the ECO stage's database: the final revision's slew step
+# (eco/top_slew.tcl) without its loop swaps and partition clock buffer
+# sizes. The ECO stage mends slew at the partition inputs only, and the
+# routed top can have a top cell's input over the limit too. A flavour swap
+# keeps every wire; a resized cell is routed again in the apply session,
+# and the step fails where that route leaves markers.
+BTB_TOP_SLEW = cd $(BTB_TOP_ROOT) && \
+               SLEW_STEP=$(1) SLEW_SOURCE=5_eco SLEW_EDIT_FILES= THREADS=$(BTB_TOP_THREADS) BUILD_DIR=$(BTB_TOP_BUILD) \
+               WAY_VIEWS=$(BTB_TOP_VIEWS) openroad -threads $(BTB_TOP_THREADS) -no_init -exit $(BTB_TOP_ROOT)/eco/top_slew.tcl \
+                 > $(BTB_TOP_BUILD)/logs/5_slew_$(1).log 2>&1 < /dev/null \
+                 || { tail -30 $(BTB_TOP_BUILD)/logs/5_slew_$(1).log; exit 1; }; \
+               grep -E '^(Before|After|Slew|Chosen|Fix|Stage|ECO route)' $(BTB_TOP_BUILD)/logs/5_slew_$(1).log
+
+$(BTB_TOP_BUILD)/5_slew.odb: $(BTB_TOP_BUILD)/5_eco.odb $(BTB_TOP_ROOT)/eco/top_slew.tcl $(BTB_TOP_FLOW)/../eco_route.tcl
+	$(call BTB_TOP_SLEW,choose)
+	$(call BTB_TOP_SLEW,apply)
+	@if [ -f $(BTB_TOP_BUILD)/reports/5_slew_drc.rpt ] && grep -q 'violation type' $(BTB_TOP_BUILD)/reports/5_slew_drc.rpt; then \
+	  echo "Slew step: the route of the resized cells left markers ($(BTB_TOP_BUILD)/reports/5_slew_drc.rpt)"; \
+	  rm -f $@; exit 1; \
+	fi
+
 # The final stage writes the database, the DEF, the netlist and the GDS
 # together
-$(BTB_TOP_BUILD)/6_final.gds: $(BTB_TOP_BUILD)/5_eco.odb $(BTB_TOP_FLOW)/final.tcl $(BTB_TOP_BUILD)/way_gds.stamp
-	$(call BTB_TOP_STAGE,final,6_final)
+$(BTB_TOP_BUILD)/6_final.gds: $(BTB_TOP_BUILD)/5_slew.odb $(BTB_TOP_FLOW)/final.tcl $(BTB_TOP_BUILD)/way_gds.stamp
+	export STAGE_INPUT=5_slew.odb; $(call BTB_TOP_STAGE,final,6_final)
 
 $(BTB_TOP_BUILD)/reports/6_final.rpt: $(BTB_TOP_BUILD)/6_final.gds $(BTB_TOP_FLOW)/final_report.tcl
 	$(call BTB_TOP_STAGE,final_report,6_final_report)
