@@ -320,6 +320,11 @@ R70    write_timing_model leaves the SDC's derates     medium    Open. The derat
        partition's side of every port path without               takes derated figures from the timing graph       check-own-final)
        its 5% derate                                             (scripts/handoff_model.tcl). Derated partition
                                                                  views would change the top's closure
+R71    The top's constraints, its model constraints    medium    The arrays' checks carry 1.10 early and late in   Run derate-1: base top SIGNOFF PASS, setup +5.0
+       and the flat check derated the region arrays'             all three (commit 18c2df0). Closed for the base   ps at SS and hold +7.0 ps at FF; region-array
+       delays only, so their pins were timed against             revision, laid out again with it; open for the    pins +21.5 ps setup at SS and +28.6 ps hold at
+       the view's 50 ps of setup and hold where                  final top, not yet laid out with it               FF at the top, +13.7 and +21.0 ps flat
+       section 10.2 asks 55 ps                                                                                     (runs/derate_1.rst)
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

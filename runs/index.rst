@@ -55,6 +55,8 @@ release-5    btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0
 release-5    btb_top    GDS          +9.7     0.0       +5.0 (FF)    0         0      2,017.1      Release Run 5: Release 1.1
 release-5    way final  GDS          +3.4     0.0       +2.0 (FF)    0         0      2,240.7      Release Run 5: Release 1.1
 release-5    top final  GDS          +17.3    0.0       +1.3 (FF)    0         0      2,129.1      Release Run 5: Release 1.1
+derate-1     btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0      2,207.8      Run derate-1: Region Arrays' Check Derate, Base Revision
+derate-1     btb_top    GDS          +5.0     0.0       +7.0 (FF)    0         0      2,007.8      Run derate-1: Region Arrays' Check Derate, Base Revision
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -173,3 +175,9 @@ release 1.1, made like run ``release-4``: its sign-off runs were made
 without ``--record``, each record check passed against the rows above,
 and the file was left as it is. Its lines in the table above give the
 sign-off runs' slacks, which equal those of run ``release-4``.
+
+Run ``derate-1`` is one ``make signoff`` with the region arrays' check
+derate, stopped in its phase 2 for time, with the base top's slew step and
+sign-off run by hand. Its lines give the base partition's and base top's
+sign-off runs, made without ``--record``; the final revision was not
+signed off in it.

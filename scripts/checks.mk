@@ -228,8 +228,10 @@ check-idle-power: checks-inputs $(CHECKS_POWER)/full.saif $(CHECKS_POWER)/idle.s
 # Region-array pins (a report for the run records, no check)
 # -----------------------------------------------------------------------------
 
-# Setup and hold at the region arrays' input pins in every mode at SS and FF,
-# at the top with the partition's views (top_*) and flat (flat_*), into
+# Setup and hold at the region arrays' input pins in func and capture mode at
+# SS and FF, at the top with the partition's views (top_*) and flat
+# (flat_*). In shift mode the report found no timed path to their address
+# pins at either level (run derate-1), so it is not run there. Into
 # CHECKS_OUT/region_pins. REGION_CHECK_DERATE=1.0 replaces the arrays'
 # check derate of the constraints, into CHECKS_OUT/region_pins_derate1.0.
 REGION_CHECK_DERATE ?=
@@ -238,7 +240,7 @@ REGION_WAY_VIEWS = $(CHECKS_FLOW)/btb_way/views
 
 region-pins: checks-inputs
 	@mkdir -p $(REGION_OUT); status=0; \
-	for mode in func capture shift; do \
+	for mode in func capture; do \
 	  for corner in SS FF; do \
 	    for level in top flat; do \
 	      $(call CHECKS_FLAT,$$corner) CHECK_MODE=$$mode CHECK_SDC=constraints/btb_top_$$mode.sdc \

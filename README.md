@@ -8,7 +8,7 @@ itself. The block is four identical way partitions (`btb_way`, hardened once
 and placed four times) under one top (`btb_top`), with 16 tag and target
 arrays in the partitions and 2 region arrays in the top.
 
-![Routed top level, base revision, run release-1](runs/btb_top_final.png)
+![Routed top level, base revision, run derate-1](runs/btb_top_final.png)
 
 ![Routed top level, final revision, run release-4](runs/final_btb_top.png)
 
@@ -18,6 +18,25 @@ The design is specified in `doc/specification.rst` and its ports in
 `doc/interface.rst`.
 
 ## Status and RTL freeze
+
+Current state: since commit `18c2df0` the top's constraints, the top's
+model constraints and the flat check derate the region arrays' setup and
+hold checks by 10% (55 ps where their typical view gives 50), as the
+specification, section 10.2, asks and as the partition's constraints do
+for its arrays. Run `derate-1` (runs/derate_1.rst, one `make signoff` at
+commit `edca4fc`, stopped in its phase 2 for time on a machine about three
+times slower per stage, with the base top's steps then run by hand) laid
+the base top out again with the derate and a new slew step after its ECO
+stage (commit `6281c1c`). The base revision is signed off with it: both
+partitions equal run `release-5`, `btb_way` and `btb_top` end SIGNOFF PASS
+(29 and 30 passed), and `make check-own` and `make handoff-base` pass; the
+base table below gives run `derate-1`'s figures. At the region arrays'
+pins the base top has +21.5 ps of setup at SS and +28.6 ps of hold at FF
+(flat +13.7 and +21.0 ps), 5 ps less than without the derate. The final
+revision's top has not yet been laid out with the derate: its figures,
+checks and hand-off views below are those of run `release-5`, made with
+the region arrays' checks at 50 ps, and stand open. `make sim-checks` and
+the release runs have not been run on the new base top.
 
 Release 1.1: both revisions are signed off at both levels from one
 `make signoff` on a clean checkout, and `make handoff` gives chip
@@ -115,29 +134,27 @@ runs the base's stages (`eco/layout.mk`).
 
 ## Targets and results
 
-Figures of the base revision come from run `release-5` at commit
-`16dfa4d` (one `make signoff`): the partition's and the top's sign-off
-runs, and the project's own checks on their data (runs/release_5.rst,
-section 2). Each equals the figure of run `release-4` at commit `e4f73e0`
-(runs/release_4.rst, section 2) and of run `release-1`
-(runs/release_1.rst, runs/own_checks.rst, section 3.10), except the top's
-IR drop on VDD, which the reports of runs `release-4` and `release-5`
-round to 1.45%.
+Figures of the base revision come from run `derate-1` at commit
+`edca4fc`, with the base top's slew step of commit `6281c1c`: the
+partition's and the top's sign-off runs, and the project's own checks on
+their data (runs/derate_1.rst, sections 2 and 3). The partition's figures
+equal those of run `release-5`; the bench figures are of the RTL, which
+the run did not change.
 
-| Target | Limit | Measured (base, run release-5) | Source |
+| Target | Limit | Measured (base, run derate-1) | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.0 ps; top +9.7 ps; flat +4.6 ps | sign-off runs of both levels; project checks |
-| Hold at SS and FF | >= 0 | partition +0.07 ps at FF; top +5.0 ps at FF in func, +18.4 ps at SS in capture and shift; flat +2.0 ps at FF, +13.5 ps at SS in shift mode, +0.3 ps at FF in shift mode | as above |
-| Redirect loop, worst pair | 1.111 ns | setup +21.1 ps (u_way0 to u_way3), hold +63.0 ps at FF, flat | project checks |
-| Skew across the hierarchy | 100 ps | 96.4 ps at SS, 56.1 ps at FF; loop pairs within 23.0 ps (limit 30) | project checks |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.0 ps; top +5.0 ps; flat +5.0 ps | sign-off runs of both levels; project checks |
+| Hold at SS and FF | >= 0 | partition +0.07 ps at FF; top +8.8 ps at FF in func, +7.0 ps at FF in capture and shift; flat +2.0 ps at FF in func and capture, +4.2 ps at FF in shift mode | as above |
+| Redirect loop, worst pair | 1.111 ns | setup +26.9 ps (u_way0 to u_way3), hold +65.2 ps at FF, flat | project checks |
+| Skew across the hierarchy | 100 ps | 99.4 ps at SS, 56.2 ps at FF; loop pairs within 25.9 ps (limit 30) | project checks |
 | Request to prediction | at most 7 cycles | 6 cycles, 7 behind a due refill write | bench run `test=latency` |
 | Throughput | 1 per cycle, 2 bubbles per taken | 15358 cycles, 5120 predictions, 5120 taken: loss -2 | bench run `test=workload` |
-| SLVT share | at most 35% of cells | 8.97% of the block (partition 8.77%, top 9.80%) | project checks |
+| SLVT share | at most 35% of cells | 9.03% of the block (partition 8.77%, top 10.09%) | project checks |
 | Partition utilization | 47% final | 46.61% base, 47.04% with the final revision's cells | project checks |
 | Die area | partition 9,894 um2, top 102,877 um2 | 9,786 um2; 102,876 um2 | sign-off runs of both levels |
 | Top outline | 2:1, channels at most 12 um | 453.6 x 226.8 um, channels 11.77 um | runs/btb_top_route.rst |
-| Idle power | at most 15% of full load | 5.0% (1.326 of 26.267 mW at TT) | project checks |
-| Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.45% VDD, 1.50% VSS (1.46% VDD in run release-1's record, 1.45% in the reports of runs release-4 and release-5) | sign-off runs of both levels |
+| Idle power | at most 15% of full load | 5.1% (1.325 of 26.177 mW at TT) | project checks |
+| Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.46% and 1.50% on its two rails (10.2 and 10.5 mV) | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
 
 Figures of the final revision come from run `release-5` at commit
@@ -145,9 +162,11 @@ Figures of the final revision come from run `release-5` at commit
 sign-off runs, and the project's own checks on their data
 (runs/release_5.rst, section 3). Each equals the figure of run
 `release-4` at commit `e4f73e0` (runs/release_4.rst, section 3,
-runs/own_checks.rst, section 3.12).
+runs/own_checks.rst, section 3.12). They were made with the region
+arrays' checks at 50 ps, before commit `18c2df0`; the final top has not
+yet been laid out with the derate (runs/derate_1.rst, section 4).
 
-| Target | Limit | Measured (final, run release-5) | Source |
+| Target | Limit | Measured (final, run release-5, region arrays' checks at 50 ps) | Source |
 |---|---|---|---|
 | Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.4 ps; top +17.3 ps; flat +16.7 ps | sign-off runs of both levels; project checks |
 | Hold at SS and FF | >= 0 | partition +2.0 ps at FF in every mode; top +1.3 ps at FF; flat +0.2 ps at FF in func and capture, +3.1 ps at FF in shift | as above |
@@ -216,6 +235,7 @@ built-in slang reader, Verilator, and rumur for the ordering models.
 | `signoff run signoff/btb_way.toml` | Full sign-off of the partition (then the same for `btb_top.toml`) |
 | `make check-own` | The project's flat timing, hierarchy skew, SLVT, utilization and idle-power checks on the sign-off data (`check-own-faults` runs each on a broken input) |
 | `make check-own-final` | The same checks on the final revision's sign-off data, into `build/checks/signoff_final`, with its idle-power windows from the bench on the patched RTL (`build/checks/power_final`) |
+| `make region-pins` | A report for the run records: setup and hold at the region arrays' pins in func and capture mode at SS and FF, at the top and flat (`REGION_CHECK_DERATE=1.0` takes the arrays' check derate out for comparison) |
 | `make scan-shift reset-four-state` | Scan shift through every chain of both final netlists, and the four-state reset simulation |
 | `make sim-checks-final` | The same scan shift on the final revision's netlists and the four-state reset on its patched RTL, into `build/sims/final` |
 | `make eco-area` | The final revision's patch applied to a copy of the RTL, synthesized at both levels and compared with the base |
