@@ -189,8 +189,10 @@ within 25.9 ps at SS (limit 30); SLVT 9.03% of the block (partition 8.77%,
 top 10.09%); utilization 46.61%; idle power 5.1% (1.3247 of 26.1768 mW).
 ``make handoff-base`` (2,494 s) passed: the abstract comparison, the model
 comparisons at SS, TT and FF, and both fault cases caught.
-``make sim-checks`` (scan shift and four-state reset on the base) was not
-run in this run.
+``make sim-checks`` (317 s) passed: every chain of both netlists flushed
+(16 partition chains of 719 flops, top chains of 489, 489, 489 and 487),
+the four-state reset with no control output unknown, and each fault case
+failed as it must.
 
 4 Final Revision
 ================
@@ -211,5 +213,4 @@ derate, and its figures, checks and hand-off views stand as in run
 * The final revision's top: layout from its ECO stage on, sign-off, the
   final partition's sign-off, ``make check-own-final``, ``make
   sim-checks-final`` and ``make handoff-final`` with the derate.
-* ``make sim-checks`` on the base revision's new top netlist.
 * ``signoff run --release`` on the new base top.
