@@ -27,18 +27,17 @@ for its arrays. Run `derate-1` (runs/derate_1.rst, one `make signoff` at
 commit `edca4fc`, stopped in its phase 2 for time on a machine about three
 times slower per stage, with the base top's steps then run by hand) laid
 the base top out again with the derate and a new slew step after its ECO
-stage (commit `6281c1c`). The base revision is signed off with it: both
-partitions equal run `release-5`, `btb_way` and `btb_top` end SIGNOFF PASS
-(29 and 30 passed), and `make check-own`, `make sim-checks` and `make
-handoff-base` pass; the
-base table below gives run `derate-1`'s figures. At the region arrays'
+stage (commit `6281c1c`). The base revision's sign-off runs pass with
+it: both partitions equal run `release-5`, `btb_way` and `btb_top` end
+SIGNOFF PASS (29 and 30 passed), and `make check-own`, `make sim-checks`
+and `make handoff-base` pass; the base table below gives run `derate-1`'s
+figures. At the region arrays'
 pins the base top has +21.5 ps of setup at SS and +28.6 ps of hold at FF
 (flat +13.7 and +21.0 ps), 5 ps less than without the derate. The final
 revision's top has not yet been laid out with the derate: its figures,
 checks and hand-off views below are those of run `release-5`, made with
-the region arrays' checks at 50 ps, and stand open. `make sim-checks`
-passes on the new base top; the release run (`signoff run --release`) has
-not been made on it.
+the region arrays' checks at 50 ps, and stand open. The release run
+(`signoff run --release`) has not been made on the new base top.
 
 Release 1.1: both revisions are signed off at both levels from one
 `make signoff` on a clean checkout, and `make handoff` gives chip
