@@ -400,6 +400,17 @@ Step                   Work
                        Where that route leaves markers, ``reroute.tcl``
                        reroutes the whole database from its guides in a
                        session of its own, as after the ECO stage.
+``top_loop.tcl``,      After ``top_pins.tcl``, flat as above, with the loop
+hold steps             swaps and the clock buffer sizes made. At FF, while
+                       a flat hold path ends less than 4 ps from failing at
+                       a top pin, a BUFx2 in the R flavour goes between that
+                       pin and its net (two at most a pin; a partition's
+                       pins are left as signed off). At SS, a buffer whose
+                       flat setup path then has less than 5 ps is dropped.
+                       The apply session of ``top_slew.tcl`` places each
+                       buffer beside its pin's cell, legalizes it with
+                       every other cell locked and routes its two nets
+                       with the resized buffers.
 =====================  ======================================================
 
 On the final partition the ECO stage's route ended with 12 markers at pins

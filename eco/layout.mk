@@ -359,7 +359,8 @@ ECO_TOP_SLEW_REROUTE = cd $(ECO_ROOT) && \
                grep -E '^(Reroute|Stage)' $(ECO_TOP_BUILD)/logs/5_slew_reroute.log
 # The partition's report stage writes the extraction that the flat step reads.
 # The partition clock buffers' sizes (top_pins.tcl) are chosen on the same
-# netlist and extraction as the loop swaps, and made with them.
+# netlist and extraction as the loop swaps, and made with them; the hold
+# swaps (top_loop.tcl, hold_fix and hold_check) are chosen after both.
 $(ECO_TOP_BUILD)/reports/5_slew.rpt: $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt $(ECO_TOP_BUILD)/views.stamp $(ECO_TOP_BUILD)/way_gds.stamp \
                                      $(ECO_WAY_BUILD)/reports/6_final.rpt \
                                      $(ECO_DIR)/top_slew.tcl $(ECO_DIR)/top_loop.tcl $(ECO_DIR)/top_pins.tcl \
@@ -368,12 +369,15 @@ $(ECO_TOP_BUILD)/reports/5_slew.rpt: $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.
 	$(call ECO_TOP_LOOP,setup,SS)
 	$(call ECO_TOP_LOOP,hold,FF)
 	$(call ECO_TOP_PINS)
+	$(call ECO_TOP_LOOP,hold_fix,FF)
+	$(call ECO_TOP_LOOP,hold_check,SS)
 	$(call ECO_TOP_SLEW,apply)
 	$(call ECO_TOP_SLEW_REROUTE)
 	mv $(ECO_TOP_BUILD)/5_slew.odb $(ECO_TOP_BUILD)/5_eco.odb
 	touch $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt
 	grep -E '^(Before|After|Slew|Chosen|Fix|ECO route|Loop|Pins|Reroute)' $(ECO_TOP_BUILD)/logs/5_slew_choose.log $(ECO_TOP_BUILD)/logs/5_loop_setup.log \
-	  $(ECO_TOP_BUILD)/logs/5_loop_hold.log $(ECO_TOP_BUILD)/logs/5_pins.log $(ECO_TOP_BUILD)/logs/5_slew_apply.log \
+	  $(ECO_TOP_BUILD)/logs/5_loop_hold.log $(ECO_TOP_BUILD)/logs/5_pins.log \
+	  $(ECO_TOP_BUILD)/logs/5_loop_hold_fix.log $(ECO_TOP_BUILD)/logs/5_loop_hold_check.log $(ECO_TOP_BUILD)/logs/5_slew_apply.log \
 	  $(ECO_TOP_BUILD)/logs/5_slew_reroute.log > $@
 $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/5_eco.odb $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt $(ECO_TOP_BUILD)/reports/5_slew.rpt \
                               $(BTB_TOP_FLOW)/final.tcl $(ECO_TOP_BUILD)/way_gds.stamp

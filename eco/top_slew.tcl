@@ -27,7 +27,8 @@
 #   SLEW_STEP=choose  writes the netlist, extracts, and writes
 #                     BUILD_DIR/5_slew.tcl
 #   SLEW_STEP=apply   reads the database, makes the changes, together with
-#                     the flavour swaps that top_loop.tcl chose and the
+#                     the flavour swaps that top_loop.tcl chose (setup on
+#                     the redirect loop, and hold), and the
 #                     partition clock buffer sizes that top_pins.tcl chose
 #                     on the netlist and extraction written by the first; a
 #                     resized cell is legalized with every other cell locked
@@ -46,7 +47,7 @@ set step         $::env(SLEW_STEP)
 # The database the step starts from, and the files of edits chosen by other
 # steps that the apply session makes together with its own
 set source       [expr {[info exists ::env(SLEW_SOURCE)] ? $::env(SLEW_SOURCE) : "5_eco_rerouted"}]
-set edit_files   [expr {[info exists ::env(SLEW_EDIT_FILES)] ? $::env(SLEW_EDIT_FILES) : "5_loop.tcl 5_pins.tcl"}]
+set edit_files   [expr {[info exists ::env(SLEW_EDIT_FILES)] ? $::env(SLEW_EDIT_FILES) : "5_loop.tcl 5_pins.tcl 5_hold.tcl"}]
 set_thread_count $::env(THREADS)
 set start        [clock milliseconds]
 
@@ -244,9 +245,49 @@ if {$step eq "choose"} {
     return $inst
   }
 
+  # A hold buffer goes between a load pin and its net, beside the pin's
+  # cell (left of an array's pin, which lies on the array's left edge)
+  proc add_hold_buffer {pin_name master_name index} {
+    global block db
+    set slash [string last / $pin_name]
+    set owner [find_instance [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$owner eq "NULL"} {
+      error "Hold: no instance for $pin_name"
+    }
+    set iterm [$owner findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set master [$db findMaster $master_name]
+    if {$iterm eq "NULL" || $master eq "NULL"} {
+      error "Hold: no pin $pin_name or master $master_name"
+    }
+    if {[[$owner getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      set x [expr {$x - 2000}]
+    } else {
+      lassign [$owner getLocation] x y
+    }
+    set name   top_hold_buffer_$index
+    set old    [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+  }
+
   set resized {}
+  set hold_count 0
   foreach edit $edits {
     lassign $edit kind name value
+    if {$kind eq "buffer"} {
+      puts "Fix: hold buffer $value before $name"
+      lappend resized [add_hold_buffer $name $value $hold_count]
+      incr hold_count
+      continue
+    }
     set inst [find_instance $name]
     if {$inst eq "NULL" || [$db findMaster $value] eq "NULL"} {
       error "Slew: no instance $name or master $value"
@@ -260,8 +301,9 @@ if {$step eq "choose"} {
     }
   }
 
-  # Flavour swaps keep the footprint and the wires; a new size is legalized
-  # with every other cell locked, and its nets are routed again
+  # Flavour swaps keep the footprint and the wires; a new size or a hold
+  # buffer is legalized with every other cell locked, and its nets are
+  # routed again
   if {[llength $resized] > 0} {
     source $platform_dir/setRC.tcl
     set_routing_layers -signal M2-M7 -clock M4-M7
