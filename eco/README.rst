@@ -336,7 +336,13 @@ Step                   Work
                        database is written back in place, the stage's own
                        database is kept as ``5_eco_markers.odb``, and the
                        step's report is ``reports/5_eco_reroute_drc.rpt``.
-                       With no marker, the database is left as it is.
+                       Signal and clock nets with two pins or more and no
+                       wire are open nets: each gets guides first (M1 over
+                       each grid cell with a pin, M2 over their box, two
+                       cells at most, else the step fails), and the step
+                       fails if one is still open after the route. With no
+                       marker and no open net, the database is left as it
+                       is.
 ``way_repeaters.tcl``  After the base's trim stage at the partition, in two
                        sessions. The first extracts the trimmed database
                        and, on each of the five worst paths that are short
@@ -493,6 +499,30 @@ the full reroute cleared them. The pins then lay at 196.2 to 197.1 ps at
 SS, and the project's skew check on the sign-off data gave -29.3 ps for
 the worst loop pair at SS, all 16 pairs within 30 ps, with setup +17.3
 ps at SS and hold +1.3 ps at FF in the final top's sign-off run.
+
+With the region arrays' check derate (55 ps where the array's view gives
+50 ps), the final top laid out again in run ``derate-1`` had hold at FF at
++2.4 ps after its ECO stage on the route stage's wires, but the full
+reroute laid every wire again, and the flat timing then gave -3.7 ps at
+FF with the partition clock sizes chosen: into region array 1's address
+from ``u_way1``'s result registers, and into top registers from
+``fetch_address`` and the partitions. The top cells on the array paths are
+in the R flavour, the slowest, already, so the step puts a BUFx2 in that
+flavour between each such pin and its net, up to two a pin, and keeps it
+only where the pin's flat setup path keeps 5 ps at SS. In run
+``derate-2`` (runs/derate_2.rst, section 3.3) it chose 17 buffers, and
+flat hold at FF went from -3.7 to +2.0 ps on the step's extraction, with
+flat setup at +9.5 ps at SS before and after. The buffers are routed in
+the apply session with the resized cells, so they add no route of their
+own. That session starts the incremental global route after its edits,
+and the router gives a guide only to nets that change after that start:
+the nets of 4 of the 10 buffers before top registers, which the
+legalizer left where they were put beside their flops, got none, and
+both routes left them without a wire and without a marker. Sign-off's
+routing, LVS and parasitics checks found them open (runs/derate_2.rst,
+section 3.4). A second incremental global route in a new session gave
+them no guide either, so ``reroute.tcl`` now writes their guides itself
+and checks for open nets after its route.
 
 Since every later attempt repeated its count, the ECO route now makes no
 further attempt once one ends with the marker count of the attempt before
