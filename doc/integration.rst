@@ -27,20 +27,14 @@ Two revisions are delivered. The final revision is the base RTL with the
 line-precise snoop invalidation of ``eco/final_snoop.patch`` and differs
 from the base only in snoop handling (section 8). Outline, pins, macro
 placement and power grid freeze at base sign-off and are the same in both
-revisions. Every figure below names the run that made it. Figures of run
-release-1 are of the base revision, which is signed off at both levels in
-that run (runs/release_1.rst). Figures of run release-2 are of the final
-revision (runs/release_2.rst). Run release-4, one ``make signoff`` from an
-empty build folder (runs/release_4.rst), rebuilt both revisions: it
-repeated every figure of run release-1 and the final partition's figures
-of run release-2, and its figures of the final top, whose partition clock
-buffers are sized for the loop skew, replace those of run release-2 where
-this document names run release-4. The IR drop and power figures of the
-final revision below are the same in run release-4 (top 1.46% and 1.51%,
-165.3 mW, idle 1.42 of 26.19 mW). Run release-5, one ``make signoff`` from
-an empty build folder at release 1.1 (runs/release_5.rst), repeated every
-figure of run release-4 at both levels of both revisions and built the
-views of section 9.
+revisions. Every figure below names the run that made it. The partitions
+of both revisions are those of runs release-1 (base) and release-2
+(final), which every later run repeated in every figure. The tops of both
+revisions are laid out with the region arrays' check derate of section
+2.1: figures of run derate-1 are of the base top (runs/derate_1.rst), and
+figures of run derate-2 of the final top (runs/derate_2.rst). Runs
+release-1 to release-5 built the hand-off views of section 9 before that
+derate; runs derate-1 and derate-2 built them again.
 
 2 Clock
 =======
@@ -67,21 +61,21 @@ region arrays in the top's, so paths through them are estimates.
 
 The clock arrivals from the ``clk`` pin, in ps, are given in the following
 table for the base revision. They come from the top's final flow report
-of run release-1 (runs/release_1.rst), on the extracted wires of both
+of run derate-1 (runs/derate_1.rst), on the extracted wires of both
 levels, where a partition register's arrival is the arrival at the
 partition's clock pin plus the latency of the partition's routed timing
 view.
 
 =============================================  ===============  ===============
-Figure (run release-1, base)                   SS               FF
+Figure (run derate-1, base)                    SS               FF
 =============================================  ===============  ===============
-Top registers, mean arrival                    482.4            277.0
-Top registers, earliest to latest              464.6 to 494.5   257.8 to 286.7
-Top registers, spread                          30.0             29.0
-Partition clock pins                           197.7 to 201.0   113.0 to 116.0
-Partition registers                            459.2 to 540.8   243.3 to 293.4
-Spread over both levels                        81.6             50.1
-Region arrays against their launching          +10.8 to +11.2   +21.0 to +21.4
+Top registers, mean arrival                    473.9            269.1
+Top registers, earliest to latest              456.8 to 513.3   257.2 to 278.1
+Top registers, spread                          56.5             20.9
+Partition clock pins                           197.7 to 203.8   114.2 to 119.0
+Partition registers                            459.2 to 543.6   244.5 to 296.4
+Spread over both levels                        86.8             51.9
+Region arrays against their launching          -17.2 to -14.7   +5.2 to +5.3
 registers
 =============================================  ===============  ===============
 
@@ -92,36 +86,35 @@ on the sign-off data (runs/release_1.rst, project checks).
 The port budgets of section 3 count from the mean arrival at the top's own
 registers. The chip's tree should therefore present ``clk`` at the pin
 ahead of the clock at the neighbouring units' registers by the block's
-mean insertion delay (482.4 ps at SS and 277.0 ps at FF in run
-release-1), or take any difference from the port budgets.
+mean insertion delay (473.9 ps at SS and 269.1 ps at FF in run
+derate-1), or take any difference from the port budgets.
 
 The final revision's layout keeps the base's tree stages and settings. Its
-arrivals, from the final top's flow report of run release-4 on the
-extracted wires of both levels, are given in the following table. That
-run's final top is the first with the partition clock buffers sized for
-the loop skew (runs/release_4.rst, section 3.2).
+arrivals, from the final top's flow report of run derate-2 on the
+extracted wires of both levels, are given in the following table. The
+final top has the partition clock buffers sized for the loop skew
+(runs/derate_2.rst, section 3.2).
 
 =============================================  ===============  ===============
-Figure (run release-4, final)                  SS               FF
+Figure (run derate-2, final)                   SS               FF
 =============================================  ===============  ===============
-Top registers, mean arrival                    487.9            274.8
-Top registers, earliest to latest              473.7 to 517.5   267.8 to 283.9
-Partition clock pins                           196.2 to 197.1   113.0 to 113.7
-Partition registers                            476.2 to 557.3   248.6 to 305.8
-Spread over both levels                        83.7             57.2
-Region arrays against their launching          -13.4 to -12.6   +4.5 to +4.8
+Top registers, mean arrival                    521.8            300.8
+Top registers, earliest to latest              508.7 to 533.6   283.5 to 308.7
+Partition clock pins                           200.7 to 201.2   115.0 to 116.2
+Partition registers                            480.6 to 561.5   250.6 to 308.3
+Spread over both levels                        80.9             58.1
+Region arrays against their launching          +5.6 to +6.6     +19.5 to +19.8
 registers
 =============================================  ===============  ===============
 
-The chip's tree should therefore present ``clk`` 487.9 ps (SS) and 274.8
-ps (FF) ahead for the final revision, 5.5 ps later at SS and 2.2 ps
-earlier at FF than for the base. In the final partition the arrays are
-clocked 28.5 ps ahead of the result registers at SS; with the partition
-clock pins within 0.9 ps, the redirect loop's pairs of partitions differ
-by at most 29.3 ps at SS, within the 30 ps that the block specification
-allows in section 10.2, with 0.7 ps to spare. The loop itself meets setup
-in the flat timing of both levels, by 31.8 ps at worst
-(runs/release_4.rst, section 3.4).
+The chip's tree should therefore present ``clk`` 521.8 ps (SS) and 300.8
+ps (FF) ahead for the final revision, 47.9 ps and 31.7 ps more than for
+the base. In the final partition the arrays are clocked 28.5 ps ahead of
+the result registers at SS; with the partition clock pins within 0.5 ps,
+the redirect loop's pairs of partitions differ by at most 29.4 ps at
+SS, within the 30 ps that the block specification allows in section
+10.2. The loop itself meets setup in the flat timing of both levels, by
+LOOPSETUP ps at worst (runs/derate_2.rst, section 4).
 
 3 Ports
 =======
@@ -132,7 +125,7 @@ west die edge in the base database of run release-1. The pins freeze at
 base sign-off, so both revisions use the same positions. The ports, their
 edges, spans and budgets, and the worst slacks at the ports in func mode
 are given in the following table. The slacks come from the hand-off
-timing of run release-1 (``make handoff-base``, one session a corner, on the
+timing of run derate-1 (``make handoff-base``, one session a corner, on the
 flow's final database and extraction), setup at SS and hold at FF.
 
 =================================  ===  =====  ==================  ======  ========  ========
@@ -140,26 +133,26 @@ Ports                              Dir  Edge   Span (um)           Budget  Setup
                                                                    (ps)    (ps)      (ps)
 =================================  ===  =====  ==================  ======  ========  ========
 clk                                in   north  227.244             --      --        --
-rst_n                              in   north  198.876             --      +550.4    --
-fetch_valid, fetch_address         in   north  198.444 to 221.772  500     +48.7     +8.8
-fetch_ready                        out  north  205.932             450     +375.3    +99.0
-predict_ready                      in   north  187.644             500     +10.8     +19.4
-predict_* outputs                  out  north  176.844 to 266.124  450     +333.7    +56.4
-refill_* inputs                    in   south  199.452 to 256.764  610     +9.7      +5.0
-refill_ready                       out  south  224.796             450     +255.4    +100.5
-snoop_valid                        in   south  256.908             560     +88.4     +33.4
+rst_n                              in   north  198.876             --      +553.2    --
+fetch_valid, fetch_address         in   north  198.444 to 221.772  500     +70.0     +11.8
+fetch_ready                        out  north  205.932             450     +370.2    +101.0
+predict_ready                      in   north  187.644             500     +40.6     +21.5
+predict_* outputs                  out  north  176.844 to 266.124  450     +318.6    +55.5
+refill_* inputs                    in   south  199.452 to 256.764  610     +5.0      +8.9
+refill_ready                       out  south  224.796             450     +309.1    +97.7
+snoop_valid                        in   south  256.908             560     +102.2    +37.6
 snoop_line, snoop_mask             in   south  257.196 to 267.852  560     --        --
-snoop_ready                        out  south  257.052             450     +173.9    +124.6
+snoop_ready                        out  south  257.052             450     +237.4    +119.0
 test_mode, scan_enable             in   south  287.436 to 288.156  --      --        --
 scan_in                            in   south  section 6           --      --        --
-scan_out                           out  south  section 6           450     +366.0    +69.5
+scan_out                           out  south  section 6           450     +357.2    +80.4
 =================================  ===  =====  ==================  ======  ========  ========
 
 In the base revision ``snoop_line`` and ``snoop_mask`` are unread, so no
 path starts at them; the final revision reads them (section 8).
 
 The final revision has the same ports, edges, spans and budgets. Its worst
-slacks in func mode, from the hand-off timing of run release-4 (``make
+slacks in func mode, from the hand-off timing of run derate-2 (``make
 handoff-final``, on the final top's flow database and extraction), are
 given in the following table.
 
@@ -167,17 +160,17 @@ given in the following table.
 Ports (final revision)             Setup SS  Hold FF
                                    (ps)      (ps)
 =================================  ========  ========
-rst_n                              +542.3    --
-fetch_valid, fetch_address         +29.1     +1.3
-fetch_ready                        +352.3    +109.5
-predict_ready                      +78.3     +32.6
-predict_* outputs                  +329.8    +56.8
-refill_* inputs                    +17.3     +2.1
-refill_ready                       +237.1    +111.3
-snoop_valid                        +24.9     +10.5
-snoop_line, snoop_mask             +19.0     +6.5
-snoop_ready                        +214.8    +111.8
-scan_out                           +374.3    +70.6
+rst_n                              +532.4    --
+fetch_valid, fetch_address         +75.9     +5.4
+fetch_ready                        +343.2    +111.6
+predict_ready                      +109.1    +31.9
+predict_* outputs                  +330.3    +57.9
+refill_* inputs                    +30.7     +5.7
+refill_ready                       +236.6    +112.2
+snoop_valid                        +19.7     +21.1
+snoop_line, snoop_mask             +10.7     +6.2
+snoop_ready                        +216.8    +117.5
+scan_out                           +371.6    +54.6
 =================================  ========  ========
 
 The budgets are for func mode and count from the mean clock arrival at the
@@ -322,20 +315,22 @@ ASAP7 scan flip-flops have only an inverted output, and every chain of run
 release-1 holds an odd number of them, so each chain inverts. ``scan_out``
 gives the complement of the bit shifted into ``scan_in`` 719, 489 or 487
 edges earlier, and a full load takes 719 shift cycles (7.19 us at 10 ns).
-The project's scan shift simulation on the base netlists of run release-1 matched
-every chain at its traced length and polarity over 975 edges at 10 ns. The
+The project's scan shift simulation on the base netlists matched
+every chain at its traced length and polarity over 975 edges at 10 ns in
+runs release-1 and derate-1. The
 final revision adds flip-flops at both levels. Its partition's 4 chains
 hold 723 flip-flops each and invert (the scan shift simulation on the
 signed-off netlist of run release-2 matched them over 979 edges at 10 ns),
 and the final top's own chains hold 503 flip-flops each on bits 18 to 16,
 inverting, and 500 on bit 19, which does not invert. A full load of the
 final revision takes 723 shift cycles. The scan shift simulation on the
-final netlists of both sign-off runs of run release-2 matched all 20
-chains at their traced lengths and polarities over 979 edges at 10 ns. Note
-that bit 19 changes polarity between the revisions.
+final netlists of both sign-off runs matched all 20 chains at their traced
+lengths and polarities over 979 edges at 10 ns in runs release-2 and
+derate-2. Note that bit 19 changes polarity between the revisions.
 
-In the top sign-off of run release-1, setup in capture and shift mode
-passed with +4,045.4 ps at SS, and hold with +18.4 ps at SS.
+In the top sign-off of run derate-1, setup in capture and shift mode
+passed with +4,133.4 ps at SS, and hold with +8.9 ps at SS and +7.0 ps
+at FF.
 
 7 Supply and power
 ==================
@@ -374,9 +369,9 @@ The measured drops are given in the following table.
 Level                                      Limit  VDD             VSS             Run
 =========================================  =====  ==============  ==============  ===========================
 Partition, inside                          1%     0.41%           0.46%           release-1, partition sign-off
-Top, to the partitions' pins               2%     1.46%           1.50%           release-1, top sign-off
+Top, to the partitions' pins               2%     1.46%           1.50%           derate-1, top sign-off
 Final revision, partition                  1%     0.39%           0.35%           release-2, partition sign-off
-Final revision, top                        2%     1.46%           1.51%           release-2, top sign-off
+Final revision, top                        2%     1.46%           1.51%           derate-2, top sign-off
 =========================================  =====  ==============  ==============  ===========================
 
 Both levels use the frozen method: the partition is fed only where the
@@ -399,20 +394,20 @@ Item                                         Power (mW)        Run
 ===========================================  ================  ===================================
 Each partition (btb_way)                     37.0              release-1, partition sign-off
 Arrays of one partition                      32.1              release-1, partition sign-off
-Block total (btb_top with four partitions)   164.8             release-1, top sign-off
-Top standard cells                           5.7               release-1, top sign-off
-Region arrays, both                          11.1              release-1, top sign-off
-Idle standard-cell power, whole block        1.33 of 26.27     release-1, project checks
+Block total (btb_top with four partitions)   164.7             derate-1, top sign-off
+Top standard cells                           5.6               derate-1, top sign-off
+Region arrays, both                          11.0              derate-1, top sign-off
+Idle standard-cell power, whole block        1.32 of 26.18     derate-1, project checks
 Final revision, each partition               37.1              release-2, partition sign-off
-Final revision, block total                  165.3             release-2, top sign-off
-Final revision, top standard cells           5.7               release-2, top sign-off
-Final revision, idle standard-cell power     1.42 of 26.19     release-2, project checks
+Final revision, block total                  165.4             derate-2, top sign-off
+Final revision, top standard cells           5.8               derate-2, top sign-off
+Final revision, idle standard-cell power     1.45 of 26.24     derate-2, project checks
 ===========================================  ================  ===================================
 
-The idle figure is 5.0% of full-load standard-cell power in the base and
-5.4% in the final revision, against 15%. At
-0.7 V the block's 164.8 mW is about 235 mA on each rail, and each partition
-draws 52.9 mA (run release-1). The top's standard cells and region arrays
+The idle figure is 5.1% of full-load standard-cell power in the base and
+5.5% in the final revision, against 15%. At
+0.7 V the block's 164.7 mW is about 235 mA on each rail (run derate-1),
+and each partition draws 52.9 mA (run release-1). The top's standard cells and region arrays
 are the top's total less four times the partition's figure.
 
 The arrays and the power that the drop analysis takes for each are given
@@ -465,7 +460,7 @@ Refill granted before a snoop        Completes, then every valid bit    Complete
 Cell area (run eco-synth)            Base                               +16.6 um2 (0.9%) of standard
                                                                         cells in each partition, +46.5
                                                                         um2 (3.4%) in the top
-Timing, power, IR drop, chains       Run release-1 (sections 2 to 7)    See run record
+Timing, power, IR drop, chains       Run derate-1 (sections 2 to 7)     Run derate-2 (sections 2 to 7)
 ===================================  =================================  =================================
 
 The following holds in both revisions. Every lookup and refill probe
@@ -539,7 +534,9 @@ The LEF is read back into an empty database with the technology LEF and
 compared with the routed database: every pin's name, direction, use,
 layer and shapes, the supply pins against the M7 straps, the size against
 the die, and the obstructions against every pin shape. Each revision's
-comparison passed in runs views-1 and release-5, and a copy of the base abstract with
+comparison passed in runs views-1 and release-5, and on the tops laid out
+with the region arrays' check derate in runs derate-1 (base) and derate-2
+(final), and a copy of the base abstract with
 ``refill_ready`` moved by one M5 track failed on that pin alone.
 
 9.2 Top timing model
@@ -566,10 +563,10 @@ same boundary at each corner (clock edge 30 ps, data edges 60 ps, 10 fF,
 the SDC's uncertainty). For every port group (fetch, predict, refill,
 snoop, ``rst_n`` and the scan ports) the setup and hold requirements and
 the clock-to-output agree within 2 ps, so no difference needs an
-explanation. In runs views-1 (runs/views_1.rst, section 6) and release-5
-(runs/release_5.rst, section 3.4) setup, hold and insertion agreed within
-0.1 ps at every port, and the clock-to-output within 1.1 ps
-(``predict_start[30]``, final revision, FF), early in the
+explanation. In runs derate-1 (base, runs/derate_1.rst, section 3.4) and
+derate-2 (final, runs/derate_2.rst, section 4.3) setup, hold and
+insertion agreed within 0.2 ps at every port, and the clock-to-output
+within 1.3 ps (``predict_start[30]``, final revision, SS), early in the
 model because its load tables leave out the port wire. A copy of the base
 SS model with the clock-to-output of ``predict_valid`` 10 ps late failed
 the comparison on that output alone.
@@ -579,7 +576,8 @@ each mode and corner, with the netlists and extraction for flat timing,
 and have no model of their own. The timer passes no clock edge through a
 clock gate whose test input is held, so a shift-mode model would lose the
 gated registers. A Liberty file also holds one mode only, and in both
-test modes hold is the binding check (down to +0.3 ps at FF in shift),
+test modes hold is the binding check (down to +3.2 ps at SS in capture
+mode in the final revision, run derate-2),
 which flat timing judges more closely than a model.
 
 In the partition's slow view, setup constraints are taken at the 150 ps

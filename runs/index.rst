@@ -57,6 +57,8 @@ release-5    way final  GDS          +3.4     0.0       +2.0 (FF)    0         0
 release-5    top final  GDS          +17.3    0.0       +1.3 (FF)    0         0      2,129.1      Release Run 5: Release 1.1
 derate-1     btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0      2,207.8      Run derate-1: Region Arrays' Check Derate, Base Revision
 derate-1     btb_top    GDS          +5.0     0.0       +7.0 (FF)    0         0      2,007.8      Run derate-1: Region Arrays' Check Derate, Base Revision
+derate-2     way final  GDS          +3.4     0.0       +2.0 (FF)    0         0      2,240.7      Run derate-2: Region Arrays' Check Derate, Final Revision
+derate-2     top final  GDS          +10.7    0.0       +3.2 (SS)    0         0      2,131.0      Run derate-2: Region Arrays' Check Derate, Final Revision
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -178,6 +180,12 @@ sign-off runs' slacks, which equal those of run ``release-4``.
 
 Run ``derate-1`` is one ``make signoff`` with the region arrays' check
 derate, stopped in its phase 2 for time, with the base top's slew step and
-sign-off run by hand. Its lines give the base partition's and base top's
+sign-off run on their own. Its lines give the base partition's and base top's
 sign-off runs, made without ``--record``; the final revision was not
 signed off in it.
+
+Run ``derate-2`` continues it in the same build folder: the final top's
+steps from its full reroute on, with the hold step and the open-net guard
+of the reroute step, each step started on its own. Its lines give the final partition's sign-off
+run and the final top's release run (``--release``, into the folder that
+the project's checks read), made without ``--record``.

@@ -10,7 +10,7 @@ arrays in the partitions and 2 region arrays in the top.
 
 ![Routed top level, base revision, run derate-1](runs/btb_top_final.png)
 
-![Routed top level, final revision, run release-4](runs/final_btb_top.png)
+![Routed top level, final revision, run derate-2](runs/final_btb_top.png)
 
 ![Routed partition, run release-1](runs/btb_way_final.png)
 
@@ -23,21 +23,29 @@ Current state: since commit `18c2df0` the top's constraints, the top's
 model constraints and the flat check derate the region arrays' setup and
 hold checks by 10% (55 ps where their typical view gives 50), as the
 specification, section 10.2, asks and as the partition's constraints do
-for its arrays. Run `derate-1` (runs/derate_1.rst, one `make signoff` at
-commit `edca4fc`, stopped in its phase 2 for time on a machine about three
-times slower per stage, with the base top's steps then run by hand) laid
-the base top out again with the derate and a new slew step after its ECO
-stage (commit `6281c1c`). The base revision's sign-off runs pass with
-it: both partitions equal run `release-5`, `btb_way` and `btb_top` end
-SIGNOFF PASS (29 and 30 passed), and `make check-own`, `make sim-checks`
-and `make handoff-base` pass; the base table below gives run `derate-1`'s
-figures. At the region arrays'
-pins the base top has +21.5 ps of setup at SS and +28.6 ps of hold at FF
-(flat +13.7 and +21.0 ps), 5 ps less than without the derate. The final
-revision's top has not yet been laid out with the derate: its figures,
-checks and hand-off views below are those of run `release-5`, made with
-the region arrays' checks at 50 ps, and stand open. The release run
-(`signoff run --release`) has not been made on the new base top.
+for its arrays. Both tops are laid out again with it, in one build folder
+on a machine about three times slower per stage than that of run
+`release-5`, each step started on its own in order: the base top in run
+`derate-1` (runs/derate_1.rst, one `make signoff` at commit `edca4fc`,
+stopped in its phase 2 for time, with the base top's slew step of commit
+`6281c1c`), and the final top in run `derate-2` (runs/derate_2.rst), with
+the hold step of commit `a1ce8d2` and the reroute step's open-net guard of
+commit `7fec3b7`. All four configurations end SIGNOFF PASS: `btb_way` (29
+passed) and `btb_top` (30) in run `derate-1`, and `btb_way_final` (30)
+and `btb_top_final` (31 passed, a `--release` run) in run `derate-2`; the release runs
+(`signoff run --release`) of `btb_top`, `btb_way_final` and
+`btb_top_final` end SIGNOFF PASS in run `derate-2`, and that of `btb_way`
+was not run again (its layout and figures are those of run `release-5`,
+whose release run passed). `make check-own`, `make sim-checks` and `make
+handoff-base` pass on the base; on the final revision `make
+sim-checks-final` and `make handoff-final` pass, and `make
+check-own-final` fails on one path: flat hold at FF in func and capture
+mode is -2.5 ps at `addr_in[6]` of region array 1 (design review R73,
+open, with its next step). At the region arrays' pins the base top has
++21.5 ps of setup at SS and +28.6 ps of hold at FF (flat +13.7 and
++21.0 ps), and the final top +84.6 ps and +7.2 ps (flat +84.6 and
+-2.5 ps). One `make signoff` end to end with the derate has not been run
+(about ten hours on this machine).
 
 Release 1.1: both revisions are signed off at both levels from one
 `make signoff` on a clean checkout, and `make handoff` gives chip
@@ -50,14 +58,15 @@ machine, in 3 h 32 min on 15 cores: every sign-off run of the target
 ended SIGNOFF PASS on all four configurations, every branch ended with exit code 0,
 the project's own checks and simulations passed on both revisions, and
 the abstract and model comparisons passed on both revisions, and
-their fault cases were caught. `make check-own-faults`, run by hand on
+their fault cases were caught. `make check-own-faults`, run on its own on
 the base sign-off data, caught each of its 9 faults and passed both
 at-the-limit inputs. The release runs (`signoff run --release`) on the same data
 ended SIGNOFF PASS on all four configurations (`btb_way`, `btb_top`,
 `btb_way_final`, `btb_top_final`), each with its record check passing
-(runs/release_5.rst, section 4). `signoff/pending` is empty. Every
-figure in the tables below is the same in runs `release-4` and
-`release-5`.
+(runs/release_5.rst, section 4). `signoff/pending` is empty. Runs
+`release-4` and `release-5` gave the same figures at every level; both
+were made before the region arrays' check derate, and runs `derate-1`
+and `derate-2` replace their figures of the tops.
 
 Release 1.1 takes the partition's slow view with hold at ideal edges
 (design review R51), ships each level's one extraction once, and stops
@@ -71,13 +80,16 @@ machine of run `release-4`, runs/views_1.rst, section 2). Open:
   not in the partition's constraints; four of six C-stage buses arrive up
   to 84 ps after their budgets, while flat timing through them passes by
   +4.6 ps (base) and +16.7 ps (final) (runs/views_1.rst, section 4).
-- R68: the final top's loop skew passes with 0.7 ps to spare (29.3 ps
-  at SS against 30 ps), because the partition clocks its arrays 28.5 ps
-  ahead of its result registers.
+- R68: the final top's loop skew passes with 0.6 ps to spare (29.4 ps
+  at SS against 30 ps in run `derate-2`), because the partition clocks its
+  arrays 28.5 ps ahead of its result registers.
 - R70: write_timing_model leaves the derates out, so the partition views
   and the top's timing through them are nominal inside the partitions;
   the flat timing of both levels stays the measure.
-- The final top's flat hold at FF in func and capture mode is +0.2 ps.
+- R73: the final top's flat hold at FF in func and capture mode is
+  -2.5 ps at `addr_in[6]` of region array 1 (run `derate-2`), a miss of
+  `make check-own-final`. The next step, timed flat on the sign-off data
+  but not made: the array's clock buffer in the L flavour (+2.0 ps).
 
 Release 1.0: both revisions are signed off at both levels from one
 `make signoff` on a clean checkout. Run `release-4` (runs/release_4.rst)
@@ -88,7 +100,7 @@ all four configurations, the project's own checks and simulations on both
 revisions, and the hand-off views of both revisions and levels. Every
 sign-off run of the target ended SIGNOFF PASS, every branch of it ended
 with exit code 0, and make reported no error. The release runs
-(`signoff run --release`) on the same data, started by hand after the
+(`signoff run --release`) on the same data, started on their own after the
 target's runs, ended SIGNOFF PASS on all four configurations (`btb_way`, `btb_top`,
 `btb_way_final`, `btb_top_final`), each with its record check passing
 (runs/release_4.rst, section 4). `signoff/pending` is empty.
@@ -158,27 +170,27 @@ the run did not change.
 | Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.46% and 1.50% on its two rails (10.2 and 10.5 mV) | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
 
-Figures of the final revision come from run `release-5` at commit
-`16dfa4d` (one `make signoff`): the final partition's and the final top's
-sign-off runs, and the project's own checks on their data
-(runs/release_5.rst, section 3). Each equals the figure of run
-`release-4` at commit `e4f73e0` (runs/release_4.rst, section 3,
-runs/own_checks.rst, section 3.12). They were made with the region
-arrays' checks at 50 ps, before commit `18c2df0`; the final top has not
-yet been laid out with the derate (runs/derate_1.rst, section 4).
+Figures of the final revision come from run `derate-2` (runs/derate_2.rst),
+with the hold step of commit `a1ce8d2` and the reroute step of commit
+`7fec3b7`: the final partition's sign-off run, the final top's release run
+(`signoff run --release`, whose data the project's checks read), and the
+project's own checks on their data. The final partition's figures equal
+those of run `release-5`. One of them is not met: the project's flat hold
+check at FF fails by 2.5 ps in func and capture mode, at one address pin
+of region array 1 (below, and runs/derate_2.rst, section 4).
 
-| Target | Limit | Measured (final, run release-5, region arrays' checks at 50 ps) | Source |
+| Target | Limit | Measured (final, run derate-2) | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.4 ps; top +17.3 ps; flat +16.7 ps | sign-off runs of both levels; project checks |
-| Hold at SS and FF | >= 0 | partition +2.0 ps at FF in every mode; top +1.3 ps at FF; flat +0.2 ps at FF in func and capture, +3.1 ps at FF in shift | as above |
-| Redirect loop, worst pair | 1.111 ns | setup +31.8 ps (u_way0 to u_way3), hold +71.4 ps at FF, flat | project checks |
-| Skew across the hierarchy | 100 ps | 98.7 ps at SS, 63.6 ps at FF | project checks |
-| Loop skew between partitions | 30 ps (specification, section 10.2) | 29.3 ps at SS (16 of 16 pairs within 30), 16.2 ps at FF | project checks |
+| Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.4 ps; top +10.7 ps; flat +10.7 ps | sign-off runs of both levels; project checks |
+| Hold at SS and FF | >= 0 | partition +2.0 ps at FF in every mode; top +4.2 ps at FF in func, capture and shift, +3.2 ps at SS in capture; flat **-2.5 ps at FF in func and capture mode (miss, `u_fetch.g_region[1]` `addr_in[6]` from `u_way1`'s result registers)**, +3.2 ps at SS in capture, +5.0 ps at FF in shift | as above |
+| Redirect loop, worst pair | 1.111 ns | setup +38.5 ps (u_way3 to u_way0), hold +71.0 ps at FF, flat | project checks |
+| Skew across the hierarchy | 100 ps | 98.6 ps at SS, 63.6 ps at FF | project checks |
+| Loop skew between partitions | 30 ps (specification, section 10.2) | 29.4 ps at SS (16 of 16 pairs within 30), 16.6 ps at FF | project checks |
 | Throughput | 1 per cycle, 2 bubbles per taken | 15358 cycles, 5120 predictions, 5120 taken: loss -2 | top sign-off bench, `revision=final` |
-| SLVT share | at most 35% of cells | 8.77% of the block (partition 8.86%, top 8.42%) | project checks |
+| SLVT share | at most 35% of cells | 9.06% of the block (partition 8.86%, top 9.86%) | project checks |
 | Partition utilization | 47% final | 47.30% | project checks |
 | Die area | partition 9,894 um2, top 102,877 um2 | 9,786 um2; 102,876 um2 | sign-off runs of both levels |
-| Idle power | at most 15% of full load | 5.4% (1.420 of 26.189 mW at TT) | project checks |
+| Idle power | at most 15% of full load | 5.5% (1.452 of 26.242 mW at TT) | project checks |
 | Static IR drop | 1% partition, 2% top | partition 0.39% VDD, 0.35% VSS; top 1.46% VDD, 1.51% VSS | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
 | Scan shift | every chain | 16 partition chains of 723, top chains of 503, 503, 503 and 500: pass | `make sim-checks-final` |
