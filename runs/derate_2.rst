@@ -18,7 +18,8 @@ had taken the final top through its ECO stage and its full reroute. Run
 ``derate-2`` took the final top from there to GDS with the hold step of
 commit ``a1ce8d2``, signed off the final partition and the final top, ran
 the project's checks, simulations and hand-off views of the final revision,
-and made the release runs (``signoff run --release``) of both tops. Each
+and made the release runs (``signoff run --release``) of both tops and of
+the final partition. Each
 step was started on its own with its make target or its recipe's command
 line, as given below, since a whole ``make signoff`` takes about ten hours
 on this machine. Every figure below is from this run unless another run
