@@ -114,7 +114,8 @@ the result registers at SS; with the partition clock pins within 0.5 ps,
 the redirect loop's pairs of partitions differ by at most 29.4 ps at
 SS, within the 30 ps that the block specification allows in section
 10.2. The loop itself meets setup in the flat timing of both levels, by
-LOOPSETUP ps at worst (runs/derate_2.rst, section 4).
++38.5 ps at worst, from ``u_way3`` to ``u_way0`` (runs/derate_2.rst,
+section 4.2).
 
 3 Ports
 =======

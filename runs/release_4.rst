@@ -16,7 +16,7 @@ flow. It is the first time that the whole target has run end to end: both
 levels of both revisions from RTL to GDS, the final revision as an ECO on
 the base's databases, the sign-off command on all four configurations,
 the project's own checks and simulations on both revisions, and the
-hand-off views.
+hand-off views. It is the release run of release 1.0.
 
 Commit ``e4f73e0`` changes only how the target orders its steps: steps
 that do not depend on each other run as two branches side by side, each

@@ -19,110 +19,54 @@ The design is specified in `doc/specification.rst` and its ports in
 
 ## Status and RTL freeze
 
-Current state: since commit `18c2df0` the top's constraints, the top's
-model constraints and the flat check derate the region arrays' setup and
-hold checks by 10% (55 ps where their typical view gives 50), as the
-specification, section 10.2, asks and as the partition's constraints do
-for its arrays. Both tops are laid out again with it, in one build folder
-on a machine about three times slower per stage than that of run
-`release-5`, each step started on its own in order: the base top in run
-`derate-1` (runs/derate_1.rst, one `make signoff` at commit `edca4fc`,
-stopped in its phase 2 for time, with the base top's slew step of commit
-`6281c1c`), and the final top in run `derate-2` (runs/derate_2.rst), with
-the hold step of commit `a1ce8d2` and the reroute step's open-net guard of
-commit `7fec3b7`. All four configurations end SIGNOFF PASS: `btb_way` (29
-passed) and `btb_top` (30) in run `derate-1`, and `btb_way_final` (30)
-and `btb_top_final` (31 passed, a `--release` run) in run `derate-2`; the release runs
-(`signoff run --release`) of `btb_top`, `btb_way_final` and
-`btb_top_final` end SIGNOFF PASS in run `derate-2`, and that of `btb_way`
-was not run again (its layout and figures are those of run `release-5`,
-whose release run passed). `make check-own`, `make sim-checks` and `make
-handoff-base` pass on the base; on the final revision `make
-sim-checks-final` and `make handoff-final` pass, and `make
-check-own-final` fails on one path: flat hold at FF in func and capture
-mode is -2.5 ps at `addr_in[6]` of region array 1 (design review R73,
-open, with its next step). At the region arrays' pins the base top has
-+21.5 ps of setup at SS and +28.6 ps of hold at FF (flat +13.7 and
-+21.0 ps), and the final top +84.6 ps and +7.2 ps (flat +84.6 and
--2.5 ps). One `make signoff` end to end with the derate has not been run
-(about ten hours on this machine).
+The design is not signed off. Sign-off takes one `make signoff` from a
+clean checkout that ends SIGNOFF PASS at every level with the project's
+own checks passing. Since commit `18c2df0` the top's constraints, the
+top's model constraints and the flat check derate the region arrays'
+setup and hold checks by 10% (55 ps where their typical view gives 50),
+as the specification asks in section 10.2, and no `make signoff` has run
+end to end with the derate (about ten hours on this machine). Each top
+was laid out with it and judged step by step in one build folder: the
+base top in run `derate-1` (runs/derate_1.rst) and the final top in run
+`derate-2` (runs/derate_2.rst). The partitions' layouts are those of run
+`release-5`.
 
-Release 1.1: both revisions are signed off at both levels from one
-`make signoff` on a clean checkout, and `make handoff` gives chip
-integration the top's own abstract (`btb_top.lef`) and functional timing
-models (`btb_top_ss.lib`, `btb_top_tt.lib`, `btb_top_ff.lib`, each with
-an early copy) for both revisions beside the partition's views, each
-checked against the routed database. Run `release-5` (runs/release_5.rst)
-ran that target at commit `16dfa4d` into an empty build folder on a new
-machine, in 3 h 32 min on 15 cores: every sign-off run of the target
-ended SIGNOFF PASS on all four configurations, every branch ended with exit code 0,
-the project's own checks and simulations passed on both revisions, and
-the abstract and model comparisons passed on both revisions, and
-their fault cases were caught. `make check-own-faults`, run on its own on
-the base sign-off data, caught each of its 9 faults and passed both
-at-the-limit inputs. The release runs (`signoff run --release`) on the same data
-ended SIGNOFF PASS on all four configurations (`btb_way`, `btb_top`,
-`btb_way_final`, `btb_top_final`), each with its record check passing
-(runs/release_5.rst, section 4). `signoff/pending` is empty. Runs
-`release-4` and `release-5` gave the same figures at every level; both
-were made before the region arrays' check derate, and runs `derate-1`
-and `derate-2` replace their figures of the tops.
+On these layouts:
 
-Release 1.1 takes the partition's slow view with hold at ideal edges
-(design review R51), ships each level's one extraction once, and stops
-the ECO route's attempts when the marker count repeats (R69), which took
-the final top's ECO stages from 7,390 s in run `release-4` to 4,438 s in
-run `release-5` (2,129 s of it by the rule alone, run `views-1` on the
-machine of run `release-4`, runs/views_1.rst, section 2). Open:
+- `signoff run` ends SIGNOFF PASS on all four configurations: `btb_way`
+  (29 passed) and `btb_top` (30) in run `derate-1`, `btb_way_final` (30)
+  and `btb_top_final` (31 passed, a `--release` run) in run `derate-2`.
+  The `--release` runs of `btb_top` and `btb_way_final` pass in run
+  `derate-2`; that of `btb_way` passed in run `release-5` on the same
+  partition layout.
+- `make check-own`, `make sim-checks` and `make handoff-base` pass on the
+  base revision; `make sim-checks-final` and `make handoff-final` pass on
+  the final revision.
+- `make check-own-final` fails on one path: flat hold at FF in func and
+  capture mode is -2.5 ps at `addr_in[6]` of region array 1. The miss
+  stands in `signoff/pending` as `flat_hold_final`, with its cause and
+  attempts (design review R73).
+
+At the region arrays' pins the base top has +21.5 ps of setup at SS and
++28.6 ps of hold at FF (flat +13.7 and +21.0 ps), and the final top
++84.6 ps and +7.2 ps (flat +84.6 and -2.5 ps). Open design items:
 
 - R54: the partition's C-stage inputs, timed at the 150 ps budget edge,
   miss setup by up to 14.5 ps (base `lookup_start[0]`), so that edge is
   not in the partition's constraints; four of six C-stage buses arrive up
-  to 84 ps after their budgets, while flat timing through them passes by
-  +4.6 ps (base) and +16.7 ps (final) (runs/views_1.rst, section 4).
+  to 84 ps after their budgets, while flat timing through them passes
+  (runs/views_1.rst, section 4; the worst flat setup path of the whole
+  design is now +5.0 ps on the base and +10.7 ps on the final revision).
 - R68: the final top's loop skew passes with 0.6 ps to spare (29.4 ps
   at SS against 30 ps in run `derate-2`), because the partition clocks its
   arrays 28.5 ps ahead of its result registers.
 - R70: write_timing_model leaves the derates out, so the partition views
   and the top's timing through them are nominal inside the partitions;
   the flat timing of both levels stays the measure.
-- R73: the final top's flat hold at FF in func and capture mode is
-  -2.5 ps at `addr_in[6]` of region array 1 (run `derate-2`), a miss of
-  `make check-own-final`. The next step, timed flat on the sign-off data
-  but not made: the array's clock buffer in the L flavour (+2.0 ps).
+- R73: the final top's flat hold miss above.
 
-Release 1.0: both revisions are signed off at both levels from one
-`make signoff` on a clean checkout. Run `release-4` (runs/release_4.rst)
-ran that target at commit `e4f73e0` into an empty build folder, in 4 h 51
-min on 15 cores: both levels of the base revision from RTL to GDS, the
-final revision as an ECO on the base's databases, the sign-off command on
-all four configurations, the project's own checks and simulations on both
-revisions, and the hand-off views of both revisions and levels. Every
-sign-off run of the target ended SIGNOFF PASS, every branch of it ended
-with exit code 0, and make reported no error. The release runs
-(`signoff run --release`) on the same data, started on their own after the
-target's runs, ended SIGNOFF PASS on all four configurations (`btb_way`, `btb_top`,
-`btb_way_final`, `btb_top_final`), each with its record check passing
-(runs/release_4.rst, section 4). `signoff/pending` is empty.
-
-The base revision's figures in run `release-4` are those of run
-`release-1` in every item (partition setup +3.0 ps at SS, top +9.7 ps,
-flat +4.6 ps; the same cells, wire length and power), and so are
-the final partition's figures those of run `release-2`. The final top is
-the first built with the partition clock step of commit `e2190ad`
-(`eco/top_pins.tcl`), which sizes the four partition clock buffers: the
-partition clock pins lie within 0.9 ps at SS (5.4 ps apart in run
-`release-2`), and the loop skew between partitions, missed in run
-`release-2` at 33.9 ps, is 29.3 ps at SS in all 16 pairs against the 30 ps
-of the specification, section 10.2 (design review R67). Its margin is
-0.7 ps, since the partition itself clocks its arrays 28.5 ps ahead of its
-result registers (design review R68, open). The final top's sign-off run
-ends SIGNOFF PASS with setup +17.3 ps at SS, hold +1.3 ps at FF, IR drop
-1.46% on VDD and 1.51% on VSS, 165.28 mW and 26 of 30 mutants caught.
-
-Open points of release 1.0: design review R51, R54, R58, R68 and R69
-(R51, R58 and R69 are closed for release 1.1). The final top's flat hold
-at FF in func and capture mode is +0.2 ps.
+Earlier releases and their runs are described in their run records
+(runs/index.rst).
 
 Base sign-off is declared at commit `463e8af`. The outlines, pins, macro
 placement and power grid of both levels are frozen from there on, and the
