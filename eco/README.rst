@@ -417,6 +417,21 @@ hold steps             swaps and the clock buffer sizes made. At FF, while
                        buffer beside its pin's cell, legalizes it with
                        every other cell locked and routes its two nets
                        with the resized buffers.
+``top_array.tcl``      After ``top_slew.tcl`` and its reroute, on their
+                       database (kept as ``5_eco_slewed.odb``). An
+                       ``openroad`` session writes its netlist and
+                       extraction; then, flat in ``sta`` at FF, each region
+                       array whose hold into its data inputs is less than
+                       2 ps takes the first faster flavour of its own clock
+                       buffer that brings that hold, and the hold from the
+                       array's outputs, to 2 ps or more. At SS a swap is
+                       dropped where setup into the array or from it falls
+                       below 5 ps or hold from it below 2 ps. A last
+                       ``openroad`` session makes the swaps, each only where
+                       the new master has the old one's outline, pins and
+                       obstructions on the routing and cut layers, and
+                       writes the result as ``5_eco.odb``, with its summary
+                       in ``reports/5_array.rpt``. No route follows.
 =====================  ======================================================
 
 On the final partition the ECO stage's route ended with 12 markers at pins
@@ -523,6 +538,24 @@ routing, LVS and parasitics checks found them open (runs/derate_2.rst,
 section 3.4). A second incremental global route in a new session gave
 them no guide either, so ``reroute.tcl`` now writes their guides itself
 and checks for open nets after its route.
+
+The hold step chooses on the wires before the apply session's route and
+the full reroute, which lay the nets at its pins again. On the sign-off
+data of run ``derate-2`` the flat hold at FF then ended at -2.5 ps at
+``addr_in[6]`` of region array 1, from ``u_way1``'s result registers over
+top cells in the R flavour (runs/derate_2.rst, section 4.2). Clocking the
+array earlier helps all its inputs at once and costs the same amount of
+setup into it and of hold from its outputs, which have over 70 ps and
+200 ps to spare. Each region array has a clock buffer of its own, and the
+same buffer in a faster flavour keeps its footprint and every wire, so the
+database's extraction stays the one that sign-off reads.
+``top_array.tcl`` makes that swap. In run ``derate-3``
+(runs/derate_3.rst, section 2) it took ``array_clock_buffer_1`` from
+BUFx12 R to L: hold into region array 1 at FF went from -2.5 to +2.3 ps,
+hold from it from +225.9 to +221.8 ps, and the worst flat hold at FF
+to +2.0 ps, elsewhere; at SS setup into the array went from +84.6 to
++74.0 ps, with flat setup +10.7 ps before and after. Region array 0, with
++4.0 ps of hold into it, kept its buffer.
 
 Since every later attempt repeated its count, the ECO route now makes no
 further attempt once one ends with the marker count of the attempt before

@@ -374,12 +374,46 @@ $(ECO_TOP_BUILD)/reports/5_slew.rpt: $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.
 	$(call ECO_TOP_SLEW,apply)
 	$(call ECO_TOP_SLEW_REROUTE)
 	mv $(ECO_TOP_BUILD)/5_slew.odb $(ECO_TOP_BUILD)/5_eco.odb
+	cp $(ECO_TOP_BUILD)/5_eco.odb $(ECO_TOP_BUILD)/5_eco_slewed.odb
 	touch $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt
 	grep -E '^(Before|After|Slew|Chosen|Fix|ECO route|Loop|Pins|Reroute)' $(ECO_TOP_BUILD)/logs/5_slew_choose.log $(ECO_TOP_BUILD)/logs/5_loop_setup.log \
 	  $(ECO_TOP_BUILD)/logs/5_loop_hold.log $(ECO_TOP_BUILD)/logs/5_pins.log \
 	  $(ECO_TOP_BUILD)/logs/5_loop_hold_fix.log $(ECO_TOP_BUILD)/logs/5_loop_hold_check.log $(ECO_TOP_BUILD)/logs/5_slew_apply.log \
 	  $(ECO_TOP_BUILD)/logs/5_slew_reroute.log > $@
+
+# Then hold into the region arrays (top_array.tcl): a faster flavour of an
+# array's own clock buffer, chosen flat on the slew step's database, which
+# the slew step keeps as 5_eco_slewed.odb so that this step runs again from
+# it whenever it runs; its result stands as 5_eco.odb, and the reports that
+# lead to that database are dated after it again. A flavour swap keeps
+# every wire, so no route follows.
+ECO_TOP_ARRAY_OPENROAD = cd $(ECO_ROOT) && \
+               ARRAY_STEP=$(1) THREADS=$(ECO_TOP_THREADS) BUILD_DIR=$(ECO_TOP_BUILD) \
+                 openroad -threads $(ECO_TOP_THREADS) -no_init -exit $(ECO_DIR)/top_array.tcl \
+                 > $(ECO_TOP_BUILD)/logs/5_array_$(1).log 2>&1 < /dev/null \
+                 || { tail -30 $(ECO_TOP_BUILD)/logs/5_array_$(1).log; exit 1; }; \
+               grep -E '^(Array|Stage)' $(ECO_TOP_BUILD)/logs/5_array_$(1).log
+ECO_TOP_ARRAY_STA = cd $(ECO_ROOT) && \
+               ARRAY_STEP=$(1) CHECK_CORNER=$(2) CHECK_MODE=func CHECK_SDC=constraints/btb_top_func.sdc BUILD_DIR=$(ECO_TOP_BUILD) \
+               CHECK_TOP_NETLIST=$(ECO_TOP_BUILD)/5_array_before.v CHECK_TOP_SPEF=$(ECO_TOP_BUILD)/5_array_before.spef \
+               CHECK_WAY_NETLIST=$(ECO_WAY_BUILD)/6_final.v CHECK_WAY_SPEF=$(ECO_WAY_BUILD)/6_final.spef \
+                 sta -no_init -no_splash -threads 1 -exit $(ECO_DIR)/top_array.tcl \
+                 > $(ECO_TOP_BUILD)/logs/5_array_$(1).log 2>&1 < /dev/null \
+                 || { tail -30 $(ECO_TOP_BUILD)/logs/5_array_$(1).log; exit 1; }; \
+               grep -E '^(Array|Stage)' $(ECO_TOP_BUILD)/logs/5_array_$(1).log
+$(ECO_TOP_BUILD)/reports/5_array.rpt: $(ECO_TOP_BUILD)/reports/5_slew.rpt $(ECO_WAY_BUILD)/reports/6_final.rpt \
+                                      $(ECO_DIR)/top_array.tcl $(ECO_ROOT)/scripts/flat_design.tcl
+	$(call ECO_TOP_ARRAY_OPENROAD,export)
+	$(call ECO_TOP_ARRAY_STA,fix,FF)
+	$(call ECO_TOP_ARRAY_STA,check,SS)
+	$(call ECO_TOP_ARRAY_OPENROAD,apply)
+	touch $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt
+	touch $(ECO_TOP_BUILD)/reports/5_slew.rpt
+	grep -E '^Array' $(ECO_TOP_BUILD)/logs/5_array_export.log $(ECO_TOP_BUILD)/logs/5_array_fix.log \
+	  $(ECO_TOP_BUILD)/logs/5_array_check.log $(ECO_TOP_BUILD)/logs/5_array_apply.log > $@
+
 $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/5_eco.odb $(ECO_TOP_BUILD)/reports/5_eco_reroute_drc.rpt $(ECO_TOP_BUILD)/reports/5_slew.rpt \
+                              $(ECO_TOP_BUILD)/reports/5_array.rpt \
                               $(BTB_TOP_FLOW)/final.tcl $(ECO_TOP_BUILD)/way_gds.stamp
 	$(call ECO_TOP_STAGE,final,6_final)
 
