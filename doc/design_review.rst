@@ -320,26 +320,27 @@ R70    write_timing_model leaves the SDC's derates     medium    Open. The derat
        partition's side of every port path without               takes derated figures from the timing graph       check-own-final)
        its 5% derate                                             (scripts/handoff_model.tcl). Derated partition
                                                                  views would change the top's closure
-R71    The top's constraints, its model constraints    medium    The arrays' checks carry 1.10 early and late in   Run derate-1: base top SIGNOFF PASS, setup +5.0
-       and the flat check derated the region arrays'             all three (commit 18c2df0). Both tops laid out    ps at SS and hold +7.0 ps at FF; region-array
-       delays only, so their pins were timed against             again with it. Closed for the base revision.      pins +21.5 ps setup at SS and +28.6 ps hold at
-       the view's 50 ps of setup and hold where                  Open for the final revision: its sign-off         FF at the top, +13.7 and +21.0 ps flat
-       section 10.2 asks 55 ps                                   passes, the flat hold check misses at one pin     (runs/derate_1.rst). Run derate-2: final top
-                                                                 (R73)                                             SIGNOFF PASS (release run); flat hold -2.5 ps
-                                                                                                                   at FF (runs/derate_2.rst)
+R71    The top's constraints, its model constraints    medium    Closed. The arrays' checks carry 1.10 early and   Run derate-1: base top SIGNOFF PASS, setup +5.0
+       and the flat check derated the region arrays'             late in all three (commit 18c2df0). Both tops     ps at SS and hold +7.0 ps at FF; region-array
+       delays only, so their pins were timed against             laid out again with it; the final top's flat      pins +21.5 ps setup at SS and +28.6 ps hold at
+       the view's 50 ps of setup and hold where                  hold miss at region array 1 is mended by R73's    FF at the top, +13.7 and +21.0 ps flat
+       section 10.2 asks 55 ps                                   step                                              (runs/derate_1.rst). Run derate-3: final top
+                                                                                                                   SIGNOFF PASS (release run); region-array pins
+                                                                                                                   +74.0 ps setup at SS and +4.2 ps hold at FF at
+                                                                                                                   the top, +74.0 and +2.3 ps flat
+                                                                                                                   (runs/derate_3.rst)
 R72    An ECO's new cell that the legalizer leaves     medium    Closed. The reroute step finds every signal       Run derate-2: 4 of 17 hold-buffer nets open
        where it was put keeps a net with no guide,               and clock net with two pins or more and no        after the apply session and its reroute,
        since the apply session connects its cells                wire, writes its guides (two grid cells at        found by sign-off's routing, LVS and
        before the incremental global route starts;               most) and fails if one is still open after its    parasitics checks; 0 open and 0 markers after
        the router then leaves the net open without a             route (eco/reroute.tcl, commit 7fec3b7)           the step (runs/derate_2.rst, section 3.4)
        marker
-R73    The final top's hold step chooses its buffers   medium    Open. A faster flavour of the array's clock       Run derate-2: flat hold -2.5 ps at FF in func
-       on the rerouted database's wires, and the                 buffer (array_clock_buffer_1, BUFx12 R to L)      and capture mode at u_fetch.g_region[1]
-       apply session's route and the full reroute                keeps the footprint and every wire; on the        addr_in[6]; the swap, timed flat on the
-       after it lay the array's address nets again:              sign-off data it takes flat hold at FF to +2.0    sign-off data, gives +2.0 ps worst and +2.3 ps
-       one address pin of region array 1 misses flat             ps and setup into the array from +84.6 to         at that pin, setup +10.7 ps at SS unchanged
-       hold at FF                                                +74.0 ps at SS, and needs the final stage and
-                                                                 the sign-off runs again
+R73    The final top's hold step chooses its buffers   medium    Closed. A step after the slew step                Run derate-3: array_clock_buffer_1 BUFx12 R to
+       on the rerouted database's wires, and the                 (eco/top_array.tcl) gives a region array with     L; flat hold at FF -2.5 to +2.3 ps at
+       apply session's route and the full reroute                less than 2 ps of flat hold into it a faster      addr_in[6], +2.0 ps worst; setup into the array
+       after it lay the array's address nets again:              flavour of its own clock buffer, which keeps the  +74.0 ps at SS; make check-own-final passes
+       one address pin of region array 1 misses flat             footprint and every wire, where setup into and    (runs/derate_3.rst)
+       hold at FF                                                out of the array keeps 5 ps at SS
 =====  ==============================================  ========  ================================================  ===============================================
 
 3 Changes after review

@@ -32,9 +32,11 @@ of both revisions are those of runs release-1 (base) and release-2
 (final), which every later run repeated in every figure. The tops of both
 revisions are laid out with the region arrays' check derate of section
 2.1: figures of run derate-1 are of the base top (runs/derate_1.rst), and
-figures of run derate-2 of the final top (runs/derate_2.rst). Runs
-release-1 to release-5 built the hand-off views of section 9 before that
-derate; runs derate-1 and derate-2 built them again.
+figures of run derate-3 of the final top (runs/derate_3.rst), which
+continues run derate-2 (runs/derate_2.rst) on its database with one
+region-array clock buffer in a faster flavour. Runs release-1 to release-5
+built the hand-off views of section 9 before that derate; runs derate-1
+(base) and derate-3 (final) built them again.
 
 2 Clock
 =======
@@ -90,20 +92,21 @@ mean insertion delay (473.9 ps at SS and 269.1 ps at FF in run
 derate-1), or take any difference from the port budgets.
 
 The final revision's layout keeps the base's tree stages and settings. Its
-arrivals, from the final top's flow report of run derate-2 on the
+arrivals, from the final top's flow report of run derate-3 on the
 extracted wires of both levels, are given in the following table. The
 final top has the partition clock buffers sized for the loop skew
-(runs/derate_2.rst, section 3.2).
+(runs/derate_2.rst, section 3.2) and region array 1's clock buffer in the
+L flavour for hold into that array (runs/derate_3.rst, section 2).
 
 =============================================  ===============  ===============
-Figure (run derate-2, final)                   SS               FF
+Figure (run derate-3, final)                   SS               FF
 =============================================  ===============  ===============
 Top registers, mean arrival                    521.8            300.8
 Top registers, earliest to latest              508.7 to 533.6   283.5 to 308.7
 Partition clock pins                           200.7 to 201.2   115.0 to 116.2
 Partition registers                            480.6 to 561.5   250.6 to 308.3
 Spread over both levels                        80.9             58.1
-Region arrays against their launching          +5.6 to +6.6     +19.5 to +19.8
+Region arrays against their launching          -5.8 to +6.6     +15.4 to +19.5
 registers
 =============================================  ===============  ===============
 
@@ -114,7 +117,7 @@ the result registers at SS; with the partition clock pins within 0.5 ps,
 the redirect loop's pairs of partitions differ by at most 29.4 ps at
 SS, within the 30 ps that the block specification allows in section
 10.2. The loop itself meets setup in the flat timing of both levels, by
-+38.5 ps at worst, from ``u_way3`` to ``u_way0`` (runs/derate_2.rst,
++38.5 ps at worst, from ``u_way3`` to ``u_way0`` (runs/derate_3.rst,
 section 4.2).
 
 3 Ports
@@ -153,7 +156,7 @@ In the base revision ``snoop_line`` and ``snoop_mask`` are unread, so no
 path starts at them; the final revision reads them (section 8).
 
 The final revision has the same ports, edges, spans and budgets. Its worst
-slacks in func mode, from the hand-off timing of run derate-2 (``make
+slacks in func mode, from the hand-off timing of run derate-3 (``make
 handoff-final``, on the final top's flow database and extraction), are
 given in the following table.
 
@@ -327,7 +330,7 @@ inverting, and 500 on bit 19, which does not invert. A full load of the
 final revision takes 723 shift cycles. The scan shift simulation on the
 final netlists of both sign-off runs matched all 20 chains at their traced
 lengths and polarities over 979 edges at 10 ns in runs release-2 and
-derate-2. Note that bit 19 changes polarity between the revisions.
+derate-3. Note that bit 19 changes polarity between the revisions.
 
 In the top sign-off of run derate-1, setup in capture and shift mode
 passed with +4,133.4 ps at SS, and hold with +8.9 ps at SS and +7.0 ps
@@ -372,7 +375,7 @@ Level                                      Limit  VDD             VSS           
 Partition, inside                          1%     0.41%           0.46%           release-1, partition sign-off
 Top, to the partitions' pins               2%     1.46%           1.50%           derate-1, top sign-off
 Final revision, partition                  1%     0.39%           0.35%           release-2, partition sign-off
-Final revision, top                        2%     1.46%           1.51%           derate-2, top sign-off
+Final revision, top                        2%     1.46%           1.51%           derate-3, top sign-off
 =========================================  =====  ==============  ==============  ===========================
 
 Both levels use the frozen method: the partition is fed only where the
@@ -400,9 +403,9 @@ Top standard cells                           5.6               derate-1, top sig
 Region arrays, both                          11.0              derate-1, top sign-off
 Idle standard-cell power, whole block        1.32 of 26.18     derate-1, project checks
 Final revision, each partition               37.1              release-2, partition sign-off
-Final revision, block total                  165.4             derate-2, top sign-off
-Final revision, top standard cells           5.8               derate-2, top sign-off
-Final revision, idle standard-cell power     1.45 of 26.24     derate-2, project checks
+Final revision, block total                  165.4             derate-3, top sign-off
+Final revision, top standard cells           5.8               derate-3, top sign-off
+Final revision, idle standard-cell power     1.45 of 26.24     derate-3, project checks
 ===========================================  ================  ===================================
 
 The idle figure is 5.1% of full-load standard-cell power in the base and
@@ -461,7 +464,7 @@ Refill granted before a snoop        Completes, then every valid bit    Complete
 Cell area (run eco-synth)            Base                               +16.6 um2 (0.9%) of standard
                                                                         cells in each partition, +46.5
                                                                         um2 (3.4%) in the top
-Timing, power, IR drop, chains       Run derate-1 (sections 2 to 7)     Run derate-2 (sections 2 to 7)
+Timing, power, IR drop, chains       Run derate-1 (sections 2 to 7)     Run derate-3 (sections 2 to 7)
 ===================================  =================================  =================================
 
 The following holds in both revisions. Every lookup and refill probe
@@ -536,7 +539,7 @@ compared with the routed database: every pin's name, direction, use,
 layer and shapes, the supply pins against the M7 straps, the size against
 the die, and the obstructions against every pin shape. Each revision's
 comparison passed in runs views-1 and release-5, and on the tops laid out
-with the region arrays' check derate in runs derate-1 (base) and derate-2
+with the region arrays' check derate in runs derate-1 (base) and derate-3
 (final), and a copy of the base abstract with
 ``refill_ready`` moved by one M5 track failed on that pin alone.
 
@@ -565,7 +568,7 @@ the SDC's uncertainty). For every port group (fetch, predict, refill,
 snoop, ``rst_n`` and the scan ports) the setup and hold requirements and
 the clock-to-output agree within 2 ps, so no difference needs an
 explanation. In runs derate-1 (base, runs/derate_1.rst, section 3.4) and
-derate-2 (final, runs/derate_2.rst, section 4.3) setup, hold and
+derate-3 (final, runs/derate_3.rst, section 4.3) setup, hold and
 insertion agreed within 0.2 ps at every port, and the clock-to-output
 within 1.3 ps (``predict_start[30]``, final revision, SS), early in the
 model because its load tables leave out the port wire. A copy of the base
@@ -578,7 +581,7 @@ and have no model of their own. The timer passes no clock edge through a
 clock gate whose test input is held, so a shift-mode model would lose the
 gated registers. A Liberty file also holds one mode only, and in both
 test modes hold is the binding check (down to +3.2 ps at SS in capture
-mode in the final revision, run derate-2),
+mode in the final revision, run derate-3),
 which flat timing judges more closely than a model.
 
 In the partition's slow view, setup constraints are taken at the 150 ps

@@ -59,6 +59,7 @@ derate-1     btb_way    GDS          +3.0     0.0       +0.07 (FF)   0         0
 derate-1     btb_top    GDS          +5.0     0.0       +7.0 (FF)    0         0      2,007.8      Run derate-1: Region Arrays' Check Derate, Base Revision
 derate-2     way final  GDS          +3.4     0.0       +2.0 (FF)    0         0      2,240.7      Run derate-2: Region Arrays' Check Derate, Final Revision
 derate-2     top final  GDS          +10.7    0.0       +3.2 (SS)    0         0      2,131.0      Run derate-2: Region Arrays' Check Derate, Final Revision
+derate-3     top final  GDS          +10.7    0.0       +3.2 (SS)    0         0      2,131.0      Run derate-3: Region Arrays' Hold at the Final Top
 ===========  =========  ===========  =======  ========  ===========  ========  =====  ===========  ======================
 
 Figures come from the runs' own reports, quoted in each record. The
@@ -189,3 +190,10 @@ steps from its full reroute on, with the hold step and the open-net guard
 of the reroute step, each step started on its own. Its lines give the final partition's sign-off
 run and the final top's release run (``--release``, into the folder that
 the project's checks read), made without ``--record``.
+
+Run ``derate-3`` continues run ``derate-2`` on its final top's database
+with the region-array hold step (one clock buffer's flavour), the final
+stage and the final top's checks. Its line gives the final top's release
+run, made without ``--record``, whose figures equal those of run
+``derate-2``; the project's flat hold check, which failed in run
+``derate-2``, passes in it.

@@ -10,7 +10,7 @@ arrays in the partitions and 2 region arrays in the top.
 
 ![Routed top level, base revision, run derate-1](runs/btb_top_final.png)
 
-![Routed top level, final revision, run derate-2](runs/final_btb_top.png)
+![Routed top level, final revision, run derate-3](runs/final_btb_top.png)
 
 ![Routed partition, run release-1](runs/btb_way_final.png)
 
@@ -27,29 +27,29 @@ setup and hold checks by 10% (55 ps where their typical view gives 50),
 as the specification asks in section 10.2, and no `make signoff` has run
 end to end with the derate (about ten hours on this machine). Each top
 was laid out with it and judged step by step in one build folder: the
-base top in run `derate-1` (runs/derate_1.rst) and the final top in run
-`derate-2` (runs/derate_2.rst). The partitions' layouts are those of run
-`release-5`.
+base top in run `derate-1` (runs/derate_1.rst), and the final top in run
+`derate-2` (runs/derate_2.rst) up to its slew step and in run `derate-3`
+(runs/derate_3.rst) from its region-array hold step on. The partitions'
+layouts are those of run `release-5`.
 
-On these layouts:
+On these layouts the sign-off runs, the project's checks and simulations
+and the hand-off comparisons pass, and `signoff/pending` is empty:
 
 - `signoff run` ends SIGNOFF PASS on all four configurations: `btb_way`
   (29 passed) and `btb_top` (30) in run `derate-1`, `btb_way_final` (30)
-  and `btb_top_final` (31 passed, a `--release` run) in run `derate-2`.
-  The `--release` runs of `btb_top` and `btb_way_final` pass in run
-  `derate-2`; that of `btb_way` passed in run `release-5` on the same
-  partition layout.
+  in run `derate-2` and `btb_top_final` (31 passed, a `--release` run) in
+  run `derate-3`. The `--release` runs of `btb_top` and `btb_way_final`
+  pass in run `derate-2`; that of `btb_way` passed in run `release-5` on
+  the same partition layout.
 - `make check-own`, `make sim-checks` and `make handoff-base` pass on the
-  base revision; `make sim-checks-final` and `make handoff-final` pass on
-  the final revision.
-- `make check-own-final` fails on one path: flat hold at FF in func and
-  capture mode is -2.5 ps at `addr_in[6]` of region array 1. The miss
-  stands in `signoff/pending` as `flat_hold_final`, with its cause and
-  attempts (design review R73).
+  base revision in run `derate-1`; `make check-own-final`, `make
+  sim-checks-final` and `make handoff-final` pass on the final revision
+  in run `derate-3`.
 
 At the region arrays' pins the base top has +21.5 ps of setup at SS and
 +28.6 ps of hold at FF (flat +13.7 and +21.0 ps), and the final top
-+84.6 ps and +7.2 ps (flat +84.6 and -2.5 ps). Open design items:
++74.0 ps and +4.2 ps (flat +74.0 and +2.3 ps, the latter at region array
+1's `addr_in[6]`; runs/derate_3.rst, section 4.4). Open design items:
 
 - R54: the partition's C-stage inputs, timed at the 150 ps budget edge,
   miss setup by up to 14.5 ps (base `lookup_start[0]`), so that edge is
@@ -58,12 +58,11 @@ At the region arrays' pins the base top has +21.5 ps of setup at SS and
   (runs/views_1.rst, section 4; the worst flat setup path of the whole
   design is now +5.0 ps on the base and +10.7 ps on the final revision).
 - R68: the final top's loop skew passes with 0.6 ps to spare (29.4 ps
-  at SS against 30 ps in run `derate-2`), because the partition clocks its
+  at SS against 30 ps in run `derate-3`), because the partition clocks its
   arrays 28.5 ps ahead of its result registers.
 - R70: write_timing_model leaves the derates out, so the partition views
   and the top's timing through them are nominal inside the partitions;
   the flat timing of both levels stays the measure.
-- R73: the final top's flat hold miss above.
 
 Earlier releases and their runs are described in their run records
 (runs/index.rst).
@@ -114,19 +113,18 @@ the run did not change.
 | Static IR drop | 1% partition, 2% top | partition 0.41% VDD, 0.46% VSS; top 1.46% and 1.50% on its two rails (10.2 and 10.5 mV) | sign-off runs of both levels |
 | DRC | no class beyond a stock block's | partition 0; top 0 | sign-off runs of both levels |
 
-Figures of the final revision come from run `derate-2` (runs/derate_2.rst),
-with the hold step of commit `a1ce8d2` and the reroute step of commit
-`7fec3b7`: the final partition's sign-off run, the final top's release run
-(`signoff run --release`, whose data the project's checks read), and the
-project's own checks on their data. The final partition's figures equal
-those of run `release-5`. One of them is not met: the project's flat hold
-check at FF fails by 2.5 ps in func and capture mode, at one address pin
-of region array 1 (below, and runs/derate_2.rst, section 4).
+Figures of the final revision come from run `derate-3` (runs/derate_3.rst)
+on the final top of run `derate-2` (runs/derate_2.rst) with the
+region-array hold step: the final top's release run (`signoff run
+--release`, whose data the project's checks read), the project's own
+checks on its data, and the final partition's sign-off run of run
+`derate-2`, whose figures equal those of run `release-5`. Every target is
+met.
 
-| Target | Limit | Measured (final, run derate-2) | Source |
+| Target | Limit | Measured (final, run derate-3) | Source |
 |---|---|---|---|
 | Core clock at SS, setup | 1.111 ns, WNS >= 0 | partition +3.4 ps; top +10.7 ps; flat +10.7 ps | sign-off runs of both levels; project checks |
-| Hold at SS and FF | >= 0 | partition +2.0 ps at FF in every mode; top +4.2 ps at FF in func, capture and shift, +3.2 ps at SS in capture; flat **-2.5 ps at FF in func and capture mode (miss, `u_fetch.g_region[1]` `addr_in[6]` from `u_way1`'s result registers)**, +3.2 ps at SS in capture, +5.0 ps at FF in shift | as above |
+| Hold at SS and FF | >= 0 | partition +2.0 ps at FF in every mode; top +4.2 ps at FF in func, capture and shift, +3.2 ps at SS in capture and shift; flat +2.0 ps at FF in func and capture mode (inside `u_way2`; region array 1's `addr_in[6]` +2.3 ps), +3.2 ps at SS in capture, +5.0 ps at FF in shift | as above |
 | Redirect loop, worst pair | 1.111 ns | setup +38.5 ps (u_way3 to u_way0), hold +71.0 ps at FF, flat | project checks |
 | Skew across the hierarchy | 100 ps | 98.6 ps at SS, 63.6 ps at FF | project checks |
 | Loop skew between partitions | 30 ps (specification, section 10.2) | 29.4 ps at SS (16 of 16 pairs within 30), 16.6 ps at FF | project checks |
